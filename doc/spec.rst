@@ -1,0 +1,635 @@
+=====================================================
+CBR corner-rounding and bias renderer: specification
+=====================================================
+
+1. Overview
+===========
+
+The corner-rounding and bias renderer (CBR) takes 128 x 64-pixel tiles of
+8-bit coverage from the rasterizer, finds the vertices of the drawn shapes and
+adds back the corner pullback and edge bias of the written mask before the
+tile goes to the comparator. The reference-image generator carries eight
+renderers, one per image stripe.
+
+The block is one level, ``cbr``, implemented on ASAP7 with the seven-layer
+stack M1 to M7. It runs from one clock, ``clk``, at 1.45 GHz at the SS corner
+(0.63 V, 100 C). It holds 22 SRAM macros and about 80,000 standard cells.
+
+Tiles pass through five units in order:
+
+- the input unit parses the input stream, loads the patch library and the
+  threshold, and fills the tile buffer;
+- the vertex detector thresholds each row, finds and classifies vertices in
+  3 x 3 windows and pushes them into the vertex queue;
+- the vertex queue holds up to 512 vertices in two SRAM macros;
+- the patch engine reads, shifts and scales one patch for each vertex and
+  applies it to the buffered tile by read-modify-write, 32 pixels a cycle;
+- the output unit drains finished tiles in arrival order.
+
+The tile buffer holds two tiles, so one tile is patched while the previous
+tile drains and the next one fills.
+
+The sizing parameter ``LANES`` is the number of patch lanes. The design is
+built with ``LANES`` = 32, which writes two patch rows a cycle and takes
+8 cycles a vertex. The requirements accept 16 to 32 lanes. Only 32 is
+implemented, because the die height is set by the patch macros and fewer
+lanes would halve the vertex rate without shrinking the die.
+
+2. Ports
+========
+
+The port list is fixed. Prefixes follow the die edge that each interface
+uses, and every port is sampled or driven on the rising edge of ``clk``.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - Core clock, 1.45 GHz; carries the 200 MHz shift clock in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Reset, active low (section 6)
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - Scan shift enable; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - west
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - west
+     - Scan chain outputs
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1, 1
+     - north
+     - Input stream handshake
+   * - ``in_data``
+     - in
+     - 256
+     - north
+     - Input beat
+   * - ``in_last``
+     - in
+     - 1
+     - north
+     - Last beat of a packet
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - south
+     - Output stream handshake
+   * - ``out_data``
+     - out
+     - 256
+     - south
+     - Output beat
+   * - ``out_last``
+     - out
+     - 1
+     - south
+     - Last beat of a tile
+
+A beat is transferred at a rising edge of ``clk`` at which valid and ready are
+both high. ``in_ready`` and ``out_valid`` come from registers, gated low by
+``rst_n``. ``in_ready`` does not depend on ``in_valid``, and ``out_valid`` does
+not depend on ``out_ready``. Once ``out_valid`` is high it stays high, with
+``out_data`` and ``out_last`` unchanged, until the beat is transferred.
+
+3. Packet formats
+=================
+
+3.1 Input packets
+-----------------
+
+Every input packet starts with a header beat whose bits [1:0] give the packet
+type. The length of a tile or patch packet is fixed by its type, and
+``in_last`` is ignored in those packets. A threshold or reserved packet ends
+at the first beat that has ``in_last`` high, which may be its header beat.
+
+The packet types are listed below.
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type
+     - Packet
+     - Beats
+   * - 0
+     - Tile
+     - 258: header, bias map, 256 pixel beats
+   * - 1
+     - Patch load
+     - 9: header, 8 row-pair beats
+   * - 2
+     - Threshold
+     - Up to and including the beat with ``in_last``
+   * - 3
+     - Reserved, discarded
+     - Up to and including the beat with ``in_last``
+
+The header beat fields are given below. Bits not named are ignored.
+
+.. list-table:: Input header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Packet
+   * - [1:0]
+     - Packet type
+     - All
+   * - [4:2]
+     - Process variant, 0 to 7
+     - Tile
+   * - [31:16]
+     - Tile x position, passed to the output header
+     - Tile
+   * - [47:32]
+     - Tile y position, passed to the output header
+     - Tile
+   * - [13:8]
+     - Patch index, 0 to 63
+     - Patch load
+   * - [15:8]
+     - Threshold, 0 to 255
+     - Threshold
+
+The second beat of a tile packet is the bias map. It holds 32 unsigned 8-bit
+gains, one for each 16 x 16-pixel region of the tile. The gain of region
+(``rx``, ``ry``), with ``rx`` = x / 16 from 0 to 7 and ``ry`` = y / 16 from 0
+to 3, is bits [8i+7:8i] with i = 8 ``ry`` + ``rx``. A gain of 128 is unity.
+
+Pixel beat n, from 0 to 255, holds row y = n / 4 and columns
+x = 32 (n mod 4) to 32 (n mod 4) + 31. Pixel x is bits [8j+7:8j] with
+j = x mod 32. Pixels are unsigned coverage, 0 (empty) to 255 (full).
+
+Beat k of a patch load, from 1 to 8, holds patch rows 2k-2 in bits [127:0]
+and 2k-1 in bits [255:128]. Column c of a row is bits [8c+7:8c] of its half,
+as a signed 8-bit value. Row 15 and column 15 of every patch are written as
+zero, whatever the packet holds.
+
+3.2 Output packets
+------------------
+
+Each tile leaves as 257 beats: one header beat and 256 pixel beats in the
+input's pixel order. ``out_last`` is high on the last pixel beat only.
+
+.. list-table:: Output header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - 0
+   * - [4:2]
+     - Process variant of the tile
+   * - [31:16]
+     - Tile x position
+   * - [47:32]
+     - Tile y position
+   * - [55:48]
+     - Vertices applied, 0 to 255
+   * - [79:64]
+     - Vertices dropped, 0 to 7688
+   * - other
+     - 0
+
+4. Function
+===========
+
+4.1 Tiles and seams
+-------------------
+
+Each tile is processed alone. A 3 x 3 window is evaluated only where it lies
+wholly inside the tile, and patch pixels that fall outside the tile are
+dropped. A seam-free stripe therefore needs tiles that overlap by at least
+9 pixels on each side, which the rasterizer supplies and the comparator
+discards.
+
+4.2 Vertex detection
+--------------------
+
+A pixel is inside when its coverage is at least the threshold T. T is 128
+after reset. A threshold packet sets T for every tile that follows it in the
+stream. Write P(x, y) for the coverage and B(x, y) for the inside bit.
+
+A pixel (x, y) with 1 <= x <= 126 and 1 <= y <= 62 and B(x, y) = 1 is a
+vertex when its 3 x 3 window matches one of eight patterns. The orientation
+is a pair (ox, oy), with ox = 0 for west and 1 for east, and oy = 0 for north
+and 1 for south. The neighbours in direction ox and oy are written H and V,
+the opposite neighbours H' and V', and the diagonal neighbours D (toward ox
+and oy) and D' (away from both).
+
+.. list-table:: Vertex patterns
+   :header-rows: 1
+
+   * - Kind
+     - Condition on the inside bits
+   * - Convex (ox, oy)
+     - V = 0, H = 0, V' = 1, H' = 1, D' = 1
+   * - Concave (ox, oy)
+     - all four orthogonal neighbours 1, D = 0, the other three diagonals 1
+
+At most one pattern matches a pixel. The vertex class is the 3-bit value
+{concave, oy, ox}.
+
+The sub-pixel offsets are the top four bits of the coverage of an orthogonal
+neighbour that lies on the corner's edge:
+
+- x offset ``fx`` = P(x, y+1) / 16 if oy equals concave, else P(x, y-1) / 16;
+- y offset ``fy`` = P(x+1, y) / 16 if ox equals concave, else P(x-1, y) / 16.
+
+The vertex's gain G is the bias-map gain of the region that holds (x, y).
+
+Vertices are taken in raster order (y, then x). The first 255 of a tile are
+applied, and the rest are counted as dropped. The threshold and bias map are
+those of the tile being evaluated, even when the header of the next tile has
+already been accepted.
+
+4.3 Patch arithmetic
+--------------------
+
+The patch library holds 64 patches. The patch of a vertex has index
+8 x class + variant, where variant is the tile's process variant. Each patch
+p(r, c), with r and c from 0 to 15, is signed 8-bit, and p(r, -1) and
+p(-1, c) are taken as zero.
+
+The patch is shifted right by ``fx`` / 16 pixel and down by ``fy`` / 16 pixel,
+then scaled by G / 128, exactly as follows (all values signed, no
+intermediate rounding):
+
+.. code-block:: text
+
+   h(r, c) = (16 - fx) p(r, c) + fx p(r, c-1)         range -2048 .. 2032
+   v(r, c) = (16 - fy) h(r, c) + fy h(r-1, c)         range -32768 .. 32512
+   s(r, c) = G v(r, c)                                range -8355840 .. 8290560
+   d(r, c) = floor((s(r, c) + 16384) / 32768)         range -255 .. 253
+
+with h(-1, c) = 0. Patch pixel (r, c) of the vertex at (x, y) falls on tile
+pixel (x - 8 + c, y - 8 + r) and is dropped if that lies outside the tile.
+The tile pixel is updated as
+
+.. code-block:: text
+
+   convex:   P' = min(255, max(0, P - d))
+   concave:  P' = min(255, max(0, P + d))
+
+Vertices of a tile are applied one after another in raster order, each to
+the tile as left by the vertices before it. Overlapping patches therefore
+give exactly the result of applying them in sequence.
+
+4.4 Patch library and threshold updates
+---------------------------------------
+
+A patch load replaces one patch. Its writes wait until every tile received
+before the packet has been patched, so each tile uses the library and the
+threshold that preceded it in the stream. The library is not cleared by
+reset. A tile that uses a patch not loaded since power-up gives undefined
+pixels in the area of that patch.
+
+5. Performance
+==============
+
+A tile of 32 vertices must leave at most 268 cycles after the previous one in
+sustained operation with both streams unstalled. The input needs 258 cycles a
+tile and the engine 256, and the planned interval is about 264 cycles.
+
+The patch engine pops one vertex every 8 cycles. Row pair k of a vertex,
+from 0 to 7, is written into the tile buffer 13 + k cycles after the vertex
+is popped from the queue. The engine releases a tile's buffer for draining
+one cycle after the last write of its last vertex, or one cycle after it pops
+the queue entry of a tile with no vertex. The pop-to-write interval of 13
+cycles is held to the specification's bound of 14. Because the release of a
+tile with one vertex comes 20 cycles after that vertex's pop, and the release
+of an empty tile one cycle after its pop, the interval is seen at the ports
+as the difference of their latencies less 7.
+
+6. Reset
+========
+
+``rst_n`` is active low and may be asserted at any time. It passes through a
+two-stage synchronizer and two stages of distribution, so the internal reset
+asserts and releases four cycles after the pin. The minimum reset length is
+16 cycles of ``clk``.
+
+``in_ready`` and ``out_valid`` are low in every cycle in which ``rst_n`` is
+low, and stay low until the internal reset has released. No transfer takes
+place at a clock edge at which ``rst_n`` is low.
+
+A reset empties the tile buffer, the vertex queue and every pipeline, and
+sets the threshold to 128. Tiles and packets cut by the reset are lost, and
+the sender resumes with a new packet. A patch load cut by reset leaves that
+patch undefined until it is loaded again; the other patches keep their
+contents. After reset ``in_ready`` rises within 8 cycles of ``rst_n``.
+
+Datapath registers and SRAM contents are not reset. No datapath value reaches
+an output before it has been written.
+
+7. Clocks and modes
+===================
+
+The block has one clock domain. The chip's clock controller delivers either
+the core clock or the scan shift clock on ``clk``, never both.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clock period
+     - Case analysis
+   * - ``func``
+     - 689.6 ps (1.4501 GHz)
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 5.0 ns (200 MHz)
+     - ``scan_en`` = 1
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps in both modes, with 5%
+OCV derates on cells and nets, and 10% on the SRAM macros, which have a
+typical view only. Setup is signed off at SS and hold at SS and FF.
+
+The north inputs arrive 270 ps and the south outputs must leave 300 ps before
+the clock edge, counted from the mean clock arrival at the registers. Test
+and clock pins have 40% of the period on each side.
+
+8. Memories
+===========
+
+The design uses 22 macros of the installed ASAP7 platform, each behind a
+wrapper.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+   * - Tile buffers
+     - ``fakeregfile_128x64`` (1R1W)
+     - 16
+     - 8.36 x 33.6
+     - 2 buffers x 4 column banks x 2 row banks, 8 pixels a word
+   * - Patch library
+     - ``fakeram_256x128`` (1RW)
+     - 4
+     - 16.72 x 84.0
+     - one patch row a word
+   * - Vertex queue
+     - ``fakeram7_256x34`` (1RW)
+     - 2
+     - 8.93 x 42.0
+     - even and odd queue entries
+
+Tile pixel (x, y) lies in column bank x[4:3] and row bank y[0], at word
+{y[5:1], x[6:5]}. A fill or drain beat uses the four column banks of one row
+bank. A patch row pair uses at most three words in each of the two row banks,
+each in a different column bank.
+
+Patch library macro m holds even (m = 0, 1) or odd (m = 2, 3) patch rows of
+patches 0 to 31 (m = 0, 2) or 32 to 63 (m = 1, 3), at word
+8 x (index mod 32) + row / 2.
+
+A queue entry is 34 bits.
+
+.. list-table:: Queue entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [6:0]
+     - x
+   * - [12:7]
+     - y
+   * - [16:13]
+     - fx
+   * - [20:17]
+     - fy
+   * - [23:21]
+     - class
+   * - [31:24]
+     - gain
+   * - [32]
+     - last vertex of its tile
+   * - [33]
+     - marker of a tile with no vertex
+
+The macros' enables are forced off while ``scan_en`` is high.
+
+9. Floorplan
+============
+
+The die is a 5:1 strip between the rasterizer on the north edge and the
+comparator on the south edge. The patch macros are 84.0 um tall and are never
+rotated by 90 degrees, so the core is at least 312 rows (84.24 um) tall. The
+smallest 5:1 core is then 421.2 x 84.24 um (35,480 um2). The macros cover
+10,860 um2, so 62% utilization at that core needs 11,140 um2 of placed cells.
+The outline is the 312-row floor unless the placed cells need more, and
+utilization falls short of 62% where they need less. Cells are never added to
+reach the figure.
+
+The regions run from west to east in data-flow order.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - x (um)
+     - Region
+   * - 0 to 15
+     - Clock entry, reset synchronizer, scan ports
+   * - 15 to 70
+     - Input unit, detector and row buffers, queue macros
+   * - 70 to 195
+     - Tile bank block: buffer 0 along the north edge, buffer 1 along the
+       south edge, read-modify-write logic and output unit between them
+   * - 195 to 345
+     - Lanes, multipliers and alignment crossbar
+   * - 345 to 421
+     - Patch library, four upright macros in two facing pairs
+
+``in_*`` pins lie on the north edge above the input unit and bank block,
+``out_*`` pins on the south edge below the bank block, and clock and test
+pins on the west edge.
+
+10. Power grid and layers
+=========================
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 vertical and M6
+horizontal straps, and M7 vertical straps that are the block's power pins and
+meet the chip's grid. M5 straps over the macros connect their M4 supply pins.
+The static drop is at most 3% a rail, with macro power taken as 1.5 mW per
+``fakeregfile_128x64``, 3 mW per ``fakeram_256x128`` and 1 mW per
+``fakeram7_256x34``.
+
+11. Test
+========
+
+The design has full scan with 16 chains, stitched by location after global
+placement, each starting and ending on the west edge. Clock gates take
+``scan_en`` as test enable. The synchronizer flip-flops are not scanned.
+
+12. Units and their interfaces
+==============================
+
+12.1 Units
+----------
+
+Each unit is one module, and SRAMs, clock gates and synchronizers sit behind
+wrappers.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``cbr``
+     - Top level: units and the handshake joins between them
+   * - ``cbr_reset_sync``
+     - Reset synchronizer (``cbr_sync``) and two distribution stages
+   * - ``cbr_input``
+     - Registered input handshake, packet parsing, threshold register
+   * - ``cbr_detect``
+     - Thresholding, two row buffers, 3 x 3 windows, classification,
+       offsets, gain lookup, serialization into the queue, vertex counts
+   * - ``cbr_vqueue``
+     - 512-entry FIFO in two ``cbr_queue_ram``, entries alternating by index
+       parity, prefetched head register
+   * - ``cbr_patch``
+     - Vertex sequencer, patch library (four ``cbr_lib_ram``), ``LANES``
+       lanes, alignment crossbar to the bank words
+   * - ``cbr_lane``
+     - One column of one patch row: horizontal shift, vertical shift and gain
+       scaling
+   * - ``cbr_mul``
+     - Two-stage signed multiplier, radix-4 Booth recoding
+   * - ``cbr_tilebuf``
+     - 16 ``cbr_tile_ram``, buffer states, port steering, read-modify-write
+       with forwarding, drain sequencing and output header
+   * - ``cbr_output``
+     - Registered output handshake
+   * - ``cbr_clock_gate``
+     - Integrated clock gate with test enable
+   * - ``cbr_sync``
+     - Two-stage synchronizer
+   * - ``cbr_tile_ram``, ``cbr_lib_ram``, ``cbr_queue_ram``
+     - Macro wrappers; enables forced off while ``scan_en`` is high
+
+12.2 Internal handshakes
+------------------------
+
+``rst`` is the internal synchronous reset, active high. The top level forms
+each join of several consumers as a fire signal (``hdr_fire``, ``pix_fire``,
+``lib_fire``), and a consumer takes an item only in a cycle in which its fire
+signal is high. No ready signal depends on the valid signal of its own
+handshake in the same cycle.
+
+.. list-table:: Internal interfaces
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``hdr_valid``, ``hdr_fire``
+     - input, detector and tile buffer
+     - Tile header after its bias-map beat: ``hdr_variant``, ``hdr_x``,
+       ``hdr_y``, ``hdr_bias`` and the threshold in effect,
+       ``hdr_threshold``
+   * - ``pix_valid``, ``pix_fire``, ``pix_data``
+     - input, detector and tile buffer
+     - Pixel beats of the tile whose header came last, in beat order
+   * - ``lib_valid``, ``lib_fire``
+     - input, patch engine
+     - One patch-load row pair: ``lib_patch``, ``lib_pair`` (k - 1),
+       ``lib_data``. ``lib_fire`` needs ``tiles_idle``
+   * - ``vq_push``, ``vq_entry``
+     - detector, queue
+     - One queue entry, taken when ``vq_ready`` is high
+   * - ``cnt_valid``
+     - detector, tile buffer
+     - One-cycle pulse at the end of a tile's detection, in tile order, with
+       ``cnt_applied`` and ``cnt_dropped``, in the cycle in which the tile's
+       final queue entry is pushed
+   * - ``head_valid``, ``head_entry``, ``pop``
+     - queue, patch engine
+     - Queue head; ``pop`` removes it and is high only while ``head_valid``
+   * - ``grant[b]``
+     - tile buffer, patch engine
+     - Buffer b holds a fully filled tile that has not been released.
+       ``buf_variant[3b+2:3b]`` is its process variant
+   * - ``release_buf[b]``
+     - patch engine, tile buffer
+     - One-cycle pulse: every write to buffer b has been performed, and the
+       engine will not touch it again until it is granted anew
+   * - ``rmw_en[i]``, ``rmw_addr[7i+6:7i]``, ``rmw_buf``
+     - patch engine, tile buffer
+     - Read-modify-write of word ``rmw_addr`` of bank i = 4 x row bank +
+       column bank, in buffer ``rmw_buf``
+   * - ``rmw_delta[72i+71:72i]``
+     - patch engine, tile buffer
+     - Eight signed 9-bit pixel increments for that word, pixel j in bits
+       [9j+8:9j], two cycles after its ``rmw_en``
+   * - ``tiles_idle``
+     - tile buffer, top
+     - No buffer holds a tile whose header has been accepted and which has
+       not been released
+   * - ``beat_valid``, ``beat_ready``
+     - tile buffer, output unit
+     - Output beats (``beat_data``, ``beat_last``): each tile's header beat,
+       then its 256 pixel beats
+
+The patch engine follows each vertex through fixed stages, counted from the
+cycle in which ``pop`` is high (cycle 0).
+
+.. list-table:: Vertex pipeline, row pair k
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Head entry popped and registered
+   * - 1 + k
+     - Patch and tile addresses, clip masks
+   * - 2 + k
+     - Patch library read issued
+   * - 3 + k
+     - Patch rows captured beside the macros
+   * - 4 + k to 5 + k
+     - Horizontal shift multiply
+   * - 6 + k to 7 + k
+     - Vertical shift multiply
+   * - 8 + k to 9 + k
+     - Gain multiply and rounding; ``rmw_en``, ``rmw_addr`` and ``rmw_buf``
+       from registers in cycle 9 + k
+   * - 10 + k
+     - Alignment crossbar; tile read issued from the bank's address register
+   * - 11 + k
+     - Tile data captured; ``rmw_delta`` from registers; forwarding select
+   * - 12 + k
+     - Saturating add in the bank
+   * - 13 + k
+     - Row pair k written
+
+The engine pops at most one vertex every 8 cycles, and only from the buffer
+that it expects next: buffer 0 after reset, then alternating at each tile.
+It pops a tile's final entry (last vertex, or the marker of a tile with no
+vertex) and then pulses ``release_buf`` in cycle 21 after a vertex's pop, or
+in cycle 1 after a marker's pop. A read-modify-write sees every write issued
+before it, including the three still in flight, because each bank forwards
+from its own adder output when buffer, bank and word all match.
