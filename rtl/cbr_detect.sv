@@ -1,0 +1,504 @@
+// ============================================================================
+// cbr_detect.sv : vertex detection, classification and serialization
+// ============================================================================
+
+module cbr_detect (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         hdr_fire,
+  output logic         hdr_ready,
+  input  logic [255:0] hdr_bias,
+  input  logic [7:0]   hdr_threshold,
+
+  input  logic         pix_fire,
+  output logic         pix_ready,
+  input  logic [255:0] pix_data,
+
+  output logic         vq_push,
+  input  logic         vq_ready,
+  output logic [33:0]  vq_entry,
+
+  output logic         cnt_valid,
+  output logic [7:0]   cnt_applied,
+  output logic [15:0]  cnt_dropped
+);
+
+  // ==========================================================================
+  // Tile settings
+  // ==========================================================================
+
+  // Each beat takes its threshold and gains as it is accepted, so the next
+  // tile's header may overwrite them while this tile still serializes.
+  logic [7:0]   threshold;
+  logic [255:0] bias_map;
+
+  assign hdr_ready = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (hdr_fire) begin
+      threshold <= hdr_threshold;
+      bias_map  <= hdr_bias;
+    end
+  end
+
+  // ==========================================================================
+  // Beat position
+  // ==========================================================================
+
+  logic [7:0] beat_count;
+  logic [5:0] row;
+  logic [1:0] quarter;
+  logic [5:0] center_row;
+
+  assign row        = beat_count[7:2];
+  assign quarter    = beat_count[1:0];
+  assign center_row = row - 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      beat_count <= '0;
+    else if (pix_fire)
+      beat_count <= beat_count + 8'd1;
+  end
+
+  // ==========================================================================
+  // Thresholding
+  // ==========================================================================
+
+  logic [31:0]  beat_inside;
+  logic [127:0] beat_cover;
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      beat_inside[j]       = pix_data[8*j +: 8] >= threshold;
+      beat_cover[4*j +: 4] = pix_data[8*j+4 +: 4];
+    end
+  end
+
+  // ==========================================================================
+  // Row history
+  // ==========================================================================
+
+  // Two rows of inside bits and coverage nibbles, shifted by one quarter row
+  // at each beat. Slot k holds the beat accepted k+1 beats earlier.
+  logic [31:0]  history_inside [8];
+  logic [127:0] history_cover [8];
+  logic [1:0]   edge_inside;
+  logic [3:0]   edge_cover;
+
+  always_ff @(posedge clk) begin
+    if (pix_fire) begin
+      history_inside[0] <= beat_inside;
+      history_cover[0]  <= beat_cover;
+      for (int k = 1; k < 8; k++) begin
+        history_inside[k] <= history_inside[k-1];
+        history_cover[k]  <= history_cover[k-1];
+      end
+      edge_inside <= history_inside[7][31:30];
+      edge_cover  <= history_cover[7][127:124];
+    end
+  end
+
+  // ==========================================================================
+  // Window rows
+  // ==========================================================================
+
+  // Column c of each vector is tile column 32*quarter - 2 + c
+  logic [33:0] top_inside;
+  logic [33:0] mid_inside;
+  logic [33:0] bottom_inside;
+  logic [3:0]  top_cover [34];
+  logic [3:0]  mid_cover [34];
+  logic [3:0]  bottom_cover [34];
+
+  assign top_inside    = {history_inside[7], edge_inside};
+  assign mid_inside    = {history_inside[3], history_inside[4][31:30]};
+  assign bottom_inside = {beat_inside, history_inside[0][31:30]};
+
+  always_comb begin
+    top_cover[0]    = 4'd0;
+    top_cover[1]    = edge_cover;
+    mid_cover[0]    = history_cover[4][123:120];
+    mid_cover[1]    = history_cover[4][127:124];
+    bottom_cover[0] = 4'd0;
+    bottom_cover[1] = history_cover[0][127:124];
+    for (int c = 2; c < 34; c++) begin
+      top_cover[c]    = history_cover[7][4*(c-2) +: 4];
+      mid_cover[c]    = history_cover[3][4*(c-2) +: 4];
+      bottom_cover[c] = beat_cover[4*(c-2) +: 4];
+    end
+  end
+
+  // ==========================================================================
+  // Window evaluation
+  // ==========================================================================
+
+  // Window j is centered on column 32*quarter - 1 + j of the center row
+  logic         rows_valid;
+  logic [31:0]  window_mask;
+  logic [95:0]  window_class;
+  logic [127:0] window_fx;
+  logic [127:0] window_fy;
+
+  assign rows_valid = (row >= 6'd2);
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      logic       center;
+      logic [1:0] horizontal;
+      logic [1:0] vertical;
+      logic [1:0] diagonal_north;
+      logic [1:0] diagonal_south;
+      logic [3:0] convex;
+      logic [3:0] concave;
+      logic       ox;
+      logic       oy;
+      logic       is_concave;
+
+      center         = mid_inside[j+1];
+      horizontal     = {mid_inside[j+2], mid_inside[j]};
+      vertical       = {bottom_inside[j+1], top_inside[j+1]};
+      diagonal_north = {top_inside[j+2], top_inside[j]};
+      diagonal_south = {bottom_inside[j+2], bottom_inside[j]};
+
+      // Orientation o = {oy, ox}
+      for (int o = 0; o < 4; o++) begin
+        logic h_toward;
+        logic h_away;
+        logic v_toward;
+        logic v_away;
+        logic d_toward;
+        logic d_away;
+        logic d_cross1;
+        logic d_cross2;
+
+        h_toward = horizontal[o % 2];
+        h_away   = horizontal[1 - o % 2];
+        v_toward = vertical[o / 2];
+        v_away   = vertical[1 - o / 2];
+        d_toward = (o / 2 == 1) ? diagonal_south[o % 2] : diagonal_north[o % 2];
+        d_away   = (o / 2 == 1) ? diagonal_north[1 - o % 2] : diagonal_south[1 - o % 2];
+        d_cross1 = (o / 2 == 1) ? diagonal_south[1 - o % 2] : diagonal_north[1 - o % 2];
+        d_cross2 = (o / 2 == 1) ? diagonal_north[o % 2] : diagonal_south[o % 2];
+
+        convex[o]  = center & ~v_toward & ~h_toward & v_away & h_away & d_away;
+        concave[o] = center & (&horizontal) & (&vertical) & ~d_toward & d_away & d_cross1 & d_cross2;
+      end
+
+      ox         = convex[1] | convex[3] | concave[1] | concave[3];
+      oy         = convex[2] | convex[3] | concave[2] | concave[3];
+      is_concave = |concave;
+
+      window_mask[j]          = rows_valid & ((quarter != 2'd0) | (j >= 2)) & (|convex | is_concave);
+      window_class[3*j +: 3]  = {is_concave, oy, ox};
+      window_fx[4*j +: 4]     = (oy == is_concave) ? bottom_cover[j+1] : top_cover[j+1];
+      window_fy[4*j +: 4]     = (ox == is_concave) ? mid_cover[j+2] : mid_cover[j];
+    end
+  end
+
+  // Gains of the three regions a group can touch
+  logic [4:0]  region_base;
+  logic [4:0]  region [3];
+  logic [23:0] window_gain;
+
+  assign region_base = {center_row[5:4], 3'd0} + {2'd0, quarter, 1'b0};
+  assign region[0]   = region_base - 5'd1;
+  assign region[1]   = region_base;
+  assign region[2]   = region_base + 5'd1;
+
+  always_comb begin
+    for (int g = 0; g < 3; g++)
+      window_gain[8*g +: 8] = bias_map[8*region[g] +: 8];
+  end
+
+  // ==========================================================================
+  // Group registers
+  // ==========================================================================
+
+  function automatic logic at_most_one(input logic [31:0] value);
+    logic [15:0] any2;
+    logic [15:0] two2;
+    logic [7:0]  any4;
+    logic [7:0]  two4;
+    logic [3:0]  any8;
+    logic [3:0]  two8;
+    logic [1:0]  any16;
+    logic [1:0]  two16;
+    for (int i = 0; i < 16; i++) begin
+      any2[i] = value[2*i] | value[2*i+1];
+      two2[i] = value[2*i] & value[2*i+1];
+    end
+    for (int i = 0; i < 8; i++) begin
+      any4[i] = any2[2*i] | any2[2*i+1];
+      two4[i] = two2[2*i] | two2[2*i+1] | (any2[2*i] & any2[2*i+1]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      any8[i] = any4[2*i] | any4[2*i+1];
+      two8[i] = two4[2*i] | two4[2*i+1] | (any4[2*i] & any4[2*i+1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      any16[i] = any8[2*i] | any8[2*i+1];
+      two16[i] = two8[2*i] | two8[2*i+1] | (any8[2*i] & any8[2*i+1]);
+    end
+    return ~(two16[0] | two16[1] | (any16[0] & any16[1]));
+  endfunction
+
+  typedef struct packed {
+    logic [31:0]  mask;
+    logic         zero;
+    logic         single;
+    logic [95:0]  classes;
+    logic [127:0] fx;
+    logic [127:0] fy;
+    logic [23:0]  gains;
+    logic [5:0]   row;
+    logic [1:0]   quarter;
+    logic         tile_end;
+  } group_t;
+
+  group_t incoming;
+  group_t waiting [2];
+  group_t active;
+  logic   waiting_valid [2];
+  logic   active_valid;
+  logic   active_done;
+  logic   active_free;
+  logic   advance;
+  logic   incoming_keep;
+
+  assign incoming.mask     = window_mask;
+  assign incoming.zero     = ~|window_mask;
+  assign incoming.single   = at_most_one(window_mask);
+  assign incoming.classes  = window_class;
+  assign incoming.fx       = window_fx;
+  assign incoming.fy       = window_fy;
+  assign incoming.gains    = window_gain;
+  assign incoming.row      = center_row;
+  assign incoming.quarter  = quarter;
+  assign incoming.tile_end = (beat_count == 8'd255);
+
+  // Only groups with a vertex, and the tile's last group, are kept
+  assign incoming_keep = pix_fire & (~incoming.zero | incoming.tile_end);
+
+  logic        hold_valid;
+  logic [31:0] hold_entry;
+  logic [7:0]  applied;
+  logic        capped;
+  logic [15:0] dropped;
+  logic [5:0]  drop_batch;
+  logic        drop_pending;
+
+  logic        emit;
+  logic        drop;
+  logic        final_want;
+  logic        final_push;
+
+  logic [31:0] mask_after;
+  logic [31:0] pick;
+
+  // The active group leaves in the cycle of its last vertex or final entry
+  always_comb begin
+    if (active.tile_end)
+      active_done = active_valid & active.zero & ~drop_pending & vq_ready;
+    else
+      active_done = active_valid & active.single & (active.zero | capped | ~hold_valid | vq_ready);
+  end
+
+  // Two waiting groups absorb a row whose vertices share a beat. The ready
+  // comes straight from a register because it fans out to every beat register.
+  assign active_free = ~active_valid | active_done;
+  assign advance     = active_free & waiting_valid[0];
+  assign pix_ready   = ~waiting_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_valid     <= 1'b0;
+      waiting_valid[0] <= 1'b0;
+      waiting_valid[1] <= 1'b0;
+    end
+    else if (advance) begin
+      active_valid     <= 1'b1;
+      waiting_valid[0] <= waiting_valid[1] | incoming_keep;
+      waiting_valid[1] <= waiting_valid[1] & incoming_keep;
+    end
+    else if (active_free) begin
+      active_valid     <= incoming_keep;
+    end
+    else if (incoming_keep) begin
+      waiting_valid[0] <= 1'b1;
+      waiting_valid[1] <= waiting_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance | (pix_fire & ~waiting_valid[0]))
+      waiting[0] <= (advance & waiting_valid[1]) ? waiting[1] : incoming;
+    if (pix_fire)
+      waiting[1] <= incoming;
+  end
+
+  always_ff @(posedge clk) begin
+    if (active_free) begin
+      active <= waiting_valid[0] ? waiting[0] : incoming;
+    end
+    else if (emit) begin
+      active.mask   <= mask_after;
+      active.zero   <= ~|mask_after;
+      active.single <= at_most_one(mask_after);
+    end
+    else if (drop) begin
+      active.mask   <= '0;
+      active.zero   <= 1'b1;
+      active.single <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Serializer
+  // ==========================================================================
+
+  logic [31:0] below;
+  logic [31:0] prefix [6];
+
+  // Lowest set bit of the active mask, log-depth prefix
+  always_comb begin
+    prefix[0] = active.mask;
+    for (int level = 0; level < 5; level++) begin
+      prefix[level+1] = prefix[level];
+      for (int j = 0; j < 32; j++) begin
+        if (j >= (1 << level))
+          prefix[level+1][j] = prefix[level][j] | prefix[level][j - (1 << level)];
+      end
+    end
+    below = {prefix[5][30:0], 1'b0};
+  end
+
+  assign pick       = active.mask & ~below;
+  assign mask_after = active.mask & ~pick;
+
+  logic [4:0]  pick_column;
+  logic [2:0]  pick_class;
+  logic [3:0]  pick_fx;
+  logic [3:0]  pick_fy;
+  logic [7:0]  pick_gain;
+  logic [6:0]  pick_x;
+
+  always_comb begin
+    pick_column = '0;
+    pick_class  = '0;
+    pick_fx     = '0;
+    pick_fy     = '0;
+    for (int j = 0; j < 32; j++) begin
+      pick_column = pick_column | ({5{pick[j]}} & 5'(j - 1));
+      pick_class  = pick_class | ({3{pick[j]}} & active.classes[3*j +: 3]);
+      pick_fx     = pick_fx | ({4{pick[j]}} & active.fx[4*j +: 4]);
+      pick_fy     = pick_fy | ({4{pick[j]}} & active.fy[4*j +: 4]);
+    end
+  end
+
+  // Window 0 lies in the previous quarter and the left region of the pair
+  assign pick_x = {active.quarter - {1'b0, pick[0]}, pick_column};
+
+  always_comb begin
+    if (pick[0])
+      pick_gain = active.gains[7:0];
+    else if (|pick[16:1])
+      pick_gain = active.gains[15:8];
+    else
+      pick_gain = active.gains[23:16];
+  end
+
+  assign emit       = active_valid & ~active.zero & ~capped & (~hold_valid | vq_ready);
+  assign drop       = active_valid & ~active.zero & capped;
+  assign final_want = active_valid & active.zero & active.tile_end & ~drop_pending;
+  assign final_push = final_want & vq_ready;
+
+  // Vertex held for one step so that the last one carries its flag
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+    end
+    else if (emit) begin
+      hold_valid <= 1'b1;
+    end
+    else if (final_push) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit)
+      hold_entry <= {pick_gain, pick_class, pick_fy, pick_fx, active.row, pick_x};
+  end
+
+  // ==========================================================================
+  // Vertex counts
+  // ==========================================================================
+
+  function automatic logic [5:0] population(input logic [31:0] value);
+    logic [1:0] sum2 [16];
+    logic [2:0] sum4 [8];
+    logic [3:0] sum8 [4];
+    logic [4:0] sum16 [2];
+    for (int i = 0; i < 16; i++)
+      sum2[i] = {1'b0, value[2*i]} + {1'b0, value[2*i+1]};
+    for (int i = 0; i < 8; i++)
+      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+    for (int i = 0; i < 4; i++)
+      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+    for (int i = 0; i < 2; i++)
+      sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
+    return {1'b0, sum16[0]} + {1'b0, sum16[1]};
+  endfunction
+
+  // Vertices past the cap are counted a group at a time, in two steps
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      applied      <= '0;
+      capped       <= 1'b0;
+      dropped      <= '0;
+      drop_pending <= 1'b0;
+    end
+    else begin
+      drop_pending <= drop;
+      if (emit) begin
+        applied <= applied + 8'd1;
+        capped  <= (applied == 8'd254);
+      end
+      else if (final_push) begin
+        applied <= '0;
+        capped  <= 1'b0;
+      end
+      if (drop_pending)
+        dropped <= dropped + {10'd0, drop_batch};
+      else if (final_push)
+        dropped <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drop)
+      drop_batch <= population(active.mask);
+  end
+
+  // ==========================================================================
+  // Queue and count outputs
+  // ==========================================================================
+
+  localparam logic [33:0] MARKER = {1'b1, 33'd0};
+
+  assign vq_push = (active_valid & ~active.zero & ~capped & hold_valid) | final_want;
+
+  always_comb begin
+    if (final_want)
+      vq_entry = hold_valid ? {2'b01, hold_entry} : MARKER;
+    else
+      vq_entry = {2'b00, hold_entry};
+  end
+
+  assign cnt_valid   = final_push;
+  assign cnt_applied = applied;
+  assign cnt_dropped = dropped;
+
+endmodule

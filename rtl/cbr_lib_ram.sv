@@ -1,0 +1,29 @@
+// ============================================================================
+// cbr_lib_ram.sv : patch library macro wrapper
+// ============================================================================
+
+module cbr_lib_ram (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Enable held off during scan shift
+  logic macro_enable;
+
+  assign macro_enable = enable & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
