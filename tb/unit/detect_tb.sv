@@ -1,0 +1,831 @@
+// ============================================================================
+// detect_tb.sv : input unit, detector and queue against a vertex model
+// ============================================================================
+
+module detect_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic         rst;
+
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] in_data;
+  logic         in_last;
+
+  logic         hdr_valid;
+  logic         hdr_fire;
+  logic         hdr_ready_det;
+  logic         hdr_ready_buf;
+  logic [2:0]   hdr_variant;
+  logic [15:0]  hdr_x;
+  logic [15:0]  hdr_y;
+  logic [255:0] hdr_bias;
+  logic [7:0]   hdr_threshold;
+
+  logic         pix_valid;
+  logic         pix_fire;
+  logic         pix_ready_det;
+  logic         pix_ready_buf;
+  logic [255:0] pix_data;
+
+  logic         lib_valid;
+  logic         lib_fire;
+  logic [5:0]   lib_patch;
+  logic [2:0]   lib_pair;
+  logic [255:0] lib_data;
+  logic         tiles_idle;
+
+  logic         vq_push;
+  logic         vq_push_ready;
+  logic [33:0]  vq_push_entry;
+  logic         cnt_valid;
+  logic [7:0]   cnt_applied;
+  logic [15:0]  cnt_dropped;
+
+  logic         vq_head_valid;
+  logic [33:0]  vq_head_entry;
+  logic         vq_pop;
+
+  // The detector may sample the threshold only with a header
+  logic [7:0]   threshold_noise;
+  logic [7:0]   detect_threshold;
+
+  assign detect_threshold = hdr_valid ? hdr_threshold : threshold_noise;
+
+  assign hdr_fire = hdr_valid & hdr_ready_det & hdr_ready_buf;
+  assign pix_fire = pix_valid & pix_ready_det & pix_ready_buf;
+  assign lib_fire = lib_valid & tiles_idle;
+
+  cbr_reset_sync u_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .rst   (rst)
+  );
+
+  cbr_input u_input (
+    .clk           (clk),
+    .rst           (rst),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_last       (in_last),
+    .hdr_valid     (hdr_valid),
+    .hdr_ready     (hdr_ready_det & hdr_ready_buf),
+    .hdr_variant   (hdr_variant),
+    .hdr_x         (hdr_x),
+    .hdr_y         (hdr_y),
+    .hdr_bias      (hdr_bias),
+    .hdr_threshold (hdr_threshold),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready_det & pix_ready_buf),
+    .pix_data      (pix_data),
+    .lib_valid     (lib_valid),
+    .lib_ready     (tiles_idle),
+    .lib_patch     (lib_patch),
+    .lib_pair      (lib_pair),
+    .lib_data      (lib_data)
+  );
+
+  cbr_detect u_detect (
+    .clk           (clk),
+    .rst           (rst),
+    .hdr_fire      (hdr_fire),
+    .hdr_ready     (hdr_ready_det),
+    .hdr_bias      (hdr_bias),
+    .hdr_threshold (detect_threshold),
+    .pix_fire      (pix_fire),
+    .pix_ready     (pix_ready_det),
+    .pix_data      (pix_data),
+    .vq_push       (vq_push),
+    .vq_ready      (vq_push_ready),
+    .vq_entry      (vq_push_entry),
+    .cnt_valid     (cnt_valid),
+    .cnt_applied   (cnt_applied),
+    .cnt_dropped   (cnt_dropped)
+  );
+
+  cbr_vqueue u_vqueue (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .push       (vq_push),
+    .push_ready (vq_push_ready),
+    .push_entry (vq_push_entry),
+    .head_valid (vq_head_valid),
+    .head_entry (vq_head_entry),
+    .pop        (vq_pop)
+  );
+
+  initial clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  // ==========================================================================
+  // Expected items
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [2:0]   variant;
+    logic [15:0]  x;
+    logic [15:0]  y;
+    logic [255:0] bias;
+    logic [7:0]   threshold;
+  } header_t;
+
+  typedef struct packed {
+    logic [5:0]   patch;
+    logic [2:0]   pair;
+    logic [255:0] data;
+  } library_t;
+
+  typedef struct packed {
+    logic [7:0]   applied;
+    logic [15:0]  dropped;
+  } count_t;
+
+  header_t      expect_header [$];
+  logic [255:0] expect_pixel [$];
+  library_t     expect_library [$];
+  logic [33:0]  expect_entry [$];
+  count_t       expect_count [$];
+  logic [256:0] stream [$];
+
+  int errors;
+  int tiles_generated;
+  int tiles_counted;
+  int entries_checked;
+  int markers_checked;
+  int capped_tiles;
+  int most_dropped;
+  int pixel_beats;
+  int library_beats;
+  int headers_checked;
+  int early_headers;
+  int stall_cycles;
+  int last_progress;
+  int cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // ==========================================================================
+  // Vertex model
+  // ==========================================================================
+
+  logic [7:0]   tile_pixel [64][128];
+  logic [7:0]   stream_threshold;
+
+  function automatic logic is_inside(input int x, input int y, input logic [7:0] threshold);
+    return tile_pixel[y][x] >= threshold;
+  endfunction
+
+  task automatic model_tile(input logic [7:0] threshold, input logic [255:0] bias);
+    int found;
+    int dropped;
+    logic [33:0] previous;
+    logic        have_previous;
+
+    found         = 0;
+    dropped       = 0;
+    have_previous = 1'b0;
+    previous      = '0;
+    for (int y = 1; y <= 62; y++) begin
+      for (int x = 1; x <= 126; x++) begin
+        int          match_count;
+        logic [2:0]  vertex_class;
+        logic [3:0]  fx;
+        logic [3:0]  fy;
+        logic [7:0]  gain;
+
+        if (!is_inside(x, y, threshold))
+          continue;
+        match_count      = 0;
+        vertex_class = '0;
+        for (int oy = 0; oy < 2; oy++) begin
+          for (int ox = 0; ox < 2; ox++) begin
+            int   dx;
+            int   dy;
+            logic h;
+            logic h_opposite;
+            logic v;
+            logic v_opposite;
+            logic d;
+            logic d_opposite;
+            logic d_cross1;
+            logic d_cross2;
+            logic convex;
+            logic concave;
+
+            dx         = (ox == 1) ? 1 : -1;
+            dy         = (oy == 1) ? 1 : -1;
+            h          = is_inside(x + dx, y, threshold);
+            h_opposite = is_inside(x - dx, y, threshold);
+            v          = is_inside(x, y + dy, threshold);
+            v_opposite = is_inside(x, y - dy, threshold);
+            d          = is_inside(x + dx, y + dy, threshold);
+            d_opposite = is_inside(x - dx, y - dy, threshold);
+            d_cross1   = is_inside(x + dx, y - dy, threshold);
+            d_cross2   = is_inside(x - dx, y + dy, threshold);
+            convex     = !v && !h && v_opposite && h_opposite && d_opposite;
+            concave    = h && h_opposite && v && v_opposite && !d && d_opposite && d_cross1 && d_cross2;
+            if (convex || concave) begin
+              match_count++;
+              vertex_class = {concave, oy[0], ox[0]};
+            end
+          end
+        end
+        if (match_count > 1)
+          fail($sformatf("model: %0d patterns match at (%0d, %0d)", match_count, x, y));
+        if (match_count == 0)
+          continue;
+        if (vertex_class[1] == vertex_class[2])
+          fx = tile_pixel[y+1][x][7:4];
+        else
+          fx = tile_pixel[y-1][x][7:4];
+        if (vertex_class[0] == vertex_class[2])
+          fy = tile_pixel[y][x+1][7:4];
+        else
+          fy = tile_pixel[y][x-1][7:4];
+        gain = bias[8*(8*(y/16) + x/16) +: 8];
+        found++;
+        if (found > 255) begin
+          dropped++;
+          continue;
+        end
+        if (have_previous)
+          expect_entry.push_back(previous);
+        previous      = {2'b00, gain, vertex_class, fy, fx, y[5:0], x[6:0]};
+        have_previous = 1'b1;
+      end
+    end
+    if (have_previous)
+      expect_entry.push_back(previous | (34'd1 << 32));
+    else
+      expect_entry.push_back(34'd1 << 33);
+    expect_count.push_back({(found > 255) ? 8'd255 : found[7:0], dropped[15:0]});
+    if (found == 0)
+      markers_checked++;
+    if (found > 255)
+      capped_tiles++;
+    if (dropped > most_dropped)
+      most_dropped = dropped;
+  endtask
+
+  // ==========================================================================
+  // Tile contents
+  // ==========================================================================
+
+  function automatic logic [7:0] random_byte();
+    return 8'($urandom);
+  endfunction
+
+  task automatic fill_tile(input logic [7:0] value);
+    for (int y = 0; y < 64; y++)
+      for (int x = 0; x < 128; x++)
+        tile_pixel[y][x] = value;
+  endtask
+
+  // Rectangle with random coverage on its border pixels
+  task automatic draw_rectangle(input int x0, input int y0, input int x1, input int y1, input logic [7:0] value, input logic soft_border);
+    for (int y = y0; y <= y1; y++) begin
+      for (int x = x0; x <= x1; x++) begin
+        if (x < 0 || x > 127 || y < 0 || y > 63)
+          continue;
+        if (soft_border && (x == x0 || x == x1 || y == y0 || y == y1))
+          tile_pixel[y][x] = random_byte();
+        else
+          tile_pixel[y][x] = value;
+      end
+    end
+  endtask
+
+  // Rectangle whose coverage stays on its side of threshold 128
+  task automatic draw_box(input int x0, input int y0, input int x1, input int y1);
+    for (int y = y0 - 1; y <= y1 + 1; y++) begin
+      for (int x = x0 - 1; x <= x1 + 1; x++) begin
+        if (x < 0 || x > 127 || y < 0 || y > 63)
+          continue;
+        if (x < x0 || x > x1 || y < y0 || y > y1)
+          tile_pixel[y][x] = 8'($urandom_range(127));
+        else
+          tile_pixel[y][x] = 8'(128 + $urandom_range(127));
+      end
+    end
+  endtask
+
+  task automatic random_rectangles(input int count);
+    for (int i = 0; i < count; i++) begin
+      int x0;
+      int y0;
+      x0 = $urandom_range(140) - 6;
+      y0 = $urandom_range(72) - 4;
+      draw_rectangle(x0, y0, x0 + $urandom_range(30), y0 + $urandom_range(20),
+                     ($urandom_range(3) == 0) ? 8'd0 : 8'd255, $urandom_range(1) == 1);
+    end
+  endtask
+
+  task automatic random_lines(input int count);
+    for (int i = 0; i < count; i++) begin
+      int kind;
+      int position;
+      int width;
+      kind     = $urandom_range(2);
+      position = $urandom_range(127);
+      width    = 1 + $urandom_range(2);
+      if (kind == 0) begin
+        draw_rectangle(0, position % 64, 127, position % 64 + width - 1, 8'd255, 1'b0);
+      end
+      else if (kind == 1) begin
+        draw_rectangle(position, 0, position + width - 1, 63, 8'd255, 1'b0);
+      end
+      else begin
+        for (int y = 0; y < 64; y++)
+          draw_rectangle(position + y, y, position + y + width - 1, y, 8'd255, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic random_noise(input int percent);
+    for (int y = 0; y < 64; y++)
+      for (int x = 0; x < 128; x++)
+        if ($urandom_range(99) < percent)
+          tile_pixel[y][x] = random_byte();
+  endtask
+
+  // Pairs of 2 x 2 blocks on rows 61 to 63, right half, many vertices in the last beat
+  task automatic bottom_comb(input logic [7:0] value);
+    for (int x = 64; x < 126; x += 3) begin
+      tile_pixel[62][x]   = value;
+      tile_pixel[62][x+1] = value;
+      tile_pixel[63][x]   = value;
+      tile_pixel[63][x+1] = value;
+      if (x % 2 == 0) begin
+        tile_pixel[61][x]   = value;
+        tile_pixel[61][x+1] = value;
+      end
+    end
+  endtask
+
+  task automatic random_bias(output logic [255:0] bias);
+    for (int i = 0; i < 8; i++)
+      bias[32*i +: 32] = $urandom;
+  endtask
+
+  // ==========================================================================
+  // Packets
+  // ==========================================================================
+
+  function automatic logic [256:0] beat(input logic [255:0] data, input logic last);
+    return {last, data};
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] data;
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // Tile packet from tile_pixel, with its expectations
+  task automatic send_tile(input logic [255:0] bias);
+    logic [255:0] header;
+    header_t      expected;
+
+    header        = random_data();
+    header[1:0]   = 2'd0;
+    expected.variant   = header[4:2];
+    expected.x         = header[31:16];
+    expected.y         = header[47:32];
+    expected.bias      = bias;
+    expected.threshold = stream_threshold;
+    expect_header.push_back(expected);
+    stream.push_back(beat(header, $urandom_range(1) == 1));
+    stream.push_back(beat(bias, $urandom_range(1) == 1));
+    for (int n = 0; n < 256; n++) begin
+      logic [255:0] data;
+      for (int j = 0; j < 32; j++)
+        data[8*j +: 8] = tile_pixel[n/4][32*(n%4) + j];
+      stream.push_back(beat(data, $urandom_range(7) == 0));
+      expect_pixel.push_back(data);
+    end
+    model_tile(stream_threshold, bias);
+    tiles_generated++;
+  endtask
+
+  task automatic send_patch(input logic [5:0] patch);
+    logic [255:0] header;
+    library_t     expected;
+
+    header       = random_data();
+    header[1:0]  = 2'd1;
+    header[13:8] = patch;
+    stream.push_back(beat(header, $urandom_range(1) == 1));
+    for (int k = 1; k <= 8; k++) begin
+      expected.patch = patch;
+      expected.pair  = 3'(k - 1);
+      expected.data  = random_data();
+      expect_library.push_back(expected);
+      stream.push_back(beat(expected.data, $urandom_range(3) == 0));
+    end
+  endtask
+
+  // Threshold and reserved packets end at the first beat with in_last
+  task automatic send_setting(input logic [1:0] packet_type, input logic [7:0] threshold, input int extra_beats);
+    logic [255:0] header;
+
+    header       = random_data();
+    header[1:0]  = packet_type;
+    header[15:8] = threshold;
+    stream.push_back(beat(header, extra_beats == 0));
+    for (int i = 1; i <= extra_beats; i++)
+      stream.push_back(beat(random_data(), i == extra_beats));
+    if (packet_type == 2'd2)
+      stream_threshold = threshold;
+  endtask
+
+  task automatic random_tile(input int kind);
+    logic [255:0] bias;
+    random_bias(bias);
+    case (kind)
+      0 : fill_tile(8'd0);
+      1 : fill_tile(8'd255);
+      2 : begin
+        fill_tile(8'd0);
+        random_rectangles(1 + $urandom_range(7));
+      end
+      3 : begin
+        fill_tile(8'd0);
+        random_lines(1 + $urandom_range(3));
+      end
+      4 : begin
+        fill_tile(8'd0);
+        random_noise(100);
+      end
+      5 : begin
+        fill_tile(8'd0);
+        random_rectangles(4);
+        random_lines(1);
+        random_noise(3);
+      end
+      default : begin
+        fill_tile(8'd255);
+        random_rectangles(6);
+      end
+    endcase
+    send_tile(bias);
+  endtask
+
+  task automatic random_packet();
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 70)
+      random_tile($urandom_range(6));
+    else if (choice < 80)
+      send_patch(6'($urandom));
+    else if (choice < 92)
+      send_setting(2'd2, random_byte(), ($urandom_range(1) == 1) ? 0 : $urandom_range(3));
+    else
+      send_setting(2'd3, random_byte(), $urandom_range(3));
+  endtask
+
+  // ==========================================================================
+  // Stream driver and neighbour units
+  // ==========================================================================
+
+  int   valid_percent;
+  int   ready_percent;
+  int   idle_percent;
+  int   pop_gap_min;
+  int   pop_gap_max;
+  logic pops_stopped;
+  bit   offered;
+  bit   accepted;
+  int   pop_wait;
+
+  always @(posedge clk) begin
+    accepted <= in_valid && in_ready;
+    if (in_valid && in_ready)
+      void'(stream.pop_front());
+  end
+
+  always @(negedge clk) begin
+    if (stream.size() != 0 && ((offered && !accepted) || $urandom_range(99) < valid_percent)) begin
+      in_valid <= 1'b1;
+      in_last  <= stream[0][256];
+      in_data  <= stream[0][255:0];
+      offered  <= 1'b1;
+    end
+    else begin
+      in_valid <= 1'b0;
+      in_data  <= random_data();
+      in_last  <= 1'($urandom);
+      offered  <= 1'b0;
+    end
+    hdr_ready_buf   <= ($urandom_range(99) < ready_percent);
+    pix_ready_buf   <= ($urandom_range(99) < ready_percent);
+    tiles_idle      <= ($urandom_range(99) < idle_percent);
+    threshold_noise <= random_byte();
+  end
+
+  // Patch engine: pops with a gap, never during reset
+  always @(negedge clk) begin
+    if (pop_wait > 0)
+      pop_wait <= pop_wait - 1;
+    if (vq_head_valid === 1'b1 && rst_n && !rst && !pops_stopped && pop_wait <= 1) begin
+      vq_pop   <= 1'b1;
+      pop_wait <= pop_gap_min + $urandom_range(pop_gap_max - pop_gap_min);
+    end
+    else begin
+      vq_pop <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (rst) begin
+      stream.delete();
+      expect_header.delete();
+      expect_pixel.delete();
+      expect_library.delete();
+      expect_entry.delete();
+      expect_count.delete();
+    end
+    else if (rst_n) begin
+      if ($isunknown({in_ready, hdr_valid, pix_valid, lib_valid, pix_ready_det, hdr_ready_det,
+                      vq_push, vq_push_ready, cnt_valid, vq_head_valid}))
+        fail("control signal unknown");
+
+      if (hdr_fire) begin
+        header_t expected;
+        if (tiles_counted < headers_checked)
+          early_headers++;
+        headers_checked++;
+        last_progress = cycle;
+        if (expect_header.size() == 0) begin
+          fail("unexpected header");
+        end
+        else begin
+          expected = expect_header.pop_front();
+          if ({hdr_variant, hdr_x, hdr_y, hdr_bias, hdr_threshold} !== expected)
+            fail("header fields differ");
+        end
+      end
+
+      if (pix_fire) begin
+        pixel_beats++;
+        last_progress = cycle;
+        if (expect_pixel.size() == 0)
+          fail("unexpected pixel beat");
+        else if (pix_data !== expect_pixel.pop_front())
+          fail("pixel beat differs");
+      end
+
+      if (lib_fire) begin
+        library_t expected;
+        library_beats++;
+        last_progress = cycle;
+        if (expect_library.size() == 0) begin
+          fail("unexpected library beat");
+        end
+        else begin
+          expected = expect_library.pop_front();
+          if ({lib_patch, lib_pair, lib_data} !== expected)
+            fail($sformatf("library beat differs: patch %0d pair %0d, expected %0d %0d",
+                           lib_patch, lib_pair, expected.patch, expected.pair));
+        end
+      end
+
+      if (cnt_valid) begin
+        count_t expected;
+        tiles_counted++;
+        if (!(vq_push && vq_push_ready && (vq_push_entry[32] || vq_push_entry[33])))
+          fail("count pulse without the final entry");
+        if (expect_count.size() == 0) begin
+          fail("unexpected count pulse");
+        end
+        else begin
+          expected = expect_count.pop_front();
+          if ({cnt_applied, cnt_dropped} !== expected)
+            fail($sformatf("counts %0d/%0d, expected %0d/%0d", cnt_applied, cnt_dropped,
+                           expected.applied, expected.dropped));
+        end
+      end
+      if (vq_push && vq_push_ready && (vq_push_entry[32] || vq_push_entry[33]) && !cnt_valid)
+        fail("final entry without a count pulse");
+
+      if (vq_pop) begin
+        last_progress = cycle;
+        entries_checked++;
+        if (expect_entry.size() == 0)
+          fail("unexpected queue entry");
+        else if (vq_head_entry !== expect_entry[0])
+          fail($sformatf("entry %h, expected %h", vq_head_entry, expect_entry[0]));
+        if (expect_entry.size() != 0)
+          void'(expect_entry.pop_front());
+      end
+
+      if (pix_valid && !pix_ready_det)
+        stall_cycles++;
+    end
+  end
+
+  // Internal reset follows the pin by four edges
+  bit [3:0]   pin_history;
+  int         reset_edges_checked;
+
+  always @(posedge clk) begin
+    if (cycle >= 4) begin
+      reset_edges_checked++;
+      if (rst !== ~pin_history[3])
+        fail("internal reset does not follow the pin by four cycles");
+    end
+    pin_history <= {pin_history[2:0], rst_n};
+  end
+
+  // No transfer from the cycle the pin falls until the internal reset ends
+  always @(posedge clk) begin
+    if ((!rst_n || rst) && in_ready !== 1'b0)
+      fail("in_ready high during reset");
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  task automatic wait_drained(input int limit);
+    while (stream.size() != 0 || expect_entry.size() != 0 || expect_count.size() != 0) begin
+      @(posedge clk);
+      if (cycle - last_progress > limit) begin
+        fail($sformatf("no progress: %0d beats, %0d entries, %0d counts left",
+                       stream.size(), expect_entry.size(), expect_count.size()));
+        $fatal(1, "stalled");
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic pulse_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic knobs(input int valid, input int ready, input int idle, input int gap_min, input int gap_max);
+    valid_percent = valid;
+    ready_percent = ready;
+    idle_percent  = idle;
+    pop_gap_min   = gap_min;
+    pop_gap_max   = gap_max;
+  endtask
+
+  int seed;
+  int random_packets;
+  int first_header;
+  int interval_headers;
+  int interval_entries;
+  int ready_cycle;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("packets=%d", random_packets))
+      random_packets = 120;
+    void'($urandom(seed));
+
+    scan_en          = 1'b0;
+    rst_n            = 1'b0;
+    pops_stopped     = 1'b0;
+    stream_threshold = 8'd128;
+    knobs(100, 100, 100, 8, 8);
+
+    // Reset from power-up
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    ready_cycle = cycle;
+    while (in_ready !== 1'b1)
+      @(posedge clk);
+    if (cycle - ready_cycle > 8)
+      fail($sformatf("in_ready rose %0d cycles after reset", cycle - ready_cycle));
+
+    // ------------------------------------------------------------------------
+    // Random packets with random stalls on every side
+    // ------------------------------------------------------------------------
+    knobs(80, 70, 60, 1, 12);
+    for (int i = 0; i < random_packets; i++)
+      random_packet();
+    wait_drained(20000);
+    $display("random packets: %0d tiles, %0d entries, %0d library beats", tiles_generated, entries_checked, library_beats);
+
+    // ------------------------------------------------------------------------
+    // Back-to-back tiles with their own maps and thresholds
+    // ------------------------------------------------------------------------
+    knobs(100, 100, 100, 8, 8);
+    early_headers = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [255:0] bias;
+      fill_tile(8'd0);
+      bottom_comb((i < 4 && i % 2 == 0) ? 8'd150 : 8'd250);
+      random_bias(bias);
+      if (i < 4)
+        send_setting(2'd2, (i % 2 == 0) ? 8'd100 : 8'd200, 0);
+      else
+        stream_threshold = 8'd200;
+      send_tile(bias);
+    end
+    wait_drained(20000);
+    $display("back-to-back tiles: %0d headers taken before the previous tile's final entry", early_headers);
+    if (early_headers < 6)
+      fail("back-to-back case did not overlap the tiles");
+
+    // ------------------------------------------------------------------------
+    // Dense tiles into a full queue, then a drop count
+    // ------------------------------------------------------------------------
+    knobs(100, 100, 100, 8, 8);
+    pops_stopped = 1'b1;
+    send_setting(2'd2, 8'd128, 0);
+    for (int i = 0; i < 4; i++)
+      random_tile(4);
+    repeat (6000) @(posedge clk);
+    if (vq_push_ready !== 1'b0)
+      fail("queue did not fill");
+    pops_stopped = 1'b0;
+    wait_drained(20000);
+
+    // ------------------------------------------------------------------------
+    // Reset in the middle of a tile, then one tile at threshold 128
+    // ------------------------------------------------------------------------
+    knobs(100, 90, 100, 4, 10);
+    for (int i = 0; i < 3; i++)
+      random_tile(5);
+    while (pixel_beats % 256 != 100)
+      @(posedge clk);
+    pulse_reset(16);
+    ready_cycle = cycle;
+    while (rst !== 1'b1)
+      @(posedge clk);
+    stream_threshold = 8'd128;
+    while (in_ready !== 1'b1)
+      @(posedge clk);
+    if (cycle - ready_cycle > 8)
+      fail($sformatf("in_ready rose %0d cycles after reset", cycle - ready_cycle));
+    random_tile(2);
+    send_patch(6'd5);
+    random_tile(5);
+    wait_drained(20000);
+
+    // ------------------------------------------------------------------------
+    // Sustained rate with sparse vertices
+    // ------------------------------------------------------------------------
+    knobs(100, 100, 100, 8, 8);
+    send_setting(2'd2, 8'd128, 0);
+    interval_entries = expect_entry.size() + entries_checked;
+    for (int i = 0; i < 8; i++) begin
+      logic [255:0] bias;
+      fill_tile(8'd0);
+      for (int r = 0; r < 8; r++)
+        draw_box(16 * r + 2 + i % 4, 3 + 9 * (r % 4) + i % 3, 16 * r + 9 + i % 4, 12 + 9 * (r % 4) + i);
+      random_bias(bias);
+      send_tile(bias);
+    end
+    stall_cycles     = 0;
+    interval_entries = expect_entry.size() + entries_checked - interval_entries;
+    first_header     = -1;
+    interval_headers = headers_checked;
+    while (headers_checked < interval_headers + 8) begin
+      @(posedge clk);
+      if (hdr_fire && first_header < 0)
+        first_header = cycle;
+    end
+    $display("sustained rate: %0d cycles for 7 tiles, %0d pixel stall cycles, %0d vertices a tile",
+             cycle - first_header, stall_cycles, interval_entries / 8);
+    if (cycle - first_header > 7 * 259)
+      fail("input and detector slower than one beat a cycle");
+    wait_drained(20000);
+
+    $display("tiles %0d, counts %0d, entries %0d, markers %0d, capped tiles %0d, most dropped %0d",
+             tiles_generated, tiles_counted, entries_checked, markers_checked, capped_tiles, most_dropped);
+    if (errors != 0)
+      $fatal(1, "FAIL: %0d errors", errors);
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
