@@ -1,0 +1,336 @@
+# ============================================================================
+# cbr_model.py : bit-exact reference model of the renderer
+# ============================================================================
+
+from dataclasses import dataclass
+
+import numpy as np
+
+# ============================================================================
+# Sizes and packet types
+# ============================================================================
+
+TILE_WIDTH      = 128
+TILE_HEIGHT     = 64
+PATCH_SIZE      = 16
+PATCH_COUNT     = 64
+APPLIED_LIMIT   = 255
+RESET_THRESHOLD = 128
+
+TYPE_TILE       = 0
+TYPE_PATCH      = 1
+TYPE_THRESHOLD  = 2
+TYPE_RESERVED   = 3
+
+TILE_BEATS      = 258
+PATCH_BEATS     = 9
+OUTPUT_BEATS    = 257
+
+BEAT_MASK       = (1 << 256) - 1
+
+
+@dataclass(frozen=True)
+class Vertex:
+    x: int
+    y: int
+    cls: int
+    fx: int
+    fy: int
+    gain: int
+
+    @property
+    def concave(self):
+        return self.cls >> 2
+
+
+@dataclass
+class TileResult:
+    variant: int
+    x: int
+    y: int
+    pixels: np.ndarray
+    vertices: list
+    applied: int
+    dropped: int
+
+
+class UndefinedPatch(Exception):
+    pass
+
+
+# ============================================================================
+# Field packing
+# ============================================================================
+
+def pack_bytes(values):
+    word = 0
+    for index, value in enumerate(values):
+        word |= (int(value) & 0xFF) << (8 * index)
+    return word
+
+
+def unpack_bytes(word, count=32):
+    return [(word >> (8 * index)) & 0xFF for index in range(count)]
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value >= 128 else value
+
+
+# ============================================================================
+# Vertex detection
+# ============================================================================
+
+def region_gain(bias, x, y):
+    return bias[8 * (y // 16) + (x // 16)]
+
+
+def find_vertices(pixels, threshold, bias):
+    """Every vertex of a tile in raster order, before the 255 cap."""
+    coverage = np.asarray(pixels, dtype=np.int64)
+    inside = coverage >= threshold
+
+    def bit(dx, dy):
+        return inside[1 + dy:TILE_HEIGHT - 1 + dy, 1 + dx:TILE_WIDTH - 1 + dx]
+
+    centre = bit(0, 0)
+    found = np.zeros(centre.shape, dtype=bool)
+    classes = np.zeros(centre.shape, dtype=np.int64)
+
+    for ox in (0, 1):
+        for oy in (0, 1):
+            dx = 1 if ox else -1
+            dy = 1 if oy else -1
+            h_near = bit(dx, 0)
+            h_far = bit(-dx, 0)
+            v_near = bit(0, dy)
+            v_far = bit(0, -dy)
+            d_near = bit(dx, dy)
+            d_far = bit(-dx, -dy)
+            d_side_x = bit(dx, -dy)
+            d_side_y = bit(-dx, dy)
+
+            convex = centre & ~v_near & ~h_near & v_far & h_far & d_far
+            concave = (centre & v_near & h_near & v_far & h_far
+                       & ~d_near & d_far & d_side_x & d_side_y)
+
+            assert not (found & (convex | concave)).any()
+            assert not (convex & concave).any()
+            found |= convex | concave
+            classes[convex] = (oy << 1) | ox
+            classes[concave] = 4 | (oy << 1) | ox
+
+    vertices = []
+    for row, col in zip(*np.nonzero(found)):
+        x = int(col) + 1
+        y = int(row) + 1
+        cls = int(classes[row, col])
+        ox = cls & 1
+        oy = (cls >> 1) & 1
+        concave = cls >> 2
+        if oy == concave:
+            fx = int(coverage[y + 1, x]) >> 4
+        else:
+            fx = int(coverage[y - 1, x]) >> 4
+        if ox == concave:
+            fy = int(coverage[y, x + 1]) >> 4
+        else:
+            fy = int(coverage[y, x - 1]) >> 4
+        vertices.append(Vertex(x, y, cls, fx, fy, region_gain(bias, x, y)))
+    return vertices
+
+
+# ============================================================================
+# Patch arithmetic
+# ============================================================================
+
+def clean_patch(rows):
+    """Patch as stored: signed 8-bit, row 15 and column 15 zero."""
+    patch = np.array([[signed8(value) for value in row] for row in rows], dtype=np.int64)
+    assert patch.shape == (PATCH_SIZE, PATCH_SIZE)
+    patch[PATCH_SIZE - 1, :] = 0
+    patch[:, PATCH_SIZE - 1] = 0
+    return patch
+
+
+def patch_delta(patch, fx, fy, gain):
+    """d(r, c) of one vertex, exactly as the arithmetic is specified."""
+    p = np.asarray(patch, dtype=np.int64)
+    left = np.zeros_like(p)
+    left[:, 1:] = p[:, :-1]
+    h = (16 - fx) * p + fx * left
+
+    above = np.zeros_like(h)
+    above[1:, :] = h[:-1, :]
+    v = (16 - fy) * h + fy * above
+
+    s = gain * v
+    return (s + 16384) >> 15
+
+
+def apply_vertex(pixels, vertex, patch):
+    delta = patch_delta(patch, vertex.fx, vertex.fy, vertex.gain)
+    if vertex.concave:
+        sign = 1
+    else:
+        sign = -1
+    for r in range(PATCH_SIZE):
+        y = vertex.y - 8 + r
+        if y < 0 or y >= TILE_HEIGHT:
+            continue
+        for c in range(PATCH_SIZE):
+            x = vertex.x - 8 + c
+            if x < 0 or x >= TILE_WIDTH:
+                continue
+            value = int(pixels[y, x]) + sign * int(delta[r, c])
+            pixels[y, x] = min(255, max(0, value))
+
+
+def render_tile(pixels, threshold, bias, variant, library):
+    """Detection and sequential patching of one tile."""
+    vertices = find_vertices(pixels, threshold, bias)
+    applied = vertices[:APPLIED_LIMIT]
+    result = np.array(pixels, dtype=np.int64).copy()
+    for vertex in applied:
+        index = 8 * vertex.cls + variant
+        patch = library[index]
+        if patch is None:
+            raise UndefinedPatch(f"vertex at ({vertex.x}, {vertex.y}) uses patch {index}, which is not loaded")
+        apply_vertex(result, vertex, patch)
+    return result, vertices, len(applied), len(vertices) - len(applied)
+
+
+# ============================================================================
+# Packet building
+# ============================================================================
+
+def tile_header(variant, x, y, extra=0):
+    return (TYPE_TILE | (variant & 7) << 2 | (x & 0xFFFF) << 16 | (y & 0xFFFF) << 32 | extra) & BEAT_MASK
+
+
+def tile_packet(variant, x, y, bias, pixels, lasts=None, extra=0):
+    """258 beats of (data, last). lasts gives in_last of each beat, which a tile ignores."""
+    pixels = np.asarray(pixels)
+    assert pixels.shape == (TILE_HEIGHT, TILE_WIDTH)
+    assert len(bias) == 32
+    beats = [tile_header(variant, x, y, extra), pack_bytes(bias)]
+    for n in range(256):
+        row = n // 4
+        col = 32 * (n % 4)
+        beats.append(pack_bytes(pixels[row, col:col + 32]))
+    if lasts is None:
+        lasts = [0] * TILE_BEATS
+    return list(zip(beats, lasts))
+
+
+def patch_packet(index, rows, lasts=None, extra=0):
+    """9 beats of (data, last); rows are 16 x 16 bytes, rows and columns 15 included as sent."""
+    header = (TYPE_PATCH | (index & 63) << 8 | extra) & BEAT_MASK
+    beats = [header]
+    for k in range(1, 9):
+        even = pack_bytes(rows[2 * k - 2])
+        odd = pack_bytes(rows[2 * k - 1])
+        beats.append(even | odd << 128)
+    if lasts is None:
+        lasts = [0] * PATCH_BEATS
+    return list(zip(beats, lasts))
+
+
+def threshold_packet(value, payload=(), extra=0):
+    """Header, then payload beats; in_last on the final beat."""
+    header = TYPE_THRESHOLD | (value & 0xFF) << 8 | (extra & ~0xFF03)
+    beats = [header, *payload]
+    return [(data & BEAT_MASK, int(index == len(beats) - 1)) for index, data in enumerate(beats)]
+
+
+def reserved_packet(header_extra=0, payload=()):
+    header = TYPE_RESERVED | (header_extra & ~3)
+    beats = [header, *payload]
+    return [(data & BEAT_MASK, int(index == len(beats) - 1)) for index, data in enumerate(beats)]
+
+
+def output_header(variant, x, y, applied, dropped):
+    return (variant & 7) << 2 | (x & 0xFFFF) << 16 | (y & 0xFFFF) << 32 | (applied & 0xFF) << 48 | (dropped & 0xFFFF) << 64
+
+
+def output_beats(result):
+    beats = [(output_header(result.variant, result.x, result.y, result.applied, result.dropped), 0)]
+    for n in range(256):
+        row = n // 4
+        col = 32 * (n % 4)
+        beats.append((pack_bytes(result.pixels[row, col:col + 32]), int(n == 255)))
+    return beats
+
+
+# ============================================================================
+# Renderer
+# ============================================================================
+
+class Renderer:
+    """The block as seen at its ports: packets in, tiles out, in stream order."""
+
+    def __init__(self):
+        self.library = [None] * PATCH_COUNT
+        self.threshold = RESET_THRESHOLD
+        self.packet = []
+        self.results = []
+        self.loads = []
+
+    def reset(self):
+        """Threshold back to 128; a patch load in progress leaves its patch undefined."""
+        if self.packet and (self.packet[0][0] & 3) == TYPE_PATCH:
+            self.library[(self.packet[0][0] >> 8) & 63] = None
+        self.packet = []
+        self.threshold = RESET_THRESHOLD
+
+    def push(self, data, last):
+        """One input beat; returns the output beats that it completes."""
+        self.packet.append((data, last))
+        kind = self.packet[0][0] & 3
+        if kind == TYPE_TILE:
+            if len(self.packet) < TILE_BEATS:
+                return []
+            return self.finish_tile()
+        if kind == TYPE_PATCH:
+            if len(self.packet) == PATCH_BEATS:
+                self.finish_patch()
+            return []
+        if last:
+            if kind == TYPE_THRESHOLD:
+                self.threshold = (self.packet[0][0] >> 8) & 0xFF
+            self.packet = []
+        return []
+
+    def run(self, beats):
+        out = []
+        for data, last in beats:
+            out.extend(self.push(data, last))
+        return out
+
+    def finish_patch(self):
+        index = (self.packet[0][0] >> 8) & 63
+        rows = []
+        for data, _ in self.packet[1:]:
+            rows.append(unpack_bytes(data & ((1 << 128) - 1), 16))
+            rows.append(unpack_bytes(data >> 128, 16))
+        self.library[index] = clean_patch(rows)
+        self.loads.append((index, len(self.results)))
+        self.packet = []
+
+    def finish_tile(self):
+        header = self.packet[0][0]
+        variant = (header >> 2) & 7
+        x = (header >> 16) & 0xFFFF
+        y = (header >> 32) & 0xFFFF
+        bias = unpack_bytes(self.packet[1][0])
+        pixels = np.zeros((TILE_HEIGHT, TILE_WIDTH), dtype=np.int64)
+        for n, (data, _) in enumerate(self.packet[2:]):
+            row = n // 4
+            col = 32 * (n % 4)
+            pixels[row, col:col + 32] = unpack_bytes(data)
+        self.packet = []
+        result_pixels, vertices, applied, dropped = render_tile(pixels, self.threshold, bias, variant, self.library)
+        result = TileResult(variant, x, y, result_pixels, vertices, applied, dropped)
+        self.results.append(result)
+        return output_beats(result)
