@@ -1,0 +1,22 @@
+# ============================================================================
+# tools.mk : synthesis and layout tool commands
+# ============================================================================
+
+THREADS ?= 6
+
+# ---------------------------------------------------------------------------
+# Synthesis: gatesyn
+# ---------------------------------------------------------------------------
+
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ---------------------------------------------------------------------------
+# Place and route: laypnr
+# ---------------------------------------------------------------------------
+
+PNR           := laypnr
+PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null | head -n 1)
+PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
