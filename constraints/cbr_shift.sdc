@@ -1,0 +1,83 @@
+# ============================================================================
+# cbr_shift.sdc : scan shift mode, 200 MHz shift clock
+# ============================================================================
+
+set period 5000
+
+# ---------------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------------
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Scan shift holds scan_en high, which selects the scan inputs of the flops
+# and forces the macro enables off.
+set_case_analysis 1 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# SRAM macros have a typical view only
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ---------------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set port_budget [expr {0.4 * $period}]
+
+# ---------------------------------------------------------------------------
+# North interface: input stream from the rasterizer
+# ---------------------------------------------------------------------------
+
+set north_inputs  [get_ports {in_valid in_data[*] in_last}]
+set north_outputs [get_ports in_ready]
+
+set_input_delay  {*}$outside -max $port_budget $north_inputs
+set_input_delay  {*}$outside -min 0            $north_inputs
+set_output_delay {*}$outside -max $port_budget $north_outputs
+set_output_delay {*}$outside -min 0            $north_outputs
+
+# ---------------------------------------------------------------------------
+# South interface: output stream to the comparator
+# ---------------------------------------------------------------------------
+
+set south_inputs  [get_ports out_ready]
+set south_outputs [get_ports {out_valid out_data[*] out_last}]
+
+set_input_delay  {*}$outside -max $port_budget $south_inputs
+set_input_delay  {*}$outside -min 0            $south_inputs
+set_output_delay {*}$outside -max $port_budget $south_outputs
+set_output_delay {*}$outside -min 0            $south_outputs
+
+# ---------------------------------------------------------------------------
+# West interface: reset and test pins
+# ---------------------------------------------------------------------------
+
+set west_inputs  [get_ports {rst_n scan_en scan_in[*]}]
+set west_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$outside -max $port_budget $west_inputs
+set_input_delay  {*}$outside -min 0            $west_inputs
+set_output_delay {*}$outside -max $port_budget $west_outputs
+set_output_delay {*}$outside -min 0            $west_outputs

@@ -1,0 +1,271 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, taps and pins of the cbr level
+# ============================================================================
+
+source flow/settings.tcl
+set_thread_count $threads
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $liberty_slow {
+  read_liberty $lib
+}
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_func
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Scan flops are larger than the flops they replace; count them as placed
+set swap_growth {}
+foreach {plain scan} $scan_swap {
+  set plain_master [[ord::get_db] findMaster $plain]
+  set scan_master  [[ord::get_db] findMaster $scan]
+  dict set swap_growth $plain [expr {[master_area $scan_master] - [master_area $plain_master]}]
+}
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $swap_growth [$master getName]]} {
+    set cell_area [expr {$cell_area + [dict get $swap_growth [$master getName]]}]
+  }
+}
+
+set floor_height [expr {$floor_rows * $row_height}]
+set floor_area   [expr {$floor_height * $floor_height * $core_aspect}]
+set placed_area  [expr {$cell_area * $placed_growth}]
+set needed_area  [expr {($placed_area + $macro_area) / $util_ceiling}]
+
+set core_rows $floor_rows
+if {$needed_area > $floor_area} {
+  set core_rows [expr {int(ceil($floor_rows * sqrt($needed_area / $floor_area)))}]
+}
+set core_height [expr {$core_rows * $row_height}]
+set core_sites  [expr {int(round($core_height * $core_aspect / $site_width))}]
+set core_width  [expr {$core_sites * $site_width}]
+set scale       [expr {$core_width / $floor_width}]
+
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx  [expr {$core_urx + $margin_x}]
+set die_ury  [expr {$core_ury + $margin_y}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_urx $die_ury] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury] \
+  -site      $site
+source $platform_tracks
+
+set outline [open $report_dir/floorplan_outline.txt w]
+puts $outline [format "cell_area_um2     %.1f" $cell_area]
+puts $outline [format "placed_area_um2   %.1f" $placed_area]
+puts $outline [format "macro_area_um2    %.1f" $macro_area]
+puts $outline [format "core_rows         %d" $core_rows]
+puts $outline [format "core_um           %.3f x %.3f" $core_width $core_height]
+puts $outline [format "die_um            %.3f x %.3f" $die_urx $die_ury]
+puts $outline [format "utilization_pct   %.1f" [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
+close $outline
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Region edges in core coordinates, scaled with the core width
+proc region_x {edge} {
+  expr {$::core_llx + $edge * $::scale}
+}
+
+proc snap_site {x} {
+  set offset [expr {$x - $::core_llx}]
+  expr {$::core_llx + round($offset / $::site_width) * $::site_width}
+}
+
+proc find_macros {master_name pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set name [$inst getName]
+    set indices [lrange [regexp -inline -- $pattern $name] 1 end]
+    if {![llength $indices]} {
+      error "macro $name of $master_name does not match its name pattern"
+    }
+    lappend found [list {*}$indices $inst]
+  }
+  return $found
+}
+
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Vertex queue: two banks stacked at the east end of the input region, pins west
+set queue_macros [find_macros $queue_master $queue_pattern]
+if {[llength $queue_macros] != 2} {
+  error "expected 2 $queue_master macros, found [llength $queue_macros]"
+}
+foreach entry $queue_macros {
+  lassign $entry bank inst
+  set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+  set x [snap_site [expr {[region_x [lindex $region_input 1]] - $width - $macro_halo}]]
+  if {$bank == 0} {
+    put_macro $inst $x $core_lly R0
+  } else {
+    put_macro $inst $x [expr {$core_ury - $height}] MX
+  }
+}
+
+# Tile buffers: buffer 0 flush with the north edge, buffer 1 with the south
+# edge. Row banks 0 and 1 of one column bank face each other over a channel.
+set tile_macros [find_macros $tile_master $tile_pattern]
+if {[llength $tile_macros] != 16} {
+  error "expected 16 $tile_master macros, found [llength $tile_macros]"
+}
+set tile_master_obj [[ord::get_db] findMaster $tile_master]
+set tile_width  [expr {[$tile_master_obj getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master_obj getHeight] / double($dbu)}]
+set bank_x0     [region_x [lindex $region_bank 0]]
+set bank_x1     [region_x [lindex $region_bank 1]]
+set tile_channel [expr {($bank_x1 - $bank_x0 - 8 * $tile_width - 3 * $macro_back_gap) / 4}]
+
+foreach entry $tile_macros {
+  lassign $entry buffer row column inst
+  set pair_x [expr {$bank_x0 + $column * (2 * $tile_width + $tile_channel + $macro_back_gap)}]
+  if {$row == 0} {
+    set x [snap_site $pair_x]
+  } else {
+    set x [snap_site [expr {$pair_x + $tile_width + $tile_channel}]]
+  }
+  if {$buffer == 0} {
+    set y      [expr {$core_ury - $tile_height}]
+    set orient [expr {$row == 0 ? "R180" : "MX"}]
+  } else {
+    set y      $core_lly
+    set orient [expr {$row == 0 ? "MY" : "R0"}]
+  }
+  put_macro $inst $x $y $orient
+}
+
+# Patch library: two facing pairs, each of an even-row and an odd-row macro
+set library_macros [find_macros $library_master $library_pattern]
+if {[llength $library_macros] != 4} {
+  error "expected 4 $library_master macros, found [llength $library_macros]"
+}
+set library_master_obj [[ord::get_db] findMaster $library_master]
+set library_width [expr {[$library_master_obj getWidth] / double($dbu)}]
+set library_x0    [region_x [lindex $region_library 0]]
+set library_channel [expr {($core_urx - $library_x0 - 4 * $library_width - $macro_back_gap) / 2}]
+
+foreach entry $library_macros {
+  lassign $entry index inst
+  set pair [expr {$index % 2}]
+  set pair_x [expr {$library_x0 + $pair * (2 * $library_width + $library_channel + $macro_back_gap)}]
+  if {$index < 2} {
+    put_macro $inst [snap_site $pair_x] $core_lly MY
+  } else {
+    put_macro $inst [snap_site [expr {$pair_x + $library_width + $library_channel}]] $core_lly R0
+  }
+}
+
+set macro_report [open $report_dir/floorplan_macros.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  puts $macro_report [format "%-60s %-20s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $macro_report
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_cell \
+  -endcap_master  $tap_cell \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+set near_names {}
+foreach {name edge from to} $near_pins {
+  lappend near_names $name
+}
+
+proc without {names excluded} {
+  lmap name $names {
+    if {$name in $excluded} continue
+    set name
+  }
+}
+
+set north_pins [without [port_names in_*] $near_names]
+set south_pins [without [port_names out_*] $near_names]
+set west_pins  [without [concat [port_names clk] [port_names rst_n] [port_names scan_*]] $near_names]
+
+set north_region [format "top:%.3f-%.3f" [region_x [lindex $region_input 0]] [region_x [lindex $region_bank 1]]]
+set south_region [format "bottom:%.3f-%.3f" [region_x [lindex $region_bank 0]] [region_x [lindex $region_bank 1]]]
+
+set_io_pin_constraint -pin_names $north_pins -region $north_region
+set_io_pin_constraint -pin_names $south_pins -region $south_region
+set_io_pin_constraint -pin_names $west_pins  -region left:*
+
+foreach {name edge from to} $near_pins {
+  if {$edge eq "left"} {
+    set span [format "%.3f-%.3f" [expr {$core_lly + $from}] [expr {$core_lly + $to}]]
+  } else {
+    set span [format "%.3f-%.3f" [region_x $from] [region_x $to]]
+  }
+  set_io_pin_constraint -pin_names [list $name] -region $edge:$span
+}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# ---------------------------------------------------------------------------
+# Save
+# ---------------------------------------------------------------------------
+
+write_db  $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,123 @@
+# ============================================================================
+# settings.tcl : layout settings of the cbr level, by stage
+# ============================================================================
+
+source build/platform/platform.tcl
+
+# ---------------------------------------------------------------------------
+# Common
+# ---------------------------------------------------------------------------
+
+set design        cbr
+set build_dir     build/cbr
+set report_dir    build/cbr/reports
+set threads       6
+set netlist       build/cbr/synth.v
+set sdc_func      constraints/cbr_func.sdc
+set sdc_shift     constraints/cbr_shift.sdc
+
+set liberty_slow  $platform_liberty_slow
+set lefs          [concat [list $platform_tech_lef] $platform_cell_lefs $platform_macro_lefs]
+
+set site          $platform_site
+set site_width    0.054
+set row_height    0.270
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Core floor: 312 rows at 5:1, grown only past 62% of (cells + macros)
+set floor_rows        312
+set core_aspect       5.0
+set util_ceiling      0.62
+
+# Taps, port buffers and repair add about 7% to the netlist's cell area
+set placed_growth     1.07
+
+# Die margins keep the die at 5:1 as well
+set margin_x          2.700
+set margin_y          0.540
+
+# Regions from west to east on the 421.2 um floor, scaled with the core width
+set floor_width       421.2
+set region_entry      {0.0   15.0}
+set region_input      {15.0  70.0}
+set region_bank       {70.0  195.0}
+set region_lanes      {195.0 345.0}
+set region_library    {345.0 421.2}
+
+# Macro masters and the indices in their instance names
+set tile_master       fakeregfile_128x64
+set tile_pattern      {g_buffer\D*(\d+)\D.*g_row\D*(\d+)\D.*g_col\D*(\d+)\D.*u_ram\W+u_macro$}
+set library_master    fakeram_256x128
+set library_pattern   {u_patch\W.*g_lib\D*(\d+)\D.*u_ram\W+u_macro$}
+set queue_master      fakeram7_256x34
+set queue_pattern     {u_vqueue\W.*g_bank\D*(\d+)\D.*u_ram\W+u_macro$}
+
+# Keep-out around macros, and the gap between macro backs
+set macro_halo        1.0
+set macro_back_gap    0.5
+
+set tap_cell          $platform_tap_cell
+set tap_distance      25
+
+# Reset reaches in_ready and out_valid through gates alone: these three pins
+# stand at the near ends of their edges, in floor coordinates along the edge
+set near_pins {
+  rst_n     left    4.0   6.0
+  in_ready  top     15.0  16.0
+  out_valid bottom  70.0  71.0
+}
+
+set pin_layer_h       M4
+set pin_layer_v       M5
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set rail_width        0.018
+set m5_width          0.120
+set m5_spacing        0.072
+set m5_pitch          5.400
+set m5_offset         0.300
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_pitch          5.400
+set m6_offset         0.513
+set m7_width          0.544
+set m7_spacing        0.384
+set m7_pitch          10.800
+set m7_offset         2.000
+set m6_m7_cut_pitch   {0.34 0.08}
+set macro_m5_pitch    2.160
+set macro_m5_offset   1.000
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# Plain flop to scan flop, same drive and flavour
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set scan_enable_port  scan_en
+set scan_chains       16
+set scan_exclude      {^u_reset\W+u_sync\W+stage[12](\W|$)}
+set scan_exclude_count 2
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set place_density     0.68
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ICG* DHL* DLL*}
+set path_count        10

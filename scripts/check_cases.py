@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_cases.py : platform and floorplan checks run on bad inputs
+# ============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CASES = Path("tests/cases")
+WORK = Path("build/cbr/check_cases")
+PLATFORM = Path("build/platform")
+
+
+def run(command):
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def insert_before_end(text, addition):
+    at = text.rindex("END LIBRARY")
+    return text[:at] + addition + text[at:]
+
+
+def replace_block(text, name, block):
+    pattern = re.compile(r"^LAYER %s\s*$.*?^END %s\s*$\n" % (name, name), re.M | re.S)
+    if not pattern.search(text):
+        raise RuntimeError("layer %s not found in the derived LEF" % name)
+    return pattern.sub(lambda match: block, text, count=1)
+
+
+def platform_cases():
+    lef = (PLATFORM / "tech.lef").read_text()
+    tracks = (PLATFORM / "make_tracks.tcl").read_text()
+    rules = (PLATFORM / "rcx_patterns.rules").read_text()
+    bad_rules = rules + (CASES / "platform_rules_m9.txt").read_text()
+
+    files = {
+        "keeps_m8.lef": insert_before_end(lef, (CASES / "platform_keeps_m8.lef").read_text()),
+        "m7_changed.lef": replace_block(lef, "M7", (CASES / "platform_m7_changed.lef").read_text()),
+        "tracks_m8.tcl": tracks + (CASES / "platform_tracks_m8.tcl").read_text(),
+        "rules_m9.rules": bad_rules,
+    }
+    for name, text in files.items():
+        (WORK / name).write_text(text)
+
+    check = [sys.executable, "scripts/platform.py", "check", "--out", str(PLATFORM)]
+    return [
+        ("derived platform passes", check, 0, "PASS"),
+        ("technology LEF that keeps M8", check + ["--lef", str(WORK / "keeps_m8.lef")], 1,
+         "still defines layer M8"),
+        ("technology LEF with M7 changed", check + ["--lef", str(WORK / "m7_changed.lef")], 1,
+         "LAYER M7 differs from the kit's"),
+        ("tracks that name M8", check + ["--tracks", str(WORK / "tracks_m8.tcl")], 1,
+         "track definitions line .* still names a removed layer"),
+        ("extraction rules that keep M9", check + ["--rules", str(WORK / "rules_m9.rules")], 1,
+         "extraction rules still hold 'Metal 9 OVER 7'"),
+    ]
+
+
+def floorplan_cases():
+    check = [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "floorplan_bad.def")]
+    expected = [
+        ("macro turned by 90 degrees", r"FAIL  macros .* turned by 90 degrees"),
+        ("cell in a keep-out", r"FAIL  keep-outs .* keep_out_violator"),
+        ("input pin on the south edge", r"FAIL  pin sides .* in_valid is on the south edge"),
+        ("flop left unscanned", r"FAIL  scan flops .* not scan flops"),
+        ("track on M8", r"FAIL  routing layers the layout uses M8"),
+    ]
+    return [("bad floorplan, %s" % title, check, 1, pattern) for title, pattern in expected]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
+    parser.add_argument("group", choices=["platform", "floorplan"])
+    args = parser.parse_args()
+
+    WORK.mkdir(parents=True, exist_ok=True)
+    cases = platform_cases() if args.group == "platform" else floorplan_cases()
+
+    passed = failed = 0
+    for title, command, code, pattern in cases:
+        status, output = run(command)
+        if status == code and re.search(pattern, output):
+            passed += 1
+            print("ok    %s (exit %d)" % (title, status))
+        else:
+            failed += 1
+            print("MISS  %s: exit %d, expected %d and /%s/" % (title, status, code, pattern))
+            print("      " + "\n      ".join(output.strip().splitlines()[-5:]))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
