@@ -315,10 +315,14 @@ from 0 to 7, is written into the tile buffer 13 + k cycles after the vertex
 is popped from the queue. The engine releases a tile's buffer for draining
 one cycle after the last write of its last vertex, or one cycle after it pops
 the queue entry of a tile with no vertex. The pop-to-write interval of 13
-cycles is held to the specification's bound of 14. Because the release of a
-tile with one vertex comes 20 cycles after that vertex's pop, and the release
-of an empty tile one cycle after its pop, the interval is seen at the ports
-as the difference of their latencies less 7.
+cycles is held to the specification's bound of 14. The release of a tile
+with one vertex comes 21 cycles after that vertex's pop, and the release of
+an empty tile one cycle after its pop. The interval is therefore seen at the
+ports as the difference of their latencies less 7.
+
+Releases may come out of tile order, for example when an empty tile follows
+a tile with vertices. The tile buffer still drains tiles in arrival order.
+A queue marker takes a pop slot of 8 cycles, like a vertex.
 
 6. Reset
 ========

@@ -1,0 +1,208 @@
+================================
+CBR renderer: interface reference
+================================
+
+1. Ports
+========
+
+The block has one clock, ``clk``, and every port is sampled or driven on its
+rising edge. The table below gives each port with its timing budget in the
+functional mode, counted from the mean clock arrival at the registers.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Budget
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - 689.6 ps period
+     - Core clock, or the 200 MHz shift clock in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - 40% of the period
+     - Reset, active low, minimum 16 cycles
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - 40% of the period
+     - Scan shift enable, 0 in functional operation
+   * - ``scan_in[15:0]``
+     - in
+     - 16
+     - west
+     - 40% of the period
+     - Scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - 16
+     - west
+     - 40% of the period
+     - Scan chain outputs
+   * - ``in_valid``
+     - in
+     - 1
+     - north
+     - 270 ps
+     - Input beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - north
+     - 270 ps
+     - Input beat accepted at this edge if ``in_valid`` is high
+   * - ``in_data[255:0]``
+     - in
+     - 256
+     - north
+     - 270 ps
+     - Input beat
+   * - ``in_last``
+     - in
+     - 1
+     - north
+     - 270 ps
+     - Last beat of a threshold or reserved packet
+   * - ``out_valid``
+     - out
+     - 1
+     - south
+     - 300 ps
+     - Output beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - south
+     - 300 ps
+     - Output beat taken at this edge if ``out_valid`` is high
+   * - ``out_data[255:0]``
+     - out
+     - 256
+     - south
+     - 300 ps
+     - Output beat
+   * - ``out_last``
+     - out
+     - 1
+     - south
+     - 300 ps
+     - Last pixel beat of a tile
+
+2. Handshakes
+=============
+
+A beat moves at a rising edge at which valid and ready are both high and
+``rst_n`` is high. ``in_ready`` never depends on ``in_valid`` in the same
+cycle, and ``out_valid`` never depends on ``out_ready``. Once ``out_valid``
+is high, ``out_data`` and ``out_last`` hold until the beat moves or
+``rst_n`` falls. The sender may hold ``in_valid`` low for any number of
+cycles between or inside packets, and the receiver may hold ``out_ready``
+low for any number of cycles. Neither stall loses or reorders a beat.
+
+The input stream has no other flow control. ``in_ready`` is low while the
+tile buffer has no free space for the beat, while the detector serializes a
+beat with many vertices, and while a patch load waits for earlier tiles.
+
+3. Programmable state
+=====================
+
+The block has no register interface. Its programmable state is loaded in the
+input stream and is listed below.
+
+.. list-table:: Programmable state
+   :header-rows: 1
+
+   * - State
+     - Loaded by
+     - Reset value
+     - Takes effect
+   * - Threshold T, 8 bits
+     - Threshold packet, header bits [15:8]
+     - 128
+     - From the next tile header in the stream
+   * - Patch p(i, r, c), 64 x 16 x 16 x 8 bits
+     - Patch load, one patch a packet
+     - Not reset; undefined until first loaded
+     - From the next tile header in the stream
+
+Row 15 and column 15 of every patch read back as zero.
+
+4. Ordering where requests meet
+===============================
+
+The block resolves every meeting of two requests on one address or resource
+as listed here. Where the order is free, the table says so and the outcome at
+the ports is the same either way.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+
+   * - Requests
+     - Resource
+     - Outcome
+   * - Two vertices whose patches overlap, in one tile
+     - Tile pixels
+     - Applied in raster order of the vertices. The later patch sees the
+       pixel as left by the earlier one, including writes still in flight,
+       so the result equals sequential application with saturation after
+       each patch
+   * - Last vertex of one tile and first vertex of the next, on the same
+       rows and columns
+     - Bank words of the two buffers
+     - Independent. Forwarding compares buffer, bank and word, so no pixel
+       of one tile reaches the other
+   * - A fill beat and a drain beat on one word
+     - Tile buffer word
+     - The drain reads the old tile first and the fill writes the new tile
+       at least one cycle later. The output never carries a pixel of the
+       following tile
+   * - A queue push and a head prefetch on one macro in one cycle
+     - Queue macro (single port)
+     - The push is performed and the prefetch waits one cycle. Not visible
+       at the ports
+   * - A patch load after tiles
+     - Patch library
+     - The load waits until every earlier tile has been patched. Those tiles
+       use the old patch, and every later tile the new one
+   * - A threshold packet between tiles
+     - Threshold
+     - Every tile before it uses the old threshold, and every tile after it
+       the new one
+   * - Reset during a packet
+     - Every unit
+     - The packet is lost, and so is every tile not yet fully sent on the
+       output. A cut patch load leaves that patch undefined. The sender
+       resumes with a new packet after ``in_ready`` rises
+   * - Reset during an output tile
+     - Output stream
+     - ``out_valid`` falls in the cycle ``rst_n`` falls. The tile is not
+       resumed and no ``out_last`` is sent for it
+
+5. Reset
+========
+
+``rst_n`` may fall at any time. In every cycle in which it is low,
+``in_ready`` and ``out_valid`` are low, and no transfer takes place. The
+internal reset follows the pin by four cycles in both directions, so a pulse
+of at least 16 cycles clears every control register, the tile buffer state,
+the vertex queue and every pipeline. ``in_ready`` rises within 8 cycles of
+the rising edge of ``rst_n``. An input beat offered in the first cycle after
+reset waits until then and is not lost.
+
+6. Tile timing
+==============
+
+With both streams unstalled and 32 vertices a tile, a tile leaves at most
+every 268 cycles. The first output beat of a tile follows the last input
+pixel beat by a latency that grows by 20 cycles when the tile holds one
+vertex instead of none, because the engine writes a vertex's first row pair
+13 cycles after its pop and its last 7 cycles later.

@@ -1,0 +1,46 @@
+# ============================================================================
+# cbr.toml : sign-off configuration of the cbr level
+# ============================================================================
+
+include = "signoff/cbr.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ---------------------------------------------------------------- views
+[files]
+synth = "build/cbr/synth.v"
+def   = "build/cbr/final.def"
+gds   = "build/cbr/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/cbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cbr_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+# ---------------------------------------------------------------- simulation
+[sim]
+models = ["tb/models/ICGx2_ASAP7_75t_L.v"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
