@@ -25,7 +25,7 @@ are named by their plusargs.
      - Serious
      - Every in-flight write tag carries the buffer index, and forwarding
        needs buffer, bank and word to match.
-     - ``test=review``
+     - ``test=forward``
    * - R2
      - Row 62 is evaluated after the last beat of the tile, when the next
        tile's header and bias map may already be registered, so corners on
@@ -33,13 +33,13 @@ are named by their plusargs.
      - Serious
      - The detector keeps its own copy of the bias map and threshold and
        switches them at its own tile boundary.
-     - ``test=review``
+     - ``test=bias``
    * - R3
      - The vertical shift of patch row 0 mixes in a held register, which is
        unknown for the first vertex after reset.
      - Serious
      - The row above patch row 0 is forced to zero.
-     - ``test=review``, and the four-state reset run
+     - ``test=first`` from a random start, and the four-state reset run
    * - R4
      - During the synchronizer latency, beats are accepted and lost,
        ``out_valid`` drops mid-tile, and after release a pixel beat can be
@@ -48,7 +48,7 @@ are named by their plusargs.
      - ``in_ready`` and ``out_valid`` are gated low by ``rst_n`` from the
        cycle it falls. The specification states that cut packets are lost
        and the sender resumes at a packet boundary.
-     - ``test=reset``
+     - ``test=reset_min``, ``test=reset``
    * - R5
      - 3 x 3 windows and patches at tile seams either notch lines or need
        rows of the neighbouring tiles, which deadlocks against a
