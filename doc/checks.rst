@@ -1,0 +1,164 @@
+==============
+Project checks
+==============
+
+The sign-off command judges most of the design. Five further checks are the
+project's own. Each prints one ``PASS`` or ``FAIL`` line and exits non-zero
+on failure. A check that cannot run fails as well, whether a file, a report
+or a tool is missing, an input cannot be read, or the run times out. The
+checks write only into ``build/checks/`` and use at most four threads.
+
+Checks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reads
+     - Checks
+     - Bad inputs
+   * - ``scripts/check_scan``
+     - Scan-stitched netlist, the kit's cell models
+     - Every chain runs from ``scan_in[i]`` to ``scan_out[i]`` and every
+       scan flop lies on one chain. A random pattern shifted into all 16
+       inputs with ``scan_en`` = 1 at 200 MHz leaves each chain after
+       exactly its traced length, with its traced inversion parity.
+     - ``scan_crossed.v``, ``scan_shortened.v``, ``scan_gate_off.v``
+   * - ``scripts/check_reset``
+     - RTL, the memory and clock gate models
+     - Four-state run from an unknown start. After 16 reset cycles with
+       ``in_valid`` low and ``out_ready`` random, ``in_ready``,
+       ``out_valid`` and ``out_last`` are never unknown from the eighth
+       cycle after ``rst_n`` rises, for 2000 cycles that carry one patch
+       load and one tile with one vertex.
+     - ``reset_entry_valid_unreset.patch``
+   * - ``scripts/check_slvt``
+     - DEF
+     - SLVT cells are at most 32% of the standard-cell instances.
+     - ``slvt_over.def``, ``slvt_empty.def``
+   * - ``scripts/check_layers``
+     - GDS, DEF and LEF abstract, the kit's KLayout technology file
+     - Nothing is drawn on M8, M9, V7 or V8, and no via to them is used.
+     - ``layers_m8.def``, ``layers_m8.lef`` and a GDS written at run time
+   * - Equivalence (``check-equivalence``)
+     - Netlist, RTL, the stages of synthesis
+     - The netlist is proved equal to the RTL with ``scan_en`` held at 0.
+     - Synthesized netlist with ``in_ready`` inverted, made at run time
+
+The bad inputs lie in ``tests/cases/``. ``scripts/check_bad_inputs.py`` runs
+every check on them and passes only when each fails with the expected
+message, and when the good small inputs pass.
+
+Scan chains
+===========
+
+The chains are traced in the netlist from each ``scan_in`` bit through the
+``SI`` and ``QN`` pins of the scan flops, passing buffers and inverters. The
+scan flop has only a ``QN`` output, so each flop inverts, and so does each
+inverter that the stitch placed on a link. The parity of a chain is the
+count of both, modulo 2.
+
+The simulation is what makes the trace count. It sees a clock gate that
+stays closed in shift, a flop whose ``SE`` pin is not driven by
+``scan_en``, or a link that the trace read wrongly. The cell models are the
+kit's, renamed for the LVT and SLVT flavours at run time, and the netlist
+runs from an unknown state.
+
+Two chains whose links cross end on each other's ``scan_out`` bit, and the
+check fails on both the trace and the shift. A reordering inside one chain
+that keeps its length and its two ends cannot be seen at the ports and is not
+detected. The specification gives no pairing of inputs and outputs, so the
+check takes chain i as running from ``scan_in[i]`` to ``scan_out[i]``.
+
+SLVT share
+==========
+
+Taps, fill and decap cells carry no logic and their number depends on the
+layout stage, so they are left out of both counts. Their number, and the
+share with them counted, are printed beside the result. Macros are all
+instances whose master is not a cell of the ASAP7 library.
+
+Removed layers
+==============
+
+The GDS layer numbers are read from the LEF/DEF layer map of the kit's
+KLayout technology file (M8 80, M9 90, V7 75, V8 85), and every datatype on
+those layers counts. In the DEF and the LEF, any word that names a removed
+layer fails the check, as does any via whose definition in the file or in
+the kit's technology LEF holds a removed layer.
+
+Equivalence
+===========
+
+The reference is written from the RTL with ``scan_out`` removed, and a copy
+of the netlist has ``scan_out`` turned into an internal wire, since the RTL
+drives it with zeros until the chains are stitched. ``scan_en`` is held at
+0 and ``clk`` is the only clock. The proof takes the stages that synthesis
+keeps in ``build/cbr/synth_stages`` as hints. The commands and the job file
+stand in ``tools/``.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``check-scan``
+     - ``check_scan`` on the stitched netlist
+   * - ``check-reset``
+     - ``check_reset`` on the RTL
+   * - ``check-slvt``
+     - ``check_slvt`` on the final DEF
+   * - ``check-layers``
+     - ``check_layers`` on the final GDS, DEF and LEF abstract
+   * - ``check-equivalence``
+     - Equivalence of the final netlist with the RTL
+   * - ``test-checks``
+     - ``check_bad_inputs.py`` for the scan, reset, SLVT and layer checks
+   * - ``test-equivalence``
+     - ``check_bad_inputs.py`` for the equivalence check
+
+Results
+=======
+
+The figures below come from the runs named in the first column, on the
+build of the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - ``check_scan``
+     - Netlists written by OpenROAD's ``write_verilog`` from
+       ``build/cbr/place.def`` and ``build/cbr/cts.def``
+     - Passed on both with 16,641 scan flops on 16 chains of 1,040 and 1,041
+       flops, in 1,105 shift cycles, in 9 s and 12 s
+   * - ``check_reset``
+     - RTL
+     - Passed for seeds 1 to 8, with 267 input beats, 257 output beats, one
+       vertex applied and no unknown control output
+   * - ``check_slvt``
+     - ``build/cbr/place.def`` and ``build/cbr/cts.def``
+     - Passed with 7,637 SLVT cells of 78,316 logic cells (9.75%) after
+       placement and 6,725 of 90,427 (7.44%) after the clock tree, with
+       6,149 taps left out
+   * - ``check_layers``
+     - DEF after clock tree synthesis
+     - The DEF passes. The final GDS and the LEF abstract are not yet
+       written, so the check fails on them as missing.
+   * - Equivalence
+     - ``build/cbr/synth.v``
+     - Proved equal in 21 s
+   * - Equivalence
+     - Netlists written from ``build/cbr/place.def`` and
+       ``build/cbr/cts.def``, chains stitched
+     - Proved equal in 20 s and 19 s, with the 6,149 taps dropped
+   * - ``check_bad_inputs.py``
+     - All groups
+     - 13 passed and 0 failed. The inverted ``in_ready`` was refuted in
+       100 s.

@@ -1,0 +1,150 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_bad_inputs.py : scan, reset, SLVT, layer and equivalence checks failing
+# ============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = Path("tests/cases")
+WORK = Path("build/checks/cases")
+PYTHON = sys.executable
+
+
+def run(command):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+# ---------------------------------------------------------------------------
+# Cases: title, command, expected exit, patterns that must all appear
+# ---------------------------------------------------------------------------
+
+def scan_cases():
+    def check(name):
+        return [PYTHON, "scripts/check_scan", str(CASES / ("scan_%s.v" % name)), "--work", str(WORK / "scan")]
+    return [
+        ("good 16-chain netlist", check("good"), 0, [r"check_scan: PASS"]),
+        ("links of chains 2 and 3 crossed", check("crossed"), 1,
+         [r"chain from scan_in\[2\] ends at scan_out\[3\]", r"SCAN chain 2: .* first miss", r"simulation failed"]),
+        ("chain 8 skips a flop", check("shortened"), 1,
+         [r"1 of 47 scan flops are on no chain, such as chain8_flop1"]),
+        ("clock gate without test enable", check("gate_off"), 1,
+         [r"0 structure problems", r"SCAN chain 8: 4 flops, .* 65 unknown", r"simulation failed"]),
+    ]
+
+
+def reset_cases():
+    patch = CASES / "reset_entry_valid_unreset.patch"
+    command = [PYTHON, "scripts/check_reset", "--patch", str(patch), "--work", str(WORK / "reset")]
+    return [
+        ("output entries without reset", command, 1,
+         [r"out_valid x, out_last x unknown 8 cycles after rst_n rose", r"check_reset: FAIL"]),
+    ]
+
+
+def slvt_cases():
+    def check(name):
+        return [PYTHON, "scripts/check_slvt", str(CASES / name)]
+    return [
+        ("40% SLVT", check("slvt_over.def"), 1, [r"check_slvt: FAIL \(SLVT 40\.00% of 10 logic cells"]),
+        ("no instance", check("slvt_empty.def"), 1, [r"check_slvt: FAIL: no instance parsed"]),
+        ("missing DEF", check("slvt_missing.def"), 1, [r"check_slvt: FAIL: .*No such file"]),
+    ]
+
+
+def layer_cases():
+    generate = [PYTHON, "scripts/make_check_cases.py", "--gds-only", "--gds-dir", str(WORK)]
+    status, output = run(generate)
+    if status != 0:
+        raise RuntimeError("GDS cases not written: %s" % output.strip())
+
+    def check(gds, def_file, lef):
+        return [PYTHON, "scripts/check_layers", "--gds", str(gds), "--def", str(def_file), "--lef", str(lef)]
+    clean = [WORK / "layers_clean.gds", CASES / "layers_clean.def", CASES / "layers_clean.lef"]
+    bad = [WORK / "layers_m8.gds", CASES / "layers_m8.def", CASES / "layers_m8.lef"]
+    return [
+        ("clean GDS, DEF and LEF", check(*clean), 0, [r"check_layers: PASS"]),
+        ("M8 in GDS, DEF and LEF", check(*bad), 1,
+         [r"FAIL\s+GDS\s+1 shapes on M8 \(80/0\)", r"FAIL\s+DEF\s+layer M8", r"FAIL\s+DEF\s+via VIA78 \(M8 V7\)",
+          r"FAIL\s+LEF\s+layer M8", r"check_layers: FAIL \(4 failed\)"]),
+        ("DEF given as GDS", check(clean[1], clean[1], clean[2]), 1,
+         [r"FAIL\s+GDS\s+.* does not start with a GDSII header"]),
+        ("missing LEF", check(clean[0], clean[1], CASES / "layers_missing.lef"), 1,
+         [r"FAIL\s+LEF\s+.* is missing"]),
+    ]
+
+
+def equivalence_cases(command):
+    """An inverter added behind the in_ready driver of the synthesized
+    netlist."""
+    if not command:
+        raise RuntimeError("no equivalence command given (--equivalence)")
+    source = ROOT / "build/cbr/synth.v"
+    mutant = ROOT / WORK / "synth_in_ready_inverted.v"
+    text = source.read_text()
+    text, count = re.subn(r"\.Y\(in_ready\)", ".Y(in_ready_mutant)", text)
+    if count != 1:
+        raise RuntimeError("%d drivers of in_ready in %s, expected 1" % (count, source))
+    text = re.sub(r"(\n\s*output\s+in_ready\s*;)", r"\1\n  wire in_ready_mutant;", text, count=1)
+    text = re.sub(r"\nendmodule", "\n  INVx1_ASAP7_75t_L in_ready_mutant_inverter (\n    .A(in_ready_mutant),\n"
+                  "    .Y(in_ready)\n  );\nendmodule", text, count=1)
+    mutant.parent.mkdir(parents=True, exist_ok=True)
+    mutant.write_text(text)
+    return [
+        ("in_ready inverted", command.split() + [str(mutant)], 1, [r"equivalence: FAIL \(not equal"]),
+    ]
+
+
+GROUPS = {
+    "scan": scan_cases,
+    "reset": reset_cases,
+    "slvt": slvt_cases,
+    "layers": layer_cases,
+    "equivalence": equivalence_cases,
+}
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Show that the scan, reset, SLVT, layer and equivalence checks fail on bad inputs.")
+    parser.add_argument("groups", nargs="*", metavar="GROUP", help="one of %s" % ", ".join(sorted(GROUPS)))
+    parser.add_argument("--equivalence", default="", help="the command that proves a netlist equal to the RTL")
+    args = parser.parse_args()
+    groups = args.groups or ["scan", "reset", "slvt", "layers"]
+    unknown = [group for group in groups if group not in GROUPS]
+    if unknown:
+        parser.error("unknown group %s" % ", ".join(unknown))
+
+    (ROOT / WORK).mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for group in groups:
+        try:
+            cases = GROUPS[group](args.equivalence) if group == "equivalence" else GROUPS[group]()
+        except (OSError, RuntimeError) as error:
+            failed += 1
+            print("MISS  %s: cases not prepared: %s" % (group, error))
+            continue
+        for title, command, code, patterns in cases:
+            status, output = run(command)
+            missing = [pattern for pattern in patterns if not re.search(pattern, output)]
+            if status == code and not missing:
+                passed += 1
+                print("ok    %s, %s (exit %d)" % (group, title, status))
+            else:
+                failed += 1
+                print("MISS  %s, %s: exit %d, expected %d; missing %s" % (group, title, status, code, missing))
+                print("      " + "\n      ".join(output.strip().splitlines()[-6:]))
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
