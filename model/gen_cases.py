@@ -394,6 +394,79 @@ def dense_squares(rng, target=None, threshold=128, level=255):
     return pixels
 
 
+def serial_groups(pixels, threshold=128):
+    """Window numbers of the applied vertices in each detector group, a group being one quarter of one row."""
+    groups = {}
+    for vertex in m.find_vertices(pixels, threshold, [128] * 32)[:m.APPLIED_LIMIT]:
+        quarter = (vertex.x + 1) // 32
+        groups.setdefault((vertex.y, quarter), []).append(vertex.x + 1 - 32 * quarter)
+    return groups
+
+
+def final_pairs(pixels, threshold=128):
+    """Window pairs that are all a group has left after at least one of its vertices has gone."""
+    pairs = set()
+    for windows in serial_groups(pixels, threshold).values():
+        if len(windows) >= 3:
+            pairs.add(tuple(windows[-2:]))
+    return pairs
+
+
+def neighbour_pairs(rng, threshold=128, level=255):
+    """2 x 2 squares, so that groups end with vertices in windows p and p + 1, for p from 2 to 30.
+
+    Each group holds a square at windows p - 3 and p - 2 ahead of the pair. Windows 0 and 1 take vertices
+    only from the second quarter on, so the low positions go there, and p = 2 follows a bar that ends in
+    window 0.
+    """
+    pixels = rng.integers(0, threshold // 3, size=(m.TILE_HEIGHT, m.TILE_WIDTH))
+
+    def square(x, y):
+        pixels[y:y + 2, x:x + 2] = rng.integers(threshold, level + 1, size=(2, 2))
+
+    positions = [int(p) for p in rng.permutation(np.arange(3, 31))]
+    low = [p for p in positions if p < 5]
+    high = [p for p in positions if p >= 5]
+    y = 1
+    while low or high:
+        quarters = (1, 3) if (y // 3) % 2 == 0 else (0, 2)
+        for quarter in quarters:
+            pool = low if quarter and low else high
+            if not pool:
+                continue
+            p = pool.pop()
+            base = 32 * quarter - 1
+            square(base + p - 3, y)
+            square(base + p, y)
+        y += 3
+
+    # Bar from window 29 of quarter 1 to window 0 of quarter 2, then the pair at windows 2 and 3
+    pixels[y:y + 2, 60:64] = rng.integers(threshold, level + 1, size=(2, 4))
+    square(65, y)
+
+    expected = {(p, p + 1) for p in range(2, 31)}
+    assert expected <= final_pairs(pixels, threshold), expected - final_pairs(pixels, threshold)
+    assert count(pixels, threshold) <= m.APPLIED_LIMIT
+    return pixels
+
+
+def spaced_rectangles(rng, per_row=3, threshold=128, level=255):
+    """Rectangles two rows tall at random widths and gaps, a few to each row, up to the applied limit."""
+    pixels = rng.integers(0, threshold // 3, size=(m.TILE_HEIGHT, m.TILE_WIDTH))
+    total = 0
+    for y in range(1, m.TILE_HEIGHT - 2, 3):
+        x = int(rng.integers(0, 12))
+        for _ in range(per_row):
+            width = int(rng.integers(2, 7))
+            if x + width > m.TILE_WIDTH - 1 or total + 4 > m.APPLIED_LIMIT:
+                break
+            pixels[y:y + 2, x:x + width] = rng.integers(threshold, level + 1, size=(2, width))
+            total += 4 if x > 0 else 2
+            x += width + int(rng.integers(1, 40))
+    assert count(pixels, threshold) == total
+    return pixels
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -532,6 +605,13 @@ def counts():
     case.begin(stalls=SLOW_SINK)
     for target, variant in [(255, 2), (255, 1), (600, 0), (0, 2)]:
         case.send(tile(case, dense_squares(rng, target), variant=variant))
+    case.finish(idle=100)
+
+    # Groups that end in two neighbouring vertices, then in pairs at random spacing
+    case.begin()
+    case.send(tile(case, neighbour_pairs(rng), variant=0))
+    for variant in (1, 2):
+        case.send(tile(case, spaced_rectangles(rng), variant=variant))
     case.finish(idle=100)
     return case
 
