@@ -20,3 +20,6 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 PNR           := laypnr
 PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# Extraction of a layout that still has router violations
+export EXTRACT_ARGS := -allow_connection_faults
