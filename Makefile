@@ -4,9 +4,10 @@
 
 include tools/tools.mk
 
-PYTHON   ?= python3
-VIEWER   ?= openroad
-KIT      ?= $(FLOW_HOME)/platforms/asap7
+PYTHON         ?= python3
+VIEWER         ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT            ?= $(FLOW_HOME)/platforms/asap7
 
 BUILD    := build/cbr
 PLATFORM := build/platform
@@ -32,10 +33,11 @@ define logged
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan pdn scan place image utilization check-floorplan \
-        tests test-platform test-check-floorplan clean FORCE
+.PHONY: all platform synth floorplan pdn scan place cts route eco final gds views image image-routed \
+        utilization check-floorplan check-final tests test-platform test-check-floorplan test-check-views \
+        clean FORCE
 
-all: place image utilization
+all: gds views image image-routed utilization
 
 FORCE:
 
@@ -70,27 +72,94 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 # Layout stages
 # ---------------------------------------------------------------------------
 
-# stage, its input, the files it reads besides
+# stage, its input, the files it reads besides, and the name of its database
+# when that is not the stage's own
 define stage
-$(1): $(BUILD)/$(1).odb
+$(1): $(BUILD)/$(or $(4),$(1)).odb
 
 $(STAMPS)/$(1): $(2) FORCE
 	@test -n "$$(PNR_VERSION)" || { echo "layout tool not found"; exit 1; }
 	@$$(STAMP) $$@ $(2) flow/$(1).tcl $(SETTINGS) $(3) --text "$$(PNR_VERSION)"
 
-$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+$(BUILD)/$(or $(4),$(1)).odb: $(STAMPS)/$(1)
 	$$(call logged,$$(PNR_RUN) flow/$(1).tcl,$(1))
 
-$(BUILD)/$(1).def: $(BUILD)/$(1).odb
+$(BUILD)/$(or $(4),$(1)).def: $(BUILD)/$(or $(4),$(1)).odb
 endef
+
+SUMMARY := flow/summary.tcl
 
 $(eval $(call stage,floorplan,$(BUILD)/synth.v,$(SDC_FUNC) $(SDC_LIB)))
 $(eval $(call stage,pdn,$(BUILD)/floorplan.odb,))
 $(eval $(call stage,scan,$(BUILD)/pdn.odb,))
-$(eval $(call stage,place,$(BUILD)/scan.odb,$(SDC_FUNC) $(SDC_LIB)))
+$(eval $(call stage,place,$(BUILD)/scan.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY)))
+$(eval $(call stage,cts,$(BUILD)/place.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY)))
+$(eval $(call stage,route,$(BUILD)/cts.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY)))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(SDC) $(SDC_LIB) $(SUMMARY),final))
+
+final: eco
+
+# The router runs on eight threads, the other steps on six
+$(BUILD)/route.odb $(BUILD)/final.odb: private THREADS = 8
 
 # ---------------------------------------------------------------------------
-# Picture and figures of the placed design
+# GDS
+# ---------------------------------------------------------------------------
+
+gds: $(BUILD)/final.gds
+
+$(STAMPS)/gds: $(BUILD)/final.def FORCE
+	@$(STAMP) $@ $(BUILD)/final.def scripts/stream_gds.py $(PLATFORM_FILES)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	$(call logged,$(KLAYOUT_PYTHON) scripts/stream_gds.py --platform $(PLATFORM)/platform.json \
+	  --def $(BUILD)/final.def --top cbr --out $@,gds)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+MODES        := func shift
+
+.SECONDARY: $(VIEW_CORNERS:%=$(STAMPS)/view_%)
+
+views: $(VIEWS)/cbr.gds $(VIEWS)/cbr.lef $(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) \
+       $(VIEW_CORNERS:%=$(VIEWS)/cbr_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/cbr_%.spef)
+	$(PYTHON) scripts/check_views --dir $(VIEWS)
+
+$(VIEWS)/cbr.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(STAMPS)/abstract: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb flow/abstract.tcl $(SETTINGS) $(SDC) $(SDC_LIB) --text "$(PNR_VERSION)"
+
+$(VIEWS)/cbr.lef: $(STAMPS)/abstract
+	@mkdir -p $(VIEWS)
+	$(call logged,$(PNR_RUN) flow/abstract.tcl,abstract)
+
+$(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc): $(VIEWS)/cbr.lef
+
+# Timing views are written one corner a session, from constraints without
+# the driving cell, which would count into every arc of the model
+$(VIEWS)/cbr_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(STAMPS)/view_%: $(BUILD)/final.odb $(VIEWS)/cbr_model.sdc FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb $(VIEWS)/cbr_model.sdc flow/timing_view.tcl $(SETTINGS) $(SDC_LIB) \
+	  --text "$(PNR_VERSION)" --text "$*"
+
+$(VIEWS)/cbr_%.lib: $(STAMPS)/view_%
+	$(call logged,env VIEW_CORNER=$* $(PNR_RUN) flow/timing_view.tcl,view_$*)
+
+$(VIEWS)/cbr_%.spef: $(VIEWS)/cbr_%.lib
+	@test -s $@
+
+# ---------------------------------------------------------------------------
+# Pictures and figures
 # ---------------------------------------------------------------------------
 
 image: runs/cbr_placed.png
@@ -100,8 +169,18 @@ $(STAMPS)/image: $(BUILD)/place.def FORCE
 
 runs/cbr_placed.png: $(STAMPS)/image
 	$(call logged,env QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/image.tcl,image)
-	convert $(BUILD)/cbr_placed_full.png -resize 1200x \
+	convert $(BUILD)/cbr_place_full.png -resize 1200x \
 	  -set comment "Generated by make image (flow/image.tcl) from $(BUILD)/place.def" $@
+
+image-routed: runs/cbr_routed.png
+
+$(STAMPS)/image_routed: $(BUILD)/final.def FORCE
+	@$(STAMP) $@ $(BUILD)/final.def flow/image.tcl $(PLATFORM_FILES)
+
+runs/cbr_routed.png: $(STAMPS)/image_routed
+	$(call logged,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(VIEWER) -no_init -exit flow/image.tcl,image_routed)
+	convert $(BUILD)/cbr_final_full.png -resize 1200x \
+	  -set comment "Generated by make image-routed (flow/image.tcl) from $(BUILD)/final.def" $@
 
 utilization: $(BUILD)/place.def
 	$(PYTHON) scripts/utilization $(BUILD)/place.def
@@ -109,17 +188,23 @@ utilization: $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan --def $(BUILD)/place.def
 
+check-final: $(BUILD)/final.def
+	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def
+
 # ---------------------------------------------------------------------------
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-platform test-check-floorplan
+tests: test-platform test-check-floorplan test-check-views
 
 test-platform: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_cases.py platform
 
 test-check-floorplan: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_cases.py floorplan
+
+test-check-views:
+	$(PYTHON) scripts/check_cases.py views
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

@@ -121,7 +121,44 @@ proc find_macros {master_name pattern} {
   return $found
 }
 
+# The macros' pins are small squares on M4, which the router reaches only
+# when they sit on an M4 track. Each macro therefore moves by up to one track
+# pitch, toward the inside of the core, until its pins do.
+proc pin_track_shift {inst y orient} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set layer  [[ord::get_db_tech] findLayer $::macro_pin_layer]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set master [$inst getMaster]
+  set pin    ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin [[lindex [$mterm getMPins] 0] getBBox]
+      break
+    }
+  }
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$orient in {MX R180}} {
+    set centre [expr {[$master getHeight] - $centre}]
+  }
+  set placed [expr {round($y * $dbu) + $centre}]
+  set off    [expr {($placed - $origin) % $step}]
+  if {$off == 0} {
+    return 0.0
+  }
+  set up   [expr {double($step - $off) / $dbu}]
+  set down [expr {-double($off) / $dbu}]
+  if {$y + $down < $::core_lly} {
+    return $up
+  }
+  if {$y + [$master getHeight] / double($dbu) + $up > $::core_ury} {
+    return $down
+  }
+  expr {abs($down) < $up ? $down : $up}
+}
+
 proc put_macro {inst x y orient} {
+  set y [expr {$y + [pin_track_shift $inst $y $orient]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
@@ -261,7 +298,43 @@ foreach {name edge from to} $near_pins {
   }
   set_io_pin_constraint -pin_names [list $name] -region $edge:$span
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# Pins keep clear of the macros along the north and south edges. Over those,
+# only M6 runs sideways, and it shorted with the wires that led the pins to
+# the channels. The near pins keep their spans.
+proc exclude_span {edge from to} {
+  foreach {name near_edge near_from near_to} $::near_pins {
+    if {$near_edge ne $edge} {
+      continue
+    }
+    set near_from [region_x $near_from]
+    set near_to   [region_x $near_to]
+    if {$near_to > $from && $near_from < $to} {
+      return [concat [exclude_span $edge $from $near_from] [exclude_span $edge $near_to $to]]
+    }
+  }
+  if {$to - $from < $::site_width} {
+    return {}
+  }
+  list -exclude [format "%s:%.3f-%.3f" $edge $from $to]
+}
+
+set edge_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] / double($dbu) - $macro_halo}]
+  set x1  [expr {[$box xMax] / double($dbu) + $macro_halo}]
+  if {[$box yMax] / double($dbu) > $core_ury - $macro_halo} {
+    lappend edge_macros {*}[exclude_span top $x0 $x1]
+  }
+  if {[$box yMin] / double($dbu) < $core_lly + $macro_halo} {
+    lappend edge_macros {*}[exclude_span bottom $x0 $x1]
+  }
+}
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v {*}$edge_macros
 
 # ---------------------------------------------------------------------------
 # Save

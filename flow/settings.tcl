@@ -17,6 +17,7 @@ set sdc_func      constraints/cbr_func.sdc
 set sdc_shift     constraints/cbr_shift.sdc
 
 set liberty_slow  $platform_liberty_slow
+set liberty_fast  $platform_liberty_fast
 set lefs          [concat [list $platform_tech_lef] $platform_cell_lefs $platform_macro_lefs]
 
 set site          $platform_site
@@ -58,6 +59,7 @@ set queue_pattern     {u_vqueue\W.*g_bank\D*(\d+)\D.*u_ram\W+u_macro$}
 # Keep-out around macros, and the gap between macro backs
 set macro_halo        1.0
 set macro_back_gap    0.5
+set macro_pin_layer   M4
 
 set tap_cell          $platform_tap_cell
 set tap_distance      25
@@ -121,3 +123,66 @@ set signal_layers     M2-M7
 set clock_layers      M4-M7
 set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ICG* DHL* DLL*}
 set path_count        10
+
+# ---------------------------------------------------------------------------
+# Scan stitching
+# ---------------------------------------------------------------------------
+
+set scan_flop_pattern   SDFH*
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+
+# Scan ports move to their chain's band; keep this far from other west pins
+set scan_pin_clearance  0.5
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+set clock_port          clk
+set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew      30
+set clock_max_slew      60
+
+# Clock wires are estimated as M5, where the tree is routed. The platform's
+# clock estimate has about two and a half times M5's resistance.
+set clock_wire_layer    M5
+
+# Repair margins in ps, kept for what extraction adds to the estimates
+set setup_margin        10
+set hold_margin         10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+set route_threads       8
+
+# Global routing counts every track. With a quarter held back, the M6 tracks
+# over the patch library and the mouths of its channels overflowed.
+set route_adjustment    0.0
+
+# Detailed routing starts only while register paths miss by less than this
+set route_wns_gate      -30
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules            $platform_rc_rules
+
+# The tool's own extraction options come from the make include. They let a
+# layout with router violations still be timed; the stage summaries count
+# those violations.
+set extract_args        {}
+if {[info exists ::env(EXTRACT_ARGS)]} {
+  set extract_args $::env(EXTRACT_ARGS)
+}
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+set view_dir            build/cbr/views
+set view_sdc            build/cbr/views/cbr_model.sdc
+set view_liberty [dict create \
+  ss $platform_liberty_slow \
+  tt $platform_liberty_typical \
+  ff $platform_liberty_fast]

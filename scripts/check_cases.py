@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_cases.py : platform and floorplan checks run on bad inputs
+# check_cases.py : platform, floorplan and view checks run on bad inputs
 # ============================================================================
 
 import argparse
@@ -69,16 +69,25 @@ def floorplan_cases():
         ("flop left unscanned", r"FAIL  scan flops .* not scan flops"),
         ("track on M8", r"FAIL  routing layers the layout uses M8"),
     ]
-    return [("bad floorplan, %s" % title, check, 1, pattern) for title, pattern in expected]
+    cases = [("bad floorplan, %s" % title, check, 1, pattern) for title, pattern in expected]
+    chains = [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "scan_chains_bad.def")]
+    cases.append(("scan chain that forks", chains, 1, r"FAIL  scan chains .* reaches 2 ends"))
+    return cases
+
+
+def views_cases():
+    check = [sys.executable, "scripts/check_views", "--lef", str(CASES / "views_lef_m8.lef")]
+    return [("abstract with a pin on M8", check, 1, r"FAIL  lef .* has shapes on M8, above M7")]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
-    parser.add_argument("group", choices=["platform", "floorplan"])
+    parser.add_argument("group", choices=["platform", "floorplan", "views"])
     args = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
-    cases = platform_cases() if args.group == "platform" else floorplan_cases()
+    groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases}
+    cases = groups[args.group]()
 
     passed = failed = 0
     for title, command, code, pattern in cases:

@@ -170,6 +170,8 @@ def areas(design, masters):
             macros += area
         elif master["class"] == "CORE WELLTAP":
             taps += area
+        elif master["class"] == "CORE SPACER":
+            continue
         else:
             cells += area
     if missing:
