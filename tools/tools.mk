@@ -23,3 +23,9 @@ PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # Extraction of a layout that still has router violations
 export EXTRACT_ARGS := -allow_connection_faults
+
+# ---------------------------------------------------------------------------
+# Equivalence: eqcheck
+# ---------------------------------------------------------------------------
+
+EQUIV_RUN     := tools/eqcheck.sh
