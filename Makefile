@@ -191,11 +191,52 @@ check-floorplan: $(BUILD)/place.def
 check-final: $(BUILD)/final.def
 	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def
 
+check-route: $(BUILD)/final.def
+	$(PYTHON) scripts/check_route $(REPORTS)/eco_summary.txt
+
+# ---------------------------------------------------------------------------
+# Own checks of the final layout
+# ---------------------------------------------------------------------------
+
+FINAL_NETLIST := $(VIEWS)/cbr.v
+FINAL_DEF     := $(BUILD)/final.def
+FINAL_GDS     := $(BUILD)/final.gds
+FINAL_LEF     := $(VIEWS)/cbr.lef
+
+.PHONY: checks check-scan check-reset check-slvt check-layers check-equivalence check-route \
+        test-checks test-equivalence
+
+checks: check-scan check-reset check-slvt check-layers check-equivalence check-route
+
+check-scan: $(FINAL_NETLIST)
+	$(PYTHON) scripts/check_scan $(FINAL_NETLIST)
+
+check-reset:
+	$(PYTHON) scripts/check_reset
+
+check-slvt: $(FINAL_DEF)
+	$(PYTHON) scripts/check_slvt $(FINAL_DEF)
+
+check-layers: $(FINAL_GDS) $(FINAL_LEF)
+	$(PYTHON) scripts/check_layers --gds $(FINAL_GDS) --def $(FINAL_DEF) --lef $(FINAL_LEF)
+
+check-equivalence: $(FINAL_NETLIST)
+	$(EQUIV_RUN) $(FINAL_NETLIST)
+
 # ---------------------------------------------------------------------------
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-platform test-check-floorplan test-check-views
+tests: test-platform test-check-floorplan test-check-views test-checks test-route
+
+test-checks: $(PLATFORM)/platform.json
+	$(PYTHON) scripts/check_bad_inputs.py scan reset slvt layers
+
+test-equivalence: $(BUILD)/synth.v
+	$(PYTHON) scripts/check_bad_inputs.py equivalence --equivalence "$(EQUIV_RUN)"
+
+test-route:
+	! $(PYTHON) scripts/check_route tests/cases/route_summary_bad.txt --pending /dev/null
 
 test-platform: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_cases.py platform

@@ -7,10 +7,14 @@ design  = "design.json"
 patience = 3
 
 # ---------------------------------------------------------------- views
+# A saved layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/cbr"
+
 [files]
-synth = "build/cbr/synth.v"
-def   = "build/cbr/final.def"
-gds   = "build/cbr/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
