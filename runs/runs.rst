@@ -4,8 +4,10 @@ Run record
 
 Each row is a flow run of the full design (LANES = 32, 22 macros) that
 decided something. Timing is setup at SS in ``func`` with 5% OCV and 20 ps
-uncertainty, from the layout tool's own estimate where no parasitics were
-extracted. Area is standard cells and macros from the synthesized netlist.
+uncertainty, from the layout tool's own timing. Area is standard cells and
+macros from the synthesized netlist for the placement runs, and standard
+cells alone from the layout for the later ones. Sign-off's own figures are
+in the records.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -37,3 +39,30 @@ extracted. Area is standard cells and macros from the synthesized netlist.
      - not run
      - 21,635
      - ``place_adder_cells.rst``
+   * - route-1, clock tree
+     - Clock tree
+     - -61.5
+     - -93.7
+     - 10.0
+     - not run
+     - not run
+     - 13,615
+     - ``first_route.rst``
+   * - route-1, routed
+     - Detailed routing
+     - -46.3
+     - -67.0
+     - 3.7
+     - 0
+     - 2,223
+     - 13,836
+     - ``first_route.rst``
+   * - route-1, repaired
+     - Repair on the routed database
+     - -46.3
+     - -67.0
+     - 10.9
+     - 0
+     - 2,363
+     - 13,988
+     - ``first_route.rst``
