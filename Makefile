@@ -249,3 +249,13 @@ test-check-views:
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)
+
+# ---------------------------------------------------------------------------
+# Sign-off: the layout from a clean build, the command and the own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: final gds views
+	$(MAKE) checks
+	signoff run signoff/cbr.toml
