@@ -59,12 +59,21 @@ The whole run, on the layout saved as it was routed, gave the lines below.
    PASS  rtl          7 of 7 items passed
    PASS  power        3 of 3 items passed
    PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 7 items passed
+           fail rule/M6.S.2: 9 of 'Min. horizontal spacing between M6 : 40nm' ...
    FAIL  lvs          6 of 7 items passed
            fail shorts: 97 shorts: VDD to VSS to _003718_ to _003723_, ...
    FAIL  routing      4 of 26 items passed
            fail rules/Lef58SpacingEndOfLine/M4: 469 ...
 
-Setup slack at SS was +1.0 ps and hold slack +10.1 ps over both modes. The
+Setup slack at SS was +1.0 ps and hold slack +10.1 ps over both modes.
+Power on the workload was 257.5 mW, 189.9 mW of it the macros' stated
+figures, and the static drop 1.46% a rail (10.2 mV). The deck found 22
+markers on 81 of the die's 405 windows, at the router's faults and at one
+pair of grid vias. The excerpt ``signoff-route-1.txt`` holds every verdict
+line of the run. The
 layout tool's own timing of the same layout gives -46.3 ps on the path from
 ``rst_n`` through one gate to ``out_valid``, and -20.7 ps to ``in_ready``.
 That difference is not explained yet. The LVS shorts are the router's
