@@ -449,6 +449,10 @@ The outline is the 312-row floor unless the placed cells need more, and
 utilization falls short of 62% where they need less. Cells are never added to
 reach the figure.
 
+The placed cells of the full design needed 326 rows at 62%, so the outline
+fixed at RTL freeze is a core of 440.10 x 88.02 um inside a die of
+445.50 x 89.10 um (39,694 um2), with 61.2% utilization after placement.
+
 The regions run from west to east in data-flow order.
 
 .. list-table:: Regions
