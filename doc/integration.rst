@@ -29,10 +29,18 @@ Pins lie on three edges, as listed below.
 
 Each tile is processed alone. A vertex is found only where its 3 x 3 window
 lies inside the tile, and patch pixels that fall outside the tile are
-dropped. A patch reaches 8 pixels from its vertex, so the rasterizer must
-send tiles that overlap their neighbours by at least 9 pixels on each side,
-and the comparator must discard the outer 9 pixels of every tile. Without the
-overlap, lines that cross a tile border are not rounded at the border.
+dropped. A pixel is complete only where every vertex that can reach it lies
+inside the tile, which is columns 8 to 118 and rows 8 to 54 of the tile.
+The comparator must take each pixel from that region of some tile and
+discard the first 8 and last 9 columns and rows of every tile. Adjacent
+tiles must therefore overlap by at least 17 pixels, with a pitch of at most
+111 columns along the stripe and 47 rows across it. With the usual 9-pixel
+margin on both sides, the overlap is 18 pixels and the pitch 110 columns and
+46 rows.
+
+The bias maps of overlapping tiles must give a vertex the same gain in each
+tile that sees it, and no tile may hold more than 255 vertices, or the
+tiles disagree where they overlap.
 
 3. Clocks, reset and test
 =========================
@@ -43,17 +51,26 @@ functional operation and 1 during scan shift. Scan capture runs with
 ``scan_en`` at 0 on the core clock.
 
 ``rst_n`` is active low and may be asserted asynchronously. It must stay low
-for at least 16 cycles of ``clk``. The rasterizer must restart with a new
-packet after a reset, and must reload any patch whose load the reset cut.
+for at least 16 cycles of ``clk``, with the clock running, also at
+power-up. The block samples it with its own synchronizer, and ``in_ready``
+and ``out_valid`` change only at clock edges. Up to three transfers on each
+stream can still take place after ``rst_n`` falls, and the block drops them
+with the packet or tile that they belong to.
+
+The rasterizer must restart with a new packet after a reset, and must reload
+any patch whose load the reset cut. The comparator must reset its receive
+framing with the same reset and drop a partial tile, because the output
+stream has no start marker. The first output beat after a reset is always a
+header beat.
 
 4. Port timing
 ==============
 
 The rasterizer's inputs arrive 270 ps after the clock edge, and the block's
 outputs to the comparator must be valid 300 ps before the next edge, both
-counted from the mean clock arrival at the block's port registers. The block
-registers every data port at the boundary. ``in_ready`` and ``out_valid``
-also pass through one gate from ``rst_n``.
+counted from the mean clock arrival at the block's port registers. Every port is
+registered at the boundary, with a two-way select after the output data
+registers, and ``rst_n`` reaches only the synchronizer.
 
 5. Power
 ========

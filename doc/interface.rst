@@ -100,11 +100,12 @@ functional mode, counted from the mean clock arrival at the registers.
 2. Handshakes
 =============
 
-A beat moves at a rising edge at which valid and ready are both high and
-``rst_n`` is high. ``in_ready`` never depends on ``in_valid`` in the same
-cycle, and ``out_valid`` never depends on ``out_ready``. Once ``out_valid``
-is high, ``out_data`` and ``out_last`` hold until the beat moves or
-``rst_n`` falls. The sender may hold ``in_valid`` low for any number of
+A beat moves at a rising edge at which valid and ready are both high.
+``in_ready`` and ``out_valid`` are register outputs and change only at a
+rising edge, also at reset. ``in_ready`` never depends on ``in_valid`` in the
+same cycle, and ``out_valid`` never depends on ``out_ready``. Once
+``out_valid`` is high, ``out_data`` and ``out_last`` hold until the beat
+moves or a reset closes the port. The sender may hold ``in_valid`` low for any number of
 cycles between or inside packets, and the receiver may hold ``out_ready``
 low for any number of cycles. Neither stall loses or reorders a beat.
 
@@ -184,19 +185,41 @@ the ports is the same either way.
        resumes with a new packet after ``in_ready`` rises
    * - Reset during an output tile
      - Output stream
-     - ``out_valid`` falls in the cycle ``rst_n`` falls. The tile is not
-       resumed and no ``out_last`` is sent for it
+     - ``out_valid`` falls at edge 2 of the assertion. The tile is not
+       resumed and no ``out_last`` is sent for it. The next beat is the
+       header of a tile sent after the reset
 
 5. Reset
 ========
 
-``rst_n`` may fall at any time. In every cycle in which it is low,
-``in_ready`` and ``out_valid`` are low, and no transfer takes place. The
-internal reset follows the pin by four cycles in both directions, so a pulse
-of at least 16 cycles clears every control register, the tile buffer state,
-the vertex queue and every pipeline. ``in_ready`` rises within 8 cycles of
-the rising edge of ``rst_n``. An input beat offered in the first cycle after
-reset waits until then and is not lost.
+``rst_n`` may fall at any time. Edges are counted from the first rising edge
+at which ``rst_n`` is sampled low (assertion) or high again (release), and
+each event may come one edge later when ``rst_n`` changes inside the setup
+window of an edge.
+
+.. list-table:: Port events at reset
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - Last transfer that either stream can make
+     - Assertion edge 2
+   * - ``in_ready`` and ``out_valid`` low
+     - From assertion edge 2 until release edge 4
+   * - Logic held in reset
+     - Assertion edge 4 to release edge 3
+   * - ``in_ready`` rises, when the input unit is empty
+     - Release edge 4
+   * - First transfer
+     - Release edge 5
+
+Transfers at assertion edges 0 to 2 are made to logic that is not yet in
+reset. A pulse of at least 16 cycles clears every control register, the tile
+buffer state, the vertex queue and every pipeline. An input beat offered in
+the first cycle after reset waits until ``in_ready`` rises and is not lost.
+The first output beat after a reset is a header beat, and a receiver must
+reset its own framing with the same reset to drop a tile that the reset
+cut.
 
 6. Tile timing
 ==============

@@ -106,10 +106,12 @@ uses, and every port is sampled or driven on the rising edge of ``clk``.
      - Last beat of a tile
 
 A beat is transferred at a rising edge of ``clk`` at which valid and ready are
-both high. ``in_ready`` and ``out_valid`` come from registers, gated low by
-``rst_n``. ``in_ready`` does not depend on ``in_valid``, and ``out_valid`` does
-not depend on ``out_ready``. Once ``out_valid`` is high it stays high, with
-``out_data`` and ``out_last`` unchanged, until the beat is transferred.
+both high. ``in_ready`` and ``out_valid`` come straight from registers, so they
+change only at a rising edge of ``clk``, also at reset (section 6).
+``in_ready`` does not depend on ``in_valid``, and ``out_valid`` does not
+depend on ``out_ready``. Once ``out_valid`` is high it stays high, with
+``out_data`` and ``out_last`` unchanged, until the beat is transferred or a
+reset closes the port.
 
 3. Packet formats
 =================
@@ -188,7 +190,9 @@ zero, whatever the packet holds.
 ------------------
 
 Each tile leaves as 257 beats: one header beat and 256 pixel beats in the
-input's pixel order. ``out_last`` is high on the last pixel beat only.
+input's pixel order. ``out_last`` is high on the last pixel beat only. The
+first beat after a reset is always a header beat. A tile whose output a reset
+cuts is not completed, and its remaining beats never leave (section 6).
 
 .. list-table:: Output header beat
    :header-rows: 1
@@ -218,9 +222,37 @@ input's pixel order. ``out_last`` is high on the last pixel beat only.
 
 Each tile is processed alone. A 3 x 3 window is evaluated only where it lies
 wholly inside the tile, and patch pixels that fall outside the tile are
-dropped. A seam-free stripe therefore needs tiles that overlap by at least
-9 pixels on each side, which the rasterizer supplies and the comparator
-discards.
+dropped. A pixel at column x of a tile can be changed by vertices from
+column x - 7 to x + 8, and vertices are found only in columns 1 to 126, so
+a pixel is complete only where every vertex that can reach it lies inside
+the tile. The same holds for rows, with vertices in rows 1 to 62.
+
+.. list-table:: Complete region of a tile
+   :header-rows: 1
+
+   * - Direction
+     - Complete
+     - Margin before
+     - Margin after
+     - Largest tile pitch
+   * - Columns
+     - 8 to 118
+     - 8
+     - 9
+     - 111
+   * - Rows
+     - 8 to 54
+     - 8
+     - 9
+     - 47
+
+Outside the complete region a pixel lacks the patches of vertices in the
+neighbouring tile. A seam-free stripe therefore needs the comparator to take
+each pixel from the complete region of a tile, so that adjacent tiles
+overlap by at least 17 pixels and advance by at most the pitch in the table.
+Two further conditions hold for the whole stripe. A vertex must get the same
+gain in every tile that sees it, so the bias maps of overlapping tiles must
+agree where they overlap, and no tile may drop vertices (section 4.2).
 
 4.2 Vertex detection
 --------------------
@@ -322,25 +354,68 @@ ports as the difference of their latencies less 7.
 
 Releases may come out of tile order, for example when an empty tile follows
 a tile with vertices. The tile buffer still drains tiles in arrival order.
+
+The header of a tile may be accepted while the buffer that it will use still
+holds an earlier tile in its patch phase. The header then waits in a staging
+register of that buffer and moves to the buffer's tile registers only when
+its own pixel fill completes. Each tile therefore keeps its own variant for
+every vertex and its own position in its output header.
 A queue marker takes a pop slot of 8 cycles, like a vertex.
 
 6. Reset
 ========
 
-``rst_n`` is active low and may be asserted at any time. It passes through a
-two-stage synchronizer and two stages of distribution, so the internal reset
-asserts and releases four cycles after the pin. The minimum reset length is
+``rst_n`` is active low and may be asserted at any time. It is sampled by a
+two-stage synchronizer. The synchronizer's output clears the registers behind
+``in_ready`` and ``out_valid`` at the next clock edge, and resets the rest of
+the logic through two further register stages. The ports therefore close at
+a clock edge, two cycles before any logic behind them is reset, and open
+only after the internal reset has released. The minimum reset length is
 16 cycles of ``clk``.
 
-``in_ready`` and ``out_valid`` are low in every cycle in which ``rst_n`` is
-low, and stay low until the internal reset has released. No transfer takes
-place at a clock edge at which ``rst_n`` is low.
+The table below counts rising edges of ``clk`` from the first edge at which
+``rst_n`` is sampled low (assertion) and from the first edge at which it is
+sampled high again (release). Where ``rst_n`` changes inside the setup window
+of an edge, each event may come one edge later.
+
+.. list-table:: Reset sequence
+   :header-rows: 1
+
+   * - Edge
+     - Assertion
+     - Release
+   * - 0, 1
+     - Transfers on both streams continue
+     - Ports closed, logic in reset
+   * - 2
+     - Last edge at which a transfer can take place. ``in_ready`` and
+       ``out_valid`` are cleared
+     - Logic in reset
+   * - 3
+     - Ports closed
+     - Last edge at which the logic is reset
+   * - 4
+     - First edge at which the logic is reset
+     - ``in_ready`` can rise
+   * - 5
+     - Logic held in reset
+     - First edge at which a transfer can take place
+
+At power-up the two port registers are undefined until edge 2 of the first
+assertion, so ``rst_n`` must be low from power-up for the minimum length
+with the clock running, as for every reset.
 
 A reset empties the tile buffer, the vertex queue and every pipeline, and
-sets the threshold to 128. Tiles and packets cut by the reset are lost, and
-the sender resumes with a new packet. A patch load cut by reset leaves that
-patch undefined until it is loaded again; the other patches keep their
-contents. After reset ``in_ready`` rises within 8 cycles of ``rst_n``.
+sets the threshold to 128. Every tile that has not left whole by edge 2 of
+the assertion is lost, and so is every input packet that the reset cuts or
+finds inside the block. The sender resumes with a new packet. A patch load
+that was not written in full leaves that patch undefined until it is loaded
+again, and the other patches keep their contents.
+
+A tile whose output the reset cuts is never completed. The comparator must
+reset its receive framing with the same reset and drop the partial tile,
+since the output stream has no start marker. The first output beat after a
+reset is a header beat.
 
 Datapath registers and SRAM contents are not reset. No datapath value reaches
 an output before it has been written.
@@ -510,7 +585,8 @@ wrappers.
    * - ``cbr``
      - Top level: units and the handshake joins between them
    * - ``cbr_reset_sync``
-     - Reset synchronizer (``cbr_sync``) and two distribution stages
+     - Reset synchronizer (``cbr_sync``), port close and two distribution
+       stages
    * - ``cbr_input``
      - Registered input handshake, packet parsing, threshold register
    * - ``cbr_detect``
@@ -542,7 +618,9 @@ wrappers.
 12.2 Internal handshakes
 ------------------------
 
-``rst`` is the internal synchronous reset, active high. The top level forms
+``rst`` is the internal synchronous reset, active high. ``port_close``, also
+active high, comes from the synchronizer two cycles ahead of ``rst`` and
+clears only the registers behind ``in_ready`` and ``out_valid``. The top level forms
 each join of several consumers as a fire signal (``hdr_fire``, ``pix_fire``,
 ``lib_fire``), and a consumer takes an item only in a cycle in which its fire
 signal is high. No ready signal depends on the valid signal of its own

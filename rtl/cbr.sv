@@ -26,12 +26,14 @@ module cbr #(
   assign scan_out = '0;
 
   // ---------------------------------------------------------------- reset
+  logic port_close;
   logic rst;
 
   cbr_reset_sync u_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_close (port_close),
+    .rst        (rst)
   );
 
   // ---------------------------------------------------------------- input unit
@@ -65,7 +67,7 @@ module cbr #(
   cbr_input u_input (
     .clk           (clk),
     .rst           (rst),
-    .rst_n         (rst_n),
+    .port_close    (port_close),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -200,7 +202,7 @@ module cbr #(
   cbr_output u_output (
     .clk        (clk),
     .rst        (rst),
-    .rst_n      (rst_n),
+    .port_close (port_close),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
     .beat_data  (beat_data),

@@ -5,7 +5,7 @@
 module cbr_input (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n,
+  input  logic         port_close,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -65,9 +65,8 @@ module cbr_input (
   parse_state_t state;
   logic [7:0]   beat_count;
 
-  // No transfer while the pin is in reset
-  assign in_ready  = ready_reg & rst_n;
-  assign in_accept = in_valid & in_ready;
+  assign in_ready  = ready_reg;
+  assign in_accept = in_valid & ready_reg;
 
   always_comb begin
     case (state)
@@ -90,7 +89,7 @@ module cbr_input (
       skid_valid <= 1'b0;
     end
     else begin
-      ready_reg  <= ~(beat_valid_next & skid_valid_next);
+      ready_reg  <= ~port_close & ~(beat_valid_next & skid_valid_next);
       beat_valid <= beat_valid_next;
       skid_valid <= skid_valid_next;
     end

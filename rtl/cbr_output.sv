@@ -5,7 +5,7 @@
 module cbr_output (
   input  logic         clk,
   input  logic         rst,
-  input  logic         rst_n,
+  input  logic         port_close,
 
   input  logic         beat_valid,
   output logic         beat_ready,
@@ -33,10 +33,7 @@ module cbr_output (
   // ==========================================================================
   // Handshakes
   // ==========================================================================
-  // out_valid is gated by the pin reset so that no beat leaves while rst_n is
-  // low. The unit's own transfer uses the gated value, so it never drops a
-  // beat that the port did not take.
-  assign out_valid  = (shown[0] | shown[1]) & rst_n;
+  assign out_valid  = shown[0] | shown[1];
   assign send       = out_valid & out_ready;
   assign beat_ready = ~(entry_valid[0] & entry_valid[1]);
   assign take       = beat_valid & beat_ready;
@@ -53,8 +50,8 @@ module cbr_output (
     if (send)
       valid_next[read_pointer] = 1'b0;
     read_next     = read_pointer ^ send;
-    shown_next[0] = valid_next[0] & ~read_next;
-    shown_next[1] = valid_next[1] & read_next;
+    shown_next[0] = valid_next[0] & ~read_next & ~port_close;
+    shown_next[1] = valid_next[1] & read_next & ~port_close;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@
 module cbr_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  output logic port_close,
   output logic rst
 );
 
@@ -17,6 +18,11 @@ module cbr_reset_sync (
     .d   (rst_n),
     .q   (rst_n_sync)
   );
+
+  // The port handshake registers close straight from the synchronizer, two
+  // cycles ahead of the internal reset, so the neighbours see in_ready and
+  // out_valid fall at a clock edge and no transfer meets logic in reset.
+  assign port_close = ~rst_n_sync;
 
   // Distribution stages
   always_ff @(posedge clk) begin

@@ -15,6 +15,8 @@ module detect_tb;
   logic         rst_n;
   logic         scan_en;
   logic         rst;
+  logic         port_close;
+  logic         port_closed;
 
   logic         in_valid;
   logic         in_ready;
@@ -66,15 +68,16 @@ module detect_tb;
   assign lib_fire = lib_valid & tiles_idle;
 
   cbr_reset_sync u_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .rst   (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_close (port_close),
+    .rst        (rst)
   );
 
   cbr_input u_input (
     .clk           (clk),
     .rst           (rst),
-    .rst_n         (rst_n),
+    .port_close    (port_close),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -659,9 +662,14 @@ module detect_tb;
     pin_history <= {pin_history[2:0], rst_n};
   end
 
-  // No transfer from the cycle the pin falls until the internal reset ends
+  // No transfer from the edge after the port closes until the internal
+  // reset ends
   always @(posedge clk) begin
-    if ((!rst_n || rst) && in_ready !== 1'b0)
+    port_closed <= port_close | rst;
+  end
+
+  always @(negedge clk) begin
+    if (port_closed === 1'b1 && in_ready !== 1'b0)
       fail("in_ready high during reset");
   end
 

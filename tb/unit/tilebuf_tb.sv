@@ -30,6 +30,9 @@ module tilebuf_tb;
 
   logic         rst;
   logic         rst_n;
+  logic [1:0]   pin_sync;
+  logic         port_close;
+  logic         port_closed;
   logic         scan_en;
   logic         hdr_valid;
   logic         hdr_ready;
@@ -96,7 +99,7 @@ module tilebuf_tb;
   cbr_output u_output (
     .clk        (clk),
     .rst        (rst),
-    .rst_n      (rst_n),
+    .port_close (port_close),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
     .beat_data  (beat_data),
@@ -287,10 +290,18 @@ module tilebuf_tb;
     out_ready   = 1'b0;
   end
 
+  // Port close two stages behind the pin, as the reset synchronizer gives it
+  always @(posedge clk) begin
+    pin_sync    <= {pin_sync[0], rst_n};
+    port_closed <= port_close | rst;
+  end
+
+  assign port_close = ~pin_sync[1];
+
   always @(negedge clk) begin
     cycle++;
-    if (!rst_n && out_valid !== 1'b0)
-      fail("out_valid high while rst_n is low");
+    if (port_closed === 1'b1 && out_valid !== 1'b0)
+      fail("out_valid high while the port is closed");
 
     // Resets hold the pin low for 16 cycles, with the internal reset four
     // cycles behind it
