@@ -31,7 +31,9 @@ Checks
        ``in_valid`` low and ``out_ready`` random, ``in_ready``,
        ``out_valid`` and ``out_last`` are never unknown from the eighth
        cycle after ``rst_n`` rises, for 2000 cycles that carry one patch
-       load and one tile with one vertex.
+       load and one tile with one vertex. ``in_ready`` and ``out_valid``
+       are low from assertion edge 2 to release edge 4, and ``in_ready`` is
+       high after release edge 4.
      - ``reset_entry_valid_unreset.patch``
    * - ``scripts/check_slvt``
      - DEF

@@ -3,10 +3,12 @@ CBR renderer: design review findings
 =====================================
 
 The architecture plan was reviewed against the requirements alone, before any
-design work, by reviewers who had no part in the plan. Each finding below was
-shown with a failing case. The table gives the case, its severity, the fix now
-in the specification and the bench run or flow run that covers it. Bench runs
-are named by their plusargs.
+design work, by reviewers who had no part in the plan, and a second review of
+the plan followed after the first layout. Each finding below was shown with a
+failing case. The table gives the case, its severity, the fix now in the
+specification and the bench run or flow run that covers it. Bench runs are
+named by their plusargs. Items R1 to R7 come from the first review and R8 to
+R11 from the second.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -45,9 +47,9 @@ are named by their plusargs.
        ``out_valid`` drops mid-tile, and after release a pixel beat can be
        parsed as a header.
      - Serious
-     - ``in_ready`` and ``out_valid`` are gated low by ``rst_n`` from the
-       cycle it falls. The specification states that cut packets are lost
-       and the sender resumes at a packet boundary.
+     - The ports close before the logic is reset and open only after it is
+       released (see R9 for how they close). The specification states that
+       cut packets are lost and the sender resumes at a packet boundary.
      - ``test=reset_min``, ``test=reset``
    * - R5
      - 3 x 3 windows and patches at tile seams either notch lines or need
@@ -72,3 +74,48 @@ are named by their plusargs.
      - Header beats go to per-buffer registers ahead of the fill. Planned
        interval 264 cycles, limit 268.
      - ``test=workload``, ``test=interval``
+   * - R8
+     - Tile A (variant 0, 100 vertices) is patched in buffer 0 for about
+       800 cycles while tile B fills buffer 1. The header of tile C
+       (variant 3) is accepted next and, written to buffer 0's header
+       registers, gives A's remaining vertices variant 3 patches and A's
+       output header C's position.
+     - Serious
+     - Already met by the design. An accepted header waits in a staging
+       register of its buffer and moves to the tile's registers only when
+       its own fill completes, which is after the previous tile's release
+       and drain header. The rule is stated in the specification.
+     - ``test=bias``, segment 1
+   * - R9
+     - ``rst_n`` falls just before a clock edge while a tile drains. A
+       clear from the pin changes ``out_valid`` and ``in_ready`` inside the
+       neighbours' setup window, so their registers may disagree or go
+       metastable. Neither RTL simulation nor the port budgets show it.
+     - Serious
+     - The synchronizer output clears the port handshake registers at a
+       clock edge, two cycles before the internal reset, and the ports stay
+       closed until the internal reset has released. ``rst_n`` reaches only
+       the synchronizer.
+     - ``test=reset``, ``test=reset_min``, and the sign-off timing of
+       ``rst_n``
+   * - R10
+     - Tiles overlapping by 9 pixels leave columns 119 to 127 of the left
+       tile without a complete value in either tile, because each tile
+       lacks the vertices beyond its own edge. Single-tile tests pass.
+     - Serious
+     - A pixel is complete only in columns 8 to 118 and rows 8 to 54 of a
+       tile, so adjacent tiles overlap by at least 17 pixels, with a pitch
+       of at most 111 columns and 47 rows. The specification and the
+       integration notes state it.
+     - Model test of a stripe cut at those pitches, ``test=seams``
+   * - R11
+     - The renderer alone is reset after the header and 100 pixel beats of
+       a tile have left. The comparator takes the next tile's header as
+       pixel beat 101 and stays misaligned, since the stream has no start
+       marker.
+     - Serious
+     - The first output beat after a reset is a header, and the
+       comparator must reset its receive framing with the same reset and
+       drop the partial tile. The specification and the integration notes
+       state it.
+     - ``test=reset``, segments 5 and 6

@@ -9,8 +9,10 @@ The top-level testbench ``cbr_tb`` is written from the specification and
 compares every output beat with the bit-exact reference model in ``model/``.
 The model's generator writes every stimulus and expected output into
 ``tests/cases/``. The bench drives only the ports and runs twelve times, once
-for each entry below. The figures are from the sign-off bench check on the
-RTL.
+for each entry below, which is the most that sign-off allows. The figures
+are from the sign-off bench check on the RTL, and the twelve runs took
+7.6 s of simulation together in the bench, coverage and mutant run of
+section 2.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -31,35 +33,158 @@ RTL.
        whose vertices stand in neighbouring windows
    * - ``test=reset``
      - Reset alone, cut during input, during a drain and during a threshold
-       packet
+       packet. Two directed cuts with both streams moving when ``rst_n``
+       falls 3/8 and 4/8 into a cycle: one after the header and 100 pixel
+       beats of a tile have left (R9, R11), and one where the last beat of a
+       tile leaves at assertion edge 2, so that the tile is delivered whole.
+       New tiles follow each cut
    * - ``test=reset_min``
      - Random start, then 16-cycle resets at input beat 100, during a drain
        and during a patch load, each with an access in the first cycle after
-       release (review finding R4)
+       release (R4)
    * - ``test=forward``
      - Overlapping vertices across a tile hand-over (R1)
    * - ``test=bias``
      - Back-to-back tiles with new bias maps and thresholds, vertices on rows
-       61 and 62 (R2)
+       61 and 62 (R2). Then tile A (variant 0, 100 vertices), tile B
+       (variant 5, 8 vertices), a threshold packet and tile C (variant 3,
+       12 vertices at threshold 100), with distinct patches for each
+       variant (R8)
    * - ``test=first``
      - One vertex with ``fy`` = 8 after reset, from a random start (R3)
    * - ``test=seams``
      - Lines over every border, corners near the borders, a configuration
-       packet after a tile and a stream that ends (R5)
+       packet after a tile and a stream that ends (R5). Then 12 tiles cut
+       from one 461 x 158-pixel stripe at a pitch of 111 columns and
+       47 rows, with bias maps that agree where the tiles overlap (R10)
    * - ``test=interval``
      - Sustained tiles with vertices near the bottom, then near the top (R7)
+
+1.1 Reset rules at the ports
+----------------------------
+
+The bench counts rising edges from the first that samples ``rst_n`` low
+(assertion) and from the first that samples it high again (release), as
+the reset sequence of the specification does. It moves ``rst_n`` between
+1/8 and 7/8 of a cycle after an edge, never inside a setup window, so it
+holds every event to its exact edge and never uses the allowance of one
+edge later. Every run applies the rules below.
+
+.. list-table:: Reset rules of the bench
+   :header-rows: 1
+
+   * - Edges
+     - Rule
+   * - Power-up to assertion edge 2 of the first reset
+     - ``in_ready`` and ``out_valid`` are not judged. Beats that move are
+       dropped on the output side and offered again on the input side
+   * - Assertion edges 0 to 2
+     - An input beat that moves is lost with its packet, and the bench
+       offers it again after the reset. An output beat that moves must be
+       the next beat of the stream that the reset cuts. A tile whose
+       ``out_last`` moves here is delivered and counted. The receiver drops
+       a tile that is still partial
+   * - Assertion edge 3 to release edge 4
+     - ``in_ready`` and ``out_valid`` are low, so no beat moves
+   * - Release edge 5
+     - ``in_ready`` is high, since the input unit is empty after reset
+   * - First output beat after a reset
+     - Has the header's form, with ``out_last`` low and every unnamed bit
+       zero, and equals the first expected header
+   * - Every cycle
+     - ``in_ready``, ``out_valid``, ``out_last`` and ``out_data`` hold
+       from 1/16 of a cycle after each rising edge to 15/16, sampled every
+       eighth of a cycle. A beat that waits for ``out_ready`` holds until
+       it moves or the port closes at assertion edge 2
+
+1.2 Directed cases
+------------------
+
+Each directed case runs on the current design, and each check that it adds
+was seen to fail on a bad input. The bad designs were copies of the RTL in a
+build folder, and the bad expectations were edited copies of the case files.
+
+.. list-table:: Directed cases
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Checks
+     - Seen to fail on
+   * - Early header (R8)
+     - ``test=bias``, segment 1
+     - Each tile's pixels and header against the model. The header of C
+       must move at least 200 cycles before A's header leaves, or the run
+       fails as not reaching its case. It moved 557 cycles before, far more
+       than the few cycles from a release to the tile's header, so A was
+       still being patched
+     - Run alone after a library load: tile variant written at header
+       acceptance (A's header gave variant 3), tile position written the
+       same way (A's header gave another x), and the engine's variant
+       taken from the accepted header (A's pixel (0, 0) differed). Each of
+       these also fails segment 0. Minimum gap raised to 1000 cycles in the
+       control file
+   * - Reset timing at the ports (R9)
+     - ``test=reset``, the cuts that end segments 5 and 6
+     - Both streams move at assertion edges 0, 1 and 2, the ports are closed
+       from edge 3 to release edge 4, and the first input beat moves at
+       release edge 5. The within-cycle check of every run
+     - The former RTL, which gated the ports with ``rst_n``: outputs changed
+       5/16 of a cycle after an edge. Ports closed straight from ``rst_n``:
+       no transfer at assertion edge 1. Ports closed one edge late:
+       ``in_ready`` high at assertion edge 3. Ports opened one edge late:
+       ``in_ready`` low at release edge 5. Beat 513 of the cut stream
+       changed in the expected output
+   * - Tile overlap (R10)
+     - Model test of a stripe, and ``test=seams``, segment 4
+     - In the model, each tile's complete region, columns 8 to 118 and
+       rows 8 to 54, equals the stripe rendered whole at a pitch of
+       111 columns and 47 rows, and one column or row more on any side
+       does not. At a pitch of 119 columns the 8 columns between complete
+       regions differ from the stripe in both tiles at every seam. The
+       generator asserts the same equality for the bench's 12 tiles, and
+       the bench compares each tile with the model
+     - The complete region widened by one column or row on any side, which
+       the stripe test itself asserts to differ
+   * - Reset during a drain (R11)
+     - ``test=reset``, the cut that ends segment 5, and segment 6
+     - The 104 beats of the cut tile that moved, 3 of them at assertion
+       edges 0 to 2, are dropped. The first beat after the reset is a
+       header, and each tile of segment 6 matches the model
+     - Output entries left out of reset: the first beat after a reset was
+       a stale pixel beat of the cut tile, first at an earlier cut of the
+       same run
 
 2. Coverage and mutants
 =======================
 
-The twelve runs cover 100% of the RTL's lines and 99.6% of its branches. The
-sign-off mutant check catches 29 of 30 mutants over all modules (one proved
-equal) and 18 of 20 in control logic with its default draw, and 30 of 30 and
-18 of 20 with seed 2.
+The figures below are from ``signoff run signoff/cbr.toml --only
+bench,coverage,mutants`` on the RTL that closes the ports from the reset
+synchronizer, with the bench and cases described above, and from a second
+mutant run with ``--seed 2``.
 
-The surviving mutants below change no port in any run that the
-specification allows. Only the input-unit mutant is backed by a proof; the
-others rest on reading the RTL.
+.. list-table:: Coverage and mutant results
+   :header-rows: 1
+
+   * - Measure
+     - Result
+   * - Lines
+     - 672 of 672 (100%)
+   * - Branches
+     - 230 of 231 (99.6%). The arm left out is the one in ``cbr_mul``
+       taken when the top Booth digit is negative
+   * - Mutants over all modules, default draw
+     - 29 of 30 caught, one more proved equal
+   * - Mutants in control logic, default draw
+     - 18 of 20 caught
+   * - Mutants over all modules, seed 2
+     - 30 of 30 caught, one more proved equal
+   * - Mutants in control logic, seed 2
+     - 18 of 20 caught
+
+The survivors of both draws lie in the places below. They change no port in
+any run that the specification allows. Only the input-unit mutant is backed
+by a proof; the others rest on reading the RTL.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -89,6 +214,15 @@ The project's own checks and their bad inputs are listed in the checks
 document. The scan shift, four-state reset, SLVT share and equivalence runs
 on the placed design are recorded there.
 
+The four-state reset bench follows the reset sequence of the specification.
+It leaves ``in_ready`` and ``out_valid`` unjudged up to assertion edge 2 of
+the power-up reset, requires them low after that edge and after release
+edges 0 to 3, and requires ``in_ready`` high after release edge 4. The reset
+check passed with it on the RTL for seeds 1, 2 and 3. It failed with the
+ports closed one edge late (``in_ready`` and ``out_valid`` unknown after
+assertion edge 2) and opened one edge late (``in_ready`` low after release
+edge 4), and it still fails on its listed bad input.
+
 4. Known weaknesses
 ===================
 
@@ -99,3 +233,26 @@ on the placed design are recorded there.
 - The pop-to-write figure is inferred from port latencies as the
   specification defines it. An assertion in the patch engine checks the
   internal stage timing on every vertex.
+- The bench never moves ``rst_n`` inside a setup window, and RTL simulation
+  cannot show metastability. The allowance of one edge later in the reset
+  sequence is not exercised, and the timing of ``rst_n`` is left to
+  sign-off timing.
+- The directed resets require both streams to move at assertion edges 0 to
+  2. The specification also allows ``in_ready`` to be low there for flow
+  control, so a design that stalls its input at that moment would fail
+  these two cuts without breaking the specification. The stimulus keeps the
+  input unit free at both cuts.
+- The within-cycle check samples every eighth of a cycle. A sample follows
+  every change of ``rst_n``, but a pulse shorter than an eighth of a cycle
+  from another cause would be missed.
+- The bench cannot see the patch phase, so the early-header case is shown
+  by the gap between C's header and A's output header, not by the engine's
+  state.
+- The stripe tiles of ``test=seams`` are compared with the model tile by
+  tile. The equality of their complete regions with the whole stripe is
+  asserted in the generator and the model test, for one variant at
+  threshold 128. The gain cells of the stripe rely on the pitch plus one
+  being a multiple of 16, which holds for 111 and 47.
+- ``test=reset_min`` starts with 400 cycles of random traffic with ``rst_n``
+  high from power-up, which the specification does not allow. The bench
+  judges nothing there and treats the first reset as the power-up reset.

@@ -86,13 +86,25 @@ def region_gain(bias, x, y):
     return bias[8 * (y // 16) + (x // 16)]
 
 
+def tile_gains(bias):
+    """Gain of every pixel of a tile, from its bias map."""
+    regions = np.asarray(bias, dtype=np.int64).reshape(4, 8)
+    return np.repeat(np.repeat(regions, 16, axis=0), 16, axis=1)
+
+
 def find_vertices(pixels, threshold, bias):
     """Every vertex of a tile in raster order, before the 255 cap."""
+    return find_image_vertices(pixels, threshold, tile_gains(bias))
+
+
+def find_image_vertices(pixels, threshold, gains):
+    """Every vertex of an image of any size in raster order, with the gain of its pixel."""
     coverage = np.asarray(pixels, dtype=np.int64)
+    height, width = coverage.shape
     inside = coverage >= threshold
 
     def bit(dx, dy):
-        return inside[1 + dy:TILE_HEIGHT - 1 + dy, 1 + dx:TILE_WIDTH - 1 + dx]
+        return inside[1 + dy:height - 1 + dy, 1 + dx:width - 1 + dx]
 
     centre = bit(0, 0)
     found = np.zeros(centre.shape, dtype=bool)
@@ -137,7 +149,7 @@ def find_vertices(pixels, threshold, bias):
             fy = int(coverage[y, x + 1]) >> 4
         else:
             fy = int(coverage[y, x - 1]) >> 4
-        vertices.append(Vertex(x, y, cls, fx, fy, region_gain(bias, x, y)))
+        vertices.append(Vertex(x, y, cls, fx, fy, int(gains[y, x])))
     return vertices
 
 
@@ -170,6 +182,7 @@ def patch_delta(patch, fx, fy, gain):
 
 
 def apply_vertex(pixels, vertex, patch):
+    height, width = pixels.shape
     delta = patch_delta(patch, vertex.fx, vertex.fy, vertex.gain)
     if vertex.concave:
         sign = 1
@@ -177,28 +190,91 @@ def apply_vertex(pixels, vertex, patch):
         sign = -1
     for r in range(PATCH_SIZE):
         y = vertex.y - 8 + r
-        if y < 0 or y >= TILE_HEIGHT:
+        if y < 0 or y >= height:
             continue
         for c in range(PATCH_SIZE):
             x = vertex.x - 8 + c
-            if x < 0 or x >= TILE_WIDTH:
+            if x < 0 or x >= width:
                 continue
             value = int(pixels[y, x]) + sign * int(delta[r, c])
             pixels[y, x] = min(255, max(0, value))
+
+
+def apply_vertices(pixels, vertices, variant, library):
+    """The vertices applied one after another, each to the pixels left by those before it."""
+    result = np.array(pixels, dtype=np.int64).copy()
+    for vertex in vertices:
+        index = 8 * vertex.cls + variant
+        patch = library[index]
+        if patch is None:
+            raise UndefinedPatch(f"vertex at ({vertex.x}, {vertex.y}) uses patch {index}, which is not loaded")
+        apply_vertex(result, vertex, patch)
+    return result
 
 
 def render_tile(pixels, threshold, bias, variant, library):
     """Detection and sequential patching of one tile."""
     vertices = find_vertices(pixels, threshold, bias)
     applied = vertices[:APPLIED_LIMIT]
-    result = np.array(pixels, dtype=np.int64).copy()
-    for vertex in applied:
-        index = 8 * vertex.cls + variant
-        patch = library[index]
-        if patch is None:
-            raise UndefinedPatch(f"vertex at ({vertex.x}, {vertex.y}) uses patch {index}, which is not loaded")
-        apply_vertex(result, vertex, patch)
+    result = apply_vertices(pixels, applied, variant, library)
     return result, vertices, len(applied), len(vertices) - len(applied)
+
+
+# ============================================================================
+# Images larger than one tile
+# ============================================================================
+
+# Complete region of a tile, first and last column and row, and the largest
+# pitch at which the complete regions of adjacent tiles still meet
+COMPLETE_COLUMNS = (8, 118)
+COMPLETE_ROWS    = (8, 54)
+PITCH_COLUMNS    = 111
+PITCH_ROWS       = 47
+REGION_SIZE      = 16
+
+
+def render_image(pixels, threshold, gains, variant, library):
+    """An image of any size under the tile's rules: windows inside the image,
+    patches clipped to it, vertices in raster order and no vertex cap."""
+    vertices = find_image_vertices(pixels, threshold, gains)
+    return apply_vertices(pixels, vertices, variant, library), vertices
+
+
+def seam_cells(width, height, pitch_x=PITCH_COLUMNS, pitch_y=PITCH_ROWS):
+    """Cell number of every pixel of an image cut into tiles at the given pitch.
+
+    A gain that is constant on each cell gives every vertex the same gain in
+    each tile that finds it. Region 7 of one tile then holds the same vertex
+    positions as region 0 of the next, which needs pitch + 1 to be a multiple
+    of the region size.
+    """
+    assert (pitch_x + 1) % REGION_SIZE == 0 and (pitch_y + 1) % REGION_SIZE == 0
+
+    def cells(length, pitch):
+        position = np.arange(length) - 1
+        return 8 * (position // pitch) + (position % pitch + 1) // REGION_SIZE
+
+    columns = cells(width, pitch_x)
+    rows = cells(height, pitch_y)
+    return rows[:, None] * (int(columns.max()) + 9) + columns[None, :]
+
+
+def tile_bias(gains, x0, y0):
+    """Bias map of the tile at (x0, y0) of an image with a gain for every pixel.
+
+    Each region must carry one gain over every position at which the tile can
+    find a vertex, or the tile and the image disagree.
+    """
+    height, width = gains.shape
+    bias = []
+    for ry in range(4):
+        for rx in range(8):
+            rows = [y0 + y for y in range(16 * ry, 16 * ry + 16) if 1 <= y <= TILE_HEIGHT - 2 and y0 + y < height]
+            columns = [x0 + x for x in range(16 * rx, 16 * rx + 16) if 1 <= x <= TILE_WIDTH - 2 and x0 + x < width]
+            values = np.unique(gains[np.ix_(rows, columns)])
+            assert len(values) == 1, f"tile ({x0}, {y0}) region ({rx}, {ry}) spans gains {values.tolist()}"
+            bias.append(int(values[0]))
+    return bias
 
 
 # ============================================================================

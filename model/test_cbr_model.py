@@ -190,6 +190,133 @@ def test_cut_patch_is_undefined():
     assert renderer.library[3] is None and renderer.library[4] is not None
 
 
+# ============================================================================
+# Stripes cut into tiles
+# ============================================================================
+
+def box_coverage(width, height, boxes):
+    """Coverage of axis-aligned boxes with fractional edges."""
+    xs = np.arange(width)
+    ys = np.arange(height)
+    area = np.zeros((height, width))
+    for x0, y0, x1, y1 in boxes:
+        ox = np.clip(np.minimum(xs + 1, x1) - np.maximum(xs, x0), 0, 1)
+        oy = np.clip(np.minimum(ys + 1, y1) - np.maximum(ys, y0), 0, 1)
+        area = np.maximum(area, np.outer(oy, ox))
+    return np.round(area * 255).astype(np.int64)
+
+
+def stripe_image(rng, width, height, pitch_x, pitch_y):
+    """Boxes that bridge every seam between tiles, and boxes scattered between them.
+
+    A bridging box has one corner that only the left or upper tile finds and
+    one that only the right or lower tile finds, a few pixels on each side of
+    the columns or rows that the two tiles share.
+    """
+    boxes = []
+    for seam in range(pitch_x, width - 16, pitch_x):
+        for y in range(6, height - 14, 12):
+            left = seam + rng.uniform(-4.0, 0.0)
+            right = seam + 16 + rng.uniform(-2.0, 1.0)
+            boxes.append((left, y + rng.uniform(0, 2), right, y + rng.uniform(5, 8)))
+    for seam in range(pitch_y, height - 16, pitch_y):
+        for x in range(6, width - 14, 24):
+            top = seam + rng.uniform(-4.0, 0.0)
+            bottom = seam + 16 + rng.uniform(-2.0, 1.0)
+            boxes.append((x + rng.uniform(0, 2), top, x + rng.uniform(5, 8), bottom))
+    for _ in range(width * height // 1500):
+        x = rng.uniform(0, width - 8)
+        y = rng.uniform(0, height - 8)
+        boxes.append((x, y, x + rng.uniform(3, 9), y + rng.uniform(3, 9)))
+    noise = rng.integers(0, 41, size=(height, width))
+    return np.maximum(box_coverage(width, height, boxes), noise)
+
+
+def stripe_library(rng, variant):
+    library = [None] * m.PATCH_COUNT
+    for cls in range(8):
+        library[8 * cls + variant] = m.clean_patch(rng.integers(-64, 65, size=(16, 16)).tolist())
+    return library
+
+
+def cut_tiles(pixels, gains, pitch_x, pitch_y, threshold, variant, library):
+    """Each tile of the image, rendered alone, with its origin."""
+    height, width = pixels.shape
+    tiles = []
+    for y0 in range(0, height - m.TILE_HEIGHT + 1, pitch_y):
+        for x0 in range(0, width - m.TILE_WIDTH + 1, pitch_x):
+            bias = m.tile_bias(gains, x0, y0)
+            window = pixels[y0:y0 + m.TILE_HEIGHT, x0:x0 + m.TILE_WIDTH]
+            result, found, applied, dropped = m.render_tile(window, threshold, bias, variant, library)
+            assert dropped == 0, f"tile ({x0}, {y0}) drops {dropped} vertices"
+            tiles.append((x0, y0, result, found))
+    return tiles
+
+
+def test_stripe_at_largest_pitch():
+    rng = np.random.default_rng(31)
+    pitch_x, pitch_y = m.PITCH_COLUMNS, m.PITCH_ROWS
+    width = 3 * pitch_x + m.TILE_WIDTH
+    height = 2 * pitch_y + m.TILE_HEIGHT
+    pixels = stripe_image(rng, width, height, pitch_x, pitch_y)
+    cells = m.seam_cells(width, height)
+    gains = rng.integers(64, 256, size=int(cells.max() - cells.min()) + 1)[cells - cells.min()]
+    library = stripe_library(rng, 6)
+    image, vertices = m.render_image(pixels, 128, gains, 6, library)
+    image_vertices = set(vertices)
+
+    (x_first, x_last), (y_first, y_last) = m.COMPLETE_COLUMNS, m.COMPLETE_ROWS
+    covered = np.zeros(pixels.shape, dtype=bool)
+    tiles = cut_tiles(pixels, gains, pitch_x, pitch_y, 128, 6, library)
+    assert len(tiles) == 12
+    for x0, y0, result, found in tiles:
+        # A vertex that a tile finds is the image's vertex, with the same gain
+        moved = {m.Vertex(v.x + x0, v.y + y0, v.cls, v.fx, v.fy, v.gain) for v in found}
+        assert moved <= image_vertices
+        complete = result[y_first:y_last + 1, x_first:x_last + 1]
+        expected = image[y0 + y_first:y0 + y_last + 1, x0 + x_first:x0 + x_last + 1]
+        assert np.array_equal(complete, expected), f"tile ({x0}, {y0}) differs in its complete region"
+        covered[y0 + y_first:y0 + y_last + 1, x0 + x_first:x0 + x_last + 1] = True
+
+    # The complete regions meet, and the seams carry patches
+    assert covered[y_first:height - 9, x_first:width - 9].all()
+    for seam in range(pitch_x, width - 16, pitch_x):
+        assert (image[:, seam - 8:seam + 25] != pixels[:, seam - 8:seam + 25]).any()
+
+    # One column or row more on any side takes pixels that some tile renders wrongly
+    for dx0, dy0, dx1, dy1 in ((-1, 0, 0, 0), (0, -1, 0, 0), (0, 0, 1, 0), (0, 0, 0, 1)):
+        rows = slice(y_first + dy0, y_last + dy1 + 1)
+        columns = slice(x_first + dx0, x_last + dx1 + 1)
+        assert any((result[rows, columns] != image[y0:, x0:][rows, columns]).any() for x0, y0, result, _ in tiles)
+
+
+def test_stripe_at_nine_pixel_overlap():
+    rng = np.random.default_rng(32)
+    pitch_x = m.TILE_WIDTH - 9
+    width = 3 * pitch_x + m.TILE_WIDTH
+    height = m.TILE_HEIGHT
+    pixels = stripe_image(rng, width, height, pitch_x, m.PITCH_ROWS)
+    gains = np.full(pixels.shape, 150)
+    library = stripe_library(rng, 1)
+    image, _ = m.render_image(pixels, 128, gains, 1, library)
+
+    (x_first, x_last), (y_first, y_last) = m.COMPLETE_COLUMNS, m.COMPLETE_ROWS
+    tiles = cut_tiles(pixels, gains, pitch_x, m.PITCH_ROWS, 128, 1, library)
+    assert len(tiles) == 4
+    for x0, y0, result, _ in tiles:
+        complete = result[y_first:y_last + 1, x_first:x_last + 1]
+        assert np.array_equal(complete, image[y_first:y_last + 1, x0 + x_first:x0 + x_last + 1])
+
+    # Between the complete regions of two tiles lie 8 columns that neither tile renders as the image does
+    for left, right in zip(tiles, tiles[1:]):
+        strip = range(left[0] + x_last + 1, right[0] + x_first)
+        assert len(strip) == 8
+        from_left = left[2][y_first:y_last + 1, [x - left[0] for x in strip]]
+        from_right = right[2][y_first:y_last + 1, [x - right[0] for x in strip]]
+        reference = image[y_first:y_last + 1, list(strip)]
+        assert ((from_left != reference) & (from_right != reference)).any(), f"no seam shows at column {strip[0]}"
+
+
 if __name__ == "__main__":
     for name, function in sorted(globals().items()):
         if name.startswith("test_"):
