@@ -148,6 +148,20 @@ global_connect
 check_placement
 
 # ---------------------------------------------------------------------------
+# Pin column obstructions
+# ---------------------------------------------------------------------------
+
+# The M5 obstructions over the register files' pin columns only steer the
+# router. They leave the saved layout, since a spacing check of that layout
+# counts each one as M5 metal 120 nm wide.
+set column_layer [[ord::get_db_tech] findLayer $pin_column_layer]
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $column_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Save
 # ---------------------------------------------------------------------------
 

@@ -159,6 +159,10 @@ set hold_margin         10
 
 set route_threads       8
 
+# M5 is kept off the register files' pin columns and this far beyond them
+set pin_column_layer    M5
+set pin_column_guard    0.048
+
 # Global routing counts every track. With a quarter held back, the M6 tracks
 # over the patch library and the mouths of its channels overflowed.
 set route_adjustment    0.0
