@@ -66,3 +66,39 @@ in the records.
      - 2,363
      - 13,988
      - ``first_route.rst``
+   * - route-2, placed
+     - Placement
+     - -97.1
+     - -1,508.1
+     - 3.2
+     - not run
+     - not run
+     - 12,679
+     - ``pin_access.rst``
+   * - route-2, repaired
+     - Repair on the routed database
+     - 24.3
+     - 0
+     - 10.1
+     - 0
+     - 2,632
+     - 14,107
+     - ``pin_access.rst``
+   * - route-3, routed
+     - Detailed routing
+     - 21.9
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 13,955
+     - ``pin_access.rst``
+   * - route-3, repaired
+     - Repair on the routed database
+     - 21.9
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 14,107
+     - ``pin_access.rst``
