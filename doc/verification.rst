@@ -253,6 +253,7 @@ edge 4), and it still fails on its listed bad input.
   asserted in the generator and the model test, for one variant at
   threshold 128. The gain cells of the stripe rely on the pitch plus one
   being a multiple of 16, which holds for 111 and 47.
-- ``test=reset_min`` starts with 400 cycles of random traffic with ``rst_n``
-  high from power-up, which the specification does not allow. The bench
-  judges nothing there and treats the first reset as the power-up reset.
+- ``test=reset_min`` reaches its random start state through 400 cycles of
+  random traffic with ``rst_n`` high from power-up, outside the power-up
+  rule of the specification. The bench judges nothing before the first
+  reset and treats that reset as the power-up reset.
