@@ -256,6 +256,9 @@ clean:
 
 .PHONY: signoff
 
+# Six cores keep the run within the machine's memory
+SIGNOFF_CORES ?= 6
+
 signoff: final gds views
 	$(MAKE) checks
-	signoff run signoff/cbr.toml
+	signoff run signoff/cbr.toml -j $(SIGNOFF_CORES)
