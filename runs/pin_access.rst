@@ -98,3 +98,7 @@ and hold slack +6.4 ps over both modes and corners. Power on the workload was
 1.44% on VDD and 1.60% on VSS. The deck ran on 81 of the die's 405 windows,
 as sign-off draws them, and its 42,430 markers lie in the 13 rules that
 stock blocks break too. The run recorded its figures in ``signoff.csv``.
+
+``make signoff`` from a fresh clone of commit ``83f00c2`` rebuilt the same
+layout with the same figures, and its sign-off run also passed the record
+check against ``signoff.csv`` (``signoff-clean.txt``).
