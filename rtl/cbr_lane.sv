@@ -34,12 +34,12 @@ module cbr_lane (
 
   cbr_mul #(
     .A_WIDTH (9),
-    .B_WIDTH (5),
+    .B_WIDTH (4),
     .P_WIDTH (12)
   ) u_horizontal (
     .clk          (clk_stage4),
     .multiplicand (horizontal_step),
-    .multiplier   ({1'b0, fx}),
+    .multiplier   (fx),
     .product      (horizontal_product)
   );
 
@@ -63,12 +63,12 @@ module cbr_lane (
 
   cbr_mul #(
     .A_WIDTH (13),
-    .B_WIDTH (5),
+    .B_WIDTH (4),
     .P_WIDTH (16)
   ) u_vertical (
     .clk          (clk_stage6),
     .multiplicand (vertical_step),
-    .multiplier   ({1'b0, fy}),
+    .multiplier   (fy),
     .product      (vertical_product)
   );
 
@@ -85,12 +85,12 @@ module cbr_lane (
 
   cbr_mul #(
     .A_WIDTH (16),
-    .B_WIDTH (9),
+    .B_WIDTH (8),
     .P_WIDTH (24)
   ) u_gain (
     .clk          (clk_stage8),
     .multiplicand (vertical),
-    .multiplier   ({1'b0, gain}),
+    .multiplier   (gain),
     .product      (scaled)
   );
 

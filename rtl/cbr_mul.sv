@@ -1,5 +1,5 @@
 // ============================================================================
-// cbr_mul.sv : two-stage signed radix-4 Booth multiplier
+// cbr_mul.sv : two-stage radix-4 Booth multiplier, signed by unsigned
 // ============================================================================
 
 // Recoding follows "Analysis of Booth Encoding Efficiency in Parallel
@@ -16,15 +16,21 @@ module cbr_mul #(
 ) (
   input  logic                      clk,
   input  logic signed [A_WIDTH-1:0] multiplicand,
-  input  logic signed [B_WIDTH-1:0] multiplier,
+  input  logic        [B_WIDTH-1:0] multiplier,
   output logic signed [P_WIDTH-1:0] product
 );
 
   // The product is exact modulo 2^P_WIDTH. A caller whose result range is
   // known may set P_WIDTH below A_WIDTH + B_WIDTH to drop unused columns.
 
+  // Every multiplier of the lanes (fx, fy and gain) is unsigned, so the
+  // multiplier is recoded as a non-negative number one bit wider. Its top
+  // Booth digit then never has the sign bit set: the digit is never
+  // negative, and the constant row needs no complement bit for it.
+
   // ---------------------------------------------------------------- sizes
-  localparam int B_EVEN   = B_WIDTH + (B_WIDTH % 2);
+  localparam int B_SIGNED = B_WIDTH + 1;
+  localparam int B_EVEN   = B_SIGNED + (B_SIGNED % 2);
   localparam int DIGITS   = B_EVEN / 2;
   localparam int PP_WIDTH = A_WIDTH + 1;
   localparam int ROWS     = DIGITS + 1;
@@ -63,11 +69,10 @@ module cbr_mul #(
     return total;
   endfunction
 
-  localparam logic [P_WIDTH-1:0] BIAS_POSITIVE = sign_bias();
-  localparam logic [P_WIDTH-1:0] BIAS_NEGATIVE = BIAS_POSITIVE + (P_WIDTH'(1) << (2 * DIGITS - 2));
+  localparam logic [P_WIDTH-1:0] BIAS = sign_bias();
 
   // ---------------------------------------------------------------- recoding
-  logic signed [B_EVEN-1:0] multiplier_even;
+  logic        [B_EVEN-1:0] multiplier_even;
   logic        [B_EVEN:0]   window;
   logic        [DIGITS-1:0] negative;
   logic        [DIGITS-1:0] select_one;
@@ -105,13 +110,13 @@ module cbr_mul #(
   end
 
   // The complement bit of digit i sits below the partial product of digit
-  // i + 1, and the last one is folded into the constant row.
+  // i + 1. The top digit is never negative and has none.
   always_comb begin
     rows[0] = P_WIDTH'(partial[0]);
     for (int digit = 1; digit < DIGITS; digit++) begin
       rows[digit] = (P_WIDTH'(partial[digit]) << (2 * digit)) | (P_WIDTH'(negative[digit - 1]) << (2 * digit - 2));
     end
-    rows[DIGITS] = negative[DIGITS - 1] ? BIAS_NEGATIVE : BIAS_POSITIVE;
+    rows[DIGITS] = BIAS;
   end
 
   // ---------------------------------------------------------------- carry-save reduction

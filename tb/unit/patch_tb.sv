@@ -446,7 +446,7 @@ module patch_tb;
   // pair with index step x INSTANCES + i.
   localparam int SWEEPS = 5;
   localparam int SWEEP_A         [SWEEPS] = '{9,  9,  13, 16, 8};
-  localparam int SWEEP_B         [SWEEPS] = '{5,  5,  5,  9,  8};
+  localparam int SWEEP_B         [SWEEPS] = '{4,  4,  4,  8,  8};
   localparam int SWEEP_P         [SWEEPS] = '{12, 14, 16, 24, 16};
   localparam int SWEEP_INSTANCES [SWEEPS] = '{32, 32, 32, 128, 64};
 
@@ -472,9 +472,9 @@ module patch_tb;
     for (genvar i = 0; i < COUNT; i++) begin : g_instance
       logic        [A+B-1:0] operands;
       logic signed [A-1:0]   multiplicand;
-      logic signed [B-1:0]   multiplier;
+      logic        [B-1:0]   multiplier;
       logic signed [A-1:0]   multiplicand_applied;
-      logic signed [B-1:0]   multiplier_applied;
+      logic        [B-1:0]   multiplier_applied;
       logic                  applied = 1'b0;
       logic                  checked = 1'b0;
       logic                  failed  = 1'b0;
@@ -500,7 +500,7 @@ module patch_tb;
       // Product of the pair applied one cycle earlier
       always @(posedge clk) begin
         checked              <= applied;
-        failed               <= applied && (product !== P'(multiplicand_applied * multiplier_applied));
+        failed               <= applied && (product !== P'(multiplicand_applied * $signed({1'b0, multiplier_applied})));
         multiplicand_applied <= multiplicand;
         multiplier_applied   <= multiplier;
         applied              <= (sweep_step < STEPS);
