@@ -54,18 +54,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set floor_height [expr {$floor_rows * $row_height}]
-set floor_area   [expr {$floor_height * $floor_height * $core_aspect}]
-set placed_area  [expr {$cell_area * $placed_growth}]
-set needed_area  [expr {($placed_area + $macro_area) / $util_ceiling}]
-
-set core_rows $floor_rows
-if {$needed_area > $floor_area} {
-  set core_rows [expr {int(ceil($floor_rows * sqrt($needed_area / $floor_area)))}]
-}
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {int(round($core_height * $core_aspect / $site_width))}]
 set core_width  [expr {$core_sites * $site_width}]
+set core_area   [expr {$core_width * $core_height}]
 set scale       [expr {$core_width / $floor_width}]
 
 set core_llx $margin_x
@@ -74,6 +65,31 @@ set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
 set die_urx  [expr {$core_urx + $margin_x}]
 set die_ury  [expr {$core_ury + $margin_y}]
+
+if {abs($die_urx - $die_width) > 0.001 || abs($die_ury - $die_height) > 0.001} {
+  error [format "rows, sites and margins give a die of %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+    $die_urx $die_ury $die_width $die_height]
+}
+
+# The outline never follows the netlist. A netlist that has outgrown it
+# stops the flow here, before placement would fail on it.
+set placed_area  [expr {$cell_area * $placed_growth}]
+set utilization  [expr {($placed_area + $macro_area) / $core_area}]
+set free_area    0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set width  [expr {[$master getWidth] / double($dbu) + 2 * $macro_halo}]
+    set height [expr {[$master getHeight] / double($dbu) + 2 * $macro_halo}]
+    set free_area [expr {$free_area + $width * $height}]
+  }
+}
+set free_area    [expr {$core_area - $free_area}]
+set cell_density [expr {$placed_area / $free_area}]
+if {$cell_density > $place_density} {
+  error [format "placed cells need %.1f%% of the free core, over the placement density of %.0f%%" \
+    [expr {100 * $cell_density}] [expr {100 * $place_density}]]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_urx $die_ury] \
@@ -88,7 +104,8 @@ puts $outline [format "macro_area_um2    %.1f" $macro_area]
 puts $outline [format "core_rows         %d" $core_rows]
 puts $outline [format "core_um           %.3f x %.3f" $core_width $core_height]
 puts $outline [format "die_um            %.3f x %.3f" $die_urx $die_ury]
-puts $outline [format "utilization_pct   %.1f" [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
+puts $outline [format "utilization_pct   %.1f (sizing rule %.0f)" [expr {100 * $utilization}] [expr {100 * $util_ceiling}]]
+puts $outline [format "cell_density_pct  %.1f of the free core (placement density %.0f)" [expr {100 * $cell_density}] [expr {100 * $place_density}]]
 close $outline
 
 # ---------------------------------------------------------------------------
@@ -267,21 +284,9 @@ proc port_names {pattern} {
   return $names
 }
 
-set near_names {}
-foreach {name edge from to} $near_pins {
-  lappend near_names $name
-}
-
-proc without {names excluded} {
-  lmap name $names {
-    if {$name in $excluded} continue
-    set name
-  }
-}
-
-set north_pins [without [port_names in_*] $near_names]
-set south_pins [without [port_names out_*] $near_names]
-set west_pins  [without [concat [port_names clk] [port_names rst_n] [port_names scan_*]] $near_names]
+set north_pins [port_names in_*]
+set south_pins [port_names out_*]
+set west_pins  [concat [port_names clk] [port_names rst_n] [port_names scan_*]]
 
 set north_region [format "top:%.3f-%.3f" [region_x [lindex $region_input 0]] [region_x [lindex $region_bank 1]]]
 set south_region [format "bottom:%.3f-%.3f" [region_x [lindex $region_bank 0]] [region_x [lindex $region_bank 1]]]
@@ -290,29 +295,10 @@ set_io_pin_constraint -pin_names $north_pins -region $north_region
 set_io_pin_constraint -pin_names $south_pins -region $south_region
 set_io_pin_constraint -pin_names $west_pins  -region left:*
 
-foreach {name edge from to} $near_pins {
-  if {$edge eq "left"} {
-    set span [format "%.3f-%.3f" [expr {$core_lly + $from}] [expr {$core_lly + $to}]]
-  } else {
-    set span [format "%.3f-%.3f" [region_x $from] [region_x $to]]
-  }
-  set_io_pin_constraint -pin_names [list $name] -region $edge:$span
-}
-
 # Pins keep clear of the macros along the north and south edges. Over those,
 # only M6 runs sideways, and it shorted with the wires that led the pins to
-# the channels. The near pins keep their spans.
+# the channels.
 proc exclude_span {edge from to} {
-  foreach {name near_edge near_from near_to} $::near_pins {
-    if {$near_edge ne $edge} {
-      continue
-    }
-    set near_from [region_x $near_from]
-    set near_to   [region_x $near_to]
-    if {$near_to > $from && $near_from < $to} {
-      return [concat [exclude_span $edge $from $near_from] [exclude_span $edge $near_to $to]]
-    }
-  }
   if {$to - $from < $::site_width} {
     return {}
   }

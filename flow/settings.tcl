@@ -28,17 +28,19 @@ set row_height    0.270
 # Floorplan
 # ---------------------------------------------------------------------------
 
-# Core floor: 312 rows at 5:1, grown only past 62% of (cells + macros)
-set floor_rows        312
-set core_aspect       5.0
+# Outline frozen at RTL freeze, as the specification derives it
+set core_rows         326
+set core_sites        8150
+set margin_x          2.700
+set margin_y          0.540
+set die_width         445.500
+set die_height        89.100
+
+# Sizing rule of the outline, now only reported against the netlist
 set util_ceiling      0.62
 
 # Taps, port buffers and repair add about 7% to the netlist's cell area
 set placed_growth     1.07
-
-# Die margins keep the die at 5:1 as well
-set margin_x          2.700
-set margin_y          0.540
 
 # Regions from west to east on the 421.2 um floor, scaled with the core width
 set floor_width       421.2
@@ -63,14 +65,6 @@ set macro_pin_layer   M4
 
 set tap_cell          $platform_tap_cell
 set tap_distance      25
-
-# Reset reaches in_ready and out_valid through gates alone: these three pins
-# stand at the near ends of their edges, in floor coordinates along the edge
-set near_pins {
-  rst_n     left    4.0   6.0
-  in_ready  top     15.0  16.0
-  out_valid bottom  70.0  71.0
-}
 
 set pin_layer_h       M4
 set pin_layer_v       M5

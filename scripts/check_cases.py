@@ -63,6 +63,7 @@ def platform_cases():
 def floorplan_cases():
     check = [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "floorplan_bad.def")]
     expected = [
+        ("outline off the frozen die", r"FAIL  outline .* die 426.600 x 85.320 at \(0.000, 0.000\) is not the frozen"),
         ("macro turned by 90 degrees", r"FAIL  macros .* turned by 90 degrees"),
         ("cell in a keep-out", r"FAIL  keep-outs .* keep_out_violator"),
         ("input pin on the south edge", r"FAIL  pin sides .* in_valid is on the south edge"),
