@@ -262,3 +262,20 @@ SIGNOFF_CORES ?= 6
 signoff: final gds views
 	$(MAKE) checks
 	signoff run signoff/cbr.toml -j $(SIGNOFF_CORES)
+
+# ---------------------------------------------------------------------------
+# Feed study of the power grid, for the integration notes
+# ---------------------------------------------------------------------------
+
+.PHONY: ir-feed
+
+MACRO_MW := fakeregfile_128x64:1.5 fakeram_256x128:3.0 fakeram7_256x34:1.0
+
+ir-feed: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/ir_feed
+	@for entry in $(MACRO_MW); do \
+	  $(PYTHON) scripts/macro_power_lib $(KIT)/lib/NLDM/$${entry%%:*}.lib --mw $${entry##*:} --period-ns 0.6896 \
+	    --out $(BUILD)/ir_feed/$${entry%%:*}.lib || exit 1; \
+	done
+	$(call logged,$(PNR_RUN) flow/ir_feed.tcl,ir_feed)
+	cat $(REPORTS)/ir_feed.txt
