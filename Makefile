@@ -34,7 +34,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: all platform synth floorplan pdn scan place cts route eco final gds views image image-routed \
-        utilization check-floorplan check-final tests test-platform test-check-floorplan test-check-views \
+        utilization check-floorplan check-final tests test-platform test-check-floorplan test-check-views test-check-handoff \
         clean FORCE
 
 all: gds views image image-routed utilization
@@ -159,6 +159,32 @@ $(VIEWS)/cbr_%.spef: $(VIEWS)/cbr_%.lib
 	@test -s $@
 
 # ---------------------------------------------------------------------------
+# Hand-off set for chip integration
+# ---------------------------------------------------------------------------
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_TABLE := flow/handoff.tsv
+SCAN_TABLES   := $(BUILD)/scan/cbr_scan_chains.tsv $(BUILD)/scan/cbr_scan_flops.tsv
+
+.PHONY: handoff
+
+handoff: views gds final $(BUILD)/cbr_lvs.v $(SCAN_TABLES) $(PLATFORM_FILES)
+	$(PYTHON) scripts/handoff --table $(HANDOFF_TABLE) --out $(HANDOFF)
+	$(PYTHON) scripts/check_views --dir $(HANDOFF)
+	$(PYTHON) scripts/check_handoff --dir $(HANDOFF)
+
+$(STAMPS)/lvs_netlist: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb flow/lvs_netlist.tcl $(SETTINGS) --text "$(PNR_VERSION)"
+
+$(BUILD)/cbr_lvs.v: $(STAMPS)/lvs_netlist
+	$(call logged,$(PNR_RUN) flow/lvs_netlist.tcl,lvs_netlist)
+
+$(SCAN_TABLES) &: $(VIEWS)/cbr.v scripts/scan_chains scripts/check_scan scripts/netlist.py
+	@mkdir -p $(BUILD)/scan
+	$(PYTHON) scripts/scan_chains $(VIEWS)/cbr.v --summary $(BUILD)/scan/cbr_scan_chains.tsv \
+	  --flops $(BUILD)/scan/cbr_scan_flops.tsv
+
+# ---------------------------------------------------------------------------
 # Pictures and figures
 # ---------------------------------------------------------------------------
 
@@ -227,7 +253,7 @@ check-equivalence: $(FINAL_NETLIST)
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-platform test-check-floorplan test-check-views test-checks test-route
+tests: test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route
 
 test-checks: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_bad_inputs.py scan reset slvt layers
@@ -246,6 +272,9 @@ test-check-floorplan: $(PLATFORM)/platform.json
 
 test-check-views:
 	$(PYTHON) scripts/check_cases.py views
+
+test-check-handoff: $(PLATFORM)/platform.json
+	$(PYTHON) scripts/check_cases.py handoff
 
 clean:
 	rm -rf $(BUILD) $(PLATFORM)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_cases.py : platform, floorplan and view checks run on bad inputs
+# check_cases.py : platform, floorplan, view and hand-off checks on bad inputs
 # ============================================================================
 
 import argparse
@@ -80,14 +80,73 @@ def views_cases():
     return [("abstract with a pin on M8", check, 1, r"FAIL  lef .* has shapes on M8, above M7")]
 
 
+def handoff_cases():
+    status, output = run([sys.executable, "scripts/make_check_cases.py", "--gds-only", "--gds-dir", str(WORK)])
+    if status != 0:
+        raise RuntimeError("GDS cases not written: %s" % output.strip())
+
+    good = WORK / "handoff_good"
+    bad = WORK / "handoff_bad"
+    for folder in (good, bad):
+        status, output = run([sys.executable, "scripts/handoff", "--table", str(CASES / ("%s.tsv" % folder.name)),
+                              "--out", str(folder)])
+        if status != 0:
+            raise RuntimeError("%s not assembled: %s" % (folder, output.strip()))
+
+    # Changes after the manifest was written
+    with open(bad / "cbr_shift.sdc", "a") as stream:
+        stream.write("set_load -pin_load 8.0000 [get_ports {out_valid}]\n")
+    (bad / "cbr_tt.lib").unlink()
+    (bad / "cbr_ss.spef").write_text("")
+    (bad / "stray.v").write_text("module stray; endmodule\n")
+
+    check = [sys.executable, "scripts/check_handoff", "--require", "gds,lef,sdc", "--dir"]
+    assemble = [sys.executable, "scripts/handoff", "--table", str(CASES / "handoff_missing.tsv"),
+                "--out", str(WORK / "handoff_missing")]
+    chains = [sys.executable, "scripts/scan_chains", "--summary", str(WORK / "scan_chains.tsv"),
+              "--flops", str(WORK / "scan_flops.tsv")]
+    return [
+        ("hand-off of clean views passes", check + [str(good)], 0, r"check_handoff: PASS"),
+        ("hand-off file changed after the manifest", check + [str(bad)], 1,
+         r"FAIL  file .* cbr_shift.sdc has \d+ bytes and SHA-256"),
+        ("hand-off file deleted", check + [str(bad)], 1, r"FAIL  file .* cbr_tt.lib is listed but missing"),
+        ("hand-off file emptied", check + [str(bad)], 1, r"FAIL  file .* cbr_ss.spef is empty"),
+        ("hand-off file not in the manifest", check + [str(bad)], 1, r"FAIL  file .* 1 files not in the manifest, such as stray.v"),
+        ("hand-off SDC that sources a helper", check + [str(bad)], 1,
+         r"FAIL  sdc .* cbr_func.sdc: line \d+ runs source"),
+        ("hand-off SDC that names a path", check + [str(bad)], 1,
+         r"FAIL  sdc .* cbr_func.sdc: line \d+ names the file /opt/signoff/sdc.tcl"),
+        ("hand-off SDC with a helper command", check + [str(bad)], 1,
+         r"FAIL  sdc .* cbr_func.sdc: line \d+ runs at_mean_arrival"),
+        ("hand-off GDS with M8", check + [str(bad)], 1, r"FAIL\s+GDS\s+1 shapes on M8"),
+        ("hand-off abstract with M8", check + [str(bad)], 1, r"FAIL\s+LEF\s+layer M8"),
+        ("hand-off without its netlist", check + [str(good), "--require", "gds,lef,sdc,netlist"], 1,
+         r"FAIL  kinds .* no file of kind netlist"),
+        ("hand-off folder missing", check + [str(WORK / "handoff_none")], 1, r"FAIL  manifest .* is not a folder"),
+        ("hand-off from a missing source", assemble, 1, r"handoff: FAIL: 1 sources missing or empty"),
+        ("scan chains of a good netlist", chains + [str(CASES / "scan_good.v")], 0,
+         r"scan_chains: 16 chains of 2 to 4 flops, 47 flops, 1 inverting links"),
+        ("scan chains crossed", chains + [str(CASES / "scan_crossed.v")], 1,
+         r"chain from scan_in\[2\] ends at scan_out\[3\][\s\S]*scan_chains: FAIL .* nothing written"),
+        ("scan chain that skips a flop", chains + [str(CASES / "scan_shortened.v")], 1,
+         r"1 of 47 scan flops are on no chain[\s\S]*scan_chains: FAIL"),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
-    parser.add_argument("group", choices=["platform", "floorplan", "views"])
+    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff"])
     args = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
-    groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases}
-    cases = groups[args.group]()
+    groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases,
+              "handoff": handoff_cases}
+    try:
+        cases = groups[args.group]()
+    except (OSError, RuntimeError) as error:
+        print("MISS  %s: cases not prepared: %s" % (args.group, error))
+        print("0 passed, 1 failed")
+        return 1
 
     passed = failed = 0
     for title, command, code, pattern in cases:
