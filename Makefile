@@ -171,7 +171,7 @@ SCAN_TABLES   := $(BUILD)/scan/cbr_scan_chains.tsv $(BUILD)/scan/cbr_scan_flops.
 handoff: views gds final $(BUILD)/cbr_lvs.v $(SCAN_TABLES) $(PLATFORM_FILES)
 	$(PYTHON) scripts/handoff --table $(HANDOFF_TABLE) --out $(HANDOFF)
 	$(PYTHON) scripts/check_views --dir $(HANDOFF)
-	$(PYTHON) scripts/check_handoff --dir $(HANDOFF)
+	$(PYTHON) scripts/check_handoff --dir $(HANDOFF) --def $(BUILD)/final.def
 
 $(STAMPS)/lvs_netlist: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/final.odb flow/lvs_netlist.tcl $(SETTINGS) --text "$(PNR_VERSION)"

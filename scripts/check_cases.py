@@ -87,7 +87,9 @@ def handoff_cases():
 
     good = WORK / "handoff_good"
     bad = WORK / "handoff_bad"
-    for folder in (good, bad):
+    netlists = WORK / "handoff_netlists"
+    netlists_bad = WORK / "handoff_netlists_bad"
+    for folder in (good, bad, netlists, netlists_bad):
         status, output = run([sys.executable, "scripts/handoff", "--table", str(CASES / ("%s.tsv" % folder.name)),
                               "--out", str(folder)])
         if status != 0:
@@ -123,6 +125,14 @@ def handoff_cases():
         ("hand-off without its netlist", check + [str(good), "--require", "gds,lef,sdc,netlist"], 1,
          r"FAIL  kinds .* no file of kind netlist"),
         ("hand-off folder missing", check + [str(WORK / "handoff_none")], 1, r"FAIL  manifest .* is not a folder"),
+        ("hand-off netlists with and without taps", check + [str(netlists), "--require", "netlist",
+                                                          "--def", str(CASES / "handoff_lvs.def")], 0,
+         r"PASS  netlist .* cbr_lvs.v: 4 instances as in the DEF, 2 of them taps and fillers"),
+        ("hand-off netlist for LVS without a flop", check + [str(netlists_bad), "--require", "netlist"], 1,
+         r"FAIL  netlist .* 1 instances differ between cbr.v and cbr_lvs.v .* such as u_flop"),
+        ("hand-off netlist for LVS short of the DEF", check + [str(netlists), "--require", "netlist",
+                                                            "--def", str(CASES / "slvt_over.def")], 1,
+         r"FAIL  netlist .* cbr_lvs.v holds 4 instances, .*slvt_over.def 17 components"),
         ("hand-off from a missing source", assemble, 1, r"handoff: FAIL: 1 sources missing or empty"),
         ("scan chains of a good netlist", chains + [str(CASES / "scan_good.v")], 0,
          r"scan_chains: 16 chains of 2 to 4 flops, 47 flops, 1 inverting links"),
