@@ -85,12 +85,23 @@ def handoff_cases():
     if status != 0:
         raise RuntimeError("GDS cases not written: %s" % output.strip())
 
+    status, output = run([sys.executable, "scripts/scan_chains", str(CASES / "scan_good.v"),
+                          "--summary", str(WORK / "case_scan_chains.tsv"), "--flops", str(WORK / "case_scan_flops.tsv")])
+    if status != 0:
+        raise RuntimeError("scan tables of the case not written: %s" % output.strip())
+
     good = WORK / "handoff_good"
     bad = WORK / "handoff_bad"
     netlists = WORK / "handoff_netlists"
     netlists_bad = WORK / "handoff_netlists_bad"
-    for folder in (good, bad, netlists, netlists_bad):
-        status, output = run([sys.executable, "scripts/handoff", "--table", str(CASES / ("%s.tsv" % folder.name)),
+    scan = WORK / "handoff_scan"
+    scan_bad = WORK / "handoff_scan_bad"
+    platform = WORK / "handoff_platform"
+    tables = {good: "handoff_good", bad: "handoff_bad", netlists: "handoff_netlists",
+              netlists_bad: "handoff_netlists_bad", scan: "handoff_scan", scan_bad: "handoff_scan",
+              platform: "handoff_platform"}
+    for folder, table in tables.items():
+        status, output = run([sys.executable, "scripts/handoff", "--table", str(CASES / ("%s.tsv" % table)),
                               "--out", str(folder)])
         if status != 0:
             raise RuntimeError("%s not assembled: %s" % (folder, output.strip()))
@@ -101,6 +112,12 @@ def handoff_cases():
     (bad / "cbr_tt.lib").unlink()
     (bad / "cbr_ss.spef").write_text("")
     (bad / "stray.v").write_text("module stray; endmodule\n")
+    flops = scan_bad / "cbr_scan_flops.tsv"
+    flops.write_text("".join(flops.read_text().splitlines(keepends=True)[:-1]))
+    with open(platform / "platform" / "make_tracks.tcl", "a") as stream:
+        stream.write((CASES / "platform_tracks_m8.tcl").read_text())
+    manifest = netlists_bad / "MANIFEST.tsv"
+    manifest.write_text(re.sub(r"\t[0-9a-f]{40}( modified)?\t", "\tunknown\t", manifest.read_text()))
 
     check = [sys.executable, "scripts/check_handoff", "--require", "gds,lef,sdc", "--dir"]
     assemble = [sys.executable, "scripts/handoff", "--table", str(CASES / "handoff_missing.tsv"),
@@ -133,6 +150,14 @@ def handoff_cases():
         ("hand-off netlist for LVS short of the DEF", check + [str(netlists), "--require", "netlist",
                                                             "--def", str(CASES / "slvt_over.def")], 1,
          r"FAIL  netlist .* cbr_lvs.v holds 4 instances, .*slvt_over.def 17 components"),
+        ("hand-off manifest without a commit", check + [str(netlists_bad), "--require", "netlist"], 1,
+         r"FAIL  commit .* not a commit: 'unknown'"),
+        ("hand-off scan tables of the case", check + [str(scan), "--require", "scan"], 0,
+         r"PASS  scan .* 16 chains, 47 flops"),
+        ("hand-off scan tables short of a flop", check + [str(scan_bad), "--require", "scan"], 1,
+         r"FAIL  scan .* lengths disagree with the flop table"),
+        ("hand-off platform with an M8 track", check + [str(platform), "--require", "platform"], 1,
+         r"FAIL  platform .* still names a removed layer"),
         ("hand-off from a missing source", assemble, 1, r"handoff: FAIL: 1 sources missing or empty"),
         ("scan chains of a good netlist", chains + [str(CASES / "scan_good.v")], 0,
          r"scan_chains: 16 chains of 2 to 4 flops, 47 flops, 1 inverting links"),
