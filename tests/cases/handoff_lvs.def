@@ -1,3 +1,6 @@
+# ============================================================================
+# handoff_lvs.def : placed cells of the netlist hand-off case
+# ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,4 +1,7 @@
-// Netlist of a hand-off case with every cell and the supplies
+// ============================================================================
+// handoff_lvs.v : hand-off case netlist with every cell
+// ============================================================================
+
 module cbr (clk, a, y, VDD, VSS);
   input clk;
   input a;

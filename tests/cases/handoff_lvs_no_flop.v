@@ -1,4 +1,7 @@
-// Netlist of a hand-off case that has lost its flop
+// ============================================================================
+// handoff_lvs_no_flop.v : hand-off case netlist that lost its flop
+// ============================================================================
+
 module cbr (clk, a, y, VDD, VSS);
   input clk;
   input a;

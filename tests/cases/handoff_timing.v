@@ -1,4 +1,7 @@
-// Netlist of a hand-off case without taps and fillers
+// ============================================================================
+// handoff_timing.v : hand-off case netlist without taps and fillers
+// ============================================================================
+
 module cbr (clk, a, y);
   input clk;
   input a;
