@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_cases.py : platform, floorplan and view checks run on bad inputs
+# check_cases.py : platform, floorplan, view and hand-off checks on bad inputs
 # ============================================================================
 
 import argparse
@@ -81,14 +81,108 @@ def views_cases():
     return [("abstract with a pin on M8", check, 1, r"FAIL  lef .* has shapes on M8, above M7")]
 
 
+def handoff_cases():
+    status, output = run([sys.executable, "scripts/make_check_cases.py", "--gds-only", "--gds-dir", str(WORK)])
+    if status != 0:
+        raise RuntimeError("GDS cases not written: %s" % output.strip())
+
+    status, output = run([sys.executable, "scripts/scan_chains", str(CASES / "scan_good.v"),
+                          "--summary", str(WORK / "case_scan_chains.tsv"), "--flops", str(WORK / "case_scan_flops.tsv")])
+    if status != 0:
+        raise RuntimeError("scan tables of the case not written: %s" % output.strip())
+
+    good = WORK / "handoff_good"
+    bad = WORK / "handoff_bad"
+    netlists = WORK / "handoff_netlists"
+    netlists_bad = WORK / "handoff_netlists_bad"
+    scan = WORK / "handoff_scan"
+    scan_bad = WORK / "handoff_scan_bad"
+    platform = WORK / "handoff_platform"
+    tables = {good: "handoff_good", bad: "handoff_bad", netlists: "handoff_netlists",
+              netlists_bad: "handoff_netlists_bad", scan: "handoff_scan", scan_bad: "handoff_scan",
+              platform: "handoff_platform"}
+    for folder, table in tables.items():
+        status, output = run([sys.executable, "scripts/handoff", "--table", str(CASES / ("%s.tsv" % table)),
+                              "--out", str(folder)])
+        if status != 0:
+            raise RuntimeError("%s not assembled: %s" % (folder, output.strip()))
+
+    # Changes after the manifest was written
+    with open(bad / "cbr_shift.sdc", "a") as stream:
+        stream.write("set_load -pin_load 8.0000 [get_ports {out_valid}]\n")
+    (bad / "cbr_tt.lib").unlink()
+    (bad / "cbr_ss.spef").write_text("")
+    (bad / "stray.v").write_text("module stray; endmodule\n")
+    flops = scan_bad / "cbr_scan_flops.tsv"
+    flops.write_text("".join(flops.read_text().splitlines(keepends=True)[:-1]))
+    with open(platform / "platform" / "make_tracks.tcl", "a") as stream:
+        stream.write((CASES / "platform_tracks_m8.tcl").read_text())
+    manifest = netlists_bad / "MANIFEST.tsv"
+    manifest.write_text(re.sub(r"\t[0-9a-f]{40}( modified)?\t", "\tunknown\t", manifest.read_text()))
+
+    check = [sys.executable, "scripts/check_handoff", "--require", "gds,lef,sdc", "--dir"]
+    assemble = [sys.executable, "scripts/handoff", "--table", str(CASES / "handoff_missing.tsv"),
+                "--out", str(WORK / "handoff_missing")]
+    chains = [sys.executable, "scripts/scan_chains", "--summary", str(WORK / "scan_chains.tsv"),
+              "--flops", str(WORK / "scan_flops.tsv")]
+    return [
+        ("hand-off of clean views passes", check + [str(good)], 0, r"check_handoff: PASS"),
+        ("hand-off file changed after the manifest", check + [str(bad)], 1,
+         r"FAIL  file .* cbr_shift.sdc has \d+ bytes and SHA-256"),
+        ("hand-off file deleted", check + [str(bad)], 1, r"FAIL  file .* cbr_tt.lib is listed but missing"),
+        ("hand-off file emptied", check + [str(bad)], 1, r"FAIL  file .* cbr_ss.spef is empty"),
+        ("hand-off file not in the manifest", check + [str(bad)], 1, r"FAIL  file .* 1 files not in the manifest, such as stray.v"),
+        ("hand-off SDC that sources a helper", check + [str(bad)], 1,
+         r"FAIL  sdc .* cbr_func.sdc: line \d+ runs source"),
+        ("hand-off SDC that names a path", check + [str(bad)], 1,
+         r"FAIL  sdc .* cbr_func.sdc: line \d+ names the file /opt/signoff/sdc.tcl"),
+        ("hand-off SDC with a helper command", check + [str(bad)], 1,
+         r"FAIL  sdc .* cbr_func.sdc: line \d+ runs at_mean_arrival"),
+        ("hand-off GDS with M8", check + [str(bad)], 1, r"FAIL\s+GDS\s+1 shapes on M8"),
+        ("hand-off abstract with M8", check + [str(bad)], 1, r"FAIL\s+LEF\s+layer M8"),
+        ("hand-off without its netlist", check + [str(good), "--require", "gds,lef,sdc,netlist"], 1,
+         r"FAIL  kinds .* no file of kind netlist"),
+        ("hand-off folder missing", check + [str(WORK / "handoff_none")], 1, r"FAIL  manifest .* is not a folder"),
+        ("hand-off netlists with and without taps", check + [str(netlists), "--require", "netlist",
+                                                          "--def", str(CASES / "handoff_lvs.def")], 0,
+         r"PASS  netlist .* cbr_lvs.v: 4 instances as in the DEF, 2 of them taps and fillers"),
+        ("hand-off netlist for LVS without a flop", check + [str(netlists_bad), "--require", "netlist"], 1,
+         r"FAIL  netlist .* 1 instances differ between cbr.v and cbr_lvs.v .* such as u_flop"),
+        ("hand-off netlist for LVS short of the DEF", check + [str(netlists), "--require", "netlist",
+                                                            "--def", str(CASES / "slvt_over.def")], 1,
+         r"FAIL  netlist .* cbr_lvs.v holds 4 instances, .*slvt_over.def 17 components"),
+        ("hand-off manifest without a commit", check + [str(netlists_bad), "--require", "netlist"], 1,
+         r"FAIL  commit .* not a commit: 'unknown'"),
+        ("hand-off scan tables of the case", check + [str(scan), "--require", "scan"], 0,
+         r"PASS  scan .* 16 chains, 47 flops"),
+        ("hand-off scan tables short of a flop", check + [str(scan_bad), "--require", "scan"], 1,
+         r"FAIL  scan .* lengths disagree with the flop table"),
+        ("hand-off platform with an M8 track", check + [str(platform), "--require", "platform"], 1,
+         r"FAIL  platform .* still names a removed layer"),
+        ("hand-off from a missing source", assemble, 1, r"handoff: FAIL: 1 sources missing or empty"),
+        ("scan chains of a good netlist", chains + [str(CASES / "scan_good.v")], 0,
+         r"scan_chains: 16 chains of 2 to 4 flops, 47 flops, 1 inverting links"),
+        ("scan chains crossed", chains + [str(CASES / "scan_crossed.v")], 1,
+         r"chain from scan_in\[2\] ends at scan_out\[3\][\s\S]*scan_chains: FAIL .* nothing written"),
+        ("scan chain that skips a flop", chains + [str(CASES / "scan_shortened.v")], 1,
+         r"1 of 47 scan flops are on no chain[\s\S]*scan_chains: FAIL"),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
-    parser.add_argument("group", choices=["platform", "floorplan", "views"])
+    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff"])
     args = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
-    groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases}
-    cases = groups[args.group]()
+    groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases,
+              "handoff": handoff_cases}
+    try:
+        cases = groups[args.group]()
+    except (OSError, RuntimeError) as error:
+        print("MISS  %s: cases not prepared: %s" % (args.group, error))
+        print("0 passed, 1 failed")
+        return 1
 
     passed = failed = 0
     for title, command, code, pattern in cases:
