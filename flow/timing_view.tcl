@@ -3,7 +3,21 @@
 # ============================================================================
 
 source flow/settings.tcl
+
+# A check of the views writes a model from another database into a folder
+# of its own, on the thread count it is given
+if {[info exists ::env(VIEW_THREADS)]} {
+  set threads $::env(VIEW_THREADS)
+}
 set_thread_count $threads
+
+set view_db $build_dir/final.odb
+if {[info exists ::env(VIEW_DB)]} {
+  set view_db $::env(VIEW_DB)
+}
+if {[info exists ::env(VIEW_OUT)]} {
+  set view_dir $::env(VIEW_OUT)
+}
 
 set corner $::env(VIEW_CORNER)
 if {![dict exists $view_liberty $corner]} {
@@ -15,7 +29,7 @@ if {![dict exists $view_liberty $corner]} {
 foreach lib [dict get $view_liberty $corner] {
   read_liberty $lib
 }
-read_db $build_dir/final.odb
+read_db $view_db
 source $platform_layer_rc
 
 extract_parasitics -ext_model_file $rc_rules {*}$extract_args
