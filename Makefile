@@ -159,6 +159,64 @@ $(VIEWS)/cbr_%.spef: $(VIEWS)/cbr_%.lib
 	@test -s $@
 
 # ---------------------------------------------------------------------------
+# Timing model against the routed design
+# ---------------------------------------------------------------------------
+
+MODEL_CHECK   := $(BUILD)/model_check
+MODEL_PLACED  := $(MODEL_CHECK)/placed
+MODEL_CORNERS := ss ff
+MODEL_LAYOUT  ?= route-3
+MODEL_RECORD  := runs/timing_model.rst
+MODEL_CHECK_RUN = $(PYTHON) scripts/model_check
+
+.PHONY: model-check model-record test-model-check
+
+# The views are read as they stand: depending on them would remake the
+# layout whenever a source is newer than the build
+model-figures-%: FORCE
+	@for file in $(BUILD)/final.odb $(VIEWS)/cbr_$*.lib $(VIEWS)/cbr_$*.spef $(VIEWS)/cbr_model.sdc; do \
+	  test -s $$file || { echo "model-check: $$file is missing; make final views first"; exit 1; }; \
+	done
+	@mkdir -p $(MODEL_CHECK)
+	@rm -f $(MODEL_CHECK)/design_$*.txt $(MODEL_CHECK)/model_$*.txt
+	$(MODEL_CHECK_RUN) wrapper --lib $(VIEWS)/cbr_$*.lib --out $(MODEL_CHECK)/cbr_shell_$*.v
+	$(call logged,env CHECK_CORNER=$* CHECK_SIDE=design CHECK_DIR=$(MODEL_CHECK) \
+	  $(PNR_RUN) flow/model_check.tcl,model_check_design_$*)
+	$(call logged,env CHECK_CORNER=$* CHECK_SIDE=model CHECK_DIR=$(MODEL_CHECK) CHECK_MODEL=$(VIEWS)/cbr_$*.lib \
+	  $(PNR_RUN) flow/model_check.tcl,model_check_model_$*)
+
+model-check: $(MODEL_CORNERS:%=model-figures-%)
+	@status=0; \
+	for corner in $(MODEL_CORNERS); do \
+	  $(MODEL_CHECK_RUN) compare --corner $$corner --layout "$(MODEL_LAYOUT)" \
+	    --design $(MODEL_CHECK)/design_$$corner.txt --model $(MODEL_CHECK)/model_$$corner.txt \
+	    --out $(MODEL_CHECK)/table_$$corner.rst || status=1; \
+	done; \
+	exit $$status
+
+# A model written from the placed database, which has no clock tree, must
+# fail the comparison on misses (exit 1), not on unreadable figures (exit 2)
+test-model-check: model-figures-ss
+	@test -s $(BUILD)/place.odb || { echo "test-model-check: $(BUILD)/place.odb is missing"; exit 1; }
+	@rm -rf $(MODEL_PLACED)
+	@mkdir -p $(MODEL_PLACED)
+	$(call logged,env VIEW_CORNER=ss VIEW_DB=$(BUILD)/place.odb VIEW_OUT=$(MODEL_PLACED) VIEW_THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/timing_view.tcl,model_check_placed_view)
+	$(MODEL_CHECK_RUN) wrapper --lib $(MODEL_PLACED)/cbr_ss.lib --out $(MODEL_PLACED)/cbr_shell_ss.v
+	$(call logged,env CHECK_CORNER=ss CHECK_SIDE=model CHECK_DIR=$(MODEL_PLACED) CHECK_MODEL=$(MODEL_PLACED)/cbr_ss.lib \
+	  $(PNR_RUN) flow/model_check.tcl,model_check_placed_model)
+	@$(MODEL_CHECK_RUN) compare --corner ss --layout "$(MODEL_LAYOUT), placed model" \
+	  --design $(MODEL_CHECK)/design_ss.txt --model $(MODEL_PLACED)/model_ss.txt \
+	  --out $(MODEL_PLACED)/table_ss.rst > /dev/null; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "test-model-check: the placed model fails, as it must"; \
+	else echo "test-model-check: the placed model gave exit $$status, not 1"; exit 1; fi
+
+model-record: $(MODEL_CORNERS:%=model-figures-%) test-model-check
+	$(MODEL_CHECK_RUN) record --record $(MODEL_RECORD) --layout "$(MODEL_LAYOUT)" --check-dir $(MODEL_CHECK) \
+	  --corners $(MODEL_CORNERS) --placed-dir $(MODEL_PLACED) --placed-corner ss
+
+# ---------------------------------------------------------------------------
 # Pictures and figures
 # ---------------------------------------------------------------------------
 
