@@ -172,7 +172,7 @@ MODEL_CHECK_RUN = $(PYTHON) scripts/model_check
 .PHONY: model-check model-record test-model-check
 
 # The views are read as they stand: depending on them would remake the
-# layout whenever a source is newer than the build
+# layout whenever a source has changed since the build
 model-figures-%: FORCE
 	@for file in $(BUILD)/final.odb $(VIEWS)/cbr_$*.lib $(VIEWS)/cbr_$*.spef $(VIEWS)/cbr_model.sdc; do \
 	  test -s $$file || { echo "model-check: $$file is missing; make final views first"; exit 1; }; \

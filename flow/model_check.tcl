@@ -12,7 +12,7 @@ if {![dict exists $view_liberty $corner]} {
 }
 
 # ---------------------------------------------------------------------------
-# Design
+# Routed design or model
 # ---------------------------------------------------------------------------
 
 # The cell libraries are read on both sides, so that the constraints find
@@ -54,7 +54,7 @@ foreach line [split [read $source_sdc] "\n"] {
 }
 close $source_sdc
 if {$dropped == 0} {
-  error "$view_sdc sets no port delay; the check would time other ports than the model's"
+  error "$view_sdc has no set_input_delay or set_output_delay line to take out"
 }
 set check_sdc $check_dir/cbr_check_$corner.sdc
 set sdc_file [open $check_sdc w]
@@ -80,7 +80,7 @@ puts $figures_file "# side $side"
 puts $figures_file "# model $model"
 puts $figures_file "# period $period"
 
-# An untimed end reads as a slack or arrival of 1e30 and more
+# An untimed port reads as an empty slack or arrival, or one of 1e30
 proc figure {value} {
   if {$value eq "" || [string is alpha $value] || abs($value) >= 1e29} {
     return none
