@@ -80,10 +80,13 @@ puts $figures_file "# side $side"
 puts $figures_file "# model $model"
 puts $figures_file "# period $period"
 
-# An untimed port reads as an empty slack or arrival, or one of 1e30
+# An untimed port reads as INF or -INF
 proc figure {value} {
-  if {$value eq "" || [string is alpha $value] || abs($value) >= 1e29} {
+  if {[string toupper $value] in {INF -INF}} {
     return none
+  }
+  if {![string is double -strict $value]} {
+    error "unreadable timing value '$value'"
   }
   format %.3f $value
 }
