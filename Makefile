@@ -195,6 +195,84 @@ check-route: $(BUILD)/final.def
 	$(PYTHON) scripts/check_route $(REPORTS)/eco_summary.txt
 
 # ---------------------------------------------------------------------------
+# Clock tree and SRAM path reports
+# ---------------------------------------------------------------------------
+
+CLOCK_REPORTS  := $(REPORTS)/clock
+CLOCK_CORNERS  := ss ff
+SIGNOFF_TIMING ?= build/signoff/cbr/timing
+LAYOUT_NAME    ?= the current layout
+
+.PHONY: clock-report clock-record check-clock-views worst-paths test-clock-report test-clock-record \
+        test-worst-paths
+
+# The reports read the built layout and views as they stand and never
+# rebuild them, so that no layout stage reruns behind a report: make final
+# and views first.
+define clock_session
+.PHONY: $(1)-$(2)-$(3)
+$(1)-$(2)-$(3): private THREADS = 4
+$(1)-$(2)-$(3):
+	$$(call logged,env REPORT_MODE=$(2) REPORT_CORNER=$(3) $$(PNR_RUN) flow/$(subst -,_,$(1)).tcl,$(subst -,_,$(1))_$(2)_$(3))
+	@tail -n 6 $$(LOGS)/$(subst -,_,$(1))_$(2)_$(3).log | grep -E '^(clock report|SRAM paths)'
+endef
+
+$(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,clock-report,$(mode),$(corner)))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,sram-paths,func,$(corner))))
+
+clock-report: $(foreach mode,$(MODES),$(CLOCK_CORNERS:%=clock-report-$(mode)-%)) $(CLOCK_CORNERS:%=sram-paths-func-%)
+
+clock-record: clock-report
+	$(PYTHON) scripts/clock_record.py record --reports $(CLOCK_REPORTS) --views $(VIEWS) --record runs/clock_tree.rst
+
+check-clock-views: clock-report
+	$(PYTHON) scripts/clock_record.py check-views --reports $(CLOCK_REPORTS) --views $(VIEWS)
+
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_TIMING) --record runs/clock_tree.rst --label "$(LAYOUT_NAME)"
+
+# Each bad input must stop its script with the message named
+define expect_failure
+	@if $(2) > $(LOGS)/$(3).log 2>&1; then echo "$(3): passed on a bad input"; exit 1; fi
+	@grep -q "$(1)" $(LOGS)/$(3).log || { tail -n 5 $(LOGS)/$(3).log; echo "$(3): failed without '$(1)'"; exit 1; }
+	@echo "$(3): failed as it should: $$(grep -m 1 '$(1)' $(LOGS)/$(3).log | sed 's/^Error: //')"
+endef
+
+CLOCK_TEST     := $(BUILD)/test_clock
+CLOCK_TEST_RUN := env REPORT_MODE=func REPORT_CORNER=ss REPORT_OUT=$(CLOCK_TEST) $(PNR_RUN) flow/clock_report.tcl
+
+test-clock-report: private THREADS = 4
+test-clock-report:
+	@mkdir -p $(LOGS)
+	$(call expect_failure,is not propagated,env REPORT_SDC=$(SDC_FUNC) $(CLOCK_TEST_RUN),test_clock_ideal)
+	$(call expect_failure,no clock buffer between,env REPORT_ODB=$(BUILD)/place.odb $(CLOCK_TEST_RUN),test_clock_placed)
+	$(call expect_failure,sink clock pins have no arrival,env REPORT_SDC="$(VIEWS)/cbr_func.sdc tests/cases/clock_leaf_cut.sdc" $(CLOCK_TEST_RUN),test_clock_cut)
+
+CLOCK_CASES := tests/cases/clock_views
+
+test-clock-record:
+	@mkdir -p $(LOGS)
+	$(PYTHON) scripts/clock_record.py check-views --reports $(CLOCK_CASES)/reports --views $(CLOCK_CASES)/matching
+	$(call expect_failure,outside the tolerance,$(PYTHON) scripts/clock_record.py check-views --reports $(CLOCK_CASES)/reports --views $(CLOCK_CASES)/shifted,test_clock_views_shifted)
+	$(call expect_failure,is missing,$(PYTHON) scripts/clock_record.py check-views --reports $(CLOCK_CASES)/reports --views $(CLOCK_CASES),test_clock_views_missing)
+
+PATHS_TEST := $(BUILD)/test_worst_paths
+
+test-worst-paths:
+	@mkdir -p $(LOGS)
+	@rm -rf $(PATHS_TEST)
+	@for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(PATHS_TEST)/good/$$mode/$$corner && cp tests/fixtures/worst_paths/*.rpt $(PATHS_TEST)/good/$$mode/$$corner/; \
+	done; done
+	$(PYTHON) scripts/worst_paths.py $(PATHS_TEST)/good > $(LOGS)/test_worst_paths_good.log
+	@cp -r $(PATHS_TEST)/good $(PATHS_TEST)/garbled
+	@sed -i '0,/library setup time/s//library setup tme/' $(PATHS_TEST)/garbled/shift/FF/setup.rpt
+	$(call expect_failure,unknown line,$(PYTHON) scripts/worst_paths.py $(PATHS_TEST)/garbled,test_worst_paths_garbled)
+	@cp -r $(PATHS_TEST)/good $(PATHS_TEST)/short
+	@rm $(PATHS_TEST)/short/func/FF/hold.rpt
+	$(call expect_failure,is missing,$(PYTHON) scripts/worst_paths.py $(PATHS_TEST)/short,test_worst_paths_missing)
+
+# ---------------------------------------------------------------------------
 # Own checks of the final layout
 # ---------------------------------------------------------------------------
 
@@ -227,7 +305,8 @@ check-equivalence: $(FINAL_NETLIST)
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-platform test-check-floorplan test-check-views test-checks test-route
+tests: test-platform test-check-floorplan test-check-views test-checks test-route test-clock-record \
+       test-worst-paths
 
 test-checks: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_bad_inputs.py scan reset slvt layers
