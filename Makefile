@@ -200,7 +200,7 @@ check-route: $(BUILD)/final.def
 
 CLOCK_REPORTS  := $(REPORTS)/clock
 CLOCK_CORNERS  := ss ff
-SIGNOFF_TIMING ?= build/signoff/cbr/timing
+SIGNOFF_RUN    ?= build/signoff/cbr
 LAYOUT_NAME    ?= the current layout
 
 .PHONY: clock-report clock-record check-clock-views worst-paths test-clock-report test-clock-record \
@@ -220,16 +220,33 @@ endef
 $(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,clock-report,$(mode),$(corner)))))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,sram-paths,func,$(corner))))
 
-clock-report: $(foreach mode,$(MODES),$(CLOCK_CORNERS:%=clock-report-$(mode)-%)) $(CLOCK_CORNERS:%=sram-paths-func-%)
+# The same report under the constraints that the timing views were written
+# from, which drive clk without a cell; propagation is added on top
+define model_session
+.PHONY: clock-model-$(1)
+clock-model-$(1): private THREADS = 4
+clock-model-$(1):
+	@mkdir -p $$(CLOCK_REPORTS)/model
+	echo 'set_propagated_clock [all_clocks]' > $$(CLOCK_REPORTS)/model/propagate.sdc
+	$$(call logged,env REPORT_MODE=func REPORT_CORNER=$(1) REPORT_OUT=$$(CLOCK_REPORTS)/model \
+	  REPORT_SDC="$$(VIEWS)/cbr_model.sdc $$(CLOCK_REPORTS)/model/propagate.sdc" $$(PNR_RUN) flow/clock_report.tcl,clock_model_$(1))
+	@tail -n 1 $$(LOGS)/clock_model_$(1).log
+endef
+
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call model_session,$(corner))))
+
+clock-report: $(foreach mode,$(MODES),$(CLOCK_CORNERS:%=clock-report-$(mode)-%)) $(CLOCK_CORNERS:%=sram-paths-func-%) \
+              $(CLOCK_CORNERS:%=clock-model-%)
 
 clock-record: clock-report
-	$(PYTHON) scripts/clock_record.py record --reports $(CLOCK_REPORTS) --views $(VIEWS) --record runs/clock_tree.rst
+	$(PYTHON) scripts/clock_record.py record --reports $(CLOCK_REPORTS) --views $(VIEWS) --record runs/clock_tree.rst \
+	  --signoff $(SIGNOFF_RUN)/report.json
 
 check-clock-views: clock-report
 	$(PYTHON) scripts/clock_record.py check-views --reports $(CLOCK_REPORTS) --views $(VIEWS)
 
 worst-paths:
-	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_TIMING) --record runs/clock_tree.rst --label "$(LAYOUT_NAME)"
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_RUN)/timing --record runs/clock_tree.rst --label "$(LAYOUT_NAME)"
 
 # Each bad input must stop its script with the message named
 define expect_failure

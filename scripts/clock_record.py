@@ -5,8 +5,10 @@
 
 import argparse
 import bisect
+import json
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 import generated_block
@@ -19,6 +21,8 @@ CORNERS = ("ss", "ff")
 VIEW_MODE = "func"
 TOLERANCE_PS = 2.0
 TOLERANCE_PCT = 2.0
+
+GROUPS = {"from_sram": "from an SRAM", "to_sram": "to an SRAM", "elsewhere": "elsewhere"}
 
 
 def fail(text):
@@ -103,23 +107,28 @@ def lookup(table, slew):
 def liberty_rows(reports, views):
     rows = []
     for corner in CORNERS:
-        tsv = reports / ("%s_%s.tsv" % (VIEW_MODE, corner))
-        figures = read_figures(tsv)
-        slew = number(figures, "port_slew", tsv)
         tables = liberty_clock_tree(views / ("cbr_%s.lib" % corner), "clk")
-        for kind, key in (("min_clock_tree_path", "register_insertion_min"),
-                          ("max_clock_tree_path", "register_insertion_max")):
-            view = lookup(tables[kind], slew)
-            measured = number(figures, key, tsv)
-            tolerance = max(TOLERANCE_PS, TOLERANCE_PCT / 100.0 * abs(view))
-            verdict = "pass" if abs(measured - view) <= tolerance else "FAIL"
-            rows.append((corner, kind, slew, view, measured, measured - view, tolerance, verdict))
+        for conditions, tsv in (("view", reports / "model" / ("%s_%s.tsv" % (VIEW_MODE, corner))),
+                                (VIEW_MODE, reports / ("%s_%s.tsv" % (VIEW_MODE, corner)))):
+            figures = read_figures(tsv)
+            slew = number(figures, "port_slew", tsv)
+            for kind, key in (("min_clock_tree_path", "register_insertion_min"),
+                              ("max_clock_tree_path", "register_insertion_max")):
+                view = lookup(tables[kind], slew)
+                measured = number(figures, key, tsv)
+                tolerance = max(TOLERANCE_PS, TOLERANCE_PCT / 100.0 * abs(view))
+                verdict = "pass" if abs(measured - view) <= tolerance else "FAIL"
+                rows.append((corner, conditions, kind, slew, view, measured, measured - view, tolerance, verdict))
     return rows
 
 
 # ---------------------------------------------------------------------------
 # Tables
 # ---------------------------------------------------------------------------
+
+def paragraph(text):
+    return textwrap.fill(text, 78, break_on_hyphens=False, break_long_words=False)
+
 
 def list_table(title, header, rows):
     lines = [".. list-table:: %s" % title, "   :header-rows: 1", ""]
@@ -130,75 +139,111 @@ def list_table(title, header, rows):
 
 
 def clock_tables(reports):
-    summary = []
-    cells = {}
-    sram = []
+    timing = []
+    tree = []
+    cells = None
+    sram = {}
     for mode in MODES:
         for corner in CORNERS:
             tsv = reports / ("%s_%s.tsv" % (mode, corner))
             figures = read_figures(tsv)
             get = lambda key: number(figures, key, tsv)
-            summary.append([mode, corner.upper(),
-                            "%.1f" % get("register_insertion_min"), "%.1f" % get("register_insertion_max"),
-                            "%.1f" % get("register_mean"),
-                            "%.1f" % get("register_skew_late"), "%.1f" % get("register_skew_early"),
-                            "%.1f" % get("setup_skew"), "%.1f" % get("hold_skew"),
-                            "%.1f" % get("macro_insertion_min"), "%.1f" % get("macro_insertion_max"),
-                            "%d" % get("tree_buffers"), "%d" % get("tree_gates"), "%d" % get("levels")])
-            for kind, master, count in figures["cell_rows"]:
-                cells.setdefault((kind, master), {})[(mode, corner)] = count
+            timing.append([mode, corner.upper()] +
+                          ["%.1f" % get(key) for key in ("register_insertion_min", "register_insertion_max",
+                                                         "register_mean", "register_skew_late",
+                                                         "register_skew_early", "setup_skew", "hold_skew")])
+            tree.append([mode, corner.upper(), "%d" % get("registers"), "%d" % get("macro_pins"),
+                         "%d" % get("tree_buffers"), "%d" % get("tree_gates"),
+                         "%d to %d" % (get("register_levels_min"), get("register_levels_max")),
+                         "%d" % get("levels"), "%.1f" % get("register_slew_max")])
+            counts = sorted(figures["cell_rows"])
+            if cells is None:
+                cells = counts
+            elif counts != cells:
+                fail("%s counts other tree cells than the first report" % tsv)
             if mode == VIEW_MODE:
                 for pin, early, late, level in figures["macro_rows"]:
-                    sram.append((corner, pin, early, late, level))
+                    macro = pin.rsplit("/", 1)[0].replace("\\", "")
+                    entry = sram.setdefault(macro, {"pins": set(), "levels": set()})
+                    entry["pins"].add(pin.rsplit("/", 1)[1])
+                    entry["levels"].add(level)
+                    entry[corner + "_early"] = min(early, entry.get(corner + "_early", early))
+                    entry[corner + "_late"] = max(late, entry.get(corner + "_late", late))
 
     text = []
-    text.append("Insertion delay runs from the ``clk`` port to the register clock pins, as the early minimum and the "
-                "late maximum with the OCV derates of the mode. Skew is the spread of the late, and of the early, "
-                "arrivals over the register clock pins. The timer's skew is the worst setup and hold skew that "
-                "``report_clock_skew`` finds, clock gates included. All times are in ps.")
+    text.append(paragraph("Insertion delay runs from the ``clk`` port to the register clock pins. The minimum is the "
+                "earliest arrival and the maximum the latest, with the OCV derates of the mode, and the mean is "
+                "taken midway between the early and late arrival of each register. Skew is the spread of the "
+                "late, and of the early, arrivals over the register clock pins. The timer's skew is the worst "
+                "setup and hold skew of ``report_clock_skew``, which counts the clock gates' clock pins as "
+                "targets. All times are in ps."))
     text.append("")
-    text.append(list_table("Clock tree", ["Mode", "Corner", "Insertion min", "Insertion max", "Mean",
-                                          "Skew late", "Skew early", "Timer setup skew", "Timer hold skew",
-                                          "SRAM min", "SRAM max", "Buffers", "Gates", "Levels"], summary))
+    text.append(list_table("Insertion delay and skew",
+                           ["Mode", "Corner", "Minimum", "Maximum", "Mean", "Skew, late", "Skew, early",
+                            "Timer setup skew", "Timer hold skew"], timing))
     text.append("")
+    text.append(paragraph("Levels count the buffers and clock gates from the port to a sink. The slew is the largest at "
+                "a register clock pin."))
+    text.append("")
+    text.append(list_table("Tree", ["Mode", "Corner", "Registers", "SRAM clock pins", "Buffers", "Clock gates",
+                                    "Register levels", "Deepest sink", "Slew (ps)"], tree))
+    text.append("")
+    text.append(paragraph("The tree holds these cells."))
+    text.append("")
+    text.append(list_table("Tree cells", ["Kind", "Cell", "Count"],
+                           [[kind, "``%s``" % master, "%d" % count] for kind, master, count in cells]))
+    text.append("")
+    text.append(paragraph("Each SRAM has the clock arrivals below in the %s mode, the earliest and the latest over its "
+                "clock pins." % VIEW_MODE))
+    text.append("")
+    rows = []
+    for macro in sorted(sram):
+        entry = sram[macro]
+        rows.append(["``%s``" % macro, ", ".join(sorted(entry["pins"]))] +
+                    ["%.1f" % entry[corner + edge] for corner in CORNERS for edge in ("_early", "_late")] +
+                    [", ".join("%d" % level for level in sorted(entry["levels"]))])
+    text.append(list_table("SRAM clock pins", ["Macro", "Pins"] +
+                           ["%s %s" % (corner.upper(), edge) for corner in CORNERS for edge in ("early", "late")] +
+                           ["Level"], rows))
+    return "\n".join(text)
 
-    tree_rows = []
-    for (kind, master), counts in sorted(cells.items()):
-        tree_rows.append([kind, "``%s``" % master] +
-                         ["%d" % counts.get((mode, corner), 0) for mode in MODES for corner in CORNERS])
-    text.append("The tree holds these cells, counted from the port through buffers and clock gates.")
-    text.append("")
-    text.append(list_table("Tree cells", ["Kind", "Cell"] + ["%s %s" % (mode, corner.upper())
-                                                           for mode in MODES for corner in CORNERS], tree_rows))
-    text.append("")
 
-    by_pin = {}
-    for corner, pin, early, late, level in sram:
-        by_pin.setdefault(pin, {})[corner] = (early, late, level)
-    sram_rows = []
-    for pin in sorted(by_pin):
-        row = ["``%s``" % pin.replace("\\", "")]
+def signoff_table(reports, path):
+    if not path.is_file():
+        fail("%s is missing" % path)
+    figures = json.loads(path.read_text()).get("figures", {})
+    rows = []
+    for mode in MODES:
         for corner in CORNERS:
-            early, late, level = by_pin[pin].get(corner, (float("nan"), float("nan"), 0))
-            row += ["%.1f" % early, "%.1f" % late]
-        row.append("%d" % by_pin[pin][CORNERS[0]][2])
-        sram_rows.append(row)
-    text.append("Each SRAM clock pin, in the %s mode, has the arrivals below." % VIEW_MODE)
-    text.append("")
-    text.append(list_table("SRAM clock pins", ["Pin"] + ["%s %s" % (corner.upper(), edge) for corner in CORNERS
-                                                         for edge in ("early", "late")] + ["Level"], sram_rows))
+            key = "clock_arrival_clk_%s_%s_ns" % (mode, corner.upper())
+            if key not in figures:
+                fail("%s has no figure %s" % (path, key))
+            tsv = reports / ("%s_%s.tsv" % (mode, corner))
+            mean = number(read_figures(tsv), "register_mean", tsv)
+            signoff = 1000.0 * figures[key]
+            rows.append([mode, corner.upper(), "%.1f" % mean, "%.1f" % signoff, "%+.1f" % (mean - signoff)])
+    text = [paragraph("The sign-off run extracts the layout afresh and times it in its own sessions. Its mean "
+                      "clock arrival at the registers, read from its figures (``%s``), stands beside the "
+                      "report's mean below. Its clock skew figure is %.1f ps and its clock-pin slew at TT "
+                      "%.1f ps." % (path, 1000.0 * figures.get("clock_skew_ns", float("nan")),
+                                     figures.get("clock_slew_ps", float("nan")))), ""]
+    text.append(list_table("Mean clock arrival against sign-off", ["Mode", "Corner", "Report (ps)",
+                                                                   "Sign-off (ps)", "Difference (ps)"], rows))
     return "\n".join(text)
 
 
 def liberty_table(rows):
-    text = ["The rise tables of the ``clk`` pin are read at the port slew of the report, by linear interpolation. "
-            "The tolerance is %.0f ps or %.0f%% of the view's value, whichever is larger." % (TOLERANCE_PS, TOLERANCE_PCT),
-            ""]
-    table_rows = [[corner.upper(), "``%s``" % kind, "%.1f" % slew, "%.1f" % view, "%.1f" % measured,
+    text = [paragraph("The rise tables of the ``clk`` pin are read at the port slew of the report, by linear "
+                      "interpolation, and held to the register figures. The view rows come from a report under "
+                      "the constraints that the views were written from, which leave ``clk`` undriven, so that "
+                      "the table's first point is read. The %s rows come from the hand-off constraints of the "
+                      "mode, with the driving cell on ``clk``. The tolerance is %.0f ps or %.0f%% of the view's "
+                      "value, whichever is larger." % (VIEW_MODE, TOLERANCE_PS, TOLERANCE_PCT)), ""]
+    table_rows = [[corner.upper(), conditions, "``%s``" % kind, "%.1f" % slew, "%.1f" % view, "%.1f" % measured,
                    "%+.1f" % difference, "%.1f" % tolerance, verdict]
-                  for corner, kind, slew, view, measured, difference, tolerance, verdict in rows]
-    text.append(list_table("Liberty clock tree arcs", ["Corner", "Arc", "Port slew", "View", "Report",
-                                                       "Difference", "Tolerance", "Verdict"], table_rows))
+                  for corner, conditions, kind, slew, view, measured, difference, tolerance, verdict in rows]
+    text.append(list_table("Liberty clock tree arcs", ["Corner", "Constraints", "Arc", "Port slew", "View",
+                                                       "Report", "Difference", "Tolerance", "Verdict"], table_rows))
     return "\n".join(text)
 
 
@@ -210,11 +255,12 @@ def sram_table(reports):
         if len(figures["path_rows"]) != 6:
             fail("%s holds %d paths, 6 expected" % (tsv, len(figures["path_rows"])))
         for check, group, start, end, slack in figures["path_rows"]:
-            rows.append([corner.upper(), check, group.replace("_", " "), "%.1f" % slack,
+            rows.append([corner.upper(), check, GROUPS[group], "%.1f" % slack,
                          "``%s``" % start, "``%s``" % end])
-    text = ["Paths at the SRAM pins rest on the macros' typical view, with the 10%% derate of the "
-            "specification (section 7), so their slack is an estimate. Each row is the worst path of its group "
-            "in the %s mode." % VIEW_MODE, ""]
+    text = [paragraph("Paths at the SRAM pins rest on the macros' typical view, with the 10%% derate of the "
+                      "specification (section 7), so their slack is an estimate. Each row is the worst path of its "
+                      "group in the %s mode: from an SRAM output, to an SRAM input, and elsewhere, which is neither."
+                      % VIEW_MODE), ""]
     text.append(list_table("SRAM paths", ["Corner", "Check", "Group", "Slack (ps)", "Start point", "End point"],
                            rows))
     return "\n".join(text)
@@ -222,16 +268,19 @@ def sram_table(reports):
 
 def integration_table(reports):
     rows = []
-    for mode in MODES:
-        for corner in CORNERS:
+    for corner in CORNERS:
+        by_mode = {}
+        for mode in MODES:
             tsv = reports / ("%s_%s.tsv" % (mode, corner))
             figures = read_figures(tsv)
-            get = lambda key: number(figures, key, tsv)
-            rows.append([mode, corner.upper(), "%.0f" % get("register_insertion_min"),
-                         "%.0f" % get("register_insertion_max"), "%.0f" % get("register_mean"),
-                         "%.0f" % get("register_skew_late"),
-                         "%.0f" % get("macro_insertion_min"), "%.0f" % get("macro_insertion_max")])
-    return list_table("Clock insertion delay and skew", ["Mode", "Corner", "Minimum (ps)", "Maximum (ps)",
+            by_mode[mode] = ["%.0f" % number(figures, key, tsv)
+                             for key in ("register_insertion_min", "register_insertion_max", "register_mean",
+                                         "register_skew_late", "macro_insertion_min", "macro_insertion_max")]
+        if all(values == by_mode[MODES[0]] for values in by_mode.values()):
+            rows.append([corner.upper(), ", ".join("``%s``" % mode for mode in MODES)] + by_mode[MODES[0]])
+        else:
+            rows += [[corner.upper(), "``%s``" % mode] + values for mode, values in by_mode.items()]
+    return list_table("Clock insertion delay and skew", ["Corner", "Modes", "Minimum (ps)", "Maximum (ps)",
                                                          "Mean (ps)", "Skew (ps)", "SRAM minimum (ps)",
                                                          "SRAM maximum (ps)"], rows)
 
@@ -246,6 +295,7 @@ def main():
     parser.add_argument("--reports", default="build/cbr/reports/clock")
     parser.add_argument("--views", default="build/cbr/views")
     parser.add_argument("--record", default="runs/clock_tree.rst")
+    parser.add_argument("--signoff", default="build/signoff/cbr/report.json", help="a sign-off run's report.json")
     args = parser.parse_args()
 
     reports = Path(args.reports)
@@ -255,6 +305,7 @@ def main():
     if args.command == "record":
         generator = "scripts/clock_record.py (make clock-record)"
         generated_block.replace(args.record, "clock tree", clock_tables(reports), generator)
+        generated_block.replace(args.record, "sign-off", signoff_table(reports, Path(args.signoff)), generator)
         generated_block.replace(args.record, "liberty", liberty_table(rows), generator)
         generated_block.replace(args.record, "sram paths", sram_table(reports), generator)
         generated_block.replace(args.record, "integration", integration_table(reports), generator)
@@ -262,9 +313,9 @@ def main():
         return 0
 
     failed = 0
-    for corner, kind, slew, view, measured, difference, tolerance, verdict in rows:
-        print("%-4s %-3s %-20s view %7.1f  report %7.1f  difference %+6.1f  tolerance %4.1f ps" %
-              (verdict.upper(), corner.upper(), kind, view, measured, difference, tolerance))
+    for corner, conditions, kind, slew, view, measured, difference, tolerance, verdict in rows:
+        print("%-4s %-3s %-5s %-20s slew %5.1f  view %7.1f  report %7.1f  difference %+6.1f  tolerance %4.1f ps" %
+              (verdict.upper(), corner.upper(), conditions, kind, slew, view, measured, difference, tolerance))
         failed += verdict != "pass"
     if failed:
         print("clock record: %d clock tree arcs of the Liberty views lie outside the tolerance" % failed)

@@ -6,6 +6,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 import generated_block
@@ -223,7 +224,15 @@ def main():
                                                          path["start"], path["end"]))
 
     if args.record:
-        text = ["Worst paths of %s, read from ``%s``." % (args.label or "the run", folder), ""]
+        text = [textwrap.fill(
+            "Worst paths of %s, read from ``%s``. The data path runs from the launch clock's arrival to the end "
+            "point, external delay included. Skew against is the clock skew, after pessimism removal, that takes "
+            "margin from the path. The main contributor is the port budget where an external delay lies on the "
+            "path, then the SRAM arc where the path starts or ends at an SRAM, then clock skew where the skew "
+            "against exceeds a tenth of the data path (setup) or the library hold time (hold), then wire or cell, "
+            "whichever has more delay. Each line of the report holds a cell's delay together with the wire into "
+            "it, so wire counts only the last wire and the ports' lines and is understated. Times are in ps."
+            % (args.label or "the run", folder), 78, break_on_hyphens=False, break_long_words=False), ""]
         for mode in MODES:
             for corner in CORNERS:
                 for check, _ in CHECKS:
