@@ -508,9 +508,9 @@ One probe reset every OCV derate to 1.0. It ran ``flow/clock_report.tcl``
 as ``make clock-report-func-ss`` does, with ``REPORT_SDC`` set to the
 hand-off constraints followed by a file of the two lines
 ``set_timing_derate -early 1.0`` and ``set_timing_derate -late 1.0``. Its
-latest register arrival at SS came within 0.5 ps of the view's late arc
-(361.4 ps), and its earliest 12.5 ps above the early arc (308.8 ps), so the
-derates alone do not explain the gap. What the views count is open
+latest register arrival at SS, 361.4 ps, came within 0.5 ps of the view's
+late arc, and its earliest, 308.8 ps, lay 12.5 ps above the early arc, so
+the derates alone do not explain the gap. What the views count is open
 (section 7).
 
 4. SRAM paths
