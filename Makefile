@@ -264,6 +264,8 @@ test-clock-report:
 	$(call expect_failure,is not propagated,env REPORT_SDC=$(SDC_FUNC) $(CLOCK_TEST_RUN),test_clock_ideal)
 	$(call expect_failure,no clock buffer between,env REPORT_ODB=$(BUILD)/place.odb $(CLOCK_TEST_RUN),test_clock_placed)
 	$(call expect_failure,sink clock pins have no arrival,env REPORT_SDC="$(VIEWS)/cbr_func.sdc tests/cases/clock_leaf_cut.sdc" $(CLOCK_TEST_RUN),test_clock_cut)
+	$(call expect_failure,SRAM paths: clock clk is not propagated,env REPORT_SDC=$(SDC_FUNC) $(subst clock_report,sram_paths,$(CLOCK_TEST_RUN)),test_sram_ideal)
+	$(call expect_failure,register clock pins are not on the tree,env REPORT_SDC="$(VIEWS)/cbr_func.sdc tests/cases/clock_register_off_tree.sdc" $(CLOCK_TEST_RUN),test_clock_off_tree)
 
 CLOCK_CASES := tests/cases/clock_views
 

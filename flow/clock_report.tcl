@@ -133,6 +133,26 @@ if {$buffer_count == 0} {
   error "clock report: no clock buffer between $clock_port and its sinks; the database has no clock tree"
 }
 
+# Every register the timer clocks must hang on this tree. The database
+# escapes brackets in names and the timer does not.
+set on_tree {}
+foreach sink $sinks {
+  dict set on_tree [string map {\\ {}} [lindex $sink 0]] 1
+}
+foreach inst [dict keys $tree_cells] {
+  dict set on_tree [string map {\\ {}} $inst] 1
+}
+set off_tree {}
+foreach pin [all_registers -clock_pins] {
+  set pin_name [get_full_name $pin]
+  if {![dict exists $on_tree $pin_name] && ![dict exists $on_tree [file dirname $pin_name]]} {
+    lappend off_tree $pin_name
+  }
+}
+if {[llength $off_tree]} {
+  error "clock report: [llength $off_tree] register clock pins are not on the tree of $clock_port, first [lindex $off_tree 0]"
+}
+
 # ---------------------------------------------------------------------------
 # Arrivals at the sinks
 # ---------------------------------------------------------------------------

@@ -12,14 +12,20 @@ if {![dict exists $view_liberty $corner]} {
 
 set odb_file  $build_dir/final.odb
 set spef_file $view_dir/cbr_$corner.spef
-set sdc_file  $view_dir/cbr_$mode.sdc
-foreach file [list $odb_file $spef_file $sdc_file] {
+set sdc_files [list $view_dir/cbr_$mode.sdc]
+if {[info exists ::env(REPORT_SDC)]} {
+  set sdc_files $::env(REPORT_SDC)
+}
+foreach file [concat [list $odb_file $spef_file] $sdc_files] {
   if {![file isfile $file]} {
     error "SRAM paths: $file does not exist"
   }
 }
 
 set out_dir $report_dir/clock
+if {[info exists ::env(REPORT_OUT)]} {
+  set out_dir $::env(REPORT_OUT)
+}
 file mkdir $out_dir
 set name    sram_${mode}_$corner
 
@@ -32,7 +38,9 @@ foreach lib [dict get $view_liberty $corner] {
 }
 read_db $odb_file
 read_spef $spef_file
-read_sdc $sdc_file
+foreach file $sdc_files {
+  read_sdc $file
+}
 
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {

@@ -35,6 +35,8 @@ def read_figures(path):
     figures = {"cell_rows": [], "macro_rows": [], "level_rows": [], "path_rows": []}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
+        if line.startswith("#"):
+            continue
         if fields[0] in ("cells_buffer", "cells_gate") and len(fields) == 3:
             figures["cell_rows"].append((fields[0][6:], fields[1], int(fields[2])))
         elif fields[0] == "macro" and len(fields) == 5:
