@@ -87,6 +87,7 @@ if {$port_term eq "NULL" || [$port_term getNet] eq "NULL"} {
 }
 
 set tree_cells {}
+set root_pins  {}
 set sinks      {}
 set nets       [list [list [$port_term getNet] 0]]
 while {[llength $nets]} {
@@ -109,6 +110,9 @@ while {[llength $nets]} {
       continue
     }
     dict set tree_cells [$inst getName] [list $master $kind [expr {$depth + 1}]]
+    if {$depth == 0} {
+      lappend root_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend nets [list [$output getNet] [expr {$depth + 1}]]
@@ -169,6 +173,16 @@ set port_pin   [get_ports $clock_port]
 set port_early [arrival $port_pin arrival_min_rise]
 set port_late  [arrival $port_pin arrival_max_rise]
 set port_slew  [get_property $port_pin slew_max_rise]
+
+# The driving cell of the constraints counts from the port to the first
+# tree cell, which the top's own driver replaces
+set root_early {}
+set root_late  {}
+foreach pin_name $root_pins {
+  set pin [get_pins [string map {\\ {}} $pin_name]]
+  lappend root_early [arrival $pin arrival_min_rise]
+  lappend root_late  [arrival $pin arrival_max_rise]
+}
 
 set registers {}
 set macros    {}
@@ -253,6 +267,8 @@ set figures [dict create \
   port_arrival_early   $port_early \
   port_arrival_late    $port_late \
   port_slew            $port_slew \
+  root_arrival_early   [format %.2f [tcl::mathfunc::min {*}$root_early]] \
+  root_arrival_late    [format %.2f [tcl::mathfunc::max {*}$root_late]] \
   registers            [dict size $registers] \
   register_insertion_min [format %.2f $early_min] \
   register_insertion_max [format %.2f $late_max] \
@@ -312,6 +328,8 @@ puts $rpt [format "%-28s %s" constraints [join $sdc_files " "]]
 puts $rpt ""
 puts $rpt "Insertion delay from the port (early minimum, late maximum)"
 puts $rpt [format "  %-26s %10.2f %10.2f" "port arrival" $port_early $port_late]
+puts $rpt [format "  %-26s %10.2f %10.2f" "first tree cell" [tcl::mathfunc::min {*}$root_early] \
+  [tcl::mathfunc::max {*}$root_late]]
 puts $rpt [format "  %-26s %10.2f %10.2f" "registers ([dict size $registers])" $early_min $late_max]
 puts $rpt [format "  %-26s %10.2f" "register mean" $register_mean]
 puts $rpt [format "  %-26s %10.2f %10.2f" "SRAM pins ([llength $macro_early])" \

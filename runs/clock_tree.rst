@@ -39,19 +39,22 @@ The reports of each session are in ``build/cbr/reports/clock/``.
 .. begin generated clock tree
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
 
-Insertion delay runs from the ``clk`` port to the register clock pins. The
-minimum is the earliest arrival and the maximum the latest, with the OCV
-derates of the mode, and the mean is taken midway between the early and late
-arrival of each register. Skew is the spread of the late, and of the early,
-arrivals over the register clock pins. The timer's skew is the worst setup and
-hold skew of ``report_clock_skew``, which counts the clock gates' clock pins
-as targets. All times are in ps.
+Insertion delay runs from the ``clk`` port to the register clock pins. Port to
+tree is the latest arrival at the first tree cell's input, the share of the
+driving cell that the constraints put on ``clk``. The minimum is the earliest
+arrival and the maximum the latest, with the OCV derates of the mode, and the
+mean is taken midway between the early and late arrival of each register. Skew
+is the spread of the late, and of the early, arrivals over the register clock
+pins. The timer's skew is the worst setup and hold skew of
+``report_clock_skew``, which counts the clock gates' clock pins as targets.
+All times are in ps.
 
 .. list-table:: Insertion delay and skew
    :header-rows: 1
 
    * - Mode
      - Corner
+     - Port to tree
      - Minimum
      - Maximum
      - Mean
@@ -61,6 +64,7 @@ as targets. All times are in ps.
      - Timer hold skew
    * - func
      - SS
+     - 21.4
      - 293.3
      - 379.4
      - 326.6
@@ -70,6 +74,7 @@ as targets. All times are in ps.
      - 148.4
    * - func
      - FF
+     - 12.4
      - 172.3
      - 225.0
      - 193.7
@@ -79,6 +84,7 @@ as targets. All times are in ps.
      - 88.7
    * - shift
      - SS
+     - 21.4
      - 293.3
      - 379.4
      - 326.6
@@ -88,6 +94,7 @@ as targets. All times are in ps.
      - 148.4
    * - shift
      - FF
+     - 12.4
      - 172.3
      - 225.0
      - 193.7
@@ -1004,12 +1011,15 @@ These steps would be tried next if more margin were needed.
 8. For integration
 ==================
 
-This section is the draft for the clock part of the integration notes. The
-block's clock insertion delay runs from the ``clk`` pin to its registers.
-The block adds no source latency of its own, so the top's clock arrives at
-the registers one insertion delay after it reaches the pin. The figures
-hold with the driving cell of the hand-off constraints (``BUFx4_ASAP7_75t_L``)
-on ``clk``, with the 5% OCV derates of the specification (section 7).
+This section is the draft for the clock part of the integration notes.
+
+The block's clock runs from the ``clk`` pin through one tree, shared by both
+modes, to its registers and SRAMs, and the block adds no source latency of
+its own. The table gives the clock arrival at the registers with the
+hand-off constraints, which drive ``clk`` from a ``BUFx4_ASAP7_75t_L`` and
+apply the 5% OCV derates of the specification (section 7). The minimum is
+the earliest and the maximum the latest arrival. Port to tree is the part
+from the pin to the first tree buffer, which the top's own driver replaces.
 
 .. begin generated integration
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
@@ -1025,6 +1035,7 @@ on ``clk``, with the 5% OCV derates of the specification (section 7).
      - Skew (ps)
      - SRAM minimum (ps)
      - SRAM maximum (ps)
+     - Port to tree (ps)
    * - SS
      - ``func``, ``shift``
      - 293
@@ -1033,6 +1044,7 @@ on ``clk``, with the 5% OCV derates of the specification (section 7).
      - 43
      - 303
      - 393
+     - 21
    * - FF
      - ``func``, ``shift``
      - 172
@@ -1041,6 +1053,7 @@ on ``clk``, with the 5% OCV derates of the specification (section 7).
      - 28
      - 179
      - 236
+     - 12
 
 .. end generated integration
 

@@ -151,7 +151,8 @@ def clock_tables(reports):
             figures = read_figures(tsv)
             get = lambda key: number(figures, key, tsv)
             timing.append([mode, corner.upper()] +
-                          ["%.1f" % get(key) for key in ("register_insertion_min", "register_insertion_max",
+                          ["%.1f" % get(key) for key in ("root_arrival_late", "register_insertion_min",
+                                                         "register_insertion_max",
                                                          "register_mean", "register_skew_late",
                                                          "register_skew_early", "setup_skew", "hold_skew")])
             tree.append([mode, corner.upper(), "%d" % get("registers"), "%d" % get("macro_pins"),
@@ -173,7 +174,9 @@ def clock_tables(reports):
                     entry[corner + "_late"] = max(late, entry.get(corner + "_late", late))
 
     text = []
-    text.append(paragraph("Insertion delay runs from the ``clk`` port to the register clock pins. The minimum is the "
+    text.append(paragraph("Insertion delay runs from the ``clk`` port to the register clock pins. Port to tree is "
+                          "the latest arrival at the first tree cell's input, the share of the driving cell that "
+                          "the constraints put on ``clk``. The minimum is the "
                 "earliest arrival and the maximum the latest, with the OCV derates of the mode, and the mean is "
                 "taken midway between the early and late arrival of each register. Skew is the spread of the "
                 "late, and of the early, arrivals over the register clock pins. The timer's skew is the worst "
@@ -181,7 +184,8 @@ def clock_tables(reports):
                 "targets. All times are in ps."))
     text.append("")
     text.append(list_table("Insertion delay and skew",
-                           ["Mode", "Corner", "Minimum", "Maximum", "Mean", "Skew, late", "Skew, early",
+                           ["Mode", "Corner", "Port to tree", "Minimum", "Maximum", "Mean", "Skew, late",
+                            "Skew, early",
                             "Timer setup skew", "Timer hold skew"], timing))
     text.append("")
     text.append(paragraph("Levels count the buffers and clock gates from the port to a sink. The slew is the largest at "
@@ -277,14 +281,15 @@ def integration_table(reports):
             figures = read_figures(tsv)
             by_mode[mode] = ["%.0f" % number(figures, key, tsv)
                              for key in ("register_insertion_min", "register_insertion_max", "register_mean",
-                                         "register_skew_late", "macro_insertion_min", "macro_insertion_max")]
+                                         "register_skew_late", "macro_insertion_min", "macro_insertion_max",
+                                         "root_arrival_late")]
         if all(values == by_mode[MODES[0]] for values in by_mode.values()):
             rows.append([corner.upper(), ", ".join("``%s``" % mode for mode in MODES)] + by_mode[MODES[0]])
         else:
             rows += [[corner.upper(), "``%s``" % mode] + values for mode, values in by_mode.items()]
     return list_table("Clock insertion delay and skew", ["Corner", "Modes", "Minimum (ps)", "Maximum (ps)",
                                                          "Mean (ps)", "Skew (ps)", "SRAM minimum (ps)",
-                                                         "SRAM maximum (ps)"], rows)
+                                                         "SRAM maximum (ps)", "Port to tree (ps)"], rows)
 
 
 # ---------------------------------------------------------------------------
