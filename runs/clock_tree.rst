@@ -29,6 +29,43 @@ durations and verdicts agree).
         LAYOUT_NAME="the sign-off run of route-3"
    make test-clock-report test-clock-record test-worst-paths
 
+Each script was seen to fail on the bad inputs below, with the message
+given.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Message
+   * - ``test-clock-report``
+     - the functional constraints, without propagated clock
+     - clock clk is not propagated
+   * - ``test-clock-report``
+     - ``place.odb``, written before the clock tree
+     - no clock buffer between clk and its sinks
+   * - ``test-clock-report``
+     - the first leaf buffer disabled
+     - 1593 sink clock pins have no arrival
+   * - ``test-clock-report``
+     - one flop given a clock of its own
+     - 1 register clock pins are not on the tree of clk
+   * - ``test-clock-report``
+     - SRAM paths under the functional constraints
+     - SRAM paths: clock clk is not propagated
+   * - ``test-clock-record``
+     - a view whose late arc lies 21 ps low
+     - 2 clock tree arcs of the Liberty views lie outside the tolerance
+   * - ``test-clock-record``
+     - no views
+     - cbr_ss.lib is missing
+   * - ``test-worst-paths``
+     - a report with a garbled line
+     - unknown line
+   * - ``test-worst-paths``
+     - a missing hold report
+     - hold.rpt is missing
+
 ``make clock-record`` runs ``make clock-report`` first. The tables in the
 sections below are written by the scripts and carry a note that says so.
 The reports of each session are in ``build/cbr/reports/clock/``.
@@ -346,14 +383,14 @@ latest over its clock pins.
 
 .. end generated clock tree
 
-The two modes give the same tree figures, because the case analysis on
-``scan_en`` reaches no clock pin. The register skew is the spread of one
+The two modes give the same figures. The case analysis on ``scan_en``, the
+only difference between them, changes no clock arrival. The register skew is the spread of one
 kind of arrival, early or late. The timer's setup skew is much larger
 because ``report_clock_skew`` counts the clock gates' clock pins, which sit
 about half way down the tree, as targets of the gating checks. In the SS run
 it paired the late arrival at ``u_patch.stage_valid[8]`` with the early
 arrival at the clock pin of ``u_patch.g_stage[8].u_gate.u_icg``. That figure
-is a gating-check skew and no register skew.
+is the skew of a gating check, not of registers.
 
 The largest register clock-pin slew at SS exceeds the 60 ps that sign-off
 applies at TT, where sign-off reads 43.9 ps. SS is not held to that limit.
@@ -517,8 +554,10 @@ hand-off constraints followed by a file of the two lines
 ``set_timing_derate -early 1.0`` and ``set_timing_derate -late 1.0``. Its
 latest register arrival at SS, 361.4 ps, came within 0.5 ps of the view's
 late arc, and its earliest, 308.8 ps, lay 12.5 ps above the early arc, so
-the derates alone do not explain the gap. What the views count is open
-(section 7).
+the derates alone do not explain the gap. A second probe took only the
+registers on port paths, under the views' own constraints. Their earliest
+arrival at SS, 274.1 ps, also lies below the early arc. What the views count
+is open (section 7).
 
 4. SRAM paths
 =============
@@ -966,11 +1005,11 @@ are in ps.
 Setup at SS is bound by two kinds of path within 3.4 ps of each other. The
 north inputs into ``u_input.beat_data`` carry the 270 ps port budget and
 three hold buffers. The lane adders of ``u_patch`` are chains of majority
-and XOR cells near 580 ps long. Hold at SS is about 29 ps everywhere, and
-at FF it is bound by the patch library's write data and by short
-register-to-register paths in the tile buffers and the input unit. The
-shift mode has 2.6 ns of setup margin and the hold paths of ``func``,
-because the two modes differ only in case analysis on ``scan_en``.
+and XOR cells near 580 ps long. The five worst hold paths at SS all lie
+near 29 ps. At FF, hold is bound by the patch library's write data and by
+short register-to-register paths in the tile buffers and the input unit.
+In the ``shift`` mode setup has 2.6 ns of margin, and the worst hold paths
+are those of ``func``.
 
 6. Margin
 =========
@@ -1004,6 +1043,9 @@ These steps would be tried next if more margin were needed.
   12.7 ps against 6.4 ps). Sign-off's figures are the binding ones.
 - The wire and cell split of the worst-path reading is coarse, because the
   sign-off reports list no input pins.
+- The cause of the Liberty mismatch was looked for in three probes (the
+  views' own constraints, derates reset, port registers alone) and not
+  found.
 - Only SS and FF were read. TT was not run.
 - ``test-clock-report`` needs the built layout, so it runs in CI after the
   flow and is not part of ``make tests``.
