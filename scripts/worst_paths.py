@@ -58,6 +58,7 @@ def parse_path(block, delay):
     section = "launch"
     data_start = None
     previous_time = None
+    end_time = None
     for line in lines:
         if section == "summary":
             break
@@ -72,6 +73,8 @@ def parse_path(block, delay):
             step, time = float(step), float(time)
             if section == "launch":
                 if data_start is None:
+                    if path["edge"] is None:
+                        raise ParseError("a point before the launch clock edge")
                     if pin.startswith(start + "/") and not start_is_port:
                         path["launch"] = time - path["edge"]
                         data_start = time
@@ -86,6 +89,8 @@ def parse_path(block, delay):
                     path["cell"] += step
                 end_time = time
             else:
+                if path["capture_edge"] is None:
+                    raise ParseError("a point before the capture clock edge")
                 if pin.startswith(end + "/") and path["capture"] is None:
                     path["capture"] = time - path["capture_edge"]
                     if cell in SRAM_MASTERS:
@@ -102,12 +107,16 @@ def parse_path(block, delay):
             elif text == "clock source latency" or text == "clock network delay (propagated)":
                 pass
             elif text == "input external delay":
+                if previous_time is None or path["edge"] is None:
+                    raise ParseError("an input external delay before the launch clock")
                 path["external"] += abs(step)
                 if path["launch"] is None:
                     path["launch"] = previous_time - path["edge"]
                 data_start = time - step
                 previous_time = time
             elif text == "output external delay":
+                if previous_time is None or path["capture_edge"] is None:
+                    raise ParseError("an output external delay before the capture clock")
                 path["external"] += abs(step)
                 if path["capture"] is None:
                     path["capture"] = previous_time - path["capture_edge"]
@@ -129,8 +138,8 @@ def parse_path(block, delay):
     for key in ("slack", "launch", "capture", "edge", "capture_edge"):
         if path[key] is None:
             raise ParseError("no %s found" % key)
-    if data_start is None:
-        raise ParseError("no start of the data path")
+    if data_start is None or end_time is None:
+        raise ParseError("no data path")
     path["data"] = end_time - data_start
     path["end_sram"] = path.get("end_sram", False)
     return path
