@@ -93,19 +93,25 @@ proc path_row {path} {
     [format %.2f [get_property $path slack]]
 }
 
+# Paths come a group at a time, so they are ordered by slack here
+proc by_slack {paths} {
+  set ranked [lmap path $paths {list [get_property $path slack] $path}]
+  lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}
+}
+
 proc worst {delay args} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
   if {![llength $paths]} {
-    error "SRAM paths: no $delay path $args"
+    error "SRAM paths: no $delay path [lrange $args 0 0]"
   }
-  lindex $paths 0
+  lindex [by_slack $paths] 0
 }
 
 # Paths elsewhere are the worst ones that neither start nor end on a macro
 # pin; the search is bounded to keep the session short.
 set search_count 2000
 proc worst_elsewhere {delay} {
-  foreach path [find_timing_paths -path_delay $delay -group_path_count $::search_count -endpoint_path_count 1] {
+  foreach path [by_slack [find_timing_paths -path_delay $delay -group_path_count $::search_count -endpoint_path_count 1]] {
     set start [get_full_name [get_property $path startpoint]]
     set end   [get_full_name [get_property $path endpoint]]
     if {![on_macro $start] && ![on_macro $end]} {
