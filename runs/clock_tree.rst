@@ -1040,7 +1040,10 @@ These steps would be tried next if more margin were needed.
   below come from the report.
 - The SRAM path slacks of the report differ from sign-off's by up to 7 ps
   (setup at SS 21.9 ps against 28.5 ps elsewhere, hold at FF into an SRAM
-  12.7 ps against 6.4 ps). Sign-off's figures are the binding ones.
+  12.7 ps against 6.4 ps). Sign-off's figures are the binding ones. The
+  hand-off constraints also fix the reference pins of the port budgets as
+  they were chosen at SS, so port paths at FF count from that pin and not
+  from the mean arrival at FF.
 - The wire and cell split of the worst-path reading is coarse, because the
   sign-off reports list no input pins.
 - The cause of the Liberty mismatch was looked for in three probes (the
