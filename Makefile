@@ -306,7 +306,7 @@ clock-model-$(1): private THREADS = 4
 clock-model-$(1):
 	@mkdir -p $$(CLOCK_REPORTS)/model
 	echo 'set_propagated_clock [all_clocks]' > $$(CLOCK_REPORTS)/model/propagate.sdc
-	$$(call logged,env REPORT_MODE=func REPORT_CORNER=$(1) REPORT_OUT=$$(CLOCK_REPORTS)/model \
+	$$(call logged,env REPORT_MODE=func REPORT_CORNER=$(1) REPORT_OUT=$$(CLOCK_REPORTS)/model REPORT_NO_DERATES=1 \
 	  REPORT_SDC="$$(VIEWS)/cbr_model.sdc $$(CLOCK_REPORTS)/model/propagate.sdc" $$(PNR_RUN) flow/clock_report.tcl,clock_model_$(1))
 	@tail -n 1 $$(LOGS)/clock_model_$(1).log
 endef

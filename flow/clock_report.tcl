@@ -47,6 +47,12 @@ foreach file $sdc_files {
   read_sdc $file
 }
 
+# The views' clock tree arcs are the tree's latency without derates, so
+# the report for them is made without the derates too
+if {[info exists ::env(REPORT_NO_DERATES)] && $::env(REPORT_NO_DERATES)} {
+  unset_timing_derate
+}
+
 set clocks [all_clocks]
 if {![llength $clocks]} {
   error "clock report: the constraints create no clock"

@@ -114,12 +114,16 @@ def liberty_rows(reports, views):
                                 (VIEW_MODE, reports / ("%s_%s.tsv" % (VIEW_MODE, corner)))):
             figures = read_figures(tsv)
             slew = number(figures, "port_slew", tsv)
-            for kind, key in (("min_clock_tree_path", "register_insertion_min"),
-                              ("max_clock_tree_path", "register_insertion_max")):
+            # The arcs span every clock sink, SRAM clock pins included
+            for kind, keys, pick in (("min_clock_tree_path", ("register_insertion_min", "macro_insertion_min"), min),
+                                     ("max_clock_tree_path", ("register_insertion_max", "macro_insertion_max"), max)):
                 view = lookup(tables[kind], slew)
-                measured = number(figures, key, tsv)
+                measured = pick(number(figures, key, tsv) for key in keys)
                 tolerance = max(TOLERANCE_PS, TOLERANCE_PCT / 100.0 * abs(view))
-                verdict = "pass" if abs(measured - view) <= tolerance else "FAIL"
+                if conditions != "view":
+                    verdict = "not judged"
+                else:
+                    verdict = "pass" if abs(measured - view) <= tolerance else "FAIL"
                 rows.append((corner, conditions, kind, slew, view, measured, measured - view, tolerance, verdict))
     return rows
 
@@ -240,10 +244,13 @@ def signoff_table(reports, path):
 
 def liberty_table(rows):
     text = [paragraph("The rise tables of the ``clk`` pin are read at the port slew of the report, by linear "
-                      "interpolation, and held to the register figures. The view rows come from a report under "
-                      "the constraints that the views were written from, which leave ``clk`` undriven, so that "
+                      "interpolation, and held to the earliest and latest arrival at any clock sink, registers and SRAM "
+                      "clock pins together. The view rows come from a report under "
+                      "the constraints that the views were written from, without their derates, since the arcs hold "
+                      "the tree's latency without them. Those constraints leave ``clk`` undriven, so that "
                       "the table's first point is read. The %s rows come from the hand-off constraints of the "
-                      "mode, with the driving cell on ``clk``. The tolerance is %.0f ps or %.0f%% of the view's "
+                      "mode, with the driving cell on ``clk`` and the derates, and are shown, not judged. The "
+                      "tolerance is %.0f ps or %.0f%% of the view's "
                       "value, whichever is larger." % (VIEW_MODE, TOLERANCE_PS, TOLERANCE_PCT)), ""]
     table_rows = [[corner.upper(), conditions, "``%s``" % kind, "%.1f" % slew, "%.1f" % view, "%.1f" % measured,
                    "%+.1f" % difference, "%.1f" % tolerance, verdict]
@@ -323,7 +330,7 @@ def main():
     for corner, conditions, kind, slew, view, measured, difference, tolerance, verdict in rows:
         print("%-4s %-3s %-5s %-20s slew %5.1f  view %7.1f  report %7.1f  difference %+6.1f  tolerance %4.1f ps" %
               (verdict.upper(), corner.upper(), conditions, kind, slew, view, measured, difference, tolerance))
-        failed += verdict != "pass"
+        failed += verdict == "FAIL"
     if failed:
         print("clock record: %d clock tree arcs of the Liberty views lie outside the tolerance" % failed)
         return 1
