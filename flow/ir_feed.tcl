@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 
 # A flat activity, chosen so that the cells draw about what they draw on the
 # sign-off workload
-set activity 0.05
+set activity 0.02
 if {[info exists ::env(IR_ACTIVITY)]} {
   set activity $::env(IR_ACTIVITY)
 }
