@@ -520,13 +520,32 @@ comparator on the south edge. The patch macros are 84.0 um tall and are never
 rotated by 90 degrees, so the core is at least 312 rows (84.24 um) tall. The
 smallest 5:1 core is then 421.2 x 84.24 um (35,480 um2). The macros cover
 10,860 um2, so 62% utilization at that core needs 11,140 um2 of placed cells.
-The outline is the 312-row floor unless the placed cells need more, and
-utilization falls short of 62% where they need less. Cells are never added to
-reach the figure.
+The outline was sized by that rule once, at RTL freeze: the 312-row floor
+unless the placed cells needed more. Cells were never added to reach the
+figure.
 
-The placed cells of the full design needed 326 rows at 62%, so the outline
-fixed at RTL freeze is a core of 440.10 x 88.02 um inside a die of
-445.50 x 89.10 um (39,694 um2), with 61.2% utilization after placement.
+At the freeze the synthesized netlist held 12,208 um2 of cells with its scan
+flops counted as placed, and taps, port buffers and repair add about 7%, so
+13,063 um2 of placed cells and the macros needed 38,589 um2 of core at 62%.
+That is 326 rows (88.02 um) at 5:1. The outline is now fixed at those
+values, and the flow no longer derives it from the netlist.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 445.50 x 89.10 um (39,694 um2), origin at (0, 0)
+   * - Core
+     - 440.10 x 88.02 um, 326 rows of 0.27 um and 8,150 sites of 0.054 um
+   * - Margins
+     - 2.70 um west and east, 0.54 um north and south
+
+The floorplan stage reports the netlist's utilization against the 62% rule,
+and stops if the placed cells would need more of the core that the macros
+and their 1 um halos leave free than the placement density of 68%. It never
+resizes the outline.
 
 The regions run from west to east in data-flow order.
 
@@ -554,12 +573,73 @@ pins on the west edge.
 10. Power grid and layers
 =========================
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 vertical and M6
-horizontal straps, and M7 vertical straps that are the block's power pins and
-meet the chip's grid. M5 straps over the macros connect their M4 supply pins.
-The static drop is at most 3% a rail, with macro power taken as 1.5 mW per
-``fakeregfile_128x64``, 3 mW per ``fakeram_256x128`` and 1 mW per
-``fakeram7_256x34``.
+Signals route on M1 to M7. The grid shares M5 to M7 with them and meets the
+chip's grid on M7, since the product has no M8 or M9. The block's supply
+pins are its M7 straps, which run the full height of the die, so that the
+M7 straps of the rasterizer on the north edge and of the comparator on the
+south edge continue them at the same pitch and offset.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Position
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - every row
+     - cell rails
+   * - M5
+     - vertical
+     - 0.120, 0.072 apart
+     - 5.4 (2.16 over the macros)
+     - first at 0.3 um from the core edge
+   * - M6
+     - horizontal
+     - 0.288, 0.096 apart
+     - 5.4
+     - first at 0.513 um from the core edge
+   * - M7
+     - vertical
+     - 2.160, 0.384 apart
+     - 10.8
+     - VSS centres at x = 4.700 + 10.8 k um, VDD at 7.244 + 10.8 k um
+       (k = 0 to 40), from y = 0 to 89.10 um
+
+The static drop is at most 3% a rail (21 mV at 0.7 V), with macro power
+taken as 1.5 mW per ``fakeregfile_128x64``, 3 mW per ``fakeram_256x128``
+and 1 mW per ``fakeram7_256x34``. The block then draws about 107 mW
+(153 mA): 38 mW in the macros and about 69 mW in the cells, the cells'
+figure from the sign-off workload. The grid is sized for the case in which
+the chip feeds the M7 straps only at the north and south edges. Current
+then flows north and south in the vertical straps, and a set of straps of
+conductance G per unit length, loaded evenly over the height H and fed at
+both ends, drops I H / (8 G) at mid-height. M7 has 0.40 ohm a square and M5
+0.46, so the 41 M7 straps and 82 M5 straps of a rail give G = 41 x 2.16 /
+0.40 + 82 x 0.12 / 0.46 = 242 siemens um. Over the 88 um core that is
+0.153 x 88 / (8 x 242) = 7 mV, or 1.0%, which leaves 2% for the M6 straps,
+the vias and the rails between a strap and a cell. With 0.544 um M7 straps
+G would be 77 and the vertical drop alone 3.1%, over the budget.
+
+The straps leave the tracks that the bank buses need. The eight banks'
+read-modify-write ports carry about 640 signals between the lanes and the
+tile bank block, east to west on M4 and M6. A strap blocks the tracks under
+it and one more on each side, so the M6 pair takes 12 of the 84 tracks in
+each 5.4 um, and M6 keeps 86% of its 1,375 tracks across the core height.
+Their spread to the macro pins and the alignment crossbar runs on M5 and
+M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 75 of 169
+(56% left). The routed design uses 40 mm of M7 signal wire, about 7% of
+M7's track length. M5 straps over the macros connect their M4
+supply pins.
+
+The sign-off drop is measured with every M7 strap fed along its length. The
+feed study (``make ir-feed``) repeats it with the straps fed along their
+length, every 30 and 45 um, and at the two edges alone, with the macros at
+their stated power. The study's figures and the sign-off figures are given
+in the run records and the integration notes.
 
 11. Test
 ========
@@ -602,7 +682,8 @@ wrappers.
      - One column of one patch row: horizontal shift, vertical shift and gain
        scaling
    * - ``cbr_mul``
-     - Two-stage signed multiplier, radix-4 Booth recoding
+     - Two-stage multiplier of a signed multiplicand by an unsigned
+       multiplier, radix-4 Booth recoding
    * - ``cbr_tilebuf``
      - 16 ``cbr_tile_ram``, buffer states, port steering, read-modify-write
        with forwarding, drain sequencing and output header

@@ -69,9 +69,10 @@ The whole run, on the layout saved as it was routed, gave the lines below.
            fail rules/Lef58SpacingEndOfLine/M4: 469 ...
 
 Setup slack at SS was +1.0 ps and hold slack +10.1 ps over both modes.
-Power on the workload was 257.5 mW, 189.9 mW of it the macros' stated
-figures, and the static drop 1.46% a rail (10.2 mV). The deck found 22
-markers on 81 of the die's 405 windows, at the router's faults and at one
+Power on the workload was 257.5 mW, 189.9 mW of it counted for the macros
+(their Liberty power plus the specification's stated figures, as
+``power_grid.rst`` explains), and the static drop 1.46% a rail (10.2 mV).
+The deck found 22 markers on 81 of the die's 405 windows, at the router's faults and at one
 pair of grid vias. The excerpt ``signoff-route-1.txt`` holds every verdict
 line of the run. The
 layout tool's own timing of the same layout gives -46.3 ps on the path from

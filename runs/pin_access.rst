@@ -94,8 +94,10 @@ are below.
 
 Setup slack was +28.5 ps at SS, on ``in_data[245]`` to its input register,
 and hold slack +6.4 ps over both modes and corners. Power on the workload was
-258.7 mW, 189.9 mW of it the macros' stated figures, and the static drop
-1.44% on VDD and 1.60% on VSS. The deck ran on 81 of the die's 405 windows,
+258.7 mW, and the static drop 1.44% on VDD and 1.60% on VSS. Of the power,
+189.9 mW is counted for the 22 macros: 151.9 mW from their Liberty views
+and 38.0 mW of the specification's stated figures added on top, so the
+macros are counted five times over (``power_grid.rst``). The deck ran on 81 of the die's 405 windows,
 as sign-off draws them, and its 42,430 markers lie in the 13 rules that
 stock blocks break too. The run recorded its figures in ``signoff.csv``.
 
