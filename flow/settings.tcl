@@ -82,7 +82,7 @@ set m6_width          0.288
 set m6_spacing        0.096
 set m6_pitch          5.400
 set m6_offset         0.513
-set m7_width          2.160
+set m7_width          3.240
 set m7_spacing        0.384
 set m7_pitch          10.800
 set m7_offset         2.000
