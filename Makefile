@@ -439,7 +439,8 @@ clean:
 SIGNOFF_CORES ?= 6
 
 signoff: final gds views
-	$(MAKE) checks
+	$(MAKE) handoff
+	$(MAKE) checks model-check check-clock-views
 	signoff run signoff/cbr.toml -j $(SIGNOFF_CORES)
 
 # ---------------------------------------------------------------------------

@@ -164,3 +164,44 @@ build of the current RTL.
      - All groups
      - 13 passed and 0 failed. The inverted ``in_ready`` was refuted in
        100 s.
+
+Hand-off and layout reports
+===========================
+
+The checks below read the built layout and views. Each was seen to fail on
+the bad input named, and they run in CI after the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad inputs
+   * - ``check-floorplan``, ``check-final``
+     - The die and core are the frozen 445.50 x 89.10 um and
+       440.10 x 88.02 um at (2.70, 0.54) um, with the macro, pin, keep-out,
+       scan and layer targets
+     - ``floorplan_bad.def`` (a 426.6 x 85.32 um die), ``scan_chains_bad.def``
+   * - ``model-check``
+     - Each port arc of the SS and FF Liberty views is within 2 ps or 2% of
+       the routed design's own timing in the same port environment, and the
+       clock-tree arcs of the tree's latency without derates
+     - ``test-model-check``: a model written from the placed database
+   * - ``check-clock-views``
+     - The clock report (``flow/clock_report.tcl``) finds a propagated
+       clock, a built tree and an arrival at every sink, and the views'
+       clock-tree arcs equal its earliest and latest arrival without
+       derates, within 2 ps or 2%
+     - ``test-clock-report`` (no propagated clock, the placed database, a
+       cut leaf buffer, a flop off the tree), ``test-clock-record``
+       (shifted views, no views)
+   * - ``handoff``
+     - Every file of the manifest is present with its checksum, the SDC
+       files name no outside file, the GDS and abstract are clear of M8,
+       M9, V7 and V8, the LVS netlist holds every cell of the DEF, and the
+       scan tables hold 16 traced chains
+     - the ``handoff`` group of ``scripts/check_cases.py``
+
+``make ir-feed`` is a study, not a check: it prints the static drop under
+four feed patterns of the M7 straps and judges nothing. It stops if it
+finds no M7 pin straps or no scaled macro views.

@@ -7,8 +7,10 @@ design work, by reviewers who had no part in the plan, and a second review of
 the plan followed after the first layout. Each finding below was shown with a
 failing case. The table gives the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
-named by their plusargs. Items R1 to R7 come from the first review and R8 to
-R11 from the second.
+named by their plusargs. Items R1 to R7 come from the first review, R8 to
+R11 from the second, and R12 and R13 from a reading of the signed-off
+layout, its constraints and documents against the chip's seven-layer
+stack.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -119,3 +121,24 @@ R11 from the second.
        drop the partial tile. The specification and the integration notes
        state it.
      - ``test=reset``, segments 5 and 6
+   * - R12
+     - The chip has no metal above M7, so its grid meets the block's M7
+       straps only at the north and south die edges. The straps stopped
+       0.54 um inside the die, out of reach of a neighbour's strap, and
+       fed at the edges the 0.544 um straps dropped 13.3% (route-4, feed
+       study), against the 3% limit.
+     - Serious
+     - The M7 straps run to both die edges, so the neighbours' straps
+       continue them, and are 3.24 um wide at the same 10.8 um pitch. The
+       specification derives the width from the budget with the feed at
+       the edges.
+     - ``make ir-feed`` on route-6, sign-off ``ir``, ``drc`` and ``lvs``
+   * - R13
+     - A netlist that grows in an ECO moves the outline, since the
+       floorplan derived the core rows from the synthesized cell area on
+       every run.
+     - Moderate
+     - The frozen die, core and margins stand in the flow settings. The
+       floorplan stage stops if the cells no longer fit at the placement
+       density, and never resizes.
+     - ``make check-floorplan``, sign-off ``goals`` (die area)

@@ -604,9 +604,9 @@ south edge continue them at the same pitch and offset.
      - first at 0.513 um from the core edge
    * - M7
      - vertical
-     - 2.160, 0.384 apart
+     - 3.240, 0.384 apart
      - 10.8
-     - VSS centres at x = 4.700 + 10.8 k um, VDD at 7.244 + 10.8 k um
+     - VSS centres at x = 4.700 + 10.8 k um, VDD at 8.324 + 10.8 k um
        (k = 0 to 40), from y = 0 to 89.10 um
 
 The static drop is at most 3% a rail (21 mV at 0.7 V), with macro power
@@ -618,11 +618,12 @@ the chip feeds the M7 straps only at the north and south edges. Current
 then flows north and south in the vertical straps, and a set of straps of
 conductance G per unit length, loaded evenly over the height H and fed at
 both ends, drops I H / (8 G) at mid-height. M7 has 0.40 ohm a square and M5
-0.46, so the 41 M7 straps and 82 M5 straps of a rail give G = 41 x 2.16 /
-0.40 + 82 x 0.12 / 0.46 = 242 siemens um. Over the 88 um core that is
-0.153 x 88 / (8 x 242) = 7 mV, or 1.0%, which leaves 2% for the M6 straps,
-the vias and the rails between a strap and a cell. With 0.544 um M7 straps
-G would be 77 and the vertical drop alone 3.1%, over the budget.
+0.46, so the 41 M7 straps and 82 M5 straps of a rail give G = 41 x 3.24 /
+0.40 + 82 x 0.12 / 0.46 = 353 siemens um. Over the
+88 um core that is 0.153 x 88 / (8 x 353) = 4.8 mV, or 0.7%, which leaves
+2.3% for the M6 straps, the vias and the rails between a strap and a cell.
+With 0.544 um M7 straps G would be 77 and the vertical drop alone 3.1%,
+over the budget, and with 2.16 um straps 242 and 1.0%.
 
 The straps leave the tracks that the bank buses need. The eight banks'
 read-modify-write ports carry about 640 signals between the lanes and the
@@ -630,10 +631,10 @@ tile bank block, east to west on M4 and M6. A strap blocks the tracks under
 it and one more on each side, so the M6 pair takes 12 of the 84 tracks in
 each 5.4 um, and M6 keeps 86% of its 1,375 tracks across the core height.
 Their spread to the macro pins and the alignment crossbar runs on M5 and
-M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 75 of 169
-(56% left). The routed design uses 40 mm of M7 signal wire, about 7% of
-M7's track length. M5 straps over the macros connect their M4
-supply pins.
+M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 109 of 169
+(36% left, 60 tracks in each 10.8 um). The routed design uses about 40 mm
+of M7 signal wire, 7% of M7's whole track length and a fifth of what the
+straps leave. M5 straps over the macros connect their M4 supply pins.
 
 The sign-off drop is measured with every M7 strap fed along its length. The
 feed study (``make ir-feed``) repeats it with the straps fed along their

@@ -1,0 +1,87 @@
+=============================
+CBR renderer: release 1.0
+=============================
+
+Release 1.0 of ``cbr`` is the layout route-6, built by ``make signoff``
+from a clean checkout of the release commit named in the README. This note
+lists what the release holds, what is known to be weak and what was not
+run.
+
+1. Contents
+===========
+
+The repository holds the RTL (``rtl/``), the testbench and its cases
+(``tb/``, ``tests/cases/``), the reference model (``model/``), the
+constraints of both modes (``constraints/``), the synthesis script and tool
+include (``tools/``), the floorplan, grid, scan, placement, clock tree,
+routing and repair scripts (``flow/``), the project's own checks
+(``scripts/``), the sign-off configuration (``signoff/``) and the documents
+(``doc/``). Nothing built is committed.
+
+``make handoff`` builds the set that chip integration takes into
+``build/cbr/handoff/``, with a manifest of checksums and the commit.
+
+.. list-table:: Hand-off set
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``cbr.gds``, merged, with no shape on M8, M9, V7 or V8
+   * - Abstract
+     - ``cbr.lef``, pins and blockages up to M7, supply pins on M7 from
+       edge to edge
+   * - Netlists
+     - ``cbr.v`` for simulation and timing, ``cbr_lvs.v`` with every cell
+       and the supply pins for chip LVS
+   * - Timing
+     - ``cbr_ss.lib``, ``cbr_tt.lib``, ``cbr_ff.lib`` (``func`` mode),
+       ``cbr_ss.spef``, ``cbr_tt.spef``, ``cbr_ff.spef``,
+       ``cbr_func.sdc``, ``cbr_shift.sdc``
+   * - Scan
+     - ``cbr_scan_chains.tsv``, ``cbr_scan_flops.tsv``
+   * - Technology set-up
+     - ``platform/``, as ``scripts/platform.py`` derives it from the
+       installed kit
+
+2. Results
+==========
+
+The figures of the release are in the README's targets table and in
+``runs/signoff.csv``, from the runs named there. Every timing figure that
+includes a path to or from an SRAM pin rests on the macros' typical-only
+view and is an estimate, as are power and static drop, which rest on the
+specification's SRAM figures.
+
+3. Known weaknesses
+===================
+
+- The sign-off power counts the macros' own Liberty power and adds the
+  specification's stated figures on top, five times the stated power in
+  all (``runs/power_grid.rst``). Its power and static drop are upper
+  bounds.
+- Sign-off feeds the M7 straps along their length. Fed at the edges alone,
+  as a seven-layer chip can, the static drop comes from the feed study
+  (2.77% and 2.86%), with a flat activity, not from sign-off.
+- The scan check cannot see a reordering inside one chain that keeps its
+  length and both ends. The SRAMs are not tested by scan, and the block has
+  no memory built-in self-test.
+- The other weaknesses of verification are listed in the verification
+  status, section 4: the reset allowance of one edge later is not
+  exercised, the directed reset cuts are stricter than the specification
+  on input flow control, and the early-header case is inferred from a
+  cycle gap.
+- The Liberty views are of the ``func`` mode only, and their TT view and
+  the ``shift`` mode were not compared with the routed design.
+
+4. Not run
+==========
+
+- No antenna check beyond the layout tool's report, since the kit has no
+  antenna rules, and no electromigration check, since ASAP7 gives no
+  current limits.
+- No DRC or LVS inside the SRAM macros, which have no layout. The DRC deck
+  runs on the windows that sign-off draws, and LVS traces metal to the
+  cells' pins, as the kit has no LVS deck.
+- No gate-level simulation with delays, no ATPG, and no flat timing with
+  the neighbours, which are not part of this repository.
