@@ -82,9 +82,9 @@ set m6_width          0.288
 set m6_spacing        0.096
 set m6_pitch          5.400
 set m6_offset         0.513
-set m7_width          3.240
+set m7_width          0.576
 set m7_spacing        0.384
-set m7_pitch          10.800
+set m7_pitch          3.600
 set m7_offset         2.000
 set m6_m7_cut_pitch   {0.34 0.08}
 set macro_m5_pitch    2.160
