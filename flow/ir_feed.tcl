@@ -29,13 +29,13 @@ set_propagated_clock [all_clocks]
 # Activity
 # ---------------------------------------------------------------------------
 
-# A flat activity, chosen so that the cells draw about what they draw on the
-# sign-off workload
-set activity 0.02
+# One activity on every net, at which the cells draw about what they draw
+# on the sign-off workload
+set activity 0.15
 if {[info exists ::env(IR_ACTIVITY)]} {
   set activity $::env(IR_ACTIVITY)
 }
-set_power_activity -input -activity $activity
+set_power_activity -global -activity $activity
 set_power_activity -input_port clk -activity 2.0
 
 report_power
