@@ -129,10 +129,12 @@ stack.
        study), against the 3% limit.
      - Serious
      - The M7 straps run to both die edges, so the neighbours' straps
-       continue them, and are 3.24 um wide at the same 10.8 um pitch. The
-       specification derives the width from the budget with the feed at
-       the edges.
-     - ``make ir-feed`` on route-6, sign-off ``ir``, ``drc`` and ``lvs``
+       continue them, and are 0.576 um wide at a 3.6 um pitch, the most M7
+       metal that the kit's 0.64 um width rule and the signal tracks
+       allow. Fed at the edges alone the drop is still an estimated 3.4%,
+       and 2.0% with a feed near mid-height, which the integration notes
+       ask of the chip. This stays open for the chip's power plan.
+     - ``make ir-feed`` on route-7, sign-off ``ir``, ``drc`` and ``lvs``
    * - R13
      - A netlist that grows in an ECO moves the outline, since the
        floorplan derived the core rows from the synthesized cell area on

@@ -2,7 +2,7 @@
 CBR renderer: release 1.0
 =============================
 
-Release 1.0 of ``cbr`` is the layout route-6, built by ``make signoff``
+Release 1.0 of ``cbr`` is the layout route-7, built by ``make signoff``
 from a clean checkout of the release commit named in the README. This note
 lists what the release holds, what is known to be weak and what was not
 run.
@@ -60,9 +60,11 @@ specification's SRAM figures.
   specification's stated figures on top, five times the stated power in
   all (``runs/power_grid.rst``). Its power and static drop are upper
   bounds.
-- Sign-off feeds the M7 straps along their length. Fed at the edges alone,
-  as a seven-layer chip can, the static drop comes from the feed study
-  (2.77% and 2.86%), with a flat activity, not from sign-off.
+- Sign-off feeds the M7 straps along their length. Fed only at the north
+  and south edges, as a seven-layer chip can, the feed study estimates
+  3.36% on VDD and 3.39% on VSS, over the 3% limit. With a feed near
+  mid-height as well it gives 1.94% and 2.01%, but the block reserves no
+  pad sites for one. The chip's power plan must settle this.
 - The scan check cannot see a reordering inside one chain that keeps its
   length and both ends. The SRAMs are not tested by scan, and the block has
   no memory built-in self-test.

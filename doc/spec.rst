@@ -604,10 +604,10 @@ south edge continue them at the same pitch and offset.
      - first at 0.513 um from the core edge
    * - M7
      - vertical
-     - 3.240, 0.384 apart
-     - 10.8
-     - VSS centres at x = 4.700 + 10.8 k um, VDD at 8.324 + 10.8 k um
-       (k = 0 to 40), from y = 0 to 89.10 um
+     - 0.576, 0.384 apart
+     - 3.6
+     - VSS centres at x = 4.700 + 3.6 k um, VDD at 5.660 + 3.6 k um
+       (k = 0 to 121), from y = 0 to 89.10 um
 
 The static drop is at most 3% a rail (21 mV at 0.7 V), with macro power
 taken as 1.5 mW per ``fakeregfile_128x64``, 3 mW per ``fakeram_256x128``
@@ -618,12 +618,13 @@ the chip feeds the M7 straps only at the north and south edges. Current
 then flows north and south in the vertical straps, and a set of straps of
 conductance G per unit length, loaded evenly over the height H and fed at
 both ends, drops I H / (8 G) at mid-height. M7 has 0.40 ohm a square and M5
-0.46, so the 41 M7 straps and 82 M5 straps of a rail give G = 41 x 3.24 /
-0.40 + 82 x 0.12 / 0.46 = 353 siemens um. Over the
-88 um core that is 0.153 x 88 / (8 x 353) = 4.8 mV, or 0.7%, which leaves
-2.3% for the M6 straps, the vias and the rails between a strap and a cell.
-With 0.544 um M7 straps G would be 77 and the vertical drop alone 3.1%,
-over the budget, and with 2.16 um straps 242 and 1.0%.
+0.46. The kit's rules allow M7 no wider than 0.64 um, so the M7 metal comes
+from the pitch: 122 straps of 0.576 um a rail and the 82 M5 straps give
+G = 122 x 0.576 / 0.40 + 82 x 0.12 / 0.46 = 197 siemens um. Over the
+88 um core that is 0.153 x 88 / (8 x 197) = 8.5 mV, or 1.2%, which leaves
+1.8% for the M6 straps, the vias and the rails between a strap and a cell.
+With 0.544 um straps at a 10.8 um pitch G would be 77 and the vertical
+drop alone 3.1%, over the budget.
 
 The straps leave the tracks that the bank buses need. The eight banks'
 read-modify-write ports carry about 640 signals between the lanes and the
@@ -631,16 +632,21 @@ tile bank block, east to west on M4 and M6. A strap blocks the tracks under
 it and one more on each side, so the M6 pair takes 12 of the 84 tracks in
 each 5.4 um, and M6 keeps 86% of its 1,375 tracks across the core height.
 Their spread to the macro pins and the alignment crossbar runs on M5 and
-M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 109 of 169
-(36% left, 60 tracks in each 10.8 um). The routed design uses about 40 mm
-of M7 signal wire, 7% of M7's whole track length and a fifth of what the
-straps leave. M5 straps over the macros connect their M4 supply pins.
+M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 26 of 56
+(54% left, 30 tracks in each 3.6 um). The routed design uses 33 mm of M7
+signal wire, 5% of M7's whole track length. M5 straps over the macros
+connect their M4 supply pins.
 
 The sign-off drop is measured with every M7 strap fed along its length. The
 feed study (``make ir-feed``) repeats it with the straps fed along their
 length, every 30 and 45 um, and at the two edges alone, with the macros at
-their stated power. The study's figures and the sign-off figures are given
-in the run records and the integration notes.
+their stated power. Fed at the edges alone the study gives 3.4%, over the
+budget. The lower layers take about 1.5%, the drop fed along the straps,
+and the vertical path about 1.9%, more than the even load derived above,
+since the current gathers in the logic regions. Trial layouts with M7
+straps at a 2.7 and a 2.4 um pitch lowered the total only to 3.0%. Fed
+also at mid-height the drop is 2.0%. The figures are in the run records
+and the integration notes.
 
 11. Test
 ========

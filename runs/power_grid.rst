@@ -3,10 +3,12 @@ Power grid: macro power and the chip's feed
 ==========================================
 
 The M7 straps were extended to the north and south die edges in route-4, so
-that the neighbours' M7 straps can continue them, and widened from 0.544 to
-2.16 um in route-5 and to 3.24 um in route-6. This record explains the
-macro power that the sign-off power figure holds, and gives the feed study
-that decided the strap width.
+that the neighbours' M7 straps can continue them. Fed at those edges alone,
+the 0.544 um straps at a 10.8 um pitch gave far too much drop, and route-5
+and route-6 tried 2.16 and 3.24 um straps, wider than the DRC deck allows.
+Route-7, the release layout, has 0.576 um straps at a 3.6 um pitch. This
+record explains the macro power that the sign-off power figure holds, and
+gives the feed study that decided the straps.
 
 1. Macro power in the sign-off figure
 =====================================
@@ -50,69 +52,112 @@ length, the best case. ``make ir-feed`` (``flow/ir_feed.tcl``) computes the
 static drop of each rail with the feed at points along each strap, every
 30 um, every 45 um (the two edges and mid-height) and at the two edges
 alone. The macros take run-time copies of their views whose clock energy
-is scaled to the stated figures (``scripts/macro_power_lib``), and the
-cells take a flat activity of 0.02, at which they draw 103 to 115 mW, 1.5
-to 1.7 times the 69 mW they draw on the sign-off workload. The drops of the study are
-therefore high for the cells and right for the macros.
+is scaled to the stated figures (``scripts/macro_power_lib``), and every
+net takes an activity of 0.15, at which the cells of route-7 draw 73 mW
+against the 69 mW they drew on the sign-off workload of route-3. The study
+drew 115 mW in all, with 41.7 mW in the macros (38.0 mW stated and 2.8 mW
+of leakage that the scaled views keep).
+
+The first study runs used Liberty macro power and a flat activity on the
+inputs alone, at which the cells drew 103 to 135 mW, and are not comparable
+with the table. On them the 0.544 um straps of route-4 dropped 13.3% fed
+at the edges, six times the drop fed along the straps. The 2.16 and 3.24 um
+straps of route-5 and route-6 brought that to 3.15% and 2.77%, but the
+deck's rule M7.W.2 allows M7 no wider than 640 nm, and a sign-off ``drc``
+run of route-6 failed on 65 markers of it. The straps then kept a width
+under the rule and gained metal from the pitch.
 
 The table gives the worst drop of each rail in percent of 0.7 V, from
-``make ir-feed`` on route-5 (2.16 um straps) and route-6 (3.24 um).
+``make ir-feed`` with the activity of 0.15. Route-7 is the release layout;
+the two trials differ from it in the M7 pitch alone and were built in
+trial folders, not kept.
 
-.. list-table:: Static drop by feed pattern
+.. list-table:: Static drop by feed pattern (VDD and VSS, %)
    :header-rows: 1
 
    * - Feed of each M7 strap
-     - route-5 VDD
-     - route-5 VSS
-     - route-6 VDD
-     - route-6 VSS
+     - route-7, 3.6 um pitch
+     - trial, 2.7 um pitch
+     - trial, 2.4 um pitch
    * - Along its length, every 2 um
-     - 1.53
-     - 1.62
-     - 1.53
-     - 1.58
+     - 1.52, 1.60
+     - 1.62, 1.72
+     - 1.75, 1.75
    * - Every 30 um
-     - 1.60
-     - 1.69
-     - 1.61
-     - 1.64
+     - 1.64, 1.73
+     - 1.72, 1.81
+     - 1.83, 1.83
    * - Every 45 um (edges and mid-height)
-     - 2.00
-     - 1.92
-     - 1.92
-     - 2.01
+     - 1.94, 2.01
+     - 1.97, 2.03
+     - 2.05, 2.03
    * - At the north and south edges alone
-     - 3.15
-     - 3.08
-     - 2.77
-     - 2.86
+     - 3.36, 3.39
+     - 3.02, 3.08
+     - 3.02, 3.01
 
-The power in these runs was 144 mW on route-5 and 156 mW on route-6, with
-103 and 115 mW in the cells and 40.9 mW in the macros (38.0 mW stated, and
-2.8 mW of leakage that the scaled views keep).
+Fed at the edges alone, route-7 misses the 3% limit by an estimated 0.4
+point. A denser M7 grid barely helps, since about half of the drop lies in
+the M6 straps, vias and rails that feeding along the straps leaves, and
+the denser straps take M7 tracks (68% of M7 at the 2.4 um pitch). Fed at
+mid-height as well, the block stays at 2.0%. The integration notes state
+the feed that the block needs.
 
-.. code-block:: text
+The flow's timing and the router's violations did not decide between the
+layouts.
 
-   make ir-feed      (route-6)
-   VDD    edges      1000.0       82       2.77
-   VSS    edges      1000.0       82       2.86
+.. list-table:: Layouts of the grid changes
+   :header-rows: 1
 
-Fed at the edges alone, the 0.544 um straps of route-4 dropped 13.3% with
-the Liberty macro power and the flat activity of 0.1 of the first study
-run, six times the drop fed along the straps. The vertical path had to
-carry the whole current over half the block's height, and the straps gave
-it too little conductance (the specification's section 10 works this
-out). The 2.16 um straps of route-5 came to 3.15% and 3.08% at the edges,
-over the limit with the study's high cell power, and the 3.24 um straps of
-route-6 to 2.77% and 2.86%, under it. The flow's timing and the router's
-violations did not change with the width (route-4 +22.6 ps setup and
-+11.6 ps hold, route-5 +24.3 and +11.4, route-6 +22.1 and +11.1, no
-violation in any).
+   * - Layout
+     - M7 straps
+     - Setup (ps)
+     - Hold (ps)
+     - Router DRC
+     - Deck
+   * - route-4
+     - 0.544 um, 10.8 um pitch, to the die edges
+     - +22.6
+     - +11.6
+     - 0
+     - not run
+   * - route-5
+     - 2.16 um, 10.8 um pitch
+     - +24.3
+     - +11.4
+     - 0
+     - not finished
+   * - route-6
+     - 3.24 um, 10.8 um pitch
+     - +22.1
+     - +11.1
+     - 0
+     - fails M7.W.2 (65 markers)
+   * - route-7
+     - 0.576 um, 3.6 um pitch
+     - +15.3
+     - +11.0
+     - 0
+     - in the release sign-off
+   * - trial
+     - 0.576 um, 2.7 um pitch
+     - +19.1
+     - +10.7
+     - 0
+     - not run
+   * - trial
+     - 0.576 um, 2.4 um pitch
+     - +28.9
+     - +10.7
+     - 0
+     - not run
+
+Setup and hold are the flow's own after the repair on the routed database.
 
 3. Not checked
 ==============
 
-The study uses a flat activity, not the workload's, and the sign-off IR
-check was not run with the feed at the edges, because it would count the
-macros at five times their power. Electromigration was not checked, since
-the kit gives no current limits.
+The study uses one activity on every net, not the workload's, and the
+sign-off IR check was not run with the feed at the edges, because it
+would count the macros at five times their power. Electromigration was not
+checked, since the kit gives no current limits.
