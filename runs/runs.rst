@@ -102,3 +102,39 @@ in the records.
      - 0
      - 14,107
      - ``pin_access.rst``
+   * - route-4, repaired
+     - Repair on the routed database
+     - 22.6
+     - 0
+     - 11.6
+     - 0
+     - 0
+     - 13,930
+     - ``power_grid.rst``
+   * - route-5, repaired
+     - Repair on the routed database
+     - 24.3
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - 13,976
+     - ``power_grid.rst``
+   * - route-6, repaired
+     - Repair on the routed database
+     - 22.1
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - 13,919
+     - ``power_grid.rst``
+   * - route-7, repaired
+     - Repair on the routed database
+     - 15.3
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 13,980
+     - ``power_grid.rst``
