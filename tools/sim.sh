@@ -36,6 +36,24 @@ if [ "$netlist" -eq 1 ]; then
   options+=(-nospecify)
 fi
 
+# SIM_START=zero or random:N starts the instances of SIM_START_MODULE in two
+# states, from zeros or from drawn values, as the sign-off bench does.
+case "${SIM_START:-}" in
+  "") ;;
+  zero|random:*)
+    if [ -z "${SIM_START_MODULE:-}" ]; then
+      echo "SIM_START needs SIM_START_MODULE" >&2
+      exit 2
+    fi
+    value=${SIM_START/zero/0}
+    options+=(--two-state="$value" --two-state-module "$SIM_START_MODULE")
+    ;;
+  *)
+    echo "SIM_START must be zero or random:N, not ${SIM_START}" >&2
+    exit 2
+    ;;
+esac
+
 # ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
