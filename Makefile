@@ -224,10 +224,27 @@ check-equivalence: $(FINAL_NETLIST)
 	$(EQUIV_RUN) $(FINAL_NETLIST)
 
 # ---------------------------------------------------------------------------
+# Unit properties: the bench runs with tb/formal bound in, and their proofs
+# ---------------------------------------------------------------------------
+
+.PHONY: properties check-assertions proofs test-properties
+
+properties: check-assertions proofs
+
+check-assertions:
+	$(PYTHON) scripts/check_assertions
+
+proofs:
+	$(PYTHON) scripts/check_proofs
+
+# ---------------------------------------------------------------------------
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-platform test-check-floorplan test-check-views test-checks test-route
+tests: test-platform test-check-floorplan test-check-views test-checks test-route test-properties
+
+test-properties:
+	$(PYTHON) scripts/check_bad_inputs.py assertions proofs
 
 test-checks: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_bad_inputs.py scan reset slvt layers

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_bad_inputs.py : scan, reset, SLVT, layer and equivalence checks failing
+# check_bad_inputs.py : own checks and unit properties failing on bad inputs
 # ============================================================================
 
 import argparse
@@ -100,12 +100,46 @@ def equivalence_cases(command):
     ]
 
 
+def assertion_cases():
+    def check(patch, run):
+        command = [PYTHON, "scripts/check_assertions", "--only", run, "--work", str(WORK / "assertions")]
+        return command + (["--patch", str(CASES / ("props_%s.patch" % patch))] if patch else [])
+    return [
+        ("RTL as checked in", check(None, "test=workload"), 0, [r"check_assertions: PASS \(1 of 1 runs"]),
+        ("beat count kept at a header", check("parser_count_kept", "test=config"), 1,
+         [r"input parser beat count \d+ in state 1", r"check_assertions: FAIL"]),
+        ("queue pushes counted twice", check("queue_count_doubled", "test=workload"), 1,
+         [r"vertex queue holds \d+ entries, more than 510", r"check_assertions: FAIL"]),
+        ("row-1 banks read on every drain beat", check("drain_extra_read", "test=workload"), 1,
+         [r"macro \d+ read with no capture after it", r"check_assertions: FAIL"]),
+        ("first fill beat dropped", check("fill_skips_word", "test=workload"), 1,
+         [r"macro \d+ read at word 0, which has not been written", r"check_assertions: FAIL"]),
+        ("other buffer released after a marker", check("release_other_buffer", "test=workload"), 1,
+         [r"release of buffers 10 with grants 01", r"check_assertions: FAIL"]),
+    ]
+
+
+def proof_cases():
+    def check(patch, unit):
+        return [PYTHON, "scripts/check_proofs", unit, "--work", str(WORK / "proofs"),
+                "--patch", str(CASES / ("props_%s.patch" % patch))]
+    return [
+        ("beat count kept at a header", check("parser_count_kept", "cbr_input"), 1,
+         [r"failed assertion cbr_input\.\\u_input_props\.parser_count_clear", r"check_proofs: FAIL"]),
+        ("row-1 banks read on every drain beat", check("drain_extra_read", "cbr_tilebuf"), 1,
+         [r"failed assertion cbr_tilebuf\.\\u_tilebuf_props\.g_macro\[\d+\]\.read_then_capture",
+          r"check_proofs: FAIL"]),
+    ]
+
+
 GROUPS = {
     "scan": scan_cases,
     "reset": reset_cases,
     "slvt": slvt_cases,
     "layers": layer_cases,
     "equivalence": equivalence_cases,
+    "assertions": assertion_cases,
+    "proofs": proof_cases,
 }
 
 
@@ -114,7 +148,7 @@ GROUPS = {
 # ---------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Show that the scan, reset, SLVT, layer and equivalence checks fail on bad inputs.")
+    parser = argparse.ArgumentParser(description="Show that the own checks and the unit properties fail on bad inputs.")
     parser.add_argument("groups", nargs="*", metavar="GROUP", help="one of %s" % ", ".join(sorted(GROUPS)))
     parser.add_argument("--equivalence", default="", help="the command that proves a netlist equal to the RTL")
     args = parser.parse_args()

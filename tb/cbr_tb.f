@@ -20,4 +20,8 @@ tb/models/fakeregfile_128x64.v
 tb/models/fakeram_256x128.v
 tb/models/fakeram7_256x34.v
 tb/models/ICGx2_ASAP7_75t_L.v
+tb/formal/cbr_input_props.sv
+tb/formal/cbr_vqueue_props.sv
+tb/formal/cbr_tilebuf_props.sv
+tb/formal/cbr_tilebuf_words.sv
 tb/cbr_tb.sv
