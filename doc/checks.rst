@@ -2,7 +2,7 @@
 Project checks
 ==============
 
-The sign-off command judges most of the design. Five further checks are the
+The sign-off command judges most of the design. Seven further checks are the
 project's own. Each prints one ``PASS`` or ``FAIL`` line and exits non-zero
 on failure. A check that cannot run fails as well, whether a file, a report
 or a tool is missing, an input cannot be read, or the run times out. The
@@ -47,6 +47,19 @@ Checks
      - Netlist, RTL, the stages of synthesis
      - The netlist is proved equal to the RTL with ``scan_en`` held at 0.
      - Synthesized netlist with ``in_ready`` inverted, made at run time
+   * - ``scripts/check_assertions`` (``check-assertions``)
+     - RTL, the bench and its cases, the property files in ``tb/formal/``
+     - Every run of the bench passes in the simulator with the property
+       files bound into the input unit, the vertex queue and the tile
+       buffer, and no assertion fails.
+     - ``props_parser_count_kept.patch``, ``props_queue_count_doubled.patch``,
+       ``props_drain_extra_read.patch``, ``props_fill_skips_word.patch``,
+       ``props_release_other_buffer.patch``
+   * - ``scripts/check_proofs`` (``proofs``)
+     - RTL, the property files and SymbiYosys scripts in ``tb/formal/``
+     - The input unit and tile buffer properties hold in every cycle after a
+       reset, by k-induction. Undecided or timed-out proofs fail.
+     - ``props_parser_count_kept.patch``, ``props_drain_extra_read.patch``
 
 The bad inputs lie in ``tests/cases/``. ``scripts/check_bad_inputs.py`` runs
 every check on them and passes only when each fails with the expected
