@@ -11,8 +11,7 @@ The model's generator writes every stimulus and expected output into
 ``tests/cases/``. The bench drives only the ports and runs twelve times, once
 for each entry below, which is the most that sign-off allows. The figures
 are from the sign-off bench check on the RTL, and the twelve runs took
-7.6 s of simulation together in the bench, coverage and mutant run of
-section 2.
+8.8 s of simulation together in the run ``v-default`` of section 2.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -158,33 +157,52 @@ build folder, and the bad expectations were edited copies of the case files.
 2. Coverage and mutants
 =======================
 
-The figures below are from ``signoff run signoff/cbr.toml --only
-bench,coverage,mutants`` on the RTL that closes the ports from the reset
-synchronizer, with the bench and cases described above, and from a second
-mutant run with ``--seed 2``.
+The figures below are from two sign-off runs on the RTL with the unsigned
+lane multipliers, with the bench and cases described above. Run
+``v-default`` is ``signoff run signoff/cbr.toml --only
+lock,design,bench,coverage,mutants -j 4``, and run ``v-seed2`` is the same
+command with ``--seed 2``. In both runs the lock item had no locked copy to
+compare with and was not applicable, and every other item passed. The bench
+figures of section 1 are the same in both runs.
 
 .. list-table:: Coverage and mutant results
    :header-rows: 1
 
    * - Measure
      - Result
+     - Run
    * - Lines
      - 672 of 672 (100%)
+     - ``v-default``, ``v-seed2``
    * - Branches
-     - 230 of 231 (99.6%). The arm left out is the one in ``cbr_mul``
-       taken when the top Booth digit is negative
+     - 229 of 229 (100%)
+     - ``v-default``, ``v-seed2``
    * - Mutants over all modules, default draw
      - 29 of 30 caught, one more proved equal
+     - ``v-default``
    * - Mutants in control logic, default draw
      - 18 of 20 caught
+     - ``v-default``
    * - Mutants over all modules, seed 2
      - 30 of 30 caught, one more proved equal
+     - ``v-seed2``
    * - Mutants in control logic, seed 2
      - 18 of 20 caught
+     - ``v-seed2``
 
-The survivors of both draws lie in the places below. They change no port in
-any run that the specification allows. Only the input-unit mutant is backed
-by a proof; the others rest on reading the RTL.
+No branch arm is left uncovered. The arm that was left out before, taken in
+``cbr_mul`` when the top Booth digit is negative, was logic with no
+function, because every multiplier of the lanes (``fx``, ``fy`` and the
+gain) is unsigned. It was removed with the unsigned recoding, and the
+branch count fell from 231 to 229. The unit bench ``tb/unit/patch_tb.sv``
+passes in the simulator with the unsigned multiplier, including its
+exhaustive sweeps of every operand pair at the five multiplier widths
+(9 x 4 into 12 and into 14 bits, 13 x 4, 16 x 8 and 8 x 8).
+
+The survivors lie in the four places below, three in the default draw and
+two in the seed-2 draw. They change no port in any run that the
+specification allows, so no test can kill them. Each is answered by a
+property of section 2.1 that holds in every bench run.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -192,20 +210,145 @@ by a proof; the others rest on reading the RTL.
    * - Place
      - Mutant
      - Why no port shows it
+     - Evidence
    * - Queue full flag
-     - Full at 513 entries instead of 512
-     - The queue holds entries of at most two tiles of at most 255 entries,
-       so it never reaches 511
+     - Full at 513 entries instead of 512 (6, default draw)
+     - The queue holds entries only of tiles that have not been released,
+       at most two tiles of at most 255 entries, so it never holds more
+       than 510
+     - ``queue_count_bound`` and ``queue_never_full`` hold in every run.
+       The largest count seen was 474, in ``test=counts``, in a probe of
+       the property runs that printed each new peak. No proof
    * - Input parser beat count
-     - Count cleared in states where it is already zero
-     - Proved equal at the unit's outputs from reset
-   * - Tile buffer drain and capture enables
-     - Extra reads of one tile macro
-     - Every capture samples after a read that both versions make at the
-       same address
+     - Count cleared in states where the parser holds it (106, default
+       draw)
+     - The count is already zero in the bias and discard states
+     - ``parser_state_known`` and ``parser_count_clear`` hold in every run
+       and are proved on ``cbr_input``
+   * - Tile buffer drain enables
+     - Bank 6 of buffer 1 read on row-0 drain beats (103, default draw).
+       Bank 0 of buffer 0 read while buffer 1 drains (108, seed 2)
+     - An extra read changes the macro output only in a cycle in which
+       nothing captures it, and the engine's address wins when both read
+     - ``capture_after_read`` and ``read_then_capture`` hold in every run
+       and are proved on ``cbr_tilebuf``. With either mutant applied to a
+       copy of the RTL, ``read_then_capture`` fails at macro 14 or
+       macro 0 in 11 of the 12 runs. Only ``test=first``, whose one tile
+       never reaches buffer 1, passes
    * - Tile buffer write enable stuck on
-     - The last word written is written again with the same data
-     - Only words not yet filled differ, and each is filled before it is read
+     - The last word written is written again with the same data (94,
+       seed 2)
+     - Before the first write after power-up the mutant writes an unknown
+       word, and every word is written before it is read
+     - ``read_written_word`` holds in every run. With the write enable of
+       all 16 macro wrappers stuck on in a copy of the RTL, every run
+       passes. No proof
+
+The sign-off mutant check runs only the sign-off bench, which cannot hold
+the properties (section 2.1), so it still lists these survivors. Mutants 103
+and 108 are caught by the property runs. A hand-written form of each of
+the other three passes every property run, as its rule predicts.
+
+2.1 Unit properties
+-------------------
+
+One property file a unit in ``tb/formal/`` is bound into that unit. The
+sign-off design check refuses a bench that reaches inside the design, and a
+trial sign-off run with the files added to the bench failed its
+``bench/inside`` item. ``make check-assertions`` therefore runs the twelve
+bench runs in the simulator with the files of ``tb/cbr_tb.f``, and ``make
+proofs`` proves the input unit and tile buffer files by k-induction with
+SymbiYosys. An assertion that fires fails its run. CI runs both as ``make
+properties``.
+
+The design starts from zeros in these runs, as in the sign-off simulator,
+and ``test=first`` starts unknown in four states, where the sign-off bench
+asks for a random start. The proofs read copies of the RTL without its own
+concurrent assertions, whose forms the proof's reader refuses. The tile
+buffer proof replaces the macros by free read data and the clock gates by
+the ungated clock, and assumes the three neighbour rules of the table,
+which the bench runs assert.
+
+.. list-table:: Unit properties
+   :header-rows: 1
+
+   * - Assertion
+     - Unit
+     - Rule, checked from the first reset on
+     - Proof
+   * - ``parser_state_known``
+     - ``cbr_input``
+     - The parser state is one of its five codes
+     - k-induction
+   * - ``parser_count_clear``
+     - ``cbr_input``
+     - The beat count is zero in the bias and discard states
+     - k-induction
+   * - ``queue_count_bound``
+     - ``cbr_vqueue``
+     - At most 510 entries
+     - none
+   * - ``queue_never_full``
+     - ``cbr_vqueue``
+     - The full flag never rises
+     - none
+   * - ``capture_after_read``
+     - ``cbr_tilebuf``
+     - Each capture of a tile macro by the read-modify-write or the drain
+       follows a read of that macro in the cycle before
+     - k-induction
+   * - ``read_then_capture``
+     - ``cbr_tilebuf``
+     - Each read of a tile macro is captured in the next cycle
+     - k-induction
+   * - ``read_written_word``
+     - ``cbr_tilebuf``
+     - Each word read has been written since power-up
+     - none
+   * - ``fill_when_ready``, ``engine_reads_granted``,
+       ``engine_releases_granted``
+     - ``cbr_tilebuf``
+     - Pixel beats are taken only with ``pix_ready``, and the engine reads
+       and releases only granted buffers
+     - assumed
+
+``make check-assertions`` passed 12 of 12 runs in about 17 s, and ``make
+proofs`` proved both units in about 5 s. Every assertion was seen to fail
+on a patched copy of the RTL, and ``make test-properties`` passes only when
+each patch in ``tests/cases/`` fails with its expected message. The count
+kept at a header and the extra row-1 drain reads also make their proofs
+fail, with a counterexample at step 14 for the input unit.
+
+.. list-table:: Bad inputs of the unit properties
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Fails
+   * - ``props_parser_count_kept``
+     - The count is not cleared at a header
+     - ``parser_count_clear``, run and proof
+   * - ``props_parser_state_unused``
+     - The bias beat leads to state code 5
+     - ``parser_state_known``
+   * - ``props_queue_count_doubled``
+     - Each push counts twice
+     - ``queue_count_bound``, ``queue_never_full``
+   * - ``props_drain_extra_read``
+     - The row-1 banks are read on every drain beat
+     - ``read_then_capture``, run and proof
+   * - ``props_drain_read_missing``
+     - Bank 0 of buffer 0 is never read for the drain
+     - ``capture_after_read``
+   * - ``props_fill_skips_word``
+     - The first fill beat of every tile is not written
+     - ``read_written_word``
+   * - ``props_fill_ignores_ready``
+     - Pixel beats are taken without the tile buffer's ready
+     - ``fill_when_ready``
+   * - ``props_release_other_buffer``
+     - A marker releases the other buffer
+     - ``engine_releases_granted``, ``engine_reads_granted``
 
 3. Own checks
 =============
@@ -257,3 +400,19 @@ edge 4), and it still fails on its listed bad input.
   random traffic with ``rst_n`` high from power-up, outside the power-up
   rule of the specification. The bench judges nothing before the first
   reset and treats that reset as the power-up reset.
+- The unit properties run in the project's own simulator runs and proofs,
+  not in the sign-off bench, whose design check refuses a bench that reaches
+  inside the design. The sign-off mutant check therefore still counts the
+  five survivors of section 2.
+- The queue bound of 510 entries rests on the bench runs and on the
+  reasoning of section 2. No proof was made, because it depends on the
+  detector, the tile buffer and the patch engine together.
+- ``read_written_word`` has no proof. Attempts that followed one free word
+  of one macro ended with counterexamples at steps 259 and 261, which were
+  not traced to the end. The set-up was not shown sound, so no result is
+  counted either way.
+- ``test=reset_min`` from a four-state or a random two-state start fails
+  the RTL's own concurrent assertions in ``cbr_patch`` and ``cbr_tilebuf``
+  during its traffic before the first reset, when ``rst`` is already low but
+  the state is not yet reset. The sign-off simulator starts from zeros,
+  where they pass, and so do the property runs.
