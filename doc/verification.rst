@@ -407,10 +407,12 @@ edge 4), and it still fails on its listed bad input.
 - The queue bound of 510 entries rests on the bench runs and on the
   reasoning of section 2. No proof was made, because it depends on the
   detector, the tile buffer and the patch engine together.
-- ``read_written_word`` has no proof. Attempts that followed one free word
-  of one macro ended with counterexamples at steps 259 and 261, which were
-  not traced to the end. The set-up was not shown sound, so no result is
-  counted either way.
+- ``read_written_word`` has no proof. A PDR run that followed one word of
+  one macro, chosen through a free input before the first reset, did not
+  finish in 10 minutes, which is no verdict. Earlier set-ups ended with
+  counterexamples at steps 259 and 261, but in the model of the last of them
+  the reader had turned the chosen word into an unknown value, so they are
+  not counted either.
 - ``test=reset_min`` from a four-state or a random two-state start fails
   the RTL's own concurrent assertions in ``cbr_patch`` and ``cbr_tilebuf``
   during its traffic before the first reset, when ``rst`` is already low but
