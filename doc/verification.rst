@@ -408,8 +408,8 @@ edge 4), and it still fails on its listed bad input.
   reasoning of section 2. No proof was made, because it depends on the
   detector, the tile buffer and the patch engine together.
 - ``read_written_word`` has no proof. A PDR run that followed one word of
-  one macro, chosen through a free input before the first reset, did not
-  finish in 10 minutes, which is no verdict. Earlier set-ups ended with
+  one macro, chosen through a free input before the first reset, timed out
+  after 40 minutes at depth 260, which is no verdict. Earlier set-ups ended with
   counterexamples at steps 259 and 261, but in the model of the last of them
   the reader had turned the chosen word into an unknown value, so they are
   not counted either.
