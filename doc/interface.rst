@@ -1,6 +1,6 @@
-================================
+=================================
 CBR renderer: interface reference
-================================
+=================================
 
 1. Ports
 ========

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Power grid: macro power and the chip's feed
-==========================================
+===========================================
 
 The M7 straps were extended to the north and south die edges in route-4, so
 that the neighbours' M7 straps can continue them. Fed at those edges alone,
