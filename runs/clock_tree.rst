@@ -1000,7 +1000,7 @@ These steps would be tried next if more margin were needed.
 
 - Setup in the lanes: the adder chains are cell delay, with 12 to 17 ps of
   skew against them. Faster cells on those chains cost little, as SLVT is
-  7.2% of the instances against a limit of 32%, and a carry-save form of
+  5.8% of the instances against a limit of 32%, and a carry-save form of
   the final addition would shorten them.
 - Hold at FF on scan-in links: a hold margin of its own for the ``SI``
   pins in repair adds a buffer to the shortest links, which have the whole
