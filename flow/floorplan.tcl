@@ -95,7 +95,17 @@ initialize_floorplan \
   -die_area  [list 0 0 $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury] \
   -site      $site
-source $platform_tracks
+
+# Tracks from the set-up for M1 to M7 only: it keeps the kit's Pad layer,
+# which nothing joins to M7, and signals and supplies stop at M7
+set handle [open $platform_tracks]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*make_tracks\s+(\S+)} $line -> layer] && ![regexp {^M[1-7]$} $layer]} {
+    continue
+  }
+  eval $line
+}
+close $handle
 
 set outline [open $report_dir/floorplan_outline.txt w]
 puts $outline [format "cell_area_um2     %.1f" $cell_area]

@@ -31,6 +31,13 @@ def replace_block(text, name, block):
     return pattern.sub(lambda match: block, text, count=1)
 
 
+def remove_block(text, name):
+    pattern = re.compile(r"^LAYER %s\s*$.*?^END %s\s*$\n" % (name, name), re.M | re.S)
+    if not pattern.search(text):
+        raise RuntimeError("layer %s not found in the derived LEF" % name)
+    return pattern.sub("", text, count=1)
+
+
 def platform_cases():
     lef = (PLATFORM / "tech.lef").read_text()
     tracks = (PLATFORM / "make_tracks.tcl").read_text()
@@ -40,6 +47,9 @@ def platform_cases():
     files = {
         "keeps_m8.lef": insert_before_end(lef, (CASES / "platform_keeps_m8.lef").read_text()),
         "m7_changed.lef": replace_block(lef, "M7", (CASES / "platform_m7_changed.lef").read_text()),
+        "keeps_v8.lef": insert_before_end(lef, (CASES / "platform_keeps_v8.lef").read_text()),
+        "drops_v9.lef": remove_block(lef, "V9"),
+        "drops_pad.lef": remove_block(lef, "Pad"),
         "tracks_m8.tcl": tracks + (CASES / "platform_tracks_m8.tcl").read_text(),
         "rules_m9.rules": bad_rules,
     }
@@ -51,6 +61,12 @@ def platform_cases():
         ("derived platform passes", check, 0, "PASS"),
         ("technology LEF that keeps M8", check + ["--lef", str(WORK / "keeps_m8.lef")], 1,
          "still defines layer M8"),
+        ("technology LEF that keeps V8", check + ["--lef", str(WORK / "keeps_v8.lef")], 1,
+         "still defines layer V8"),
+        ("technology LEF that drops V9", check + ["--lef", str(WORK / "drops_v9.lef")], 1,
+         "technology LEF lost LAYER V9"),
+        ("technology LEF that drops Pad", check + ["--lef", str(WORK / "drops_pad.lef")], 1,
+         "technology LEF lost LAYER Pad"),
         ("technology LEF with M7 changed", check + ["--lef", str(WORK / "m7_changed.lef")], 1,
          "LAYER M7 differs from the kit's"),
         ("tracks that name M8", check + ["--tracks", str(WORK / "tracks_m8.tcl")], 1,

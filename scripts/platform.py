@@ -14,6 +14,12 @@ from pathlib import Path
 TOP_LAYER = "M7"
 ROUTING_LEVELS = 7
 
+# The requirements remove these four layers and change nothing else. V9 and
+# Pad stay as the kit defines them; the kit uses V9 only in vias and via
+# rules that also use M9, so those go and nothing joins M7 to Pad.
+REMOVED = ["M8", "V7", "V8", "M9"]
+KEPT_ABOVE = ["V9", "Pad"]
+
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 TRACKS = "openRoad/make_tracks.tcl"
 LAYER_RC = "setRC.tcl"
@@ -75,11 +81,12 @@ def layer_order(items):
     return [name for kind, name, _ in items if kind == "LAYER"]
 
 
-def layers_above(items, top):
+def removed_layers(items):
     order = layer_order(items)
-    if top not in order:
-        raise CheckError("layer %s is missing from the technology LEF" % top)
-    return order[order.index(top) + 1:]
+    for name in [TOP_LAYER] + REMOVED + KEPT_ABOVE:
+        if name not in order:
+            raise CheckError("layer %s is missing from the kit's technology LEF" % name)
+    return [name for name in order if name in REMOVED]
 
 
 def block_layers(lines):
@@ -97,7 +104,7 @@ def uses_removed(item, removed):
 
 def derive_lef(source_text):
     items = lef_blocks(source_text)
-    removed = set(layers_above(items, TOP_LAYER))
+    removed = set(removed_layers(items))
     kept = [item for item in items if not uses_removed(item, removed)]
     return "".join("".join(lines) for _, _, lines in kept), sorted(removed)
 
@@ -105,7 +112,7 @@ def derive_lef(source_text):
 def check_lef(source_text, derived_text):
     source = lef_blocks(source_text)
     derived = lef_blocks(derived_text)
-    removed = set(layers_above(source, TOP_LAYER))
+    removed = set(removed_layers(source))
 
     # Removed layers
     for kind, name, lines in derived:
@@ -134,11 +141,17 @@ def check_lef(source_text, derived_text):
         if want != got:
             raise CheckError("%s %s differs from the kit's" % (kind, name))
 
-    # Routing stack
+    # Routing stack: M1 to M7 for signals and supplies, then the kit's Pad
     routing = [name for kind, name, lines in derived
                if kind == "LAYER" and re.search(r"^\s*TYPE\s+ROUTING\s*;", "".join(lines), re.M)]
-    if len(routing) != ROUTING_LEVELS or routing[-1] != TOP_LAYER:
-        raise CheckError("routing layers are %s, expected M1 to %s" % (" ".join(routing), TOP_LAYER))
+    expected_routing = ["M%d" % level for level in range(1, ROUTING_LEVELS + 1)] + ["Pad"]
+    if routing != expected_routing:
+        raise CheckError("routing layers are %s, expected %s" % (" ".join(routing), " ".join(expected_routing)))
+
+    # Nothing joins M7 to the layers kept above it
+    for kind, name, lines in derived:
+        if kind in ("VIA", "VIARULE") and block_layers(lines) & set(KEPT_ABOVE):
+            raise CheckError("%s %s joins %s to the stack" % (kind, name, " ".join(sorted(block_layers(lines) & set(KEPT_ABOVE)))))
     return routing
 
 
@@ -284,7 +297,7 @@ def read(path):
 
 def check_all(kit, lef, tracks, layer_rc, rules):
     source = read(kit / TECH_LEF)
-    removed = layers_above(lef_blocks(source), TOP_LAYER)
+    removed = removed_layers(lef_blocks(source))
     routing = check_lef(source, read(lef))
     check_lines(read(kit / TRACKS), read(tracks), removed, "track definitions")
     check_lines(read(kit / LAYER_RC), read(layer_rc), removed, "layer RC settings")
@@ -331,7 +344,8 @@ def main():
     except (CheckError, OSError) as error:
         print("platform: FAIL: %s" % error, file=sys.stderr)
         return 1
-    print("platform: PASS: routing layers %s; removed %s" % (" ".join(routing), " ".join(removed)))
+    print("platform: PASS: routing layers %s; removed %s; kept %s, joined to nothing" % (
+        " ".join(routing), " ".join(removed), " ".join(KEPT_ABOVE)))
     return 0
 
 
