@@ -416,7 +416,7 @@ proofs:
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route \
+tests: test-power-views test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route \
        test-clock-record test-worst-paths test-properties
 
 test-properties:
@@ -455,10 +455,30 @@ clean:
 # Six cores keep the run within the machine's memory
 SIGNOFF_CORES ?= 6
 
-signoff: final gds views
+signoff: final gds views power-views
 	$(MAKE) handoff
 	$(MAKE) checks model-check check-clock-views
 	signoff run signoff/cbr.toml -j $(SIGNOFF_CORES)
+
+# ---------------------------------------------------------------------------
+# Power views of the macros for sign-off
+# ---------------------------------------------------------------------------
+
+# The kit's Liberty views without their internal power, so that sign-off
+# takes each macro at the specification's figure; derived at every call,
+# in under a second, and compared with the kit's view arc by arc
+.PHONY: power-views test-power-views
+
+MACROS      := fakeregfile_128x64 fakeram_256x128 fakeram7_256x34
+POWER_VIEWS := build/power_views
+
+power-views:
+	@for macro in $(MACROS); do \
+	  $(PYTHON) scripts/macro_view derive $(KIT)/lib/NLDM/$$macro.lib --out $(POWER_VIEWS)/$$macro.lib || exit 1; \
+	done
+
+test-power-views: power-views
+	$(PYTHON) scripts/check_cases.py power-views
 
 # ---------------------------------------------------------------------------
 # Feed study of the power grid, for the integration notes

@@ -185,14 +185,43 @@ def handoff_cases():
     ]
 
 
+POWER_VIEWS = Path("build/power_views")
+
+
+def power_view_cases():
+    kit = Path(__import__("os").environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+    name = "fakeram7_256x34.lib"
+    view = (POWER_VIEWS / name).read_text()
+    arc = re.compile(r'(cell_rise\([^)]*\)\s*\{.*?values\s*\(\s*\\\s*")([\d.]+)', re.S)
+    if not arc.search(view):
+        raise RuntimeError("no cell_rise table found in %s" % name)
+    files = {
+        "arc_changed.lib": arc.sub(lambda m: m.group(1) + "%.3f" % (float(m.group(2)) + 0.001), view, count=1),
+        "pin_changed.lib": view.replace("capacitance : 0.025;", "capacitance : 0.026;", 1),
+        "kept_power.lib": (kit / name).read_text(),
+    }
+    for file_name, text in files.items():
+        (WORK / file_name).write_text(text)
+    check = [sys.executable, "scripts/macro_view", "compare", str(kit / name)]
+    return [
+        ("derived power view passes", check + [str(POWER_VIEWS / name)], 0, r"PASS .* 9 timing arcs equal"),
+        ("power view with one arc changed", check + [str(WORK / "arc_changed.lib")], 1,
+         r"FAIL .* arc clk -> bus\(rd_out\) \(rising_edge\) differs"),
+        ("power view with a pin capacitance changed", check + [str(WORK / "pin_changed.lib")], 1,
+         r"FAIL .* pin \S+ has other attributes"),
+        ("power view that keeps internal power", check + [str(WORK / "kept_power.lib")], 1,
+         r"FAIL .* still has 6 internal_power groups"),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
-    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff"])
+    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff", "power-views"])
     args = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
     groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases,
-              "handoff": handoff_cases}
+              "handoff": handoff_cases, "power-views": power_view_cases}
     try:
         cases = groups[args.group]()
     except (OSError, RuntimeError) as error:

@@ -26,17 +26,23 @@ name = "shift"
 sdc  = ["constraints/cbr_shift.sdc"]
 
 # ---------------------------------------------------------------- macros
+# Each macro's Liberty view is its power view (make power-views): the kit's
+# view without internal power, so that power.macro_mw, the specification's
+# figure, is the macro's whole dynamic power. Timing and pins equal the kit's.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+lib   = { slow = "build/power_views/fakeregfile_128x64.lib", typical = "build/power_views/fakeregfile_128x64.lib", fast = "build/power_views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+lib   = { slow = "build/power_views/fakeram_256x128.lib", typical = "build/power_views/fakeram_256x128.lib", fast = "build/power_views/fakeram_256x128.lib" }
 
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["tb/models/fakeram7_256x34.v"]
+lib   = { slow = "build/power_views/fakeram7_256x34.lib", typical = "build/power_views/fakeram7_256x34.lib", fast = "build/power_views/fakeram7_256x34.lib" }
 
 # ---------------------------------------------------------------- simulation
 [sim]
