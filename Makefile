@@ -381,7 +381,7 @@ FINAL_LEF     := $(VIEWS)/cbr.lef
 .PHONY: checks check-scan check-reset check-slvt check-layers check-equivalence check-route \
         test-checks test-equivalence
 
-checks: check-scan check-reset check-slvt check-layers check-equivalence check-route
+checks: check-scan check-reset check-slvt check-layers check-equivalence check-route check-feed-points
 
 check-scan: $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_scan $(FINAL_NETLIST)
@@ -416,7 +416,7 @@ proofs:
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-power-views test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route \
+tests: test-power-views test-feed-points test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route \
        test-clock-record test-worst-paths test-properties
 
 test-properties:
@@ -479,6 +479,26 @@ power-views:
 
 test-power-views: power-views
 	$(PYTHON) scripts/check_cases.py power-views
+
+# ---------------------------------------------------------------------------
+# Sign-off's supply feed at the north and south die edges
+# ---------------------------------------------------------------------------
+
+.PHONY: feed-points check-feed-points test-feed-points
+
+# Writes the committed feed file from the grid settings
+feed-points:
+	$(PYTHON) scripts/feed_points write --settings flow/settings.tcl --out signoff/cbr.feed.toml
+
+# The committed file is what the settings give, and fits the routed grid
+check-feed-points: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/feed
+	$(PYTHON) scripts/feed_points write --settings flow/settings.tcl --out $(BUILD)/feed/cbr.feed.toml
+	cmp signoff/cbr.feed.toml $(BUILD)/feed/cbr.feed.toml
+	$(PYTHON) scripts/feed_points check --def $(FINAL_DEF) --feed signoff/cbr.feed.toml
+
+test-feed-points:
+	$(PYTHON) scripts/check_cases.py feed
 
 # ---------------------------------------------------------------------------
 # Feed study of the power grid, for the integration notes

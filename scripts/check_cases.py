@@ -185,6 +185,18 @@ def handoff_cases():
     ]
 
 
+def feed_cases():
+    check = [sys.executable, "scripts/feed_points", "check", "--def", str(CASES / "feed_grid.def"), "--feed"]
+    return [
+        ("feed with every strap fed at both ends", check + [str(CASES / "feed_good.toml")], 0,
+         r"PASS .* each strap fed at both die edges"),
+        ("feed point between straps", check + [str(CASES / "feed_off_strap.toml")], 1,
+         r"FAIL .* VDD point \(5.000, 0.288\) is on the middle of no M7 strap"),
+        ("strap fed at one end", check + [str(CASES / "feed_one_end.toml")], 1,
+         r"FAIL .* VSS strap at x = 7.712 is fed at south"),
+    ]
+
+
 POWER_VIEWS = Path("build/power_views")
 
 
@@ -216,12 +228,13 @@ def power_view_cases():
 
 def main():
     parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
-    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff", "power-views"])
+    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff", "power-views", "feed"])
     args = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
     groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases,
-              "handoff": handoff_cases, "power-views": power_view_cases}
+              "handoff": handoff_cases, "power-views": power_view_cases,
+              "feed": feed_cases}
     try:
         cases = groups[args.group]()
     except (OSError, RuntimeError) as error:

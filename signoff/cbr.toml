@@ -2,7 +2,9 @@
 # cbr.toml : sign-off configuration of the cbr level
 # ============================================================================
 
-include = "signoff/cbr.limits.toml"
+# The limits, then the supply feed at the north and south die edges, which
+# scripts/feed_points writes from the grid settings
+include = ["signoff/cbr.limits.toml", "signoff/cbr.feed.toml"]
 design  = "design.json"
 patience = 3
 
