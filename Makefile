@@ -501,18 +501,23 @@ test-feed-points:
 	$(PYTHON) scripts/check_cases.py feed
 
 # ---------------------------------------------------------------------------
-# Feed study of the power grid, for the integration notes
+# Static drop in a case in common with sign-off
 # ---------------------------------------------------------------------------
 
-.PHONY: ir-feed
+# The layout of the build, the feed of signoff/cbr.feed.toml and the
+# per-instance powers of a sign-off run (SIGNOFF_RUN), solved by the layout
+# tool and by OpenROAD, the solver that sign-off runs, beside sign-off's
+# own figure. A record for the power-grid notes, not a sign-off item.
+.PHONY: ir-common
 
-MACRO_MW := fakeregfile_128x64:1.5 fakeram_256x128:3.0 fakeram7_256x34:1.0
+IR_COMMON_ENV = IR_POWERS=$(SIGNOFF_RUN)/power/instances.tsv IR_SOURCES=signoff/cbr.feed.toml
 
-ir-feed: $(BUILD)/final.odb
-	@mkdir -p $(BUILD)/ir_feed
-	@for entry in $(MACRO_MW); do \
-	  $(PYTHON) scripts/macro_power_lib $(KIT)/lib/NLDM/$${entry%%:*}.lib --mw $${entry##*:} --period-ns 0.6896 \
-	    --out $(BUILD)/ir_feed/$${entry%%:*}.lib || exit 1; \
-	done
-	$(call logged,$(PNR_RUN) flow/ir_feed.tcl,ir_feed)
-	cat $(REPORTS)/ir_feed.txt
+ir-common: $(BUILD)/final.odb
+	$(call logged,env $(IR_COMMON_ENV) IR_SUMMARY=$(REPORTS)/ir_common_layout.txt $(PNR_RUN) flow/ir_common.tcl,ir_common_layout)
+	$(call logged,env $(IR_COMMON_ENV) IR_SUMMARY=$(REPORTS)/ir_common_openroad.txt IR_READ_DEF=1 \
+	  $(VIEWER) -no_init -threads 4 -exit flow/ir_common.tcl,ir_common_openroad)
+	@echo "layout tool:"; cat $(REPORTS)/ir_common_layout.txt
+	@echo "OpenROAD:"; cat $(REPORTS)/ir_common_openroad.txt
+	@$(PYTHON) -c "import json, sys; f = json.load(open(sys.argv[1]))['figures']; \
+	  print('sign-off: %.2f mV, %.2f%% (worst rail), %.2f mW' % (f['ir_drop_mv'], f['ir_drop_pct'], f['power_mw']))" \
+	  $(SIGNOFF_RUN)/report.json
