@@ -14,11 +14,15 @@ from pathlib import Path
 TOP_LAYER = "M7"
 ROUTING_LEVELS = 7
 
-# The requirements remove these four layers and change nothing else. V9 and
-# Pad stay as the kit defines them; the kit uses V9 only in vias and via
-# rules that also use M9, so those go and nothing joins M7 to Pad.
+# The requirements remove these four layers and change nothing else. Pad
+# stays as the kit defines it. The kit uses V9 only in vias and via rules
+# that also use M9, so those go, nothing joins M7 to Pad, and V9 is left a
+# cut layer with no via, which OpenROAD's detailed router, run by sign-off's
+# routing check, refuses ("[ERROR DRT-0233] V9 does not have any vias.").
+# V9 therefore goes too; it has no shape or via anywhere in the set-up.
 REMOVED = ["M8", "V7", "V8", "M9"]
-KEPT_ABOVE = ["V9", "Pad"]
+TOOL_REMOVED = ["V9"]
+KEPT_ABOVE = ["Pad"]
 
 TECH_LEF = "lef/asap7_tech_1x_201209.lef"
 TRACKS = "openRoad/make_tracks.tcl"
@@ -83,10 +87,17 @@ def layer_order(items):
 
 def removed_layers(items):
     order = layer_order(items)
-    for name in [TOP_LAYER] + REMOVED + KEPT_ABOVE:
+    for name in [TOP_LAYER] + REMOVED + TOOL_REMOVED + KEPT_ABOVE:
         if name not in order:
             raise CheckError("layer %s is missing from the kit's technology LEF" % name)
-    return [name for name in order if name in REMOVED]
+    removed = [name for name in order if name in REMOVED + TOOL_REMOVED]
+    # A layer removed for the tool's sake must have no via left in the kit's
+    # set-up once the four layers are gone
+    for kind, name, lines in items:
+        if kind in ("VIA", "VIARULE") and block_layers(lines) & set(TOOL_REMOVED) \
+                and not block_layers(lines) & set(REMOVED):
+            raise CheckError("%s %s uses %s without a removed layer" % (kind, name, " ".join(TOOL_REMOVED)))
+    return removed
 
 
 def block_layers(lines):
@@ -344,8 +355,8 @@ def main():
     except (CheckError, OSError) as error:
         print("platform: FAIL: %s" % error, file=sys.stderr)
         return 1
-    print("platform: PASS: routing layers %s; removed %s; kept %s, joined to nothing" % (
-        " ".join(routing), " ".join(removed), " ".join(KEPT_ABOVE)))
+    print("platform: PASS: routing layers %s; removed %s (%s for the router, left with no via); kept %s, "
+          "joined to nothing" % (" ".join(routing), " ".join(removed), " ".join(TOOL_REMOVED), " ".join(KEPT_ABOVE)))
     return 0
 
 
