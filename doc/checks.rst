@@ -215,6 +215,43 @@ the bad input named, and they run in CI after the flow.
        scan tables hold 16 traced chains
      - the ``handoff`` group of ``scripts/check_cases.py``
 
-``make ir-feed`` is a study, not a check: it prints the static drop under
-four feed patterns of the M7 straps and judges nothing. It stops if it
-finds no M7 pin straps or no scaled macro views.
+Set-up and sign-off inputs
+==========================
+
+These checks hold the files that the flow and sign-off take from the kit,
+and the feed that sign-off is given. Each was seen to fail on the bad
+inputs named, which ``make tests`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Bad inputs
+   * - ``platform`` (``scripts/platform.py check``)
+     - The technology LEF is the kit's without M8, M9, V7 and V8 and the
+       vias and via rules that use one of them, every other block unchanged
+       and in the kit's order; V9, left with no via, goes too, Pad stays,
+       and no via or via rule joins it to M7; the tracks, layer settings and extraction rules
+       are the kit's less the removed layers
+     - ``test-platform``: a LEF that keeps M8, one that keeps V8, one that
+       keeps V9, one that drops Pad, M7 changed, tracks on M8, extraction
+       rules with M9
+   * - ``power-views`` (``scripts/macro_view compare``)
+     - Each macro's power view, derived from the kit's Liberty view at
+       build time, has no internal power and the kit's leakage, and every
+       pin attribute, timing arc and other attribute equals the kit's
+     - ``test-power-views``: one arc changed, one pin capacitance changed,
+       internal power kept
+   * - ``check-feed-points`` (``scripts/feed_points``)
+     - ``signoff/cbr.feed.toml`` is what the grid settings give, every
+       point lies on the middle half of an M7 strap of its net within a
+       strap width of the die edge, and every strap is fed at both ends
+     - ``test-feed-points``: a point between straps, a strap fed at one
+       end (``feed_grid.def``, ``feed_*.toml``)
+
+``make ir-common`` is a record, not a check: it solves the static drop of
+the build's layout under sign-off's feed at the powers of a sign-off run,
+in the layout tool and in OpenROAD, and prints both beside sign-off's
+figure. It stops if an instance of the layout has no power in the table,
+or if a rail has no feed point.

@@ -8,9 +8,10 @@ the plan followed after the first layout. Each finding below was shown with a
 failing case. The table gives the case, its severity, the fix now in the
 specification and the bench run or flow run that covers it. Bench runs are
 named by their plusargs. Items R1 to R7 come from the first review, R8 to
-R11 from the second, and R12 and R13 from a reading of the signed-off
+R11 from the second, R12 and R13 from a reading of the signed-off
 layout, its constraints and documents against the chip's seven-layer
-stack.
+stack, and R14 to R16 from a reading of release 1.0's sign-off set-up
+against the chip's feed and the specification's figures.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -131,10 +132,11 @@ stack.
      - The M7 straps run to both die edges, so the neighbours' straps
        continue them, and are 0.576 um wide at a 3.6 um pitch, the most M7
        metal that the kit's 0.64 um width rule and the signal tracks
-       allow. Fed at the edges alone the drop is still an estimated 3.4%,
-       and 2.0% with a feed near mid-height, which the integration notes
-       ask of the chip. This stays open for the chip's power plan.
-     - ``make ir-feed`` on route-7, sign-off ``ir``, ``drc`` and ``lvs``
+       allow. The feed study then gave 3.4% fed at the edges alone; R14
+       replaced it with sign-off's own judgement of that feed, which the
+       block meets without a feed near mid-height.
+     - feed study on route-7 (release 1.0), sign-off ``ir``, ``drc`` and
+       ``lvs``
    * - R13
      - A netlist that grows in an ECO moves the outline, since the
        floorplan derived the core rows from the synthesized cell area on
@@ -144,3 +146,47 @@ stack.
        floorplan stage stops if the cells no longer fit at the placement
        density, and never resizes.
      - ``make check-floorplan``, sign-off ``goals`` (die area)
+   * - R14
+     - Release 1.0 passed sign-off's static drop, 1.24% (VDD) and 1.29%
+       (VSS), with sign-off's default feed along the whole length of every
+       M7 strap, which a chip without metal above M7 cannot give. Fed at
+       the north and south die edges alone, the feed study gave 3.36% and
+       3.39% on the same layout, over the 3% limit, while sign-off passed.
+     - Serious
+     - Sign-off feeds each rail only at both ends of every M7 strap
+       (``signoff/cbr.feed.toml``, 244 points a rail, written by
+       ``scripts/feed_points`` from the grid settings and checked against
+       the routed DEF). On route-9 it gives 2.23% and 2.24% at 109.9 mW.
+       The study's higher figure came from the layout tool's solver, which
+       gives 40% more drop than OpenROAD, sign-off's solver, on the same
+       layout, feed, powers and resistances (``make ir-common``).
+     - sign-off ``ir`` (runs edge-8 and record-8), ``check-feed-points``,
+       ``test-feed-points``, ``make ir-common``
+   * - R15
+     - Sign-off counted 189.9 mW for the 22 macros, 151.9 mW of the kit's
+       Liberty clock energy with the specification's 38.0 mW added on top
+       by ``macro_mw``: five times the stated power, in both the power
+       figure handed to the chip and the drop.
+     - Moderate
+     - Each ``[[macro]]`` names a power view, derived at build time from
+       the kit's Liberty view without its internal power, so that the
+       stated figure is the macro's whole dynamic power and the view's
+       leakage stays. Its pins and timing arcs are compared with the kit's.
+       Sign-off now counts 41.6 mW for the macros (38.0 stated, 2.8 of
+       leakage and 0.8 of switching on their pins) and 109.9 mW in all.
+     - ``test-power-views``, sign-off ``power`` (record-8)
+   * - R16
+     - The set-up script removed every layer above M7, V9 and Pad too,
+       where the requirements remove M8, M9, V7 and V8 and change nothing
+       else (its log: "removed V7 M8 V8 M9 V9 Pad").
+     - Minor
+     - The script removes the four layers and the vias and via rules that
+       use one of them, and keeps Pad as the kit defines it. The kit uses
+       V9 only with M9, so nothing joins M7 to Pad, which the specification
+       gives as the reason the chip meets the block only at the strap ends.
+       V9 goes as well, since OpenROAD's detailed router, run by sign-off's
+       routing check, stops on a cut layer with no via (DRT-0233, run
+       record-8); the specification and the README state it. The layout is
+       built on that set-up (route-9).
+     - ``test-platform`` (a set-up that drops Pad, or keeps V8 or V9),
+       sign-off ``drc`` and ``lvs`` (record-8), ``check-layers``

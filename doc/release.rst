@@ -1,14 +1,69 @@
-=============================
-CBR renderer: release 1.0
-=============================
+========================
+CBR renderer: releases
+========================
+
+Each release is a layout built by ``make signoff`` from a clean checkout of
+its release commit, named in the README and tagged. This note lists what
+each release holds, what is known to be weak and what was not run.
+
+Release 1.1
+===========
+
+Release 1.1 of ``cbr`` is the layout route-9, from the commit tagged
+``v1.1``. The RTL, the constraints, the outline
+and the grid are those of release 1.0. What changed is how sign-off judges
+the block, and the set-up:
+
+- Sign-off feeds the supplies only at both ends of every M7 strap, on the
+  north and south die edges, the only place where a chip without metal
+  above M7 meets the block (``signoff/cbr.feed.toml``, from
+  ``scripts/feed_points``; ``make check-feed-points``).
+- Sign-off takes each macro at the specification's power, through power
+  views without the kit's internal power (``make power-views``, compared
+  arc by arc with the kit's views).
+- The set-up keeps Pad and removes V9 with M8, M9, V7 and V8, because the
+  sign-off router refuses a cut layer with no via (specification,
+  section 10).
+- The feed study is replaced by one case in common with sign-off
+  (``make ir-common``).
+
+Results
+-------
+
+The verdicts of ``make signoff`` and of
+``signoff run signoff/cbr.toml --release`` from a clean checkout of the
+release commit are in ``runs/signoff-release-1.1.txt``. The figures are those of the whole run
+``record-9`` in ``runs/signoff.csv``: setup +30.6 ps, hold +9.0
+ps, power 109.9 mW at TT on the workload (41.6 mW in the macros),
+static drop 2.23% on VDD and 2.24% on VSS fed at the strap ends, router
+DRC 0, deck DRC and LVS passing. Power, drop and slack at the SRAM pins
+are estimates, as they rest on the specification's SRAM figures and the
+macros' typical-only views. The hand-off set, its contents and the other
+results are as for release 1.0 below, on route-9.
+
+Known weaknesses
+----------------
+
+- The margin under the 3% drop limit rests on sign-off's solver. The
+  layout tool's solver gives 3.14% and 3.18% on the same layout, feed,
+  powers and resistances (``runs/power_grid.rst``, section 3); which
+  solver's network is nearer to silicon was not settled.
+- The weaknesses of release 1.0 below stand, except its first two, which
+  this release fixes.
+
+Not run
+-------
+
+As for release 1.0, and no dynamic drop.
+
+Release 1.0
+===========
 
 Release 1.0 of ``cbr`` is the layout route-7, built by ``make signoff``
-from a clean checkout of the release commit named in the README. This note
-lists what the release holds, what is known to be weak and what was not
-run.
+from a clean checkout of commit ``2105c6f``, tagged ``v1.0``.
 
 1. Contents
-===========
+-----------
 
 The repository holds the RTL (``rtl/``), the testbench and its cases
 (``tb/``, ``tests/cases/``), the reference model (``model/``), the
@@ -45,7 +100,7 @@ routing and repair scripts (``flow/``), the project's own checks
        installed kit
 
 2. Results
-==========
+----------
 
 The figures of the release are in the README's targets table and in
 ``runs/signoff.csv``, from the runs named there. Every timing figure that
@@ -54,7 +109,7 @@ view and is an estimate, as are power and static drop, which rest on the
 specification's SRAM figures.
 
 3. Known weaknesses
-===================
+-------------------
 
 - The sign-off power counts the macros' own Liberty power and adds the
   specification's stated figures on top, five times the stated power in
@@ -77,7 +132,7 @@ specification's SRAM figures.
   the ``shift`` mode were not compared with the routed design.
 
 4. Not run
-==========
+----------
 
 - No antenna check beyond the layout tool's report, since the kit has no
   antenna rules, and no electromigration check, since ASAP7 gives no

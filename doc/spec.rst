@@ -573,11 +573,30 @@ pins on the west edge.
 10. Power grid and layers
 =========================
 
+The set-up is derived at build time from the installed ASAP7 kit. It
+removes M8, M9, V7 and V8 from the technology LEF, and the vias and via
+rules that use one of them, and the same four layers from the tracks, the
+layer settings and the extraction rules. Pad stays as the kit defines it.
+The kit uses V9 only in vias and via rules that also use M9, so those go,
+and nothing in the set-up joins M7 to Pad. That is why the chip's grid can
+meet the block only where the block's M7 straps end, at the north and south
+die edges, and nowhere else.
+
+One change goes beyond the four layers: V9 is removed as well. Left in, it
+is a cut layer with no via, and OpenROAD's detailed router, which the
+sign-off command runs to check the routing rules, stops on it with
+``[ERROR DRT-0233] V9 does not have any vias.`` (sign-off run ``record-8``
+of a layout built with V9 and Pad kept). V9 carries no shape and no via in
+the set-up either way, so the layout does not depend on it. The platform
+check fails a set-up that keeps V9, drops Pad or keeps any of the four
+layers.
+
 Signals route on M1 to M7. The grid shares M5 to M7 with them and meets the
-chip's grid on M7, since the product has no M8 or M9. The block's supply
-pins are its M7 straps, which run the full height of the die, so that the
-M7 straps of the rasterizer on the north edge and of the comparator on the
-south edge continue them at the same pitch and offset.
+chip's grid on M7. The block's supply pins are its M7 straps, which run the
+full height of the die, so that the M7 straps of the rasterizer on the
+north edge and of the comparator on the south edge continue them at the
+same pitch and offset. No signal, supply, pin or blockage of the block lies
+above M7.
 
 .. list-table:: Grid
    :header-rows: 1
@@ -637,16 +656,12 @@ M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 26 of 56
 signal wire, 5% of M7's whole track length. M5 straps over the macros
 connect their M4 supply pins.
 
-The sign-off drop is measured with every M7 strap fed along its length. The
-feed study (``make ir-feed``) repeats it with the straps fed along their
-length, every 30 and 45 um, and at the two edges alone, with the macros at
-their stated power. Fed at the edges alone the study gives 3.4%, over the
-budget. The lower layers take about 1.5%, the drop fed along the straps,
-and the vertical path about 1.9%, more than the even load derived above,
-since the current gathers in the logic regions. Trial layouts with M7
-straps at a 2.7 and a 2.4 um pitch lowered the total only to 3.0%. Fed
-also at mid-height the drop is 2.0%. The figures are in the run records
-and the integration notes.
+Sign-off measures the drop with the supplies fed only where the chip can
+feed them: at both ends of every M7 strap, at the north and south die
+edges (``signoff/cbr.feed.toml``, written by ``scripts/feed_points`` from
+the grid settings). Each macro counts at its stated power, through a power
+view without the Liberty view's internal power, plus the view's leakage.
+The figures are in the README and the power-grid record of the runs.
 
 11. Test
 ========

@@ -1,29 +1,29 @@
 =====================
-Clock tree of route-7
+Clock tree of route-9
 =====================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
 and 71 clock gates to the 16,643 registers, and through leaf buffers of
 their own to the 38 clock pins of the 22 SRAM macros. This record reads that
-tree back from the routed database of route-7, the release layout, with the
+tree back from the routed database of route-9, the release layout, with the
 hand-off parasitics and constraints, at SS and FF in both modes. The same
 runs give the worst slack at the SRAM pins, hold the views' clock tree arcs
-to the tree, and read the worst paths of the sign-off run of route-7.
+to the tree, and read the worst paths of the sign-off run of route-9.
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-7. The layout tool ran one corner and mode a session on four
-threads. The sign-off run read is ``record-7``, the whole sign-off run of
-route-7 that recorded ``runs/signoff.csv``.
+build of route-9. The layout tool ran one corner and mode a session on four
+threads. The sign-off run read is ``record-9``, the whole sign-off run of
+route-9 that recorded ``runs/signoff.csv``.
 
 .. code-block:: text
 
-   make clock-record SIGNOFF_RUN=build/signoff/record-7
+   make clock-record SIGNOFF_RUN=build/signoff/record-9
    make check-clock-views
-   make worst-paths SIGNOFF_RUN=build/signoff/record-7 \
-        LAYOUT_NAME="the sign-off run of route-7 (record-7)"
+   make worst-paths SIGNOFF_RUN=build/signoff/record-9 \
+        LAYOUT_NAME="the sign-off run of route-9 (record-9)"
    make test-clock-report test-clock-record test-worst-paths
 
 Each script was seen to fail on the bad inputs below, with the message
@@ -98,44 +98,44 @@ All times are in ps.
      - Timer hold skew
    * - func
      - SS
-     - 21.8
-     - 280.6
-     - 373.3
-     - 318.5
-     - 51.5
-     - 45.9
-     - 194.7
-     - 140.9
+     - 33.8
+     - 284.5
+     - 369.4
+     - 325.1
+     - 46.1
+     - 40.3
+     - 180.3
+     - 117.4
    * - func
      - FF
-     - 12.7
-     - 165.0
-     - 226.6
-     - 190.1
-     - 39.0
-     - 34.0
-     - 117.3
-     - 75.2
+     - 20.6
+     - 165.9
+     - 221.3
+     - 194.4
+     - 32.3
+     - 27.9
+     - 109.5
+     - -62.5
    * - shift
      - SS
-     - 21.8
-     - 280.6
-     - 373.3
-     - 318.5
-     - 51.5
-     - 45.9
-     - 194.7
-     - 140.9
+     - 33.8
+     - 284.5
+     - 369.4
+     - 325.1
+     - 46.1
+     - 40.3
+     - 180.3
+     - 117.4
    * - shift
      - FF
-     - 12.7
-     - 165.0
-     - 226.6
-     - 190.1
-     - 39.0
-     - 34.0
-     - 117.3
-     - 75.2
+     - 20.6
+     - 165.9
+     - 221.3
+     - 194.4
+     - 32.3
+     - 27.9
+     - 109.5
+     - -62.5
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -156,38 +156,38 @@ the largest at a register clock pin.
      - SS
      - 16643
      - 38
-     - 566
+     - 573
      - 71
-     - 6 to 8
-     - 8
-     - 67.9
+     - 5 to 7
+     - 7
+     - 69.0
    * - func
      - FF
      - 16643
      - 38
-     - 566
+     - 573
      - 71
-     - 6 to 8
-     - 8
-     - 50.2
+     - 5 to 7
+     - 7
+     - 48.6
    * - shift
      - SS
      - 16643
      - 38
-     - 566
+     - 573
      - 71
-     - 6 to 8
-     - 8
-     - 67.9
+     - 5 to 7
+     - 7
+     - 69.0
    * - shift
      - FF
      - 16643
      - 38
-     - 566
+     - 573
      - 71
-     - 6 to 8
-     - 8
-     - 50.2
+     - 5 to 7
+     - 7
+     - 48.6
 
 The tree holds these cells.
 
@@ -199,13 +199,13 @@ The tree holds these cells.
      - Count
    * - buffer
      - ``BUFx12_ASAP7_75t_L``
-     - 189
+     - 199
    * - buffer
      - ``BUFx4_ASAP7_75t_L``
-     - 72
+     - 81
    * - buffer
      - ``BUFx8_ASAP7_75t_L``
-     - 305
+     - 293
    * - gate
      - ``ICGx2_ASAP7_75t_L``
      - 71
@@ -225,158 +225,158 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 336.9
-     - 385.5
-     - 207.2
-     - 236.2
+     - 361.3
+     - 407.2
+     - 206.3
+     - 232.2
      - 6
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
-     - 339.5
-     - 388.7
-     - 209.6
-     - 239.2
+     - 364.0
+     - 410.4
+     - 208.9
+     - 235.3
      - 6
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 338.1
-     - 386.9
-     - 208.2
-     - 237.4
+     - 362.6
+     - 408.7
+     - 207.5
+     - 233.6
      - 6
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
-     - 340.0
-     - 389.3
-     - 210.1
-     - 239.8
+     - 364.4
+     - 410.9
+     - 209.3
+     - 235.7
      - 6
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 302.1
-     - 345.4
-     - 180.5
-     - 206.1
-     - 6
+     - 318.5
+     - 362.3
+     - 190.7
+     - 216.7
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 299.1
-     - 342.8
-     - 176.3
-     - 201.6
-     - 6
+     - 297.5
+     - 341.2
+     - 179.2
+     - 205.2
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 312.2
+     - 310.3
      - 355.8
-     - 182.0
-     - 207.5
-     - 6
+     - 180.7
+     - 206.8
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 319.0
-     - 365.6
-     - 185.7
-     - 212.5
-     - 6
+     - 312.2
+     - 357.3
+     - 179.5
+     - 204.7
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 301.3
-     - 344.0
-     - 179.8
-     - 204.9
-     - 6
+     - 317.3
+     - 360.5
+     - 189.7
+     - 215.2
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 296.4
-     - 339.2
-     - 173.8
-     - 198.1
-     - 6
+     - 296.9
+     - 340.1
+     - 178.8
+     - 204.3
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 312.1
-     - 355.7
-     - 181.9
-     - 207.5
-     - 6
+     - 300.0
+     - 344.4
+     - 175.9
+     - 201.4
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 320.0
-     - 366.8
-     - 186.6
-     - 213.4
-     - 6
+     - 313.1
+     - 358.3
+     - 180.3
+     - 205.6
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 305.2
-     - 346.4
-     - 181.9
-     - 206.4
-     - 6
+     - 308.2
+     - 351.3
+     - 186.8
+     - 212.9
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 305.6
-     - 348.8
-     - 178.6
-     - 203.3
-     - 6
+     - 297.9
+     - 341.6
+     - 179.6
+     - 205.6
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 300.2
-     - 343.4
-     - 179.1
-     - 204.3
-     - 6
+     - 304.6
+     - 347.5
+     - 179.4
+     - 204.1
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 309.9
-     - 351.7
-     - 176.8
-     - 200.5
-     - 6
+     - 313.9
+     - 356.9
+     - 181.4
+     - 206.2
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 304.9
-     - 345.6
-     - 181.7
-     - 205.8
-     - 6
+     - 312.2
+     - 355.7
+     - 187.0
+     - 212.8
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 298.9
-     - 341.2
-     - 177.7
-     - 202.2
-     - 6
+     - 305.0
+     - 348.2
+     - 185.4
+     - 211.6
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 313.6
-     - 358.6
-     - 180.1
-     - 205.3
-     - 6
+     - 300.3
+     - 344.2
+     - 176.2
+     - 201.4
+     - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 318.9
-     - 365.5
-     - 185.5
-     - 212.3
-     - 6
+     - 302.5
+     - 343.6
+     - 175.5
+     - 199.0
+     - 5
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 296.2
-     - 336.1
-     - 177.2
-     - 200.7
-     - 6
+     - 293.1
+     - 333.2
+     - 176.9
+     - 200.6
+     - 5
    * - ``u_vqueue.g_bank[1].u_ram.u_macro``
      - clk
-     - 289.6
-     - 328.7
-     - 173.6
-     - 196.7
-     - 6
+     - 292.7
+     - 332.7
+     - 176.5
+     - 200.2
+     - 5
 
 .. end generated clock tree
 
@@ -394,8 +394,8 @@ denser M7 grid over the tree's routes.
 
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
-(``build/signoff/record-7/report.json``), stands beside the report's mean
-below. Its clock skew figure is 50.2 ps and its clock-pin slew at TT 54.0 ps.
+(``build/signoff/cbr/report.json``), stands beside the report's mean below.
+Its clock skew figure is 43.6 ps and its clock-pin slew at TT 52.3 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -407,24 +407,24 @@ below. Its clock skew figure is 50.2 ps and its clock-pin slew at TT 54.0 ps.
      - Difference (ps)
    * - func
      - SS
-     - 318.5
-     - 320.4
-     - -1.9
+     - 325.1
+     - 328.4
+     - -3.3
    * - func
      - FF
-     - 190.1
-     - 193.5
-     - -3.4
+     - 194.4
+     - 198.1
+     - -3.7
    * - shift
      - SS
-     - 318.5
-     - 320.4
-     - -1.9
+     - 325.1
+     - 328.4
+     - -3.3
    * - shift
      - FF
-     - 190.1
-     - 193.5
-     - -3.4
+     - 194.4
+     - 198.1
+     - -3.7
 
 .. end generated sign-off
 
@@ -465,8 +465,8 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 271.2
-     - 271.2
+     - 268.6
+     - 268.6
      - +0.0
      - 5.4
      - pass
@@ -474,35 +474,35 @@ view's value, whichever is larger.
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 346.3
-     - 346.3
+     - 360.1
+     - 360.1
      - +0.0
-     - 6.9
+     - 7.2
      - pass
    * - SS
      - func
      - ``min_clock_tree_path``
-     - 43.5
-     - 282.6
-     - 280.6
-     - -2.0
-     - 5.7
+     - 62.6
+     - 281.5
+     - 284.5
+     - +3.0
+     - 5.6
      - not judged
    * - SS
      - func
      - ``max_clock_tree_path``
-     - 43.5
-     - 357.6
-     - 389.3
-     - +31.7
-     - 7.2
+     - 62.6
+     - 372.9
+     - 410.9
+     - +38.0
+     - 7.5
      - not judged
    * - FF
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 164.6
-     - 164.6
+     - 163.5
+     - 163.5
      - +0.0
      - 3.3
      - pass
@@ -510,28 +510,28 @@ view's value, whichever is larger.
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 219.1
-     - 219.1
+     - 213.3
+     - 213.3
      - +0.0
-     - 4.4
+     - 4.3
      - pass
    * - FF
      - func
      - ``min_clock_tree_path``
-     - 22.0
-     - 168.5
-     - 165.0
-     - -3.5
-     - 3.4
+     - 30.7
+     - 167.5
+     - 165.9
+     - -1.6
+     - 3.3
      - not judged
    * - FF
      - func
      - ``max_clock_tree_path``
-     - 22.0
-     - 223.0
-     - 239.8
-     - +16.7
-     - 4.5
+     - 30.7
+     - 217.2
+     - 235.7
+     - +18.5
+     - 4.3
      - not judged
 
 .. end generated liberty
@@ -568,75 +568,75 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 200.9
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[114]``
-     - ``u_patch.patch_rows[1][114]$_DFF_P_/D``
+     - 188.2
+     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[41]``
+     - ``u_patch.patch_rows[1][41]$_DFF_P_/D``
    * - SS
      - setup
      - to an SRAM
-     - 168.6
-     - ``u_patch.library_address[7]$_DFF_P_/QN``
-     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[7]``
+     - 222.8
+     - ``u_patch.library_address[4]$_DFF_P_/QN``
+     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[4]``
    * - SS
      - setup
      - elsewhere
-     - 15.3
-     - ``u_detect.beat_count[2]$_SDFFE_PP0P_/QN``
-     - ``u_detect.waiting[0][19]$_DFFE_PP_/D``
+     - 22.9
+     - ``u_patch.g_row[1].g_column[10].u_lane.u_gain.carry_row[1]$_DFF_P_/QN``
+     - ``u_patch.g_row[1].g_column[10].u_lane.delta[8]$_DFF_P_/D``
    * - SS
      - hold
      - from an SRAM
-     - 164.0
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro/rdata_out[52]``
-     - ``u_tilebuf.g_bank[5].drained[52]$_DFF_P_/D``
+     - 169.0
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/rdata_out[43]``
+     - ``u_tilebuf.g_bank[7].drained[43]$_DFF_P_/D``
    * - SS
      - hold
      - to an SRAM
-     - 72.4
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].read_word[3]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro/raddr_in[3]``
+     - 64.2
+     - ``u_patch.library_even_data[48]$_DFF_P_/QN``
+     - ``u_patch.g_lib[0].u_ram.u_macro/wd_in[48]``
    * - SS
      - hold
      - elsewhere
-     - 29.2
-     - ``u_tilebuf.g_entry[3].data[226]$_DFF_P_/QN``
-     - ``u_output.g_entry[1].data[247]$_DFFE_PP_/SI``
+     - 26.2
+     - ``u_tilebuf.g_bank[0].previous[53]$_DFF_P_/QN``
+     - ``u_tilebuf.g_bank[0].forwarded[53]$_DFF_P_/SI``
    * - FF
      - setup
      - from an SRAM
-     - 298.1
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[114]``
-     - ``u_patch.patch_rows[1][114]$_DFF_P_/D``
+     - 305.4
+     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[41]``
+     - ``u_patch.patch_rows[1][41]$_DFF_P_/D``
    * - FF
      - setup
      - to an SRAM
-     - 344.1
-     - ``u_patch.library_address[2]$_DFF_P_/QN``
-     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[2]``
+     - 384.6
+     - ``u_patch.library_address[4]$_DFF_P_/QN``
+     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[4]``
    * - FF
      - setup
      - elsewhere
-     - 182.4
-     - ``u_output.shown[1]$_SDFF_PP0_/QN``
-     - ``out_data[234]``
+     - 191.2
+     - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_/D``
    * - FF
      - hold
      - from an SRAM
-     - 171.4
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro/rdata_out[52]``
-     - ``u_tilebuf.g_bank[5].drained[52]$_DFF_P_/D``
+     - 174.8
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro/rdata_out[30]``
+     - ``u_tilebuf.g_bank[4].captured[30]$_DFF_P_/D``
    * - FF
      - hold
      - to an SRAM
-     - 14.2
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].read_word[3]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro/raddr_in[3]``
+     - 12.8
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].read_word[1]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro/raddr_in[1]``
    * - FF
      - hold
      - elsewhere
-     - 10.2
-     - ``in_data[135]``
-     - ``u_input.skid_data[135]$_DFFE_PP_/D``
+     - 10.4
+     - ``u_input.skid_data[231]$_DFFE_PP_/QN``
+     - ``u_input.skid_data[246]$_DFFE_PP_/SI``
 
 .. end generated sram paths
 
@@ -651,16 +651,16 @@ margin of the block at its SRAM pins is an estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of the sign-off run of route-7 (record-7), read from
-``build/signoff/record-7/timing``. The data path runs from the launch clock's
-arrival to the end point, external delay included. Skew against is the clock
-skew, after pessimism removal, that takes margin from the path. The main
-contributor is the port budget where an external delay lies on the path, then
-the SRAM arc where the path starts or ends at an SRAM, then clock skew where
-the skew against exceeds a tenth of the data path (setup) or the library hold
-time (hold), then wire or cell, whichever has more delay. Each line of the
-report holds a cell's delay together with the wire into it, so wire counts
-only the last wire and the ports' lines and is understated. Times are in ps.
+Worst paths of route-9, read from ``build/signoff/cbr/timing``. The data path
+runs from the launch clock's arrival to the end point, external delay
+included. Skew against is the clock skew, after pessimism removal, that takes
+margin from the path. The main contributor is the port budget where an
+external delay lies on the path, then the SRAM arc where the path starts or
+ends at an SRAM, then clock skew where the skew against exceeds a tenth of the
+data path (setup) or the library hold time (hold), then wire or cell,
+whichever has more delay. Each line of the report holds a cell's delay
+together with the wire into it, so wire counts only the last wire and the
+ports' lines and is understated. Times are in ps.
 
 .. list-table:: func, SS, setup
    :header-rows: 1
@@ -671,35 +671,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[1].g_column[6].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[6].u_lane.vertical[15]$_DFF_P_``
-     - 22.4
-     - 621.6
-     - 12.7
+   * - ``u_patch.g_row[1].g_column[7].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[7].u_lane.vertical[15]$_DFF_P_``
+     - 30.6
+     - 600.4
+     - 26.0
      - cell
-   * - ``u_patch.g_row[1].g_column[2].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[2].u_lane.vertical[15]$_DFF_P_``
-     - 24.5
-     - 620.2
-     - 12.3
+   * - ``u_patch.g_row[0].g_column[12].u_lane.u_gain.carry_row[5]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[12].u_lane.delta[8]$_DFF_P_``
+     - 31.2
+     - 582.0
+     - 33.0
      - cell
-   * - ``u_patch.g_row[0].g_column[13].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[13].u_lane.vertical[15]$_DFF_P_``
-     - 26.9
-     - 616.4
-     - 13.5
+   * - ``u_patch.g_row[0].g_column[4].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[4].u_lane.vertical[15]$_DFF_P_``
+     - 31.6
+     - 596.0
+     - 28.5
      - cell
-   * - ``u_detect.beat_count[2]$_SDFFE_PP0P_``
-     - ``u_detect.waiting[0][19]$_DFFE_PP_``
-     - 27.3
-     - 608.3
-     - 12.5
+   * - ``u_patch.g_row[1].g_column[9].u_lane.u_gain.carry_row[5]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[9].u_lane.delta[8]$_DFF_P_``
+     - 33.5
+     - 580.0
+     - 33.1
      - cell
-   * - ``u_patch.g_row[0].g_column[14].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[14].u_lane.vertical[15]$_DFF_P_``
-     - 27.7
-     - 612.4
-     - 16.6
+   * - ``u_patch.g_row[1].g_column[12].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[12].u_lane.vertical[15]$_DFF_P_``
+     - 33.8
+     - 602.1
+     - 20.2
      - cell
 
 .. list-table:: func, SS, hold
@@ -711,36 +711,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.patch_rows[0][60]$_DFF_P_``
-     - ``u_patch.patch_rows[0][47]$_DFF_P_``
-     - 29.4
-     - 49.8
-     - 0.5
+   * - ``u_tilebuf.g_bank[0].previous[53]$_DFF_P_``
+     - ``u_tilebuf.g_bank[0].forwarded[53]$_DFF_P_``
+     - 26.3
+     - 58.0
+     - 10.5
      - cell
-   * - ``u_tilebuf.g_entry[1].data[114]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[4]$_DFF_P_``
-     - 30.1
-     - 68.1
-     - 17.3
+   * - ``u_input.beat_data[108]$_DFFE_PP_``
+     - ``u_input.skid_data[95]$_DFFE_PP_``
+     - 27.7
+     - 57.4
+     - 10.1
+     - cell
+   * - ``u_tilebuf.g_entry[3].data[236]$_DFF_P_``
+     - ``u_output.g_entry[1].data[254]$_DFFE_PP_``
+     - 27.9
+     - 62.5
+     - 15.0
      - clock skew
-   * - ``u_patch.crossbar_offset[0]$_DFF_P_``
-     - ``u_patch.stage_valid[2]$_SDFF_PP0_``
-     - 30.2
-     - 51.9
-     - 4.1
-     - cell
-   * - ``u_patch.g_row[0].g_column[9].u_lane.horizontal[7]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[14].u_lane.horizontal[2]$_DFF_P_``
-     - 30.6
-     - 49.6
-     - 0.5
-     - cell
-   * - ``u_detect.active[385]$_DFFE_PP_``
-     - ``u_detect.active[386]$_DFFE_PP_``
-     - 31.5
-     - 51.8
-     - -0.3
-     - cell
+   * - ``u_tilebuf.g_entry[3].data[251]$_DFF_P_``
+     - ``u_output.g_entry[0].data[227]$_DFFE_PP_``
+     - 28.1
+     - 62.0
+     - 14.4
+     - clock skew
+   * - ``u_tilebuf.g_entry[3].data[224]$_DFF_P_``
+     - ``u_output.g_entry[1].data[209]$_DFFE_PP_``
+     - 28.3
+     - 62.7
+     - 14.8
+     - clock skew
 
 .. list-table:: func, FF, setup
    :header-rows: 1
@@ -751,35 +751,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[234]``
-     - 203.9
-     - 167.4
-     - -1.7
+   * - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 199.6
+     - 430.0
+     - 26.7
      - port budget
-   * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[215]``
-     - 205.8
-     - 165.5
-     - -1.7
-     - port budget
-   * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[207]``
+   * - ``out_ready``
+     - ``u_output.shown[0]$_SDFF_PP0_``
      - 208.3
-     - 162.9
-     - -1.7
+     - 421.9
+     - 26.3
+     - port budget
+   * - ``out_ready``
+     - ``u_output.read_pointer$_SDFF_PP0_``
+     - 220.9
+     - 407.8
+     - 28.3
      - port budget
    * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[210]``
-     - 208.8
-     - 162.5
-     - -1.7
+     - ``out_data[75]``
+     - 224.8
+     - 144.4
+     - 0.4
      - port budget
-   * - ``in_data[232]``
-     - ``u_input.beat_data[232]$_DFFE_PP_``
-     - 209.3
-     - 421.2
-     - 29.5
+   * - ``u_output.shown[0]$_SDFF_PP0_``
+     - ``out_data[199]``
+     - 228.8
+     - 139.9
+     - 0.9
      - port budget
 
 .. list-table:: func, FF, hold
@@ -791,36 +791,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_entry[0].data[249]$_DFF_P_``
-     - ``u_tilebuf.g_entry[0].data[229]$_DFF_P_``
-     - 10.7
-     - 30.7
-     - 5.3
-     - cell
-   * - ``u_tilebuf.g_entry[1].data[100]$_DFF_P_``
-     - ``u_tilebuf.g_entry[1].data[6]$_DFF_P_``
-     - 10.8
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[59]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
+     - 9.0
+     - 68.0
+     - 1.0
+     - SRAM arc
+   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].read_word[1]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
+     - 9.0
+     - 78.8
+     - 11.8
+     - SRAM arc
+   * - ``u_patch.library_even_data[100]$_DFF_P_``
+     - ``u_patch.g_lib[1].u_ram.u_macro``
+     - 9.1
+     - 120.4
+     - 53.3
+     - SRAM arc
+   * - ``u_input.skid_data[231]$_DFFE_PP_``
+     - ``u_input.skid_data[246]$_DFFE_PP_``
+     - 9.8
      - 31.5
-     - 5.8
+     - 6.1
      - cell
-   * - ``u_tilebuf.g_entry[2].data[201]$_DFF_P_``
-     - ``u_tilebuf.g_entry[2].data[238]$_DFF_P_``
-     - 11.2
-     - 30.5
-     - 4.6
-     - cell
-   * - ``in_data[13]``
-     - ``u_input.beat_data[13]$_DFFE_PP_``
-     - 11.2
-     - 52.4
-     - 26.1
-     - clock skew
-   * - ``in_data[116]``
-     - ``u_input.skid_data[116]$_DFFE_PP_``
-     - 11.3
-     - 52.1
-     - 25.9
-     - clock skew
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[2]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
+     - 9.9
+     - 69.9
+     - 2.0
+     - SRAM arc
 
 .. list-table:: shift, SS, setup
    :header-rows: 1
@@ -831,35 +831,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[232]``
-     - ``u_input.beat_data[232]$_DFFE_PP_``
-     - 2630.1
-     - 2270.7
-     - 50.3
+   * - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 2654.4
+     - 2251.1
+     - 50.7
      - port budget
-   * - ``in_data[225]``
-     - ``u_input.beat_data[225]$_DFFE_PP_``
-     - 2637.8
-     - 2266.2
-     - 43.9
+   * - ``in_data[21]``
+     - ``u_input.beat_data[21]$_DFFE_PP_``
+     - 2676.4
+     - 2255.0
+     - 38.1
      - port budget
-   * - ``in_data[241]``
-     - ``u_input.beat_data[241]$_DFFE_PP_``
-     - 2669.1
-     - 2230.7
-     - 50.6
+   * - ``in_data[41]``
+     - ``u_input.beat_data[41]$_DFFE_PP_``
+     - 2681.3
+     - 2247.4
+     - 38.4
      - port budget
-   * - ``in_data[238]``
-     - ``u_input.beat_data[238]$_DFFE_PP_``
-     - 2674.0
-     - 2219.6
-     - 51.1
+   * - ``out_ready``
+     - ``u_output.shown[0]$_SDFF_PP0_``
+     - 2682.4
+     - 2223.7
+     - 50.4
      - port budget
-   * - ``in_data[220]``
-     - ``u_input.beat_data[220]$_DFFE_PP_``
-     - 2675.8
-     - 2239.2
-     - 43.4
+   * - ``in_data[11]``
+     - ``u_input.beat_data[11]$_DFFE_PP_``
+     - 2686.7
+     - 2243.3
+     - 38.6
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -871,36 +871,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.patch_rows[0][60]$_DFF_P_``
-     - ``u_patch.patch_rows[0][47]$_DFF_P_``
-     - 29.4
-     - 49.8
-     - 0.5
+   * - ``u_tilebuf.g_bank[0].previous[53]$_DFF_P_``
+     - ``u_tilebuf.g_bank[0].forwarded[53]$_DFF_P_``
+     - 26.3
+     - 58.0
+     - 10.5
      - cell
-   * - ``u_tilebuf.g_entry[1].data[114]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[4]$_DFF_P_``
-     - 30.1
-     - 68.1
-     - 17.3
+   * - ``u_input.beat_data[108]$_DFFE_PP_``
+     - ``u_input.skid_data[95]$_DFFE_PP_``
+     - 27.7
+     - 57.4
+     - 10.1
+     - cell
+   * - ``u_tilebuf.g_entry[3].data[236]$_DFF_P_``
+     - ``u_output.g_entry[1].data[254]$_DFFE_PP_``
+     - 27.9
+     - 62.5
+     - 15.0
      - clock skew
-   * - ``u_patch.crossbar_offset[0]$_DFF_P_``
-     - ``u_patch.stage_valid[2]$_SDFF_PP0_``
-     - 30.2
-     - 51.9
-     - 4.1
-     - cell
-   * - ``u_patch.g_row[0].g_column[9].u_lane.horizontal[7]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[14].u_lane.horizontal[2]$_DFF_P_``
-     - 30.6
-     - 49.6
-     - 0.5
-     - cell
-   * - ``u_detect.active[385]$_DFFE_PP_``
-     - ``u_detect.active[386]$_DFFE_PP_``
-     - 31.5
-     - 51.8
-     - -0.3
-     - cell
+   * - ``u_tilebuf.g_entry[3].data[251]$_DFF_P_``
+     - ``u_output.g_entry[0].data[227]$_DFFE_PP_``
+     - 28.1
+     - 62.0
+     - 14.4
+     - clock skew
+   * - ``u_tilebuf.g_entry[3].data[224]$_DFF_P_``
+     - ``u_output.g_entry[1].data[209]$_DFFE_PP_``
+     - 28.3
+     - 62.7
+     - 14.8
+     - clock skew
 
 .. list-table:: shift, FF, setup
    :header-rows: 1
@@ -911,35 +911,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[232]``
-     - ``u_input.beat_data[232]$_DFFE_PP_``
-     - 2789.7
-     - 2151.2
-     - 29.5
+   * - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 2810.0
+     - 2130.0
+     - 26.7
      - port budget
-   * - ``in_data[225]``
-     - ``u_input.beat_data[225]$_DFFE_PP_``
-     - 2797.1
-     - 2146.8
-     - 25.4
+   * - ``out_ready``
+     - ``u_output.shown[0]$_SDFF_PP0_``
+     - 2818.7
+     - 2121.9
+     - 26.3
      - port budget
-   * - ``in_data[241]``
-     - ``u_input.beat_data[241]$_DFFE_PP_``
-     - 2809.3
-     - 2131.2
-     - 29.9
+   * - ``in_data[21]``
+     - ``u_input.beat_data[21]$_DFFE_PP_``
+     - 2819.6
+     - 2132.6
+     - 20.7
      - port budget
-   * - ``in_data[238]``
-     - ``u_input.beat_data[238]$_DFFE_PP_``
-     - 2812.8
-     - 2119.8
-     - 30.8
+   * - ``in_data[234]``
+     - ``u_input.beat_data[234]$_DFFE_PP_``
+     - 2822.8
+     - 2119.5
+     - 30.5
      - port budget
-   * - ``in_data[212]``
-     - ``u_input.beat_data[212]$_DFFE_PP_``
-     - 2813.1
-     - 2133.4
-     - 25.2
+   * - ``in_data[41]``
+     - ``u_input.beat_data[41]$_DFFE_PP_``
+     - 2823.6
+     - 2128.6
+     - 20.5
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -951,36 +951,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_entry[0].data[249]$_DFF_P_``
-     - ``u_tilebuf.g_entry[0].data[229]$_DFF_P_``
-     - 10.7
-     - 30.7
-     - 5.3
-     - cell
-   * - ``u_tilebuf.g_entry[1].data[100]$_DFF_P_``
-     - ``u_tilebuf.g_entry[1].data[6]$_DFF_P_``
-     - 10.8
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[59]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
+     - 9.0
+     - 68.0
+     - 1.0
+     - SRAM arc
+   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].read_word[1]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
+     - 9.0
+     - 78.8
+     - 11.8
+     - SRAM arc
+   * - ``u_patch.library_even_data[100]$_DFF_P_``
+     - ``u_patch.g_lib[1].u_ram.u_macro``
+     - 9.1
+     - 120.4
+     - 53.3
+     - SRAM arc
+   * - ``u_input.skid_data[231]$_DFFE_PP_``
+     - ``u_input.skid_data[246]$_DFFE_PP_``
+     - 9.8
      - 31.5
-     - 5.8
+     - 6.1
      - cell
-   * - ``u_tilebuf.g_entry[2].data[201]$_DFF_P_``
-     - ``u_tilebuf.g_entry[2].data[238]$_DFF_P_``
-     - 11.2
-     - 30.5
-     - 4.6
-     - cell
-   * - ``in_data[13]``
-     - ``u_input.beat_data[13]$_DFFE_PP_``
-     - 11.2
-     - 52.4
-     - 26.1
-     - clock skew
-   * - ``in_data[116]``
-     - ``u_input.skid_data[116]$_DFFE_PP_``
-     - 11.3
-     - 52.1
-     - 25.9
-     - clock skew
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[2]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
+     - 9.9
+     - 69.9
+     - 2.0
+     - SRAM arc
 
 .. end generated worst paths
 
@@ -1050,22 +1050,22 @@ buffer, which the top's own driver replaces.
      - Port to tree (ps)
    * - SS
      - ``func``, ``shift``
-     - 281
-     - 373
-     - 318
-     - 51
-     - 290
-     - 389
-     - 22
+     - 285
+     - 369
+     - 325
+     - 46
+     - 293
+     - 411
+     - 34
    * - FF
      - ``func``, ``shift``
-     - 165
-     - 227
-     - 190
-     - 39
-     - 174
-     - 240
-     - 13
+     - 166
+     - 221
+     - 194
+     - 32
+     - 176
+     - 236
+     - 21
 
 .. end generated integration
 

@@ -138,3 +138,30 @@ in the records.
      - 0
      - 13,980
      - ``power_grid.rst``
+   * - route-8, repaired (V9 and Pad kept)
+     - Repair on the routed database
+     - 22.9
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 14,013
+     - ``power_grid.rst``, ``signoff-record-8.txt``
+   * - route-9, repaired (Pad kept, release 1.1)
+     - Repair on the routed database
+     - 22.9
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - 14,013
+     - ``power_grid.rst``, ``signoff-record-9.txt``
+
+Route-8 and route-9 differ from route-7 in the set-up alone (release 1.1);
+the RTL and the flow settings are unchanged. Sign-off counts 72,605
+synthesized cells on both, and the layout has 93,183 instances against
+93,047 on route-7.
+The sign-off figures that release 1.1's changes moved, power from 257.7 to
+109.9 mW and the drop fed at the strap ends from the study's 3.36% and
+3.39% to sign-off's 2.23% and 2.24%, are in the before-and-after tables
+of ``power_grid.rst``, sections 1 and 2.
