@@ -9,8 +9,8 @@ each release holds, what is known to be weak and what was not run.
 Release 1.1
 ===========
 
-Release 1.1 of ``cbr`` is the layout route-9, from the commit tagged
-``v1.1``. The RTL, the constraints, the outline
+Release 1.1 of ``cbr`` is the layout route-9, from commit ``01a8dfc``,
+tagged ``v1.1``. The RTL, the constraints, the outline
 and the grid are those of release 1.0. What changed is how sign-off judges
 the block, and the set-up:
 
@@ -30,9 +30,11 @@ the block, and the set-up:
 Results
 -------
 
-The verdicts of ``make signoff`` and of
-``signoff run signoff/cbr.toml --release`` from a clean checkout of the
-release commit are in ``runs/signoff-release-1.1.txt``. The figures are those of the whole run
+From a clean checkout of commit ``01a8dfc``, ``make signoff`` passed the
+own checks and gave ``SIGNOFF PASS cbr`` (29 passed), and
+``signoff run signoff/cbr.toml --release`` gave ``SIGNOFF PASS cbr``; both excerpts are
+in ``runs/signoff-release-1.1.txt``. CI passed 18 of 18 steps from a fresh
+clone of the same commit. The figures are those of the whole run
 ``record-9`` in ``runs/signoff.csv``: setup +30.6 ps, hold +9.0
 ps, power 109.9 mW at TT on the workload (41.6 mW in the macros),
 static drop 2.23% on VDD and 2.24% on VSS fed at the strap ends, router
