@@ -69,6 +69,10 @@ link_design
 set clock_gates [get_cells -hierarchical -filter "ref_name == ICGx2_ASAP7_75t_L"]
 set_dont_touch $clock_gates
 
+# The 1.45 GHz grade's functional constraints. The layout stages close the
+# 1.6 GHz grade; a netlist synthesized at 625 ps was placed with the
+# detector among the lanes and overflowed 6,100 tracks over the vertex
+# queue (runs/speed_grade.rst, attempt A), so synthesis keeps 689.6 ps.
 read_sdc -read_dir /opt/signoff constraints/cbr_func.sdc
 
 # ---------------------------------------------------------------------------

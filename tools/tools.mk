@@ -21,6 +21,10 @@ PNR           := laypnr
 PNR_VERSION   := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN        = $(PNR) -threads $(THREADS) -no_splash -exit
 
+# The layout tool's own settings, which each layout stage sources after its
+# constraints (flow/settings.tcl, tool_settings)
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # Extraction of a layout that still has router violations
 export EXTRACT_ARGS := -allow_connection_faults
 
