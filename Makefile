@@ -17,13 +17,18 @@ REPORTS  := $(BUILD)/reports
 STAMP    := $(PYTHON) scripts/stamp
 
 RTL      := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FUNC := constraints/cbr_func.sdc
-SDC      := $(SDC_FUNC) constraints/cbr_shift.sdc
+# The flow closes the 1.6 GHz grade's functional constraints, the tighter
+# grade; the routed stage is timed under both grades'. Synthesis reads the
+# 1.45 GHz grade's (tools/synth.tcl).
+SDC_1G45  := constraints/cbr_func.sdc
+SDC_FUNC  := constraints/cbr_func_1g6.sdc
+SDC_SYNTH := $(SDC_1G45)
+SDC       := $(SDC_1G45) $(SDC_FUNC) constraints/cbr_shift.sdc
 SDC_LIB  := /opt/signoff/sdc.tcl
 
 KIT_FILES      := $(addprefix $(KIT)/,lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl rcx_patterns.rules)
 PLATFORM_FILES := $(addprefix $(PLATFORM)/,platform.json platform.tcl tech.lef make_tracks.tcl setRC.tcl rcx_patterns.rules)
-SETTINGS       := flow/settings.tcl $(PLATFORM_FILES)
+SETTINGS       := flow/settings.tcl $(PLATFORM_FILES) $(PNR_SETTINGS)
 
 # Runs a stage's command into its log, and shows the log's end if it fails
 define logged
@@ -63,7 +68,7 @@ synth: $(BUILD)/synth.v
 
 $(STAMPS)/synth: $(PLATFORM)/platform.json FORCE
 	@test -n "$(SYNTH_VERSION)" || { echo "synthesis tool not found"; exit 1; }
-	@$(STAMP) $@ $(RTL) $(SYNTH_SCRIPT) $(SDC_FUNC) $(SDC_LIB) $(PLATFORM_FILES) --text "$(SYNTH_VERSION)"
+	@$(STAMP) $@ $(RTL) $(SYNTH_SCRIPT) $(SDC_SYNTH) $(SDC_LIB) $(PLATFORM_FILES) --text "$(SYNTH_VERSION)"
 
 $(BUILD)/synth.v: $(STAMPS)/synth
 	$(call logged,$(SYNTH_RUN) $(BUILD) $(RTL),synth)
@@ -125,7 +130,7 @@ MODES        := func shift
 
 .SECONDARY: $(VIEW_CORNERS:%=$(STAMPS)/view_%)
 
-views: $(VIEWS)/cbr.gds $(VIEWS)/cbr.lef $(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) \
+views: $(VIEWS)/cbr.gds $(VIEWS)/cbr.lef $(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) $(VIEWS)/cbr_func_1g6.sdc \
        $(VIEW_CORNERS:%=$(VIEWS)/cbr_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/cbr_%.spef)
 	$(PYTHON) scripts/check_views --dir $(VIEWS)
 
@@ -140,11 +145,15 @@ $(VIEWS)/cbr.lef: $(STAMPS)/abstract
 	@mkdir -p $(VIEWS)
 	$(call logged,$(PNR_RUN) flow/abstract.tcl,abstract)
 
-$(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc): $(VIEWS)/cbr.lef
+$(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) $(VIEWS)/cbr_func_1g6.sdc: $(VIEWS)/cbr.lef
 
 # Timing views are written one corner a session, from constraints without
 # the driving cell, which would count into every arc of the model
-$(VIEWS)/cbr_model.sdc: $(SDC_FUNC)
+$(VIEWS)/cbr_model.sdc: $(SDC_1G45)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/cbr_model_1g6.sdc: $(SDC_FUNC)
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -269,8 +278,11 @@ check-floorplan: $(BUILD)/place.def
 check-final: $(BUILD)/final.def
 	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def
 
+# The routed stage under each grade's functional constraints, each under
+# keys of its own: flow_* for 1.45 GHz, flow_1g6_* for 1.6 GHz
 check-route: $(BUILD)/final.def
-	$(PYTHON) scripts/check_route $(REPORTS)/eco_summary.txt
+	$(PYTHON) scripts/check_route --summary flow $(REPORTS)/eco_summary.txt \
+	  --summary flow_1g6 $(REPORTS)/eco_1g6_summary.txt
 
 # ---------------------------------------------------------------------------
 # Clock tree and SRAM path reports
@@ -378,7 +390,7 @@ FINAL_DEF     := $(BUILD)/final.def
 FINAL_GDS     := $(BUILD)/final.gds
 FINAL_LEF     := $(VIEWS)/cbr.lef
 
-.PHONY: checks check-scan check-reset check-slvt check-layers check-equivalence check-route \
+.PHONY: checks check-scan check-reset check-slvt check-layers check-equivalence check-route test-route test-grade-paths \
         test-checks test-equivalence
 
 checks: check-scan check-reset check-slvt check-layers check-equivalence check-route check-feed-points
@@ -416,7 +428,7 @@ proofs:
 # Checks of the checks
 # ---------------------------------------------------------------------------
 
-tests: test-power-views test-feed-points test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route \
+tests: test-power-views test-feed-points test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route test-grade-paths \
        test-clock-record test-worst-paths test-properties
 
 test-properties:
@@ -428,8 +440,24 @@ test-checks: $(PLATFORM)/platform.json
 test-equivalence: $(BUILD)/synth.v
 	$(PYTHON) scripts/check_bad_inputs.py equivalence --equivalence "$(EQUIV_RUN)"
 
+# The grade's path classes fail on an unreadable slack row and a missing table
+test-grade-paths:
+	! $(PYTHON) scripts/grade_paths tests/cases/grade_paths_bad
+	! $(PYTHON) scripts/grade_paths tests/cases/no_such_run
+
+# A bad summary fails; a grade's miss fails under the grade's key alone while
+# the 1.45 GHz keys pass, and stands open only when that key is listed
 test-route:
-	! $(PYTHON) scripts/check_route tests/cases/route_summary_bad.txt --pending /dev/null
+	@mkdir -p $(BUILD)
+	! $(PYTHON) scripts/check_route --summary flow tests/cases/route_summary_bad.txt --pending /dev/null
+	! $(PYTHON) scripts/check_route --summary flow tests/cases/route_summary_good.txt \
+	  --summary flow_1g6 tests/cases/route_summary_grade_bad.txt --pending /dev/null > $(BUILD)/test_route.txt
+	grep -q '^FAIL  flow_1g6_setup ' $(BUILD)/test_route.txt
+	test "$$(grep -c '^PASS  flow_' $(BUILD)/test_route.txt)" = 5
+	$(PYTHON) scripts/check_route --summary flow tests/cases/route_summary_good.txt \
+	  --summary flow_1g6 tests/cases/route_summary_grade_bad.txt --pending tests/cases/route_pending_grade.txt
+	! $(PYTHON) scripts/check_route --summary flow tests/cases/route_summary_grade_bad.txt \
+	  --summary flow_1g6 tests/cases/route_summary_good.txt --pending tests/cases/route_pending_grade.txt
 
 test-platform: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_cases.py platform

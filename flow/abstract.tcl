@@ -27,10 +27,14 @@ extract_parasitics -ext_model_file $rc_rules {*}$extract_args
 write_spef $build_dir/abstract.spef
 read_spef $build_dir/abstract.spef
 
+# The functional constraints of each speed grade: cbr_func.sdc for
+# 1.45 GHz, cbr_func_1g6.sdc for 1.6 GHz
 set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-write_sdc $view_dir/cbr_func.sdc
+foreach {grade grade_sdc suffix} $func_grades {
+  read_sdc $grade_sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $view_dir/cbr_func$suffix.sdc
+}
 
 # The shift constraints set every value that the functional ones set
 read_sdc $sdc_shift

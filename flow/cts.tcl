@@ -15,6 +15,7 @@ foreach lib $liberty_fast {
 }
 read_db $build_dir/place.odb
 read_sdc $sdc_func
+tool_settings
 source $platform_layer_rc
 
 set_dont_use $dont_use_cells

@@ -17,6 +17,7 @@ read_db $build_dir/route.odb
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+tool_settings
 set_propagated_clock [all_clocks]
 source $platform_layer_rc
 
@@ -175,12 +176,20 @@ write_def $build_dir/final.def
 
 read_extraction $build_dir/final.spef
 check_antennas -report_file $report_dir/eco_antennas.rpt
-write_summary eco func $overflow $drc_count
-report_checks -path_delay max -group_path_count $path_count -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco_paths.rpt
-report_checks -path_delay min -group_path_count $path_count -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.rpt
+
+# Each grade's functional constraints in turn, each with a summary and path
+# reports of its own: eco_summary.txt is the 1.45 GHz grade's,
+# eco_1g6_summary.txt the 1.6 GHz grade's
+foreach {grade grade_sdc suffix} $func_grades {
+  read_sdc $grade_sdc
+  set_propagated_clock [all_clocks]
+  write_summary eco$suffix func $overflow $drc_count
+  report_checks -path_delay max -group_path_count $path_count -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco${suffix}_paths.rpt
+  report_checks -path_delay min -group_path_count $path_count -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco${suffix}_hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco${suffix}_electrical.rpt
+}
 
 # The shift constraints set every value that the functional ones set, so
 # reading them over those gives shift mode

@@ -10,6 +10,7 @@ foreach lib $liberty_slow {
 }
 read_db $build_dir/scan.odb
 read_sdc $sdc_func
+tool_settings
 source $platform_layer_rc
 
 set_dont_use $dont_use_cells

@@ -17,6 +17,7 @@ read_db $build_dir/cts.odb
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+tool_settings
 set_propagated_clock [all_clocks]
 source $platform_layer_rc
 set_wire_rc -clock -layer $clock_wire_layer

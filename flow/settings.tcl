@@ -13,8 +13,16 @@ set build_dir     build/cbr
 set report_dir    build/cbr/reports
 set threads       6
 set netlist       build/cbr/synth.v
-set sdc_func      constraints/cbr_func.sdc
 set sdc_shift     constraints/cbr_shift.sdc
+
+# One layout serves both speed grades. The flow closes the 1.6 GHz grade's
+# functional constraints, the tighter of the two; the routed stage is timed
+# under each grade's constraints apart (grade, constraints, summary suffix).
+set sdc_func      constraints/cbr_func_1g6.sdc
+set func_grades {
+  1g45 constraints/cbr_func.sdc     ""
+  1g6  constraints/cbr_func_1g6.sdc _1g6
+}
 
 set liberty_slow  $platform_liberty_slow
 set liberty_fast  $platform_liberty_fast
@@ -184,3 +192,15 @@ set view_liberty [dict create \
   ss $platform_liberty_slow \
   tt $platform_liberty_typical \
   ff $platform_liberty_fast]
+
+# ---------------------------------------------------------------------------
+# Tool settings
+# ---------------------------------------------------------------------------
+
+# Settings of the layout tool's own, which the make include names in
+# PNR_SETTINGS (tools/). Each stage calls this after its constraints.
+proc tool_settings {} {
+  if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(PNR_SETTINGS)]
+  }
+}
