@@ -200,8 +200,9 @@ $(SCAN_TABLES) &: $(VIEWS)/cbr.v scripts/scan_chains scripts/check_scan scripts/
 MODEL_CHECK   := $(BUILD)/model_check
 MODEL_PLACED  := $(MODEL_CHECK)/placed
 MODEL_CORNERS := ss ff
-MODEL_LAYOUT  ?= route-3
+MODEL_LAYOUT  ?= route-10
 MODEL_RECORD  := runs/timing_model.rst
+MODEL_RECORD_1G6 := runs/timing_model_1g6.rst
 MODEL_CHECK_RUN = $(PYTHON) scripts/model_check
 
 .PHONY: model-check model-record test-model-check
@@ -215,12 +216,28 @@ model-figures-%: $(BUILD)/final.odb $(VIEWS)/cbr_%.lib $(VIEWS)/cbr_%.spef $(VIE
 	$(call logged,env CHECK_CORNER=$* CHECK_SIDE=model CHECK_DIR=$(MODEL_CHECK) CHECK_MODEL=$(VIEWS)/cbr_$*.lib \
 	  $(PNR_RUN) flow/model_check.tcl,model_check_model_$*)
 
-model-check: $(MODEL_CORNERS:%=model-figures-%)
+# The same views against the routed design under the 1.6 GHz grade's
+# constraints, in a folder of their own
+MODEL_CHECK_1G6 := $(MODEL_CHECK)/1g6
+
+model-figures-1g6-%: $(BUILD)/final.odb $(VIEWS)/cbr_%.lib $(VIEWS)/cbr_%.spef $(VIEWS)/cbr_model_1g6.sdc FORCE
+	@mkdir -p $(MODEL_CHECK_1G6)
+	@rm -f $(MODEL_CHECK_1G6)/design_$*.txt $(MODEL_CHECK_1G6)/model_$*.txt
+	$(MODEL_CHECK_RUN) wrapper --lib $(VIEWS)/cbr_$*.lib --out $(MODEL_CHECK_1G6)/cbr_shell_$*.v
+	$(call logged,env CHECK_CORNER=$* CHECK_SIDE=design CHECK_DIR=$(MODEL_CHECK_1G6) CHECK_SDC=$(VIEWS)/cbr_model_1g6.sdc \
+	  $(PNR_RUN) flow/model_check.tcl,model_check_1g6_design_$*)
+	$(call logged,env CHECK_CORNER=$* CHECK_SIDE=model CHECK_DIR=$(MODEL_CHECK_1G6) CHECK_MODEL=$(VIEWS)/cbr_$*.lib \
+	  CHECK_SDC=$(VIEWS)/cbr_model_1g6.sdc $(PNR_RUN) flow/model_check.tcl,model_check_1g6_model_$*)
+
+model-check: $(MODEL_CORNERS:%=model-figures-%) $(MODEL_CORNERS:%=model-figures-1g6-%)
 	@status=0; \
 	for corner in $(MODEL_CORNERS); do \
-	  $(MODEL_CHECK_RUN) compare --corner $$corner --layout "$(MODEL_LAYOUT)" \
+	  $(MODEL_CHECK_RUN) compare --corner $$corner --layout "$(MODEL_LAYOUT), 1.45 GHz" \
 	    --design $(MODEL_CHECK)/design_$$corner.txt --model $(MODEL_CHECK)/model_$$corner.txt \
 	    --out $(MODEL_CHECK)/table_$$corner.rst || status=1; \
+	  $(MODEL_CHECK_RUN) compare --corner $$corner --layout "$(MODEL_LAYOUT), 1.6 GHz" \
+	    --design $(MODEL_CHECK_1G6)/design_$$corner.txt --model $(MODEL_CHECK_1G6)/model_$$corner.txt \
+	    --out $(MODEL_CHECK_1G6)/table_$$corner.rst || status=1; \
 	done; \
 	exit $$status
 
@@ -241,9 +258,11 @@ test-model-check: model-figures-ss $(BUILD)/place.odb
 	if [ $$status -eq 1 ]; then echo "test-model-check: the placed model fails, as it must"; \
 	else echo "test-model-check: the placed model gave exit $$status, not 1"; exit 1; fi
 
-model-record: $(MODEL_CORNERS:%=model-figures-%) test-model-check
+model-record: $(MODEL_CORNERS:%=model-figures-%) $(MODEL_CORNERS:%=model-figures-1g6-%) test-model-check
 	$(MODEL_CHECK_RUN) record --record $(MODEL_RECORD) --layout "$(MODEL_LAYOUT)" --check-dir $(MODEL_CHECK) \
 	  --corners $(MODEL_CORNERS) --placed-dir $(MODEL_PLACED) --placed-corner ss
+	$(MODEL_CHECK_RUN) record --record $(MODEL_RECORD_1G6) --layout "$(MODEL_LAYOUT), 1.6 GHz grade" \
+	  --check-dir $(MODEL_CHECK_1G6) --corners $(MODEL_CORNERS) --placed-dir $(MODEL_PLACED) --placed-corner ss
 
 # ---------------------------------------------------------------------------
 # Pictures and figures
@@ -290,7 +309,10 @@ check-route: $(BUILD)/final.def
 
 CLOCK_REPORTS  := $(REPORTS)/clock
 CLOCK_CORNERS  := ss ff
+# The tree under each grade's functional constraints, and in shift
+CLOCK_MODES    := func func_1g6 shift
 SIGNOFF_RUN    ?= build/signoff/cbr
+SIGNOFF_RUN_1G6 ?= build/signoff/cbr_1g6
 LAYOUT_NAME    ?= the current layout
 
 .PHONY: clock-report clock-record check-clock-views worst-paths test-clock-report test-clock-record \
@@ -307,7 +329,7 @@ $(1)-$(2)-$(3):
 	@tail -n 6 $$(LOGS)/$(subst -,_,$(1))_$(2)_$(3).log | grep -E '^(clock report|SRAM paths)'
 endef
 
-$(foreach mode,$(MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,clock-report,$(mode),$(corner)))))
+$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,clock-report,$(mode),$(corner)))))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,sram-paths,func,$(corner))))
 
 # The same report under the constraints that the timing views were written
@@ -325,18 +347,20 @@ endef
 
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call model_session,$(corner))))
 
-clock-report: $(foreach mode,$(MODES),$(CLOCK_CORNERS:%=clock-report-$(mode)-%)) $(CLOCK_CORNERS:%=sram-paths-func-%) \
+clock-report: $(foreach mode,$(CLOCK_MODES),$(CLOCK_CORNERS:%=clock-report-$(mode)-%)) $(CLOCK_CORNERS:%=sram-paths-func-%) \
               $(CLOCK_CORNERS:%=clock-model-%)
 
 clock-record: clock-report
 	$(PYTHON) scripts/clock_record.py record --reports $(CLOCK_REPORTS) --views $(VIEWS) --record runs/clock_tree.rst \
-	  --signoff $(SIGNOFF_RUN)/report.json
+	  --signoff $(SIGNOFF_RUN)/report.json --signoff-1g6 $(SIGNOFF_RUN_1G6)/report.json
 
 check-clock-views: clock-report
 	$(PYTHON) scripts/clock_record.py check-views --reports $(CLOCK_REPORTS) --views $(VIEWS)
 
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_RUN)/timing --record runs/clock_tree.rst --label "$(LAYOUT_NAME)"
+	$(PYTHON) scripts/worst_paths.py $(SIGNOFF_RUN_1G6)/timing --record runs/speed_grade.rst \
+	  --label "$(LAYOUT_NAME), 1.6 GHz grade"
 
 # Each bad input must stop its script with the message named
 define expect_failure
@@ -480,13 +504,23 @@ clean:
 
 .PHONY: signoff
 
-# Six cores keep the run within the machine's memory
+# Six cores keep the run within the machine's memory. Both speed grades are
+# judged on the one layout, one whole run after the other, and each verdict
+# is printed even when the first fails. SIGNOFF_ARGS passes more options,
+# such as --release.
 SIGNOFF_CORES ?= 6
+SIGNOFF_ARGS  ?=
+GRADES        := cbr cbr_1g6
 
 signoff: final gds views power-views
 	$(MAKE) handoff
 	$(MAKE) checks model-check check-clock-views
-	signoff run signoff/cbr.toml -j $(SIGNOFF_CORES)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  echo "signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)"; \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Power views of the macros for sign-off

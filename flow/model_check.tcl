@@ -42,6 +42,11 @@ if {$side eq "design"} {
 # The model carries no port budgets, and a budget against a reference pin
 # brings reconvergence credit into the figures below. Every input counts
 # from the clock edge at the port instead, as the model's own arcs do.
+# The constraints of the grade under check: the view constraints by
+# default, those of another grade from CHECK_SDC
+if {[info exists ::env(CHECK_SDC)]} {
+  set view_sdc $::env(CHECK_SDC)
+}
 set source_sdc [open $view_sdc]
 set kept {}
 set dropped 0

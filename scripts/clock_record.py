@@ -13,7 +13,11 @@ from pathlib import Path
 
 import generated_block
 
-MODES = ("func", "shift")
+# The functional mode of each speed grade (func at 1.45 GHz, func_1g6 at
+# 1.6 GHz), then scan shift: one tree, timed under each mode's constraints
+MODES = ("func", "func_1g6", "shift")
+# Sign-off run and its mode name for each mode here
+SIGNOFF_MODE = {"func": ("cbr", "func"), "func_1g6": ("cbr_1g6", "func"), "shift": ("cbr", "shift")}
 CORNERS = ("ss", "ff")
 
 # The Liberty views are written from the functional constraints, so the
@@ -218,14 +222,18 @@ def clock_tables(reports):
     return "\n".join(text)
 
 
-def signoff_table(reports, path):
-    if not path.is_file():
-        fail("%s is missing" % path)
-    figures = json.loads(path.read_text()).get("figures", {})
+def signoff_table(reports, paths):
+    runs = {}
+    for name, path in paths.items():
+        if not path.is_file():
+            fail("%s is missing" % path)
+        runs[name] = (path, json.loads(path.read_text()).get("figures", {}))
     rows = []
     for mode in MODES:
+        run, run_mode = SIGNOFF_MODE[mode]
+        path, figures = runs[run]
         for corner in CORNERS:
-            key = "clock_arrival_clk_%s_%s_ns" % (mode, corner.upper())
+            key = "clock_arrival_clk_%s_%s_ns" % (run_mode, corner.upper())
             if key not in figures:
                 fail("%s has no figure %s" % (path, key))
             tsv = reports / ("%s_%s.tsv" % (mode, corner))
@@ -309,7 +317,10 @@ def main():
     parser.add_argument("--reports", default="build/cbr/reports/clock")
     parser.add_argument("--views", default="build/cbr/views")
     parser.add_argument("--record", default="runs/clock_tree.rst")
-    parser.add_argument("--signoff", default="build/signoff/cbr/report.json", help="a sign-off run's report.json")
+    parser.add_argument("--signoff", default="build/signoff/cbr/report.json",
+                        help="report.json of a sign-off run of the 1.45 GHz grade")
+    parser.add_argument("--signoff-1g6", default="build/signoff/cbr_1g6/report.json",
+                        help="report.json of a sign-off run of the 1.6 GHz grade on the same layout")
     args = parser.parse_args()
 
     reports = Path(args.reports)
@@ -319,7 +330,7 @@ def main():
     if args.command == "record":
         generator = "scripts/clock_record.py (make clock-record)"
         generated_block.replace(args.record, "clock tree", clock_tables(reports), generator)
-        generated_block.replace(args.record, "sign-off", signoff_table(reports, Path(args.signoff)), generator)
+        generated_block.replace(args.record, "sign-off", signoff_table(reports, {"cbr": Path(args.signoff), "cbr_1g6": Path(args.signoff_1g6)}), generator)
         generated_block.replace(args.record, "liberty", liberty_table(rows), generator)
         generated_block.replace(args.record, "sram paths", sram_table(reports), generator)
         generated_block.replace(args.record, "integration", integration_table(reports), generator)
