@@ -195,10 +195,22 @@ the bad input named, and they run in CI after the flow.
        440.10 x 88.02 um at (2.70, 0.54) um, with the macro, pin, keep-out,
        scan and layer targets
      - ``floorplan_bad.def`` (a 426.6 x 85.32 um die), ``scan_chains_bad.def``
+   * - ``check-route`` (``scripts/check_route``)
+     - The routed stage has no overflow and no router DRC, and meets setup
+       and hold under each grade's functional constraints, read from the
+       grade's own summary under keys of its own: ``flow_overflow``,
+       ``flow_drc``, ``flow_setup``, ``flow_hold`` (1.45 GHz) and
+       ``flow_1g6_setup``, ``flow_1g6_hold`` (1.6 GHz). A key listed in
+       ``signoff/pending`` stands open; any other miss fails
+     - ``test-route``: a summary with DRC and a setup miss; a grade's miss
+       with the 1.45 GHz keys passing (fails on ``flow_1g6_setup`` alone,
+       open when that key is listed); a 1.45 GHz miss with the grade's key
+       listed (fails)
    * - ``model-check``
      - Each port arc of the SS and FF Liberty views is within 2 ps or 2% of
-       the routed design's own timing in the same port environment, and the
-       clock-tree arcs of the tree's latency without derates
+       the routed design's own timing in the same port environment, under
+       each grade's functional constraints, and the clock-tree arcs of the
+       tree's latency without derates
      - ``test-model-check``: a model written from the placed database
    * - ``check-clock-views``
      - The clock report (``flow/clock_report.tcl``) finds a propagated
@@ -249,6 +261,11 @@ inputs named, which ``make tests`` runs.
        strap width of the die edge, and every strap is fed at both ends
      - ``test-feed-points``: a point between straps, a strap fed at one
        end (``feed_grid.def``, ``feed_*.toml``)
+
+``scripts/grade_paths`` is a record, not a check: it counts the failing
+end points of a sign-off timing folder by class and gives the margin at
+each group of ports. It fails on a missing table or an unreadable slack
+row (``test-grade-paths``).
 
 ``make ir-common`` is a record, not a check: it solves the static drop of
 the build's layout under sign-off's feed at the powers of a sign-off run,

@@ -10,8 +10,10 @@ specification and the bench run or flow run that covers it. Bench runs are
 named by their plusargs. Items R1 to R7 come from the first review, R8 to
 R11 from the second, R12 and R13 from a reading of the signed-off
 layout, its constraints and documents against the chip's seven-layer
-stack, and R14 to R16 from a reading of release 1.0's sign-off set-up
-against the chip's feed and the specification's figures.
+stack, R14 to R16 from a reading of release 1.0's sign-off set-up
+against the chip's feed and the specification's figures, and R17 to R21
+from the review of the plan for the 1.6 GHz grade (specification,
+section 13).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -190,3 +192,66 @@ against the chip's feed and the specification's figures.
        built on that set-up (route-9).
      - ``test-platform`` (a set-up that drops Pad, or keeps V8 or V9),
        sign-off ``drc`` and ``lvs`` (record-8), ``check-layers``
+   * - R17
+     - The ``out_ready`` input misses setup at the grade: on route-9 at
+       625 ps, ``out_ready`` into ``u_output.shown[1]`` has -20.6 ps (run
+       g6-route9), and the plan's levers named the lanes alone.
+     - Serious
+     - ``out_ready`` paths are a class of their own in the grade's path
+       counts (``scripts/grade_paths``), measured first. The layout repair
+       at 625 ps, with the layout tool's area price lowered, closed it at
+       +23.2 ps on route-10 (run g6-route10); no placement guidance and no
+       RTL change (registering ``out_ready`` with one more output entry)
+       was needed.
+     - Runs g6-route9 and g6-route10 (``runs/speed_grade.rst``), the
+       grade's whole sign-off run record-10-1g6
+   * - R18
+     - The project's own route check read one setup figure under one set of
+       functional constraints and failed unless the pending list named
+       ``flow_setup``; a miss at the grade could not be listed without
+       opening the 1.45 GHz grade too.
+     - Serious
+     - The routed stage is timed under each grade's functional constraints
+       into summaries of its own, and ``check_route`` reads them under keys
+       of their own (``flow_*`` at 1.45 GHz, ``flow_1g6_*`` at 1.6 GHz);
+       overflow and DRC are the layout's and read once. The locked pending
+       list is the row ``*``; the project's own list stays empty.
+     - ``make test-route`` (a grade key fails while the 1.45 GHz keys pass;
+       listed, it stands open; a 1.45 GHz miss fails even with the grade's
+       key listed), ``make check-route`` on route-10, sign-off ``lock``
+   * - R19
+     - One spare stage cannot cover two failing adder classes: at 625 ps
+       the vertical-shift adders read -34.0 ps and the bias-gain adders
+       -33.4 ps (run g6-route9), and pop to write is 13 of 14 cycles.
+     - Serious
+     - The flow closed both adder classes together (lanes +35.6 ps on
+       route-10, run g6-route10), so the spare stage was not spent and the
+       multiply pipeline is unchanged; pop to write stays 13 cycles and the
+       tile interval 262.89 cycles.
+     - Runs g6-route10 and record-10-1g6 (bench figures), the locked bench
+   * - R20
+     - One detector path of threshold compare and classification lies
+       within 5 ps of the worst lane path (-29.5 ps at 625 ps, run
+       g6-route9), outside the pop-to-write bound, and the plan named no
+       lever for it.
+     - Serious
+     - The detector is a class of its own in the grade's path counts. The
+       layout repair closed it at +25.6 ps on route-10 (run g6-route10);
+       no register was added between compare and classification, so the
+       threshold switch at the tile boundary and the tile interval are
+       unchanged.
+     - Runs g6-route9 and g6-route10, ``test=bias`` and ``test=interval``
+       in the locked bench
+   * - R21
+     - Minor: the plan gave only the 65 ps that every path loses, not the
+       34 ps that the worst needs; the test pins at 40% of the period
+       would be 25.8 ps kinder at 625 ps; the lock copy leaves the locked
+       pending row out; ``cells = 160000`` reads as twice the planned size.
+     - Minor
+     - The specification (section 13) and the grade's record give both
+       figures; ``constraints/cbr_func_1g6.sdc`` holds the test pins at an
+       absolute 276 ps; the project keeps its own pending list, which is
+       empty; the cell ceiling is the locked limits' and the count is
+       recorded (sign-off's size check).
+     - Sign-off ``sdc``, ``lock`` and ``size`` of record-10-1g6
+

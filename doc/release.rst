@@ -6,6 +6,99 @@ Each release is a layout built by ``make signoff`` from a clean checkout of
 its release commit, named in the README and tagged. This note lists what
 each release holds, what is known to be weak and what was not run.
 
+Release 1.2
+===========
+
+Release 1.2 of ``cbr`` is the layout route-10, from commit the commit tagged ``v1.2``,
+tagged ``v1.2``. It adds a 1.6 GHz speed grade, signed off on the same RTL,
+netlist, layout and GDS as the 1.45 GHz grade (specification, section 13).
+
+- The grade: ``constraints/cbr_func_1g6.sdc`` (625 ps, the same absolute
+  port budgets, test pins at 276 ps), ``design_1g6.json`` and
+  ``signoff/cbr_1g6.toml`` (name ``cbr_1g6``), which includes the locked
+  limits of the grade and the feed file.
+- The layout stages close the grade's constraints; synthesis keeps the
+  1.45 GHz constraints, so the netlist is release 1.1's. The layout tool's
+  own settings lower its price of area against period and raise its repair
+  effort (``tools/pnr_settings.tcl``). The RTL, pipeline, cycle bounds,
+  outline, macro places, grid and every pin but the 32 scan pins are those
+  of release 1.1.
+- The routed stage is timed under each grade's constraints, and the route
+  check reads each under keys of its own (``flow_*``, ``flow_1g6_*``).
+- The hand-off set carries ``cbr_func_1g6.sdc`` beside ``cbr_func.sdc``;
+  the model check, the clock record and the worst paths are made under
+  each grade's constraints; ``make signoff`` runs both grades.
+
+Results
+-------
+
+The whole sign-off runs of route-10 gave ``SIGNOFF PASS cbr`` (record-10)
+and ``SIGNOFF PASS cbr_1g6`` (record-10-1g6), 28 checks passed each, and
+recorded ``runs/signoff.csv``; the project's own checks (scan, reset, SLVT,
+layers, equivalence, route under both grades' keys, feed points), the
+hand-off checks, the model check under both grades and the clock-view
+check passed on the same build.
+
+.. list-table:: Release 1.2 figures, route-10
+   :header-rows: 1
+
+   * - Figure
+     - 1.45 GHz grade (``cbr``)
+     - 1.6 GHz grade (``cbr_1g6``)
+   * - Setup at SS, both modes, OCV
+     - +79.0 ps
+     - +14.4 ps
+   * - Hold at SS and FF, both modes
+     - +9.2 ps
+     - +9.2 ps
+   * - Power at TT on the workload
+     - 110.6 mW (41.6 mW in the macros)
+     - 121.7 mW (45.7 mW in the macros)
+   * - Static drop, fed at the strap ends, VDD / VSS
+     - 2.32% / 2.64%
+     - 2.55% / 2.91%
+   * - SLVT share
+     - 7.58% of 95,898 logic cells (one layout)
+     - the same
+   * - Instances after tree and repairs; synthesized cells
+     - 95,920; 72,605 (one layout)
+     - the same
+   * - Router DRC, deck DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Tile interval, pop to write (cycles)
+     - 262.89, 13
+     - 262.89, 13
+   * - Whole sign-off run recorded in ``runs/signoff.csv``
+     - record-10
+     - record-10-1g6
+
+Before and after (release 1.1, route-9, to release 1.2, route-10): setup at
+1.45 GHz +30.6 to +79.0 ps; at 1.6 GHz -34.0 ps (run g6-route9) to
++14.4 ps; hold +9.0 to +9.2 ps; power at 1.45 GHz 109.9 to 110.6 mW;
+drop at 1.45 GHz 2.23% / 2.24% to 2.32% / 2.64%; cell area
+14,013.2 to 14,287.3 um2; instances 93,183 to 95,920; SLVT 7.67% to 7.58%.
+
+Known weaknesses
+----------------
+
+- The drop at the 1.6 GHz grade leaves little margin: 2.91% on VSS against
+  3%, worst at a macro clock buffer at x = 196.5 um, half-way up the
+  block, the farthest point from the edge feed. The layout tool's solver,
+  which read 40% more than sign-off's on the common case of release 1.1,
+  was not run on route-10.
+- The worst path at the grade is a north input (+14.4 ps), whose budget is
+  absolute; the input paths lost 17 ps against route-9 and why was not
+  examined.
+- Hold stays at +9.2 ps at FF.
+- The weaknesses of release 1.1 below stand.
+
+Not run
+-------
+
+As for release 1.1. Placement guidance, useful skew and the RTL fallbacks
+of the plan were not tried, since the flow closed the grade without them.
+
 Release 1.1
 ===========
 

@@ -447,6 +447,9 @@ The north inputs arrive 270 ps and the south outputs must leave 300 ps before
 the clock edge, counted from the mean clock arrival at the registers. Test
 and clock pins have 40% of the period on each side.
 
+These are the figures of the 1.45 GHz grade. The block is also offered at a
+1.6 GHz grade on the same RTL, netlist, layout and GDS (section 13).
+
 8. Memories
 ===========
 
@@ -822,3 +825,74 @@ vertex) and then pulses ``release_buf`` in cycle 21 after a vertex's pop, or
 in cycle 1 after a marker's pop. A read-modify-write sees every write issued
 before it, including the three still in flight, because each bank forwards
 from its own adder output when buffer, bank and word all match.
+
+13. Speed grade: 1.6 GHz
+========================
+
+One RTL, one netlist, one layout and one GDS serve two speed grades. A part
+is sorted by its grade at test, so the layout signs off at both. The
+1.45 GHz grade is the one that sections 1 to 12 describe; the 1.6 GHz grade
+differs only in the functional clock and what follows from it.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Item
+     - 1.45 GHz grade
+     - 1.6 GHz grade
+   * - Sign-off configuration
+     - ``signoff/cbr.toml`` (name ``cbr``)
+     - ``signoff/cbr_1g6.toml`` (name ``cbr_1g6``)
+   * - Design file
+     - ``design.json``, ``period_ns`` 0.6896
+     - ``design_1g6.json``, ``period_ns`` 0.625
+   * - ``func`` constraints
+     - ``constraints/cbr_func.sdc``, ``clk`` 689.6 ps
+     - ``constraints/cbr_func_1g6.sdc``, ``clk`` 625.0 ps
+   * - ``shift`` constraints
+     - ``constraints/cbr_shift.sdc``, 5.0 ns
+     - the same file
+   * - Uncertainty, OCV
+     - 20 ps setup, 8 ps hold; 5% on cells and nets, 10% on the SRAMs
+     - the same
+   * - ``in_*`` budget
+     - 270 ps
+     - 270 ps: the rasterizer's delays do not scale with the clock
+   * - ``out_*`` budget
+     - 300 ps
+     - 300 ps: the comparator's delays do not scale with the clock
+   * - Test pins in ``func``
+     - 40% of the period (275.8 ps)
+     - 276 ps, absolute, since the chip's test logic does not speed up
+   * - Stated SRAM power (128x64, 256x128, 256x34)
+     - 1.5, 3.0, 1.0 mW
+     - 1.66, 3.32, 1.11 mW: the 1.45 GHz figures scaled by 1.6 / 1.45,
+       rounded up
+   * - Tile interval, pop to first write
+     - at most 268 and 14 cycles
+     - the same, in cycles
+   * - Static drop, SLVT share
+     - 3% per rail under the edge feed, 32% of the instances
+     - the same
+   * - Outline, pins, layers
+     - die 445.50 x 89.10 um, pins of section 2, M1 to M7
+     - the same
+
+Hold, scan shift and the port budgets are absolute and do not change with
+the grade. Since the functional period is shorter, each register-to-register
+path has 64.6 ps less at the grade. The limits of the grade are locked in
+``signoff/cbr_1g6.limits.toml``.
+
+The layout stages close the 1.6 GHz grade's functional constraints, the
+tighter of the two, and synthesis reads the 1.45 GHz grade's (the tool
+notes give the reason: a netlist synthesized at 625 ps placed the detector
+among the lanes and overflowed global routing). The routed stage is timed under each grade's
+constraints apart, and the project's own route check reads each under keys
+of its own (``flow_*`` at 1.45 GHz, ``flow_1g6_*`` at 1.6 GHz), so that a
+miss at one grade is never read as a miss at the other.
+
+The grade was reached by the flow alone: the RTL, the pipeline and its cycle
+bounds, the outline, pins, macro places and grid are those of release 1.1.
+How, and the figures of each step, are in the grade's run record, "1.6 GHz
+grade: measurement and closure".
+

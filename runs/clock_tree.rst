@@ -1,29 +1,33 @@
-=====================
-Clock tree of route-9
-=====================
+======================
+Clock tree of route-10
+======================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
 and 71 clock gates to the 16,643 registers, and through leaf buffers of
 their own to the 38 clock pins of the 22 SRAM macros. This record reads that
-tree back from the routed database of route-9, the release layout, with the
-hand-off parasitics and constraints, at SS and FF in both modes. The same
-runs give the worst slack at the SRAM pins, hold the views' clock tree arcs
-to the tree, and read the worst paths of the sign-off run of route-9.
+tree back from the routed database of route-10, the release 1.2 layout, with
+the hand-off parasitics and constraints, at SS and FF in the functional
+mode of each speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz)
+and in ``shift``. The same runs give the worst slack at the SRAM pins at
+1.45 GHz, hold the views' clock tree arcs to the tree, and read the worst
+paths of the sign-off run of route-10 at 1.45 GHz; those at 1.6 GHz are in
+the grade's record, "1.6 GHz grade: measurement and closure".
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-9. The layout tool ran one corner and mode a session on four
-threads. The sign-off run read is ``record-9``, the whole sign-off run of
-route-9 that recorded ``runs/signoff.csv``.
+build of route-10. The layout tool ran one corner and mode a session on
+four threads. The sign-off runs read are ``record-10`` (1.45 GHz) and
+``record-10-1g6`` (1.6 GHz), the whole sign-off runs of route-10 that
+recorded ``runs/signoff.csv``, from their folders ``build/signoff/cbr`` and
+``build/signoff/cbr_1g6``.
 
 .. code-block:: text
 
-   make clock-record SIGNOFF_RUN=build/signoff/record-9
+   make clock-record LAYOUT_NAME=route-10
    make check-clock-views
-   make worst-paths SIGNOFF_RUN=build/signoff/record-9 \
-        LAYOUT_NAME="the sign-off run of route-9 (record-9)"
+   make worst-paths LAYOUT_NAME=route-10
    make test-clock-report test-clock-record test-worst-paths
 
 Each script was seen to fail on the bad inputs below, with the message
@@ -98,44 +102,64 @@ All times are in ps.
      - Timer hold skew
    * - func
      - SS
-     - 33.8
-     - 284.5
-     - 369.4
-     - 325.1
-     - 46.1
-     - 40.3
-     - 180.3
-     - 117.4
+     - 28.2
+     - 276.8
+     - 366.7
+     - 314.0
+     - 48.1
+     - 39.3
+     - 216.1
+     - 153.0
    * - func
      - FF
-     - 20.6
-     - 165.9
-     - 221.3
-     - 194.4
-     - 32.3
-     - 27.9
-     - 109.5
-     - -62.5
+     - 16.8
+     - 163.6
+     - 218.7
+     - 188.8
+     - 31.2
+     - 27.0
+     - 131.9
+     - 83.2
+   * - func_1g6
+     - SS
+     - 28.2
+     - 276.8
+     - 366.7
+     - 314.0
+     - 48.1
+     - 39.3
+     - 216.1
+     - 153.0
+   * - func_1g6
+     - FF
+     - 16.8
+     - 163.6
+     - 218.7
+     - 188.8
+     - 31.2
+     - 27.0
+     - 131.9
+     - 83.2
    * - shift
      - SS
-     - 33.8
-     - 284.5
-     - 369.4
-     - 325.1
-     - 46.1
-     - 40.3
-     - 180.3
-     - 117.4
+     - 28.2
+     - 276.8
+     - 366.7
+     - 314.0
+     - 48.1
+     - 39.3
+     - 216.1
+     - 153.0
    * - shift
      - FF
-     - 20.6
-     - 165.9
-     - 221.3
-     - 194.4
-     - 32.3
-     - 27.9
-     - 109.5
-     - -62.5
+     - 16.8
+     - 163.6
+     - 218.7
+     - 188.8
+     - 31.2
+     - 27.0
+     - 131.9
+     - 83.2
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -156,38 +180,56 @@ the largest at a register clock pin.
      - SS
      - 16643
      - 38
-     - 573
+     - 561
      - 71
      - 5 to 7
      - 7
-     - 69.0
+     - 68.9
    * - func
      - FF
      - 16643
      - 38
-     - 573
+     - 561
      - 71
      - 5 to 7
      - 7
-     - 48.6
+     - 47.7
+   * - func_1g6
+     - SS
+     - 16643
+     - 38
+     - 561
+     - 71
+     - 5 to 7
+     - 7
+     - 68.9
+   * - func_1g6
+     - FF
+     - 16643
+     - 38
+     - 561
+     - 71
+     - 5 to 7
+     - 7
+     - 47.7
    * - shift
      - SS
      - 16643
      - 38
-     - 573
+     - 561
      - 71
      - 5 to 7
      - 7
-     - 69.0
+     - 68.9
    * - shift
      - FF
      - 16643
      - 38
-     - 573
+     - 561
      - 71
      - 5 to 7
      - 7
-     - 48.6
+     - 47.7
 
 The tree holds these cells.
 
@@ -199,13 +241,13 @@ The tree holds these cells.
      - Count
    * - buffer
      - ``BUFx12_ASAP7_75t_L``
-     - 199
+     - 214
    * - buffer
      - ``BUFx4_ASAP7_75t_L``
-     - 81
+     - 46
    * - buffer
      - ``BUFx8_ASAP7_75t_L``
-     - 293
+     - 301
    * - gate
      - ``ICGx2_ASAP7_75t_L``
      - 71
@@ -225,169 +267,169 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 361.3
-     - 407.2
-     - 206.3
-     - 232.2
-     - 6
+     - 321.7
+     - 365.2
+     - 192.1
+     - 218.7
+     - 5
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
-     - 364.0
-     - 410.4
-     - 208.9
-     - 235.3
-     - 6
+     - 323.4
+     - 367.2
+     - 193.8
+     - 220.7
+     - 5
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 362.6
-     - 408.7
-     - 207.5
-     - 233.6
-     - 6
+     - 322.3
+     - 365.9
+     - 192.7
+     - 219.3
+     - 5
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
-     - 364.4
-     - 410.9
-     - 209.3
-     - 235.7
-     - 6
+     - 323.8
+     - 367.6
+     - 194.2
+     - 221.1
+     - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 318.5
-     - 362.3
-     - 190.7
-     - 216.7
+     - 293.6
+     - 333.0
+     - 174.5
+     - 198.0
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 297.5
-     - 341.2
-     - 179.2
-     - 205.2
+     - 300.0
+     - 344.3
+     - 177.5
+     - 203.6
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 310.3
-     - 355.8
-     - 180.7
-     - 206.8
+     - 297.7
+     - 340.7
+     - 173.8
+     - 198.3
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 312.2
-     - 357.3
-     - 179.5
-     - 204.7
+     - 306.7
+     - 353.4
+     - 181.8
+     - 209.1
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 317.3
-     - 360.5
-     - 189.7
-     - 215.2
+     - 292.0
+     - 335.8
+     - 175.2
+     - 201.3
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 296.9
-     - 340.1
-     - 178.8
-     - 204.3
+     - 305.4
+     - 346.1
+     - 180.8
+     - 205.1
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 300.0
-     - 344.4
-     - 175.9
-     - 201.4
+     - 297.7
+     - 340.4
+     - 173.9
+     - 198.0
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 313.1
-     - 358.3
-     - 180.3
-     - 205.6
+     - 305.3
+     - 351.6
+     - 180.4
+     - 207.3
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 308.2
-     - 351.3
-     - 186.8
-     - 212.9
+     - 309.1
+     - 351.9
+     - 184.6
+     - 210.3
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 297.9
-     - 341.6
-     - 179.6
-     - 205.6
+     - 292.9
+     - 337.3
+     - 174.8
+     - 201.1
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 304.6
-     - 347.5
-     - 179.4
-     - 204.1
+     - 292.8
+     - 337.2
+     - 174.7
+     - 201.0
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 313.9
-     - 356.9
-     - 181.4
-     - 206.2
+     - 307.7
+     - 354.6
+     - 182.8
+     - 210.4
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 312.2
-     - 355.7
-     - 187.0
-     - 212.8
+     - 303.9
+     - 349.4
+     - 181.7
+     - 208.9
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 305.0
-     - 348.2
-     - 185.4
-     - 211.6
+     - 291.0
+     - 334.3
+     - 172.7
+     - 198.1
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 300.3
-     - 344.2
-     - 176.2
-     - 201.4
+     - 287.3
+     - 327.7
+     - 167.8
+     - 191.0
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 302.5
-     - 343.6
-     - 175.5
-     - 199.0
+     - 302.8
+     - 347.8
+     - 177.8
+     - 203.5
      - 5
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 293.1
-     - 333.2
-     - 176.9
-     - 200.6
+     - 286.7
+     - 326.4
+     - 173.1
+     - 196.9
      - 5
    * - ``u_vqueue.g_bank[1].u_ram.u_macro``
      - clk
-     - 292.7
-     - 332.7
-     - 176.5
-     - 200.2
+     - 291.1
+     - 330.5
+     - 179.1
+     - 203.6
      - 5
 
 .. end generated clock tree
 
-The two modes give the same figures, since the case analysis on
-``scan_en`` changes no clock arrival. The register skew is the spread of
+The three modes give the same figures, since neither the period nor the
+case analysis on ``scan_en`` changes a clock arrival. The register skew is the spread of
 one kind of arrival, early or late. The timer's setup skew is much larger
 because ``report_clock_skew`` counts the clock gates' clock pins, which sit
 about half way down the tree, as targets of the gating checks, so that
 figure is the skew of a gating check, not of registers. The late-arrival
 skew at SS rose from 43.2 ps on route-3 to 51.5 ps on route-7, with the
-denser M7 grid over the tree's routes.
+denser M7 grid over the tree's routes; section 2 gives route-10's.
 
 .. begin generated sign-off
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
@@ -395,7 +437,7 @@ denser M7 grid over the tree's routes.
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
 (``build/signoff/cbr/report.json``), stands beside the report's mean below.
-Its clock skew figure is 43.6 ps and its clock-pin slew at TT 52.3 ps.
+Its clock skew figure is 41.6 ps and its clock-pin slew at TT 49.7 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -407,24 +449,34 @@ Its clock skew figure is 43.6 ps and its clock-pin slew at TT 52.3 ps.
      - Difference (ps)
    * - func
      - SS
-     - 325.1
-     - 328.4
-     - -3.3
+     - 314.0
+     - 315.5
+     - -1.5
    * - func
      - FF
-     - 194.4
-     - 198.1
-     - -3.7
+     - 188.8
+     - 191.0
+     - -2.2
+   * - func_1g6
+     - SS
+     - 314.0
+     - 315.5
+     - -1.5
+   * - func_1g6
+     - FF
+     - 188.8
+     - 191.0
+     - -2.2
    * - shift
      - SS
-     - 325.1
-     - 328.4
-     - -3.3
+     - 314.0
+     - 315.5
+     - -1.5
    * - shift
      - FF
-     - 194.4
-     - 198.1
-     - -3.7
+     - 188.8
+     - 191.0
+     - -2.2
 
 .. end generated sign-off
 
@@ -465,73 +517,73 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 268.6
-     - 268.6
+     - 263.5
+     - 263.5
      - +0.0
-     - 5.4
+     - 5.3
      - pass
    * - SS
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 360.1
-     - 360.1
+     - 322.0
+     - 322.0
      - +0.0
-     - 7.2
+     - 6.4
      - pass
    * - SS
      - func
      - ``min_clock_tree_path``
-     - 62.6
-     - 281.5
-     - 284.5
-     - +3.0
-     - 5.6
+     - 53.2
+     - 275.8
+     - 276.8
+     - +1.0
+     - 5.5
      - not judged
    * - SS
      - func
      - ``max_clock_tree_path``
-     - 62.6
-     - 372.9
-     - 410.9
-     - +38.0
-     - 7.5
+     - 53.2
+     - 334.2
+     - 367.6
+     - +33.5
+     - 6.7
      - not judged
    * - FF
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 163.5
-     - 163.5
+     - 161.9
+     - 161.9
      - +0.0
-     - 3.3
+     - 3.2
      - pass
    * - FF
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 213.3
-     - 213.3
+     - 200.2
+     - 200.2
      - +0.0
-     - 4.3
+     - 4.0
      - pass
    * - FF
      - func
      - ``min_clock_tree_path``
-     - 30.7
-     - 167.5
+     - 26.5
      - 165.9
-     - -1.6
+     - 163.6
+     - -2.3
      - 3.3
      - not judged
    * - FF
      - func
      - ``max_clock_tree_path``
-     - 30.7
-     - 217.2
-     - 235.7
-     - +18.5
-     - 4.3
+     - 26.5
+     - 204.0
+     - 221.1
+     - +17.1
+     - 4.1
      - not judged
 
 .. end generated liberty
@@ -568,75 +620,75 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 188.2
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[41]``
-     - ``u_patch.patch_rows[1][41]$_DFF_P_/D``
+     - 237.6
+     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[18]``
+     - ``u_patch.patch_rows[1][18]$_DFF_P_/D``
    * - SS
      - setup
      - to an SRAM
-     - 222.8
-     - ``u_patch.library_address[4]$_DFF_P_/QN``
-     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[4]``
+     - 223.0
+     - ``u_patch.library_address[1]$_DFF_P_/QN``
+     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[1]``
    * - SS
      - setup
      - elsewhere
-     - 22.9
-     - ``u_patch.g_row[1].g_column[10].u_lane.u_gain.carry_row[1]$_DFF_P_/QN``
-     - ``u_patch.g_row[1].g_column[10].u_lane.delta[8]$_DFF_P_/D``
+     - 75.2
+     - ``u_detect.beat_count[3]$_SDFFE_PP0P_/QN``
+     - ``u_detect.waiting[1][28]$_DFFE_PP_/D``
    * - SS
      - hold
      - from an SRAM
-     - 169.0
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/rdata_out[43]``
-     - ``u_tilebuf.g_bank[7].drained[43]$_DFF_P_/D``
+     - 162.7
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/rdata_out[41]``
+     - ``u_tilebuf.g_bank[6].captured[41]$_DFF_P_/D``
    * - SS
      - hold
      - to an SRAM
-     - 64.2
-     - ``u_patch.library_even_data[48]$_DFF_P_/QN``
-     - ``u_patch.g_lib[0].u_ram.u_macro/wd_in[48]``
+     - 64.4
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/raddr_in[3]``
    * - SS
      - hold
      - elsewhere
-     - 26.2
-     - ``u_tilebuf.g_bank[0].previous[53]$_DFF_P_/QN``
-     - ``u_tilebuf.g_bank[0].forwarded[53]$_DFF_P_/SI``
+     - 27.9
+     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_/QN``
+     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_/SI``
    * - FF
      - setup
      - from an SRAM
-     - 305.4
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[41]``
-     - ``u_patch.patch_rows[1][41]$_DFF_P_/D``
+     - 328.9
+     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[17]``
+     - ``u_patch.patch_rows[1][17]$_DFF_P_/D``
    * - FF
      - setup
      - to an SRAM
-     - 384.6
-     - ``u_patch.library_address[4]$_DFF_P_/QN``
-     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[4]``
+     - 383.4
+     - ``u_patch.library_address[6]$_DFF_P_/QN``
+     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[6]``
    * - FF
      - setup
      - elsewhere
-     - 191.2
+     - 208.2
      - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_/D``
    * - FF
      - hold
      - from an SRAM
-     - 174.8
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro/rdata_out[30]``
-     - ``u_tilebuf.g_bank[4].captured[30]$_DFF_P_/D``
+     - 166.5
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/rdata_out[41]``
+     - ``u_tilebuf.g_bank[6].captured[41]$_DFF_P_/D``
    * - FF
      - hold
      - to an SRAM
-     - 12.8
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].read_word[1]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro/raddr_in[1]``
+     - 11.2
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/raddr_in[3]``
    * - FF
      - hold
      - elsewhere
-     - 10.4
-     - ``u_input.skid_data[231]$_DFFE_PP_/QN``
-     - ``u_input.skid_data[246]$_DFFE_PP_/SI``
+     - 10.8
+     - ``u_input.beat_data[249]$_DFFE_PP_/QN``
+     - ``u_input.beat_data[75]$_DFFE_PP_/SI``
 
 .. end generated sram paths
 
@@ -651,7 +703,7 @@ margin of the block at its SRAM pins is an estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-9, read from ``build/signoff/cbr/timing``. The data path
+Worst paths of route-10, read from ``build/signoff/cbr/timing``. The data path
 runs from the launch clock's arrival to the end point, external delay
 included. Skew against is the clock skew, after pessimism removal, that takes
 margin from the path. The main contributor is the port budget where an
@@ -671,36 +723,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[1].g_column[7].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[7].u_lane.vertical[15]$_DFF_P_``
-     - 30.6
-     - 600.4
-     - 26.0
-     - cell
-   * - ``u_patch.g_row[0].g_column[12].u_lane.u_gain.carry_row[5]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[12].u_lane.delta[8]$_DFF_P_``
-     - 31.2
-     - 582.0
-     - 33.0
-     - cell
-   * - ``u_patch.g_row[0].g_column[4].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[4].u_lane.vertical[15]$_DFF_P_``
-     - 31.6
-     - 596.0
-     - 28.5
-     - cell
-   * - ``u_patch.g_row[1].g_column[9].u_lane.u_gain.carry_row[5]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[9].u_lane.delta[8]$_DFF_P_``
-     - 33.5
-     - 580.0
-     - 33.1
-     - cell
-   * - ``u_patch.g_row[1].g_column[12].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[12].u_lane.vertical[15]$_DFF_P_``
-     - 33.8
-     - 602.1
-     - 20.2
-     - cell
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 79.0
+     - 539.6
+     - 39.5
+     - port budget
+   * - ``in_data[113]``
+     - ``u_input.beat_data[113]$_DFFE_PP_``
+     - 79.1
+     - 539.1
+     - 39.3
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 79.9
+     - 538.3
+     - 39.5
+     - port budget
+   * - ``in_data[115]``
+     - ``u_input.beat_data[115]$_DFFE_PP_``
+     - 80.1
+     - 539.0
+     - 39.1
+     - port budget
+   * - ``in_data[98]``
+     - ``u_input.beat_data[98]$_DFFE_PP_``
+     - 82.1
+     - 536.9
+     - 39.3
+     - port budget
 
 .. list-table:: func, SS, hold
    :header-rows: 1
@@ -711,36 +763,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_bank[0].previous[53]$_DFF_P_``
-     - ``u_tilebuf.g_bank[0].forwarded[53]$_DFF_P_``
-     - 26.3
-     - 58.0
-     - 10.5
+   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - 27.5
+     - 49.8
+     - 1.3
      - cell
-   * - ``u_input.beat_data[108]$_DFFE_PP_``
-     - ``u_input.skid_data[95]$_DFFE_PP_``
-     - 27.7
-     - 57.4
-     - 10.1
+   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
+     - 27.8
+     - 42.7
+     - 1.0
      - cell
-   * - ``u_tilebuf.g_entry[3].data[236]$_DFF_P_``
-     - ``u_output.g_entry[1].data[254]$_DFFE_PP_``
-     - 27.9
-     - 62.5
-     - 15.0
-     - clock skew
-   * - ``u_tilebuf.g_entry[3].data[251]$_DFF_P_``
-     - ``u_output.g_entry[0].data[227]$_DFFE_PP_``
-     - 28.1
-     - 62.0
-     - 14.4
-     - clock skew
-   * - ``u_tilebuf.g_entry[3].data[224]$_DFF_P_``
-     - ``u_output.g_entry[1].data[209]$_DFFE_PP_``
+   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
+     - ``u_patch.patch_rows[1][12]$_DFF_P_``
+     - 28.2
+     - 41.8
+     - 0.4
+     - cell
+   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
      - 28.3
-     - 62.7
-     - 14.8
-     - clock skew
+     - 49.3
+     - 1.2
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 28.3
+     - 50.2
+     - 1.0
+     - cell
 
 .. list-table:: func, FF, setup
    :header-rows: 1
@@ -753,33 +805,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 199.6
-     - 430.0
-     - 26.7
+     - 214.0
+     - 415.5
+     - 29.3
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 208.3
-     - 421.9
-     - 26.3
+     - 220.8
+     - 407.3
+     - 29.3
      - port budget
    * - ``out_ready``
-     - ``u_output.read_pointer$_SDFF_PP0_``
-     - 220.9
-     - 407.8
-     - 28.3
+     - ``u_output.entry_valid[0]$_SDFF_PP0_``
+     - 230.2
+     - 403.3
+     - 25.1
      - port budget
-   * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[75]``
-     - 224.8
-     - 144.4
-     - 0.4
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 234.3
+     - 409.4
+     - 18.9
      - port budget
-   * - ``u_output.shown[0]$_SDFF_PP0_``
-     - ``out_data[199]``
-     - 228.8
-     - 139.9
-     - 0.9
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 234.4
+     - 408.9
+     - 18.8
      - port budget
 
 .. list-table:: func, FF, hold
@@ -791,36 +843,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[59]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
-     - 9.0
-     - 68.0
-     - 1.0
-     - SRAM arc
-   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].read_word[1]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
-     - 9.0
-     - 78.8
-     - 11.8
-     - SRAM arc
-   * - ``u_patch.library_even_data[100]$_DFF_P_``
-     - ``u_patch.g_lib[1].u_ram.u_macro``
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - 9.1
-     - 120.4
-     - 53.3
+     - 74.3
+     - 7.1
      - SRAM arc
-   * - ``u_input.skid_data[231]$_DFFE_PP_``
-     - ``u_input.skid_data[246]$_DFFE_PP_``
+   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
      - 9.8
      - 31.5
-     - 6.1
+     - 6.8
      - cell
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[2]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
-     - 9.9
-     - 69.9
-     - 2.0
-     - SRAM arc
+   * - ``u_input.beat_data[249]$_DFFE_PP_``
+     - ``u_input.beat_data[75]$_DFFE_PP_``
+     - 10.5
+     - 27.9
+     - 0.2
+     - cell
+   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
+     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
+     - 10.6
+     - 31.1
+     - 5.5
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - 10.7
+     - 27.4
+     - 0.8
+     - cell
 
 .. list-table:: shift, SS, setup
    :header-rows: 1
@@ -831,35 +883,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_``
-     - 2654.4
-     - 2251.1
-     - 50.7
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 2659.4
+     - 2269.6
+     - 39.5
      - port budget
-   * - ``in_data[21]``
-     - ``u_input.beat_data[21]$_DFFE_PP_``
-     - 2676.4
-     - 2255.0
-     - 38.1
+   * - ``in_data[113]``
+     - ``u_input.beat_data[113]$_DFFE_PP_``
+     - 2659.5
+     - 2269.1
+     - 39.3
      - port budget
-   * - ``in_data[41]``
-     - ``u_input.beat_data[41]$_DFFE_PP_``
-     - 2681.3
-     - 2247.4
-     - 38.4
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2660.3
+     - 2268.3
+     - 39.5
      - port budget
-   * - ``out_ready``
-     - ``u_output.shown[0]$_SDFF_PP0_``
-     - 2682.4
-     - 2223.7
-     - 50.4
+   * - ``in_data[115]``
+     - ``u_input.beat_data[115]$_DFFE_PP_``
+     - 2660.5
+     - 2269.0
+     - 39.1
      - port budget
-   * - ``in_data[11]``
-     - ``u_input.beat_data[11]$_DFFE_PP_``
-     - 2686.7
-     - 2243.3
-     - 38.6
+   * - ``in_data[98]``
+     - ``u_input.beat_data[98]$_DFFE_PP_``
+     - 2662.5
+     - 2266.9
+     - 39.3
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -871,36 +923,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_bank[0].previous[53]$_DFF_P_``
-     - ``u_tilebuf.g_bank[0].forwarded[53]$_DFF_P_``
-     - 26.3
-     - 58.0
-     - 10.5
+   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - 27.5
+     - 49.8
+     - 1.3
      - cell
-   * - ``u_input.beat_data[108]$_DFFE_PP_``
-     - ``u_input.skid_data[95]$_DFFE_PP_``
-     - 27.7
-     - 57.4
-     - 10.1
+   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
+     - 27.8
+     - 42.7
+     - 1.0
      - cell
-   * - ``u_tilebuf.g_entry[3].data[236]$_DFF_P_``
-     - ``u_output.g_entry[1].data[254]$_DFFE_PP_``
-     - 27.9
-     - 62.5
-     - 15.0
-     - clock skew
-   * - ``u_tilebuf.g_entry[3].data[251]$_DFF_P_``
-     - ``u_output.g_entry[0].data[227]$_DFFE_PP_``
-     - 28.1
-     - 62.0
-     - 14.4
-     - clock skew
-   * - ``u_tilebuf.g_entry[3].data[224]$_DFF_P_``
-     - ``u_output.g_entry[1].data[209]$_DFFE_PP_``
+   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
+     - ``u_patch.patch_rows[1][12]$_DFF_P_``
+     - 28.2
+     - 41.8
+     - 0.4
+     - cell
+   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
      - 28.3
-     - 62.7
-     - 14.8
-     - clock skew
+     - 49.3
+     - 1.2
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 28.3
+     - 50.2
+     - 1.0
+     - cell
 
 .. list-table:: shift, FF, setup
    :header-rows: 1
@@ -911,34 +963,34 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_``
-     - 2810.0
-     - 2130.0
-     - 26.7
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 2814.7
+     - 2139.4
+     - 18.9
      - port budget
-   * - ``out_ready``
-     - ``u_output.shown[0]$_SDFF_PP0_``
-     - 2818.7
-     - 2121.9
-     - 26.3
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2814.8
+     - 2138.9
+     - 18.8
      - port budget
-   * - ``in_data[21]``
-     - ``u_input.beat_data[21]$_DFFE_PP_``
-     - 2819.6
-     - 2132.6
-     - 20.7
+   * - ``in_data[113]``
+     - ``u_input.beat_data[113]$_DFFE_PP_``
+     - 2815.0
+     - 2139.0
+     - 18.7
      - port budget
-   * - ``in_data[234]``
-     - ``u_input.beat_data[234]$_DFFE_PP_``
-     - 2822.8
-     - 2119.5
-     - 30.5
+   * - ``in_data[126]``
+     - ``u_input.beat_data[126]$_DFFE_PP_``
+     - 2816.8
+     - 2134.8
+     - 21.6
      - port budget
-   * - ``in_data[41]``
-     - ``u_input.beat_data[41]$_DFFE_PP_``
-     - 2823.6
-     - 2128.6
+   * - ``in_data[82]``
+     - ``u_input.beat_data[82]$_DFFE_PP_``
+     - 2817.0
+     - 2136.0
      - 20.5
      - port budget
 
@@ -951,36 +1003,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[59]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
-     - 9.0
-     - 68.0
-     - 1.0
-     - SRAM arc
-   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].read_word[1]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
-     - 9.0
-     - 78.8
-     - 11.8
-     - SRAM arc
-   * - ``u_patch.library_even_data[100]$_DFF_P_``
-     - ``u_patch.g_lib[1].u_ram.u_macro``
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - 9.1
-     - 120.4
-     - 53.3
+     - 74.3
+     - 7.1
      - SRAM arc
-   * - ``u_input.skid_data[231]$_DFFE_PP_``
-     - ``u_input.skid_data[246]$_DFFE_PP_``
+   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
      - 9.8
      - 31.5
-     - 6.1
+     - 6.8
      - cell
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].write_data[2]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
-     - 9.9
-     - 69.9
-     - 2.0
-     - SRAM arc
+   * - ``u_input.beat_data[249]$_DFFE_PP_``
+     - ``u_input.beat_data[75]$_DFFE_PP_``
+     - 10.5
+     - 27.9
+     - 0.2
+     - cell
+   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
+     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
+     - 10.6
+     - 31.1
+     - 5.5
+     - cell
+   * - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.carry_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - 10.8
+     - 27.6
+     - 1.0
+     - cell
 
 .. end generated worst paths
 
@@ -1000,8 +1052,9 @@ These steps would be tried next if more margin were needed.
 
 - Setup in the lanes: the adder chains are cell delay, with 12 to 17 ps of
   skew against them. Faster cells on those chains cost little, as SLVT is
-  5.8% of the instances against a limit of 32%, and a carry-save form of
-  the final addition would shorten them.
+  7.6% of the logic cells on route-10 against a limit of 32%, and a
+  carry-save form of the final addition would shorten them. At 1.6 GHz
+  the worst path is a north input (+14.4 ps in record-10-1g6).
 - Hold at FF on scan-in links: a hold margin of its own for the ``SI``
   pins in repair adds a buffer to the shortest links, which have the whole
   shift period to spare in the ``shift`` mode.
@@ -1049,23 +1102,23 @@ buffer, which the top's own driver replaces.
      - SRAM maximum (ps)
      - Port to tree (ps)
    * - SS
-     - ``func``, ``shift``
-     - 285
-     - 369
-     - 325
-     - 46
-     - 293
-     - 411
-     - 34
+     - ``func``, ``func_1g6``, ``shift``
+     - 277
+     - 367
+     - 314
+     - 48
+     - 287
+     - 368
+     - 28
    * - FF
-     - ``func``, ``shift``
-     - 166
+     - ``func``, ``func_1g6``, ``shift``
+     - 164
+     - 219
+     - 189
+     - 31
+     - 168
      - 221
-     - 194
-     - 32
-     - 176
-     - 236
-     - 21
+     - 17
 
 .. end generated integration
 

@@ -273,7 +273,51 @@ The grid changes of release 1.0 and their flow figures:
 
 Setup and hold are the flow's own after the repair on the routed database.
 
-5. Not checked
+5. Release 1.2: both speed grades on route-10
+=============================================
+
+Route-10 has release 1.1's grid, outline and macro places; the flow closes
+the 1.6 GHz grade, and sign-off judges the same layout at each grade's
+power, under the same edge feed (``signoff/cbr.feed.toml``).
+
+.. list-table:: Power and static drop, edge feed
+   :header-rows: 1
+
+   * - Run
+     - Layout, grade
+     - Power (mW)
+     - Macros (mW)
+     - VDD
+     - VSS
+   * - record-9
+     - route-9, 1.45 GHz
+     - 109.9
+     - 41.6
+     - 2.23%
+     - 2.24%
+   * - record-10
+     - route-10, 1.45 GHz
+     - 110.6
+     - 41.6
+     - 2.32%
+     - 2.64%
+   * - record-10-1g6
+     - route-10, 1.6 GHz
+     - 121.7
+     - 45.7
+     - 2.55%
+     - 2.91%
+
+On route-10 the worst point of each rail is at a macro clock buffer,
+``clkmacro_2`` at (196.5, 32.7) um on VDD and ``clkmacro_10`` at
+(196.5, 56.7) um on VSS, half-way up the block where the straps are
+farthest from both feeds. The power rose 0.6% at 1.45 GHz from route-9,
+and the VSS drop 0.40 points, so the rise is local to where the tree and
+repair put cells, not in the total. At 1.6 GHz the VSS margin is 0.09
+points. The layout tool's solver and ``make ir-common`` were not run on
+route-10.
+
+6. Not checked
 ==============
 
 Electromigration was not checked, since the kit gives no current limits.

@@ -156,6 +156,42 @@ in the records.
      - 0
      - 14,013
      - ``power_grid.rst``, ``signoff-record-9.txt``
+   * - attempt A (synthesis and layout at 625 ps)
+     - Global route, stopped
+     - -56.4
+     - -2,511.7 *
+     - 5.4
+     - 6,261
+     - not routed
+     - 14,251
+     - ``speed_grade.rst``
+   * - attempt C (A with a detector region)
+     - Global route, stopped
+     - -180.8 *
+     - -67,143.1 *
+     - -23.3 *
+     - 152,790
+     - not routed
+     - 13,787
+     - ``speed_grade.rst``
+   * - attempt B (release 1.1 netlist, layout at 625 ps)
+     - Global route, stopped
+     - -34.3
+     - n/a
+     - 3.2
+     - 0
+     - not routed
+     - 13,833
+     - ``speed_grade.rst``
+   * - route-10, repaired (release 1.2)
+     - Repair on the routed database
+     - 9.6 at 625 ps, 74.2 at 689.6 ps
+     - 0
+     - 10.8
+     - 0
+     - 0
+     - 14,287
+     - ``speed_grade.rst``
 
 Route-8 and route-9 differ from route-7 in the set-up alone (release 1.1);
 the RTL and the flow settings are unchanged. Sign-off counts 72,605
@@ -165,3 +201,13 @@ The sign-off figures that release 1.1's changes moved, power from 257.7 to
 109.9 mW and the drop fed at the strap ends from the study's 3.36% and
 3.39% to sign-off's 2.23% and 2.24%, are in the before-and-after tables
 of ``power_grid.rst``, sections 1 and 2.
+
+From route-10 on, the flow closes the 1.6 GHz grade's functional
+constraints (625 ps) and the WNS column is taken at 625 ps unless a row
+says otherwise; route-10 is given under both grades. The attempts before
+route-10 stopped at the route stage's gate, before detailed routing; their
+figures are after the repair on global routes, those marked * before it,
+and their TNS was not kept where marked n/a. Each attempt and its cause are
+in ``speed_grade.rst``, section 2. Sign-off gives route-10 +14.4 ps at
+625 ps (record-10-1g6) and +79.0 ps at 689.6 ps (record-10).
+

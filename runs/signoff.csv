@@ -4,15 +4,32 @@ cbr,bench_tile_cycles,262.89
 cbr,bench_tile_cycles_bottom,263.43
 cbr,bench_tile_cycles_max,267
 cbr,bench_tile_cycles_top,263.36
-cbr,cell_area_um2,14013.2
+cbr,cell_area_um2,14287.3
 cbr,core_area_um2,38737.6
 cbr,die_area_um2,39694.1
 cbr,excepted_endpoints,0
 cbr,exceptions,2
-cbr,hold_slack_ns,0.009019
+cbr,hold_slack_ns,0.00915
 cbr,period_ns,0.6896
-cbr,power_mw,109.943
-cbr,setup_slack_ns,0.030593
+cbr,power_mw,110.559
+cbr,setup_slack_ns,0.078955
 cbr,synth_cells,72605
 cbr,timed_endpoints,70386
-cbr,wire_length_um,686814
+cbr,wire_length_um,689964
+cbr_1g6,bench_pop_to_write_cycles,13
+cbr_1g6,bench_tile_cycles,262.89
+cbr_1g6,bench_tile_cycles_bottom,263.43
+cbr_1g6,bench_tile_cycles_max,267
+cbr_1g6,bench_tile_cycles_top,263.36
+cbr_1g6,cell_area_um2,14287.3
+cbr_1g6,core_area_um2,38737.6
+cbr_1g6,die_area_um2,39694.1
+cbr_1g6,excepted_endpoints,0
+cbr_1g6,exceptions,2
+cbr_1g6,hold_slack_ns,0.00915
+cbr_1g6,period_ns,0.625
+cbr_1g6,power_mw,121.728
+cbr_1g6,setup_slack_ns,0.014355
+cbr_1g6,synth_cells,72605
+cbr_1g6,timed_endpoints,70386
+cbr_1g6,wire_length_um,689964

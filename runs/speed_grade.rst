@@ -40,6 +40,17 @@ The first class that matches names a path.
        shift  TT       2755.9    17.7        0.0        0          0
        shift  FF       2810.0     9.0        0.0        0          0
 
+   Worst setup slack by class, func at SS, failing or not
+
+       class                             worst  end point <- start point
+       -----------------------------------------------------------------
+       output unit, from out_ready       -20.6  u_output.shown[1]$_SDFF_PP0_/D <- out_ready
+       other ports                        31.4  u_input.beat_data[21]$_DFFE_PP_/D <- in_data[21]
+       SRAM pins                         120.3  u_patch.patch_rows[1][22]$_DFF_P_/D <- u_patch.g_lib[3].u_ram.u_macro/rd_out[22]
+       lane adders                       -34.0  u_patch.g_row[1].g_column[7].u_lane.vertical[15]$_DFF_P_/D <- u_patch.g_row[1].g_column[7].u_lane.u_vertical.carry_row[0]$_DFF_P_/QN
+       detector                          -29.5  u_detect.waiting[0][385]$_DFFE_PP_/D <- u_input.beat_data[219]$_DFFE_PP_/QN
+       other                             -24.6  u_tilebuf.pix_ready$_SDFF_PP0_/D <- u_tilebuf.entry_count[2]$_SDFF_PP0_/QN
+
    Failing setup end points by class, func at SS
 
        class                           count    worst  worst end point <- start point
@@ -83,3 +94,524 @@ path and about -21 ps from ``out_ready`` into ``u_output.shown``:
   ``u_tilebuf.entry_count`` into ``u_tilebuf.pix_ready`` and -13.8 ps from
   ``u_patch.release_timer`` into ``u_vqueue.full``.
 - SRAM pins and the other ports: no failing end point, as predicted.
+
+2. Closing the grade with the flow
+==================================
+
+The order was that of the plan: the flow first, the RTL only for a class
+that a placed report shows the flow cannot close. Each attempt started from
+the reports of the one before. Figures are the layout tool's own timing at
+625 ps (setup at SS in ``func`` with OCV), from the stage summaries.
+
+.. list-table:: Attempts
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Tree stage
+     - Global route, first
+     - Global route, repaired
+     - Outcome
+   * - A
+     - Synthesis and layout at 625 ps; layout tool's settings as in
+       release 1.1
+     - +20.3 ps
+     - -171.8 ps, overflow 6,168
+     - -56.4 ps, overflow 6,261
+     - Stopped before detailed routing
+   * - A, again
+     - As A, with the tool settings of route-10 (below)
+     - +15.4 ps
+     - -239.9 ps, overflow 6,123
+     - -120.3 ps, overflow 6,271
+     - Stopped before detailed routing
+   * - C
+     - As A, with the detector's registers held west of the vertex queue
+       by a placement region
+     - +21.2 ps
+     - -180.8 ps, overflow 152,790
+     - not run
+     - Stopped before detailed routing
+   * - B
+     - Netlist of release 1.1 (synthesis at 689.6 ps), layout at 625 ps
+     - +3.5 ps
+     - -37.6 ps, overflow 0
+     - -34.3 ps, overflow 0
+     - Stopped before detailed routing (gate at -30 ps)
+   * - route-10
+     - As B, with the layout tool's price of area against period lowered
+       and its repair effort raised
+     - +24.9 ps
+     - -61.6 ps, overflow 0
+     - +0.3 ps, overflow 0
+     - Routed: +9.6 ps at 625 ps, +74.2 ps at 689.6 ps after the routed
+       repair; hold +10.8 ps; DRC 0
+
+What each report showed:
+
+- A: every track of overflow lay over the two vertex queue macros
+  (x = 65.5 to 75 um, the whole height), horizontal, on the only layer that
+  crosses them. The placement had the detector's registers spread over
+  x = 20 to 240 um, most of them among the lanes, and the tile buffer's
+  registers moved west of the queue; on route-9 the detector lies at
+  x = 0 to 60 um, beside the input unit and the queue it writes. The wires
+  between the detector and the queue therefore all crossed the macros.
+  Synthesis at 625 ps changed the netlist (73,561 instances against
+  72,627) and with it the placer's outcome; the RTL is the same.
+- A, again: the same placement fault with the tool settings of route-10.
+- C: the region kept the detector's 2,883 registers west of the queue, but
+  the placer then kept every other cell, the detector's own logic included,
+  out of the region, and the overflow grew 25 times. Regions were dropped.
+- B: with release 1.1's netlist the placement is release 1.1's, with no
+  overflow. The repair on global routes stopped at -34.3 ps with the
+  message that 87% of the free area was left and that, at the tool's price
+  of area against period, further steps gained less than they cost.
+- route-10: B with that price lowered (1% of period worth 20% of area, for
+  a core with room) and more rounds of repair. Cell area grew from
+  14,013.2 um2 (route-9) to 14,287.3 um2 (+2.0%), instances from 93,183 to
+  95,920; the SLVT share stayed 7.58% of the logic cells (``make
+  check-slvt``), against 7.67% on route-9 and a limit of 32%.
+
+Of the plan's levers, sizing and buffering on the failing cones (repair
+with the lower area price) closed every class. Placement guidance for the
+lanes' and the output unit's registers, buffering of ``out_ready`` apart and
+useful skew were not tried, and no RTL change was needed: no placed report
+showed a class that the flow could not close. The detector, lane and
+output-unit registers, the pipeline, pop to write (13 cycles) and the tile
+interval are those of release 1.1.
+
+3. route-10 under both grades
+=============================
+
+Runs g6-route10 and g45-route10: ``signoff run signoff/cbr_1g6.toml
+--only slack,electrical`` and the same with ``signoff/cbr.toml``, on
+route-10. Setup at SS +14.4 ps at 625 ps and +79.0 ps at 689.6 ps; hold
++9.2 ps at FF in both. Electrical limits pass.
+
+::
+
+   Layout and run: route-10 under the 1.6 GHz grade; run g6-route10 (signoff run signoff/cbr_1g6.toml --only slack,electrical)
+
+   Worst slack per mode and corner (ps); TNS and failing counts are setup
+
+       mode   corner    setup    hold        TNS  failing hold fails
+       -------------------------------------------------------------
+       func   SS         14.4    27.5        0.0        0          0
+       func   TT        105.9    16.9        0.0        0          0
+       func   FF        149.4     9.2        0.0        0          0
+       shift  SS       2659.4    27.5        0.0        0          0
+       shift  TT       2760.0    16.9        0.0        0          0
+       shift  FF       2814.7     9.2        0.0        0          0
+
+   Worst setup slack by class, func at SS, failing or not
+
+       class                             worst  end point <- start point
+       -----------------------------------------------------------------
+       output unit, from out_ready        23.2  u_output.shown[1]$_SDFF_PP0_/D <- out_ready
+       other ports                        14.4  u_input.beat_data[133]$_DFFE_PP_/D <- in_data[133]
+       SRAM pins                         156.1  u_patch.g_lib[1].u_ram.u_macro/addr_in[1] <- u_patch.library_address[1]$_DFF_P_/QN
+       lane adders                        35.6  u_patch.g_row[1].g_column[0].u_lane.u_vertical.sum_row[12]$_DFF_P_/D <- u_patch.g_row[0].g_column[0].u_lane.horizontal[3]$_DFF_P_/QN
+       detector                           25.6  u_detect.waiting[1][28]$_DFFE_PP_/D <- u_detect.beat_count[3]$_SDFFE_PP0P_/QN
+       other                              50.0  u_vqueue.full$_SDFF_PP0_/D <- u_patch.release_timer[0][1]$_SDFFE_PP0P_/QN
+
+
+Before and after, worst setup slack at SS in ``func`` at 625 ps:
+
+.. list-table:: Classes, route-9 (run g6-route9) and route-10 (run g6-route10)
+   :header-rows: 1
+
+   * - Class
+     - route-9 (ps)
+     - route-10 (ps)
+   * - Output unit, from ``out_ready``
+     - -20.6
+     - +23.2
+   * - Other ports
+     - +31.4
+     - +14.4
+   * - SRAM pins
+     - +120.3
+     - +156.1
+   * - Lane adders
+     - -34.0
+     - +35.6
+   * - Detector
+     - -29.5
+     - +25.6
+   * - Other
+     - -24.6
+     - +50.0
+
+The worst path at the grade is now a north input, ``in_data[133]`` into
+``u_input.beat_data[133]``, at +14.4 ps: the input budget is absolute
+(270 ps), so it keeps 335 ps at 625 ps against 399.6 ps at 689.6 ps. It
+had +31.4 ps on route-9; why the input paths lost 17 ps was not examined.
+
+4. Whole sign-off runs on route-10
+==================================
+
+Both grades were judged whole on route-10, one run after the other, each
+with ``--record`` (``runs/signoff.csv`` holds both names):
+
+- record-10-1g6: ``signoff run signoff/cbr_1g6.toml --record``:
+  ``SIGNOFF PASS cbr_1g6``, 28 passed. Setup +14.4 ps at SS, hold +9.2 ps
+  at FF, power 121.7 mW at TT on the workload (45.7 mW in the macros, of
+  which 42.1 mW stated), static drop 2.55% on VDD and 2.91% on VSS fed at
+  the strap ends (worst at a macro clock buffer at (196.5, 56.7) um),
+  router DRC 0, deck DRC and LVS pass, tile interval 262.89 and pop to
+  write 13 cycles.
+- record-10: ``signoff run signoff/cbr.toml --record``: ``SIGNOFF PASS cbr``,
+  28 passed. Setup +79.0 ps at SS, hold +9.2 ps at FF, power 110.6 mW
+  (41.6 mW in the macros, of which 38.0 mW stated), static drop 2.32% on
+  VDD and 2.64% on VSS (worst at the same two macro clock buffers), router
+  DRC 0, deck DRC and LVS pass. Against record-9 on route-9 the drop rose
+  from 2.23% and 2.24%: the tree's macro clock buffers now stand at
+  x = 196.5 um, half-way up the block, where the edge feed is weakest;
+  power rose 0.6% (109.9 to 110.6 mW).
+
+Excerpts of both verdicts are in ``runs/signoff-record-10.txt``. The plan
+expected about 121 mW and about 2.5% of drop at the grade; the power came
+out as expected and the drop 0.4 points higher on VSS.
+
+5. Worst paths at the grade
+===========================
+
+The five worst setup and hold paths of each mode and corner of the
+grade's whole run, with their main contributor (``make worst-paths``,
+which writes the 1.45 GHz grade's into the clock tree record).
+
+.. begin generated worst paths
+.. Written by scripts/worst_paths.py; edit the generator, not this block.
+
+Worst paths of route-10, 1.6 GHz grade, read from
+``build/signoff/cbr_1g6/timing``. The data path runs from the launch clock's
+arrival to the end point, external delay included. Skew against is the clock
+skew, after pessimism removal, that takes margin from the path. The main
+contributor is the port budget where an external delay lies on the path, then
+the SRAM arc where the path starts or ends at an SRAM, then clock skew where
+the skew against exceeds a tenth of the data path (setup) or the library hold
+time (hold), then wire or cell, whichever has more delay. Each line of the
+report holds a cell's delay together with the wire into it, so wire counts
+only the last wire and the ports' lines and is understated. Times are in ps.
+
+.. list-table:: func, SS, setup
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 14.4
+     - 539.6
+     - 39.5
+     - port budget
+   * - ``in_data[113]``
+     - ``u_input.beat_data[113]$_DFFE_PP_``
+     - 14.5
+     - 539.1
+     - 39.3
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 15.3
+     - 538.3
+     - 39.5
+     - port budget
+   * - ``in_data[115]``
+     - ``u_input.beat_data[115]$_DFFE_PP_``
+     - 15.5
+     - 539.0
+     - 39.1
+     - port budget
+   * - ``in_data[98]``
+     - ``u_input.beat_data[98]$_DFFE_PP_``
+     - 17.5
+     - 536.9
+     - 39.3
+     - port budget
+
+.. list-table:: func, SS, hold
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - 27.5
+     - 49.8
+     - 1.3
+     - cell
+   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
+     - 27.8
+     - 42.7
+     - 1.0
+     - cell
+   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
+     - ``u_patch.patch_rows[1][12]$_DFF_P_``
+     - 28.2
+     - 41.8
+     - 0.4
+     - cell
+   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
+     - 28.3
+     - 49.3
+     - 1.2
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 28.3
+     - 50.2
+     - 1.0
+     - cell
+
+.. list-table:: func, FF, setup
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 149.4
+     - 415.5
+     - 29.3
+     - port budget
+   * - ``out_ready``
+     - ``u_output.shown[0]$_SDFF_PP0_``
+     - 156.2
+     - 407.3
+     - 29.3
+     - port budget
+   * - ``out_ready``
+     - ``u_output.entry_valid[0]$_SDFF_PP0_``
+     - 165.6
+     - 403.3
+     - 25.1
+     - port budget
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 169.7
+     - 409.4
+     - 18.9
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 169.8
+     - 408.9
+     - 18.8
+     - port budget
+
+.. list-table:: func, FF, hold
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
+     - 9.1
+     - 74.3
+     - 7.1
+     - SRAM arc
+   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
+     - 9.8
+     - 31.5
+     - 6.8
+     - cell
+   * - ``u_input.beat_data[249]$_DFFE_PP_``
+     - ``u_input.beat_data[75]$_DFFE_PP_``
+     - 10.5
+     - 27.9
+     - 0.2
+     - cell
+   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
+     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
+     - 10.6
+     - 31.1
+     - 5.5
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - 10.7
+     - 27.4
+     - 0.8
+     - cell
+
+.. list-table:: shift, SS, setup
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 2659.4
+     - 2269.6
+     - 39.5
+     - port budget
+   * - ``in_data[113]``
+     - ``u_input.beat_data[113]$_DFFE_PP_``
+     - 2659.5
+     - 2269.1
+     - 39.3
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2660.3
+     - 2268.3
+     - 39.5
+     - port budget
+   * - ``in_data[115]``
+     - ``u_input.beat_data[115]$_DFFE_PP_``
+     - 2660.5
+     - 2269.0
+     - 39.1
+     - port budget
+   * - ``in_data[98]``
+     - ``u_input.beat_data[98]$_DFFE_PP_``
+     - 2662.5
+     - 2266.9
+     - 39.3
+     - port budget
+
+.. list-table:: shift, SS, hold
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - 27.5
+     - 49.8
+     - 1.3
+     - cell
+   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
+     - 27.8
+     - 42.7
+     - 1.0
+     - cell
+   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
+     - ``u_patch.patch_rows[1][12]$_DFF_P_``
+     - 28.2
+     - 41.8
+     - 0.4
+     - cell
+   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
+     - 28.3
+     - 49.3
+     - 1.2
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 28.3
+     - 50.2
+     - 1.0
+     - cell
+
+.. list-table:: shift, FF, setup
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 2814.7
+     - 2139.4
+     - 18.9
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2814.8
+     - 2138.9
+     - 18.8
+     - port budget
+   * - ``in_data[113]``
+     - ``u_input.beat_data[113]$_DFFE_PP_``
+     - 2815.0
+     - 2139.0
+     - 18.7
+     - port budget
+   * - ``in_data[126]``
+     - ``u_input.beat_data[126]$_DFFE_PP_``
+     - 2816.8
+     - 2134.8
+     - 21.6
+     - port budget
+   * - ``in_data[82]``
+     - ``u_input.beat_data[82]$_DFFE_PP_``
+     - 2817.0
+     - 2136.0
+     - 20.5
+     - port budget
+
+.. list-table:: shift, FF, hold
+   :header-rows: 1
+
+   * - Start point
+     - End point
+     - Slack (ps)
+     - Data path (ps)
+     - Skew against (ps)
+     - Main contributor
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
+     - 9.1
+     - 74.3
+     - 7.1
+     - SRAM arc
+   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
+     - 9.8
+     - 31.5
+     - 6.8
+     - cell
+   * - ``u_input.beat_data[249]$_DFFE_PP_``
+     - ``u_input.beat_data[75]$_DFFE_PP_``
+     - 10.5
+     - 27.9
+     - 0.2
+     - cell
+   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
+     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
+     - 10.6
+     - 31.1
+     - 5.5
+     - cell
+   * - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.carry_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.sum_row[1]$_DFF_P_``
+     - 10.8
+     - 27.6
+     - 1.0
+     - cell
+
+.. end generated worst paths
