@@ -9,7 +9,7 @@ each release holds, what is known to be weak and what was not run.
 Release 1.2
 ===========
 
-Release 1.2 of ``cbr`` is the layout route-10, from commit the commit tagged ``v1.2``,
+Release 1.2 of ``cbr`` is the layout route-10, from commit ``a9ac464``,
 tagged ``v1.2``. It adds a 1.6 GHz speed grade, signed off on the same RTL,
 netlist, layout and GDS as the 1.45 GHz grade (specification, section 13).
 
@@ -38,6 +38,16 @@ recorded ``runs/signoff.csv``; the project's own checks (scan, reset, SLVT,
 layers, equivalence, route under both grades' keys, feed points), the
 hand-off checks, the model check under both grades and the clock-view
 check passed on the same build.
+
+From a clean checkout of commit ``a9ac464``, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt route-10 (its DEF equal byte for byte to
+the recorded build's), passed the hand-off and own checks and the model
+check under both grades, and gave ``SIGNOFF PASS cbr`` and ``SIGNOFF PASS
+cbr_1g6`` with 29 checks passed each, the record within tolerance, release
+true and nothing open (``runs/signoff-release-1.2.txt``). Each grade was
+run whole once, with the release bars; no separate plain run was made on
+that checkout. CI passed 19 of 19 steps from a fresh clone of the same
+commit.
 
 .. list-table:: Release 1.2 figures, route-10
    :header-rows: 1
@@ -92,6 +102,9 @@ Known weaknesses
   examined.
 - Hold stays at +9.2 ps at FF.
 - The weaknesses of release 1.1 below stand.
+- Release 1.1's commit still builds, but its sign-off ``lock`` check now
+  fails: the locked files gained ``signoff/cbr_1g6.limits.toml``, which
+  that commit does not hold (``signoff lock`` on a checkout of ``v1.1``).
 
 Not run
 -------
