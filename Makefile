@@ -38,7 +38,7 @@ define logged
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan pdn scan place cts route eco final gds views image image-routed \
+.PHONY: all platform synth floorplan pdn scan place cts route eco spares final gds views image image-routed \
         utilization check-floorplan check-final tests test-platform test-check-floorplan test-check-views test-check-handoff \
         clean FORCE
 
@@ -99,13 +99,18 @@ $(eval $(call stage,pdn,$(BUILD)/floorplan.odb,))
 $(eval $(call stage,scan,$(BUILD)/pdn.odb,))
 $(eval $(call stage,place,$(BUILD)/scan.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY)))
 $(eval $(call stage,cts,$(BUILD)/place.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY)))
-$(eval $(call stage,route,$(BUILD)/cts.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY)))
-$(eval $(call stage,eco,$(BUILD)/route.odb,$(SDC) $(SDC_LIB) $(SUMMARY),final))
+$(eval $(call stage,route,$(BUILD)/cts.odb,$(SDC_FUNC) $(SDC_LIB) $(SUMMARY) flow/pin_columns.tcl))
+$(eval $(call stage,eco,$(BUILD)/route.odb,$(SDC) $(SDC_LIB) $(SUMMARY) flow/routed_timing.tcl flow/pin_columns.tcl))
+$(eval $(call stage,spares,$(BUILD)/eco.odb,$(SDC) $(SDC_LIB) $(SUMMARY) flow/routed_timing.tcl flow/pin_columns.tcl \
+  flow/spare_settings.tcl,final))
 
-final: eco
+# The repaired layout's extraction comes with its database
+$(BUILD)/eco.spef: $(BUILD)/eco.odb
+
+final: spares
 
 # The router runs on eight threads, the other steps on six
-$(BUILD)/route.odb $(BUILD)/final.odb: private THREADS = 8
+$(BUILD)/route.odb $(BUILD)/eco.odb $(BUILD)/final.odb: private THREADS = 8
 
 # ---------------------------------------------------------------------------
 # GDS
@@ -174,10 +179,11 @@ $(VIEWS)/cbr_%.spef: $(VIEWS)/cbr_%.lib
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_TABLE := flow/handoff.tsv
 SCAN_TABLES   := $(BUILD)/scan/cbr_scan_chains.tsv $(BUILD)/scan/cbr_scan_flops.tsv
+SPARE_TABLE   := $(BUILD)/spares/cbr_spares.tsv
 
 .PHONY: handoff
 
-handoff: views gds final $(BUILD)/cbr_lvs.v $(SCAN_TABLES) $(PLATFORM_FILES)
+handoff: views gds final $(BUILD)/cbr_lvs.v $(SCAN_TABLES) $(SPARE_TABLE) $(PLATFORM_FILES)
 	$(PYTHON) scripts/handoff --table $(HANDOFF_TABLE) --out $(HANDOFF)
 	$(PYTHON) scripts/check_views --dir $(HANDOFF)
 	$(PYTHON) scripts/check_handoff --dir $(HANDOFF) --def $(BUILD)/final.def
@@ -192,6 +198,9 @@ $(SCAN_TABLES) &: $(VIEWS)/cbr.v scripts/scan_chains scripts/check_scan scripts/
 	@mkdir -p $(BUILD)/scan
 	$(PYTHON) scripts/scan_chains $(VIEWS)/cbr.v --summary $(BUILD)/scan/cbr_scan_chains.tsv \
 	  --flops $(BUILD)/scan/cbr_scan_flops.tsv
+
+$(SPARE_TABLE): $(BUILD)/final.def $(SCAN_TABLES) scripts/spare_table scripts/defread.py
+	$(PYTHON) scripts/spare_table --def $(BUILD)/final.def --flops $(BUILD)/scan/cbr_scan_flops.tsv --out $@
 
 # ---------------------------------------------------------------------------
 # Timing model against the routed design
@@ -294,14 +303,21 @@ utilization: $(BUILD)/place.def
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan --def $(BUILD)/place.def
 
-check-final: $(BUILD)/final.def
-	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def
+# The final layout, with its spare cells held to their plan and every other
+# instance to its place in the repaired layout that the spares stage read
+check-final: $(BUILD)/final.def $(BUILD)/eco.def
+	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def --spares $(BUILD)/eco.def
 
-# The routed stage under each grade's functional constraints, each under
-# keys of its own: flow_* for 1.45 GHz, flow_1g6_* for 1.6 GHz
+# The spare check fails on each planted fault of the final layout
+test-spares: $(BUILD)/final.def $(BUILD)/eco.def $(PLATFORM)/platform.json
+	$(PYTHON) scripts/check_cases.py spares
+
+# The final layout under each grade's functional constraints, as the spares
+# stage timed it, each under keys of its own: flow_* for 1.45 GHz,
+# flow_1g6_* for 1.6 GHz
 check-route: $(BUILD)/final.def
-	$(PYTHON) scripts/check_route --summary flow $(REPORTS)/eco_summary.txt \
-	  --summary flow_1g6 $(REPORTS)/eco_1g6_summary.txt
+	$(PYTHON) scripts/check_route --summary flow $(REPORTS)/spares_summary.txt \
+	  --summary flow_1g6 $(REPORTS)/spares_1g6_summary.txt
 
 # ---------------------------------------------------------------------------
 # Clock tree and SRAM path reports
@@ -417,7 +433,7 @@ FINAL_LEF     := $(VIEWS)/cbr.lef
 .PHONY: checks check-scan check-reset check-slvt check-layers check-equivalence check-route test-route test-grade-paths \
         test-checks test-equivalence
 
-checks: check-scan check-reset check-slvt check-layers check-equivalence check-route check-feed-points
+checks: check-scan check-reset check-slvt check-layers check-equivalence check-route check-feed-points check-final
 
 check-scan: $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_scan $(FINAL_NETLIST)

@@ -4,6 +4,8 @@
 
 source flow/settings.tcl
 source flow/summary.tcl
+source flow/routed_timing.tcl
+source flow/pin_columns.tcl
 set_thread_count $route_threads
 
 define_corners slow fast
@@ -26,13 +28,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 set block [ord::get_db_block]
-
-proc read_extraction {spef} {
-  extract_parasitics -ext_model_file $::rc_rules {*}$::extract_args
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
 
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
@@ -152,59 +147,24 @@ check_placement
 # Pin column obstructions
 # ---------------------------------------------------------------------------
 
-# The M5 obstructions over the register files' pin columns only steer the
-# router. They leave the saved layout, since a spacing check of that layout
-# counts each one as M5 metal 120 nm wide.
-set column_layer [[ord::get_db_tech] findLayer $pin_column_layer]
-foreach obstruction [$block getObstructions] {
-  if {[[$obstruction getBBox] getTechLayer] eq $column_layer} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
+# The register files' pin column obstructions leave the saved layout
+# (flow/pin_columns.tcl)
+remove_pin_columns
 
 # ---------------------------------------------------------------------------
 # Save
 # ---------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the database goes out first
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
+# Extraction drops the router's patches, so the database goes out first.
+# This is the routed, repaired layout before spare cells (route-10); the
+# spares stage reads it and writes the final layout.
+write_db  $build_dir/eco.odb
+write_def $build_dir/eco.def
 
 # ---------------------------------------------------------------------------
 # Sign-off timing: functional mode, then shift mode
 # ---------------------------------------------------------------------------
 
-read_extraction $build_dir/final.spef
+read_extraction $build_dir/eco.spef
 check_antennas -report_file $report_dir/eco_antennas.rpt
-
-# Each grade's functional constraints in turn, each with a summary and path
-# reports of its own: eco_summary.txt is the 1.45 GHz grade's,
-# eco_1g6_summary.txt the 1.6 GHz grade's
-foreach {grade grade_sdc suffix} $func_grades {
-  read_sdc $grade_sdc
-  set_propagated_clock [all_clocks]
-  write_summary eco$suffix func $overflow $drc_count
-  report_checks -path_delay max -group_path_count $path_count -format full_clock_expanded \
-    -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco${suffix}_paths.rpt
-  report_checks -path_delay min -group_path_count $path_count -format full_clock_expanded \
-    -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco${suffix}_hold_paths.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco${suffix}_electrical.rpt
-}
-
-# The shift constraints set every value that the functional ones set, so
-# reading them over those gives shift mode
-read_sdc $sdc_shift
-set_propagated_clock [all_clocks]
-write_summary eco_shift shift $overflow $drc_count
-
-# Hold at the scan inputs alone, the paths that shifting adds
-set scan_flops  [get_cells -filter "ref_name =~ $scan_flop_pattern"]
-set scan_inputs [get_pins -of_objects $scan_flops -filter "name == SI"]
-set shift_report [open $report_dir/eco_shift_summary.txt a]
-foreach corner {slow fast} {
-  set path [lindex [find_timing_paths -path_delay min -to $scan_inputs -corner $corner -group_path_count 1] 0]
-  puts $shift_report [format "%-22s %s" scan_in_hold_${corner}_ps [slack_text [sta::time_sta_ui [$path slack]]]]
-}
-close $shift_report
-report_checks -path_delay min -to $scan_inputs -group_path_count $path_count -format full_clock_expanded \
-  -fields {slew cap fanout input_pins} -digits 1 > $report_dir/eco_shift_hold_paths.rpt
+routed_timing eco $overflow $drc_count

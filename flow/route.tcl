@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/summary.tcl
+source flow/pin_columns.tcl
 set_thread_count $route_threads
 
 define_corners slow fast
@@ -71,41 +72,12 @@ if {$overflow > 0 || $internal_slack < $route_wns_gate} {
 # Register file pin columns
 # ---------------------------------------------------------------------------
 
-# Each register file pin on M4 stands 24 nm from the ends of the macro's own
-# M4 supply stripes, which are 96 nm wide and ask for 72 nm. A via dropped
-# onto the pin lands wider than the pin and breaks that spacing, so M5 is
-# blocked over the pin column and the router enters the pins on M4 from the
-# channel. The obstructions go in only after the repair on global routes,
-# since the global router reads them too and its routes then cost the port
-# paths over the north macros slack in the repair.
+# The obstructions go in only after the repair on global routes, since the
+# global router reads them too and its routes then cost the port paths over
+# the north macros slack in the repair (flow/pin_columns.tcl).
 set block        [ord::get_db_block]
 set dbu          [$block getDbUnitsPerMicron]
-set guard        [expr {round($pin_column_guard * $dbu)}]
-set column_layer [[ord::get_db_tech] findLayer $pin_column_layer]
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $guard}]
-  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $guard}]
-  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $guard}]
-  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $guard}]
-  set column [odb::dbObstruction_create $block $column_layer $x0 $y0 $x1 $y1]
-
-  # Counted as a minimum-width wire, so that the tracks beside it stay open
-  $column setEffectiveWidth [$column_layer getWidth]
-}
+add_pin_columns
 
 # ---------------------------------------------------------------------------
 # Antennas

@@ -7,6 +7,7 @@ import argparse
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 CASES = Path("tests/cases")
@@ -226,15 +227,110 @@ def power_view_cases():
     ]
 
 
+# ---------------------------------------------------------------------------
+# Spare cells: faults planted in copies of the final layout
+# ---------------------------------------------------------------------------
+
+FINAL_DEF = Path("build/cbr/final.def")
+BASE_DEF = Path("build/cbr/eco.def")
+
+
+def net_record(text, net):
+    """Start and end of a net's record in the NETS section."""
+    nets = text.index("\nNETS ")
+    match = re.compile(r"^\s*- %s\s.*?;\s*$" % re.escape(net), re.M | re.S).search(text, nets)
+    if not match:
+        raise RuntimeError("net %s not found in %s" % (net, FINAL_DEF))
+    return match.start(), match.end()
+
+
+def net_with(text, inst, pin):
+    """Name of the net that holds a pin, from the NETS section."""
+    nets = text.index("\nNETS ")
+    for match in re.finditer(r"^\s*- (\S+)\s(.*?);\s*$", text[nets:], re.M | re.S):
+        if re.search(r"\(\s*%s\s+%s\s*\)" % (re.escape(inst), re.escape(pin)), match.group(2).split("+")[0]):
+            return match.group(1)
+    raise RuntimeError("pin %s/%s is on no net of %s" % (inst, pin, FINAL_DEF))
+
+
+def drop_pin(text, net, inst, pin):
+    start, end = net_record(text, net)
+    record, count = re.subn(r"\(\s*%s\s+%s\s*\)\s*" % (re.escape(inst), re.escape(pin)), "", text[start:end], count=1)
+    if not count:
+        raise RuntimeError("%s/%s is not on net %s" % (inst, pin, net))
+    return text[:start] + record + text[end:]
+
+
+def add_pin(text, net, inst, pin):
+    start, end = net_record(text, net)
+    head = text.index(net, start) + len(net)
+    return text[:head] + " ( %s %s )" % (inst, pin) + text[head:]
+
+
+def spare_cases():
+    text = FINAL_DEF.read_text()
+    # a group of the grid (odd column and row) that holds flops
+    groups = sorted(set(re.findall(r"^\s*- (spare_\d*[13579]_\d*[13579])_sdf0 ", text, re.M)))
+    if not groups:
+        raise RuntimeError("%s has no spare group of the grid with flops" % FINAL_DEF)
+    group = groups[0]
+    faults = {}
+
+    # A gate input taken off its tie cell's net
+    tie_net = net_with(text, group + "_tie0", "L")
+    faults["floating"] = drop_pin(text, tie_net, group + "_aoi0", "A1")
+
+    # The group of the grid's first point, at the core's south-west corner,
+    # removed
+    faults["missing_group"] = re.sub(r"^\s*- spare_1_1_[a-z]+\d+ [^;]*;\s*\n", "", text, flags=re.M)
+
+    # A spare flop cut out of its chain: the link runs past it again
+    flop = group + "_sdf0"
+    link = net_with(text, flop, "SI")
+    out = net_with(text, flop, "QN")
+    loads = re.findall(r"\(\s*(\S+)\s+SI\s*\)", text[slice(*net_record(text, out))])
+    if len(loads) != 1:
+        raise RuntimeError("%s drives %d scan inputs, not one" % (flop, len(loads)))
+    cut = drop_pin(text, out, loads[0], "SI")
+    cut = drop_pin(cut, link, flop, "SI")
+    faults["outside_chains"] = add_pin(cut, link, loads[0], "SI")
+
+    # A spare gate's output loaded by a design net
+    faults["loaded"] = add_pin(text, link, group + "_inv0", "Y")
+
+    # A design instance moved by one site
+    victim = re.search(r"^\s*- (u_\S+) (\S+) \+ PLACED \( (\d+) (\d+) \)", text, re.M)
+    moved_x = int(victim.group(3)) + 54
+    faults["moved"] = text.replace(victim.group(0), victim.group(0).replace("( %s %s )" % (victim.group(3), victim.group(4)),
+                                                                            "( %d %s )" % (moved_x, victim.group(4))), 1)
+
+    for name, fault in faults.items():
+        (WORK / ("spares_%s.def" % name)).write_text(fault)
+
+    def check(name):
+        return [sys.executable, "scripts/check_floorplan", "--routed", "--def", str(WORK / ("spares_%s.def" % name)),
+                "--spares", str(BASE_DEF)]
+
+    return [
+        ("final layout with spares passes", [sys.executable, "scripts/check_floorplan", "--routed", "--def", str(FINAL_DEF),
+                                             "--spares", str(BASE_DEF)], 0, r"check_floorplan: PASS"),
+        ("spare gate input off its tie", check("floating"), 1, r"FAIL  spare inputs .* floating inputs, such as %s_aoi0/A1" % group),
+        ("grid point without its group", check("missing_group"), 1, r"FAIL  spare grid .* have no group, such as .* column 1 row 1"),
+        ("spare flop outside the chains", check("outside_chains"), 1, r"FAIL  spare chains .* in no scan chain, such as %s" % flop),
+        ("spare gate output loaded", check("loaded"), 1, r"FAIL  spare outputs .* %s_inv0/Y drives" % group),
+        ("design instance moved", check("moved"), 1, r"FAIL  unmoved .* %s" % re.escape(victim.group(1).replace("\\", ""))),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Show that the project's checks fail on bad inputs.")
-    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff", "power-views", "feed"])
+    parser.add_argument("group", choices=["platform", "floorplan", "views", "handoff", "power-views", "feed", "spares"])
     args = parser.parse_args()
 
     WORK.mkdir(parents=True, exist_ok=True)
     groups = {"platform": platform_cases, "floorplan": floorplan_cases, "views": views_cases,
               "handoff": handoff_cases, "power-views": power_view_cases,
-              "feed": feed_cases}
+              "feed": feed_cases, "spares": spare_cases}
     try:
         cases = groups[args.group]()
     except (OSError, RuntimeError) as error:
@@ -242,9 +338,13 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # The spare cases each read the whole final layout: they run side by side
+    workers = len(cases) if args.group == "spares" else 1
+    with ThreadPoolExecutor(max_workers=workers) as pool:
+        results = list(pool.map(lambda case: run(case[1]), cases))
+
     passed = failed = 0
-    for title, command, code, pattern in cases:
-        status, output = run(command)
+    for (title, command, code, pattern), (status, output) in zip(cases, results):
         if status == code and re.search(pattern, output):
             passed += 1
             print("ok    %s (exit %d)" % (title, status))

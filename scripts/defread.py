@@ -40,14 +40,31 @@ def lef_pin_layers(body):
     return pins
 
 
+def lef_pin_directions(paths):
+    """Direction of each pin of every MACRO of the LEF files."""
+    directions = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", match.group(2), re.M | re.S):
+                direction = re.search(r"^\s*DIRECTION\s+(\S+)\s*;", pin.group(2), re.M)
+                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            directions[match.group(1)] = pins
+    return directions
+
+
 def platform_lefs(manifest="build/platform/platform.json"):
     data = json.loads(Path(manifest).read_text())
     return [data["tech_lef"]] + data["cell_lefs"] + data["macro_lefs"]
 
 
 def section(text, name):
-    match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s\s*$" % (name, name), text, re.M | re.S)
-    return match.group(1) if match else ""
+    start = re.search(r"^%s\s+\d+\s*;" % name, text, re.M)
+    if not start:
+        return ""
+    end = re.compile(r"^END\s+%s\s*$" % name, re.M).search(text, start.end())
+    return text[start.end():end.start()] if end else ""
 
 
 def read_def(path):

@@ -1,0 +1,65 @@
+# ============================================================================
+# spare_settings.tcl : spare cell groups of the final layout
+# ============================================================================
+
+# One group: name tag, master and count. All LVT. Inputs go to the group's
+# tie cell; the flops are the design's scan flop.
+set spare_group {
+  sdf  SDFHx1_ASAP7_75t_L   2
+  aoi  AOI22x1_ASAP7_75t_L  4
+  oai  OAI22x1_ASAP7_75t_L  1
+  nand NAND2x1_ASAP7_75t_L  2
+  nor  NOR2x1_ASAP7_75t_L   2
+  inv  INVx2_ASAP7_75t_L    4
+  xor  XOR2x1_ASAP7_75t_L   1
+  buf  BUFx4_ASAP7_75t_L    1
+  tie  TIELOx1_ASAP7_75t_L  1
+}
+set spare_tie_tag     tie
+set spare_flop_tag    sdf
+set spare_prefix      spare
+
+# Groups stand on a grid of about this pitch in both directions, a whole
+# number of pitches across the core with the points at the pitches' centres,
+# leaving out points inside a macro's keep-out. Names give the column and row
+# of the nearest node of a lattice at half the grid's pitch: the grid's
+# points are its odd nodes, and the groups that the capacity rule adds take
+# free nodes.
+set spare_pitch       20.0
+
+# Capacity: within this Manhattan distance of every point of the standard-
+# cell area, the groups hold at least these counts (tag, count). The stage
+# plans at the shorter reach, since legalization spreads a group's cells.
+set spare_reach       30.0
+set spare_plan_reach  27.0
+set spare_capacity    {sdf 4 aoi 8 inv 8 nand 4 nor 4}
+
+# A spare flop's clock: the nearest register leaf net of the ungated clock
+# branch whose nearest register lies within this reach (um), else the
+# nearest gated one within it; at most this many spare flops on one leaf
+# net. A group whose lattice node has no register within the reach holds no
+# flops, and the capacity rule asks for flops only at points with a register
+# within the reach.
+set spare_clock_reach       20.0
+set spare_clock_loads_max   3
+
+# A spare flop splits a link of the chains: one whose flops both
+# hang on the spare's leaf net if any, else one whose first flop does, else
+# one whose first flop is clocked at least the margin (ps) later than the
+# spare and whose second at least the margin earlier, at the fast corner.
+# A rank weighs as the first cost of wire (um), each ps short of the margins
+# as the second, and the link that the spare lengthens least is taken.
+set spare_link_rank_cost 1000.0
+set spare_link_margin    8.0
+set spare_link_skew_cost 10.0
+
+# A group added for capacity stands only where the free row length within a
+# box of this side (um) around it holds this many groups
+set spare_free_box    6.0
+set spare_free_groups 2.0
+
+# Points of the standard-cell area are sampled at this step (um), for the
+# plan and its check; a group added for capacity stands on every this many
+# samples in each direction
+set spare_sample         1.0
+set spare_candidate_step 2
