@@ -38,7 +38,7 @@ define logged
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all platform synth floorplan pdn scan place cts route eco spares final gds views image image-routed \
+.PHONY: all platform synth floorplan pdn scan place cts route eco spares final gds views image image-routed test-spares \
         utilization check-floorplan check-final tests test-platform test-check-floorplan test-check-views test-check-handoff \
         clean FORCE
 
