@@ -2,11 +2,13 @@
 # spares.tcl : spare cell groups added to the routed, repaired layout
 # ============================================================================
 #
-# Reads the repaired layout (eco.odb), locks every instance in it, places
-# the spare groups of flow/spare_settings.tcl into free row space, ties their
-# inputs low, hangs each spare flop on the nearest leaf net of the ungated
-# clock branch and stitches it into the nearest scan chain link, routes the
-# new and changed nets, and writes the final layout with both grades timed.
+# Reads the repaired layout (eco.odb), locks every instance in it, plans
+# the spare groups of flow/spare_settings.tcl on a grid and where the
+# capacity rule falls short, places them into free row space, ties their
+# inputs low, hangs each spare flop on the nearest register leaf net within
+# the clock reach (ungated first) and stitches it into a chain link on that
+# leaf net, routes the new and changed nets, and writes the final layout
+# with both grades timed. spares.txt records the figures of each step.
 
 source flow/settings.tcl
 source flow/spare_settings.tcl
@@ -102,7 +104,6 @@ proc in_keep_out {x y} {
 }
 
 set row_boxes {}
-set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend row_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -111,7 +112,6 @@ foreach row [$block getRows] {
 # Sample points at the centres of squares of spare_sample on the rows,
 # outside every keep-out; the row area counted the same way
 set samples {}
-set half [expr {$spare_sample / 2.0}]
 set columns [expr {int(floor(($core_urx - $core_llx) / $spare_sample))}]
 set rows    [expr {int(floor(($core_ury - $core_lly) / $spare_sample))}]
 for {set i 0} {$i < $columns} {incr i} {
@@ -585,16 +585,19 @@ while {[llength $todo]} {
   }
 }
 set ungated 0
+set macro_leaves 0
 foreach leaf $leaf_nets {
-  if {![lindex $leaf 1]} {
+  if {[lindex $leaf 3]} {
+    incr macro_leaves
+  } elseif {![lindex $leaf 1]} {
     incr ungated
   }
 }
 if {!$ungated} {
   error "spares: no register leaf net on the ungated clock branch"
 }
-record leaf_nets_ungated $ungated
-record leaf_nets_gated [expr {[llength $leaf_nets] - $ungated}]
+record register_leaf_nets_ungated $ungated
+record register_leaf_nets_gated [expr {[llength $leaf_nets] - $ungated - $macro_leaves}]
 
 # Distance from a point to a leaf net's nearest sink, and that sink's pin
 proc leaf_nearest {leaf x y} {
