@@ -195,10 +195,25 @@ the bad input named, and they run in CI after the flow.
        440.10 x 88.02 um at (2.70, 0.54) um, with the macro, pin, keep-out,
        scan and layer targets
      - ``floorplan_bad.def`` (a 426.6 x 85.32 um die), ``scan_chains_bad.def``
+   * - ``check-final`` with ``--spares`` (``scripts/spares.py``)
+     - The final layout's spare cells against the plan of
+       ``flow/spare_settings.tcl`` (specification, section 14): groups,
+       cells and names; a group at every grid point outside the keep-outs;
+       the capacity rule at every point of the standard-cell area 1 um
+       apart; every spare input tied to its group's tie cell and none
+       floating; no spare gate output loaded; every spare flop clocked from
+       the tree, on the scan enable and in a chain; every instance of the
+       repaired layout (``eco.def``) with its master, place and orientation.
+       The chain balance counts the design's flops; the spares are reported
+       a chain
+     - ``test-spares`` (``scripts/check_cases.py spares``), on copies of the
+       final layout: a gate input taken off its tie, the grid's first group
+       removed, a spare flop cut out of its chain, a spare output put on a
+       design net, a design instance moved by one site
    * - ``check-route`` (``scripts/check_route``)
-     - The routed stage has no overflow and no router DRC, and meets setup
-       and hold under each grade's functional constraints, read from the
-       grade's own summary under keys of its own: ``flow_overflow``,
+     - The final layout (the spares stage's timing) has no overflow and no
+       router DRC, and meets setup and hold under each grade's functional
+       constraints, read from the grade's own summary under keys of its own: ``flow_overflow``,
        ``flow_drc``, ``flow_setup``, ``flow_hold`` (1.45 GHz) and
        ``flow_1g6_setup``, ``flow_1g6_hold`` (1.6 GHz). A key listed in
        ``signoff/pending`` stands open; any other miss fails

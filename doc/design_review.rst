@@ -11,9 +11,12 @@ named by their plusargs. Items R1 to R7 come from the first review, R8 to
 R11 from the second, R12 and R13 from a reading of the signed-off
 layout, its constraints and documents against the chip's seven-layer
 stack, R14 to R16 from a reading of release 1.0's sign-off set-up
-against the chip's feed and the specification's figures, and R17 to R21
+against the chip's feed and the specification's figures, R17 to R21
 from the review of the plan for the 1.6 GHz grade (specification,
-section 13).
+section 13), and R23 to R25 from the review of the plan for the spare
+cells (specification, section 14). That review's R22, R26 and the part of
+R25 on a functional change concern engineering change 1, which is not made
+in this release, and stand open there.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -254,4 +257,37 @@ section 13).
        empty; the cell ceiling is the locked limits' and the count is
        recorded (sign-off's size check).
      - Sign-off ``sdc``, ``lock`` and ``size`` of record-10-1g6
-
+   * - R23
+     - A full re-layout for the spares (creating them after global placement)
+       reruns legalization, the tree, repair and routing, while route-10
+       keeps +14.4 ps at 625 ps and 0.09 points of VSS drop, and the last
+       re-layout moved the drop by 0.40 points and the north inputs by
+       17 ps.
+     - Serious
+     - The ``spares`` stage works on route-10's database after the routed
+       repair: every instance locked, groups in free row space, spare flops
+       on existing leaf nets with no new tree buffer, only the new and
+       changed nets routed, both grades timed; groups and flops that broke a
+       bar were moved or left out (runs spares-1 to route-11).
+     - ``make check-final`` (unmoved against route-10), the spares stage's
+       record, and whole sign-off of ``cbr`` and ``cbr_1g6`` on route-11
+   * - R24
+     - Spare flops outside the chains fail the project's scan check, and
+       a used spare flop outside every chain makes its logic untestable.
+     - Serious
+     - Spare flops are the design's scan flop, SDFHx1, D tied low, each
+       stitched into a link of a chain on its own clock leaf net.
+     - ``make check-final`` (spare chains; ``make test-spares`` cuts a spare
+       flop out of its chain and the check fails), and ``check-scan``'s
+       shift simulation through all 16 chains with the 186 spare flops
+   * - R25 (spares)
+     - The planned group mix and spacing do not give a change of about 26
+       cells, 11 of them AOI22, within reach of every point.
+     - Serious
+     - Each group holds 4 AOI22 and an XOR2x1, and 4 INVx2 (section 14:
+       two groups then meet every part of the rule); the capacity rule is
+       checked at every point 1 um apart, and the groups that it needs
+       are added to the grid's. Spare flops stand only where a register
+       lies within 20 um, and the flop part of the rule is judged there.
+     - ``make check-final`` (capacity; ``make test-spares`` removes a grid
+       group and the check fails), the spare table of the hand-off set

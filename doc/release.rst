@@ -6,6 +6,105 @@ Each release is a layout built by ``make signoff`` from a clean checkout of
 its release commit, named in the README and tagged. This note lists what
 each release holds, what is known to be weak and what was not run.
 
+Release 1.3
+===========
+
+Release 1.3 of ``cbr`` is the layout route-11, the tape-out database:
+route-10 with 103 groups of spare cells for a metal-only change
+(specification, section 14), tagged ``v1.3``. The release commit and its
+clean-checkout run are named at the end of this section.
+
+- The routed repair writes ``eco.odb`` (route-10); the ``spares`` stage
+  (``flow/spares.tcl``, settings in ``flow/spare_settings.tcl``) locks every
+  instance of it, plans the groups on a 22 x 4 grid and where the capacity
+  rule falls short, places each cell in the free sites nearest its group's
+  point, ties the inputs low, hangs each spare flop on a register leaf net
+  within 20 um and stitches it into a chain link on that net, routes only
+  the new and changed nets and times both grades.
+- ``make check-final`` holds route-11 to the plan and to route-10's places;
+  ``make test-spares`` plants five faults that it fails on; CI and
+  ``make checks`` run both.
+- The hand-off set gains ``cbr_spares.tsv``, which ``check_handoff`` holds
+  to the layout; the scan chain tables carry the spare flops.
+- The layout stages share the register files' pin column obstructions
+  (``flow/pin_columns.tcl``); the routed stages share their timing
+  (``flow/routed_timing.tcl``). Route-10 rebuilds unchanged: its repair
+  stage gives the same figures (+74.2 ps, +9.6 ps, hold +10.8 ps).
+
+Results
+-------
+
+Whole sign-off runs of route-11, route11-cbr and route11-1g6
+(``runs/signoff-route-11.txt``), passed 28 checks each, the record among
+them, and failed ``equiv``: its ``registers`` item leaves the next state of
+55 spare flops undecided, those on leaf nets behind a stage clock gate,
+which no register of the synthesized netlist matches. Every output, every
+design register's clock and reset and every macro input is proved. The two
+rows of ``signoff/pending`` hold the item open with a reason that starts
+``tool:``; the project's own equivalence check (registers free) and the
+spare check stand in, and pass. Release 1.3 is therefore not signed off,
+and ``--release`` was not run. The own checks (scan shift through all 16
+chains with the spare flops, four-state reset, SLVT, layers, equivalence,
+route under both grades' keys, floorplan and spares, feed points) and the
+hand-off checks pass on route-11.
+
+.. list-table:: Release 1.3 figures, route-11 (runs route11-cbr, route11-1g6)
+   :header-rows: 1
+
+   * - Figure
+     - 1.45 GHz grade (``cbr``)
+     - 1.6 GHz grade (``cbr_1g6``)
+   * - Setup at SS, both modes, OCV
+     - +80.6 ps
+     - +16.0 ps
+   * - Hold at SS and FF, both modes
+     - +7.1 ps
+     - +7.1 ps
+   * - Power at TT on the workload
+     - 111.0 mW (41.6 mW in the macros)
+     - 122.2 mW (45.7 mW in the macros)
+   * - Static drop, fed at the strap ends, VDD / VSS
+     - 2.32% / 2.61%
+     - 2.56% / 2.88%
+   * - SLVT share
+     - 7.43% of 97,732 logic cells (one layout)
+     - the same
+   * - Instances; spares; synthesized cells
+     - 97,754; 1,834 in 103 groups (186 flops); 72,605 (one layout)
+     - the same
+   * - Router DRC, deck DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Tile interval, pop to write (cycles)
+     - 262.89, 13
+     - the same
+
+Known weaknesses and what was not run
+-------------------------------------
+
+- Sign-off's equivalence check is open on 55 gated spare flops (above). The
+  plan hung every spare flop on the ungated branch; in the lanes and the
+  patch library no ungated leaf net comes near, and 81 spare flops hang on
+  gated leaf nets, which run only while their stage's clock gate is open
+  (and always in shift).
+- The capacity rule's flop part is judged at the points with a design
+  register within 20 um (25,009 of 26,109 points); the 10 groups in the
+  library's channels and the south-west corner hold no flops.
+- Hold at FF is +7.1 ps, 2.1 ps less than route-10's, on a path into a
+  library macro's enable pin, which rests on the macro's typical-only view.
+- At 1.6 GHz the VSS drop is 2.88% against 3%; the layout tool's solver
+  and ``make ir-common`` were not run on route-11.
+- The worst path at 1.6 GHz is a north input at +16.0 ps; its cause (the
+  capture register clocked 38.0 ps before the port's reference, and six
+  hold buffers) is recorded in ``runs/speed_grade.rst``, section 6, and was
+  not fixed, since the fix changes the tape-out layout's tree and cells.
+- The model check's and the clock record's committed tables
+  (``runs/timing_model*.rst``, ``runs/clock_tree.rst``) are route-10's;
+  ``make signoff`` runs the model check and the clock-view check on the
+  build it makes.
+- The chains gain 2 to 31 spare flops each; a full load takes 1,072 shift
+  cycles, 31 more than route-10.
+
 Release 1.2
 ===========
 

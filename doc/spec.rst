@@ -896,3 +896,142 @@ bounds, the outline, pins, macro places and grid are those of release 1.1.
 How, and the figures of each step, are in the grade's run record, "1.6 GHz
 grade: measurement and closure".
 
+
+14. Spare cells
+===============
+
+The block is taped out with spare gates and flops in its base layers, so
+that a later functional change can reach silicon by remaking metal and via
+masks alone. The spares are chosen from the floorplan alone: nothing in
+their mix, places or connections anticipates a particular change. They are
+added to the routed, repaired layout (route-10) by a stage of their own,
+``spares``, which locks every existing instance, and the result (route-11)
+is signed off again at both grades.
+
+14.1 Plan
+---------
+
+.. list-table:: Spare cell plan
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Item
+     - Plan
+   * - Group
+     - 18 LVT cells: 2 SDFHx1, 4 AOI22x1, 1 OAI22x1, 2 NAND2x1, 2 NOR2x1,
+       4 INVx2, 1 XOR2x1, 1 BUFx4, 1 TIELOx1; 8.748 um of row, 2.362 um2.
+       A group far from every register holds no flops (below): 16 cells,
+       1.633 um2.
+   * - Capacity
+     - Within 30 um (Manhattan) of every point of the standard-cell area, the
+       groups hold at least 8 AOI22, 8 inverters, 4 NAND2 and 4 NOR2, and at
+       every such point with a design register within 20 um, at least 4 flops.
+   * - Grid
+     - 22 x 4 points, 20.005 x 22.005 um, a whole number of pitches across the
+       core with the points at the pitches' centres; the 32 points inside a
+       macro's keep-out are left out, 56 remain.
+   * - Added groups
+     - Where a point of the standard-cell area is still short, a group is
+       added at the free point within reach of the first shortest point that
+       lifts the most shortfall, where the free row length within 3 um holds
+       two groups; the plan counts at 27 um so that legalization can spread a
+       group. 47 groups are added, along the core's edges and in the channels
+       between macros, where a point sees half of the reach or less.
+   * - Count
+     - 103 groups, 1,834 cells (186 flops), 236.0 um2: 0.61 points of the
+       core. The rows outside the keep-outs hold 26,109 um2, which at one
+       group per 400 um2 would give 65 groups; the capacity rule sets the
+       count, one group per 253 um2.
+   * - Names
+     - ``spare_<column>_<row>_<cell><n>`` at the top level. Column and row
+       are those of the nearest node of a lattice at half the grid's pitch
+       (the grid's points are its odd nodes); ``<cell>`` is ``sdf``, ``aoi``,
+       ``oai``, ``nand``, ``nor``, ``inv``, ``xor``, ``buf`` or ``tie``, and
+       ``<n>`` counts from 0 within the group.
+   * - Inputs, outputs
+     - Every gate input and each flop's D on the group's TIELOx1; outputs
+       open. No spare gate or tie cell drives anything outside its group.
+       Every spare is ``dont_touch``.
+   * - Flops
+     - The design's scan flop, SDFHx1, D tied low, SE on the scan enable net
+       of its chain neighbour. Clock: the nearest register leaf net of the
+       ungated branch whose nearest register lies within 20 um, else the
+       nearest gated register leaf net within 20 um (a flop that legalization
+       took beyond the reach, the nearest with room: at most 22.2 um); at
+       most 3 spare flops on one leaf net, and no new tree buffer. Chain: it splits a link whose two
+       flops both hang on its leaf net, else one whose first flop does, the
+       link that it lengthens least.
+   * - Placement
+     - Each cell, widest first, in the free sites nearest to its group's
+       point; every existing instance keeps its place, orientation and
+       master.
+
+The group mix differs from the first plan (3 INVx2) by one inverter: with
+three, the rule's 8 inverters take three groups within reach of every point
+where two serve for every other kind; with four, two groups meet every part
+of the rule, so the added groups are fewer for one more cell a group.
+
+The flops' clock rule departs from the first plan, which hung every spare
+flop on the nearest leaf net of the ungated branch. Every register of the
+patch lanes and the patch library is behind a stage clock gate: east of
+about x = 290 um the ungated branch has two leaf nets, with one register each.
+Hung on the nearest ungated leaf net, 39 spare flops fell on one net and the
+shift paths through them missed hold by 65 ps; hung on gated leaf nets up to
+184 um away, the flops' wires cost the 1.6 GHz grade up to 42 ps (the
+stage's record, "Spare cells: the spares stage"). So a spare flop takes the
+nearest register leaf net within 20 um, ungated first: 105 of the 186 are ungated, 81 gated. A
+gated spare flop captures only while its stage's clock gate is open, and
+always in scan shift; a change that uses one for logic outside that stage
+must gate the stage's enable to suit, or use an ungated spare. A gated
+spare flop also matches no register of the synthesized netlist while its
+next state depends on the gate, so sign-off's equivalence check leaves 55 of
+them undecided; that item stands open in ``signoff/pending`` (section 14.3).
+Clocking every spare flop from the ungated branch was tried twice and
+failed: within 20 um the ungated leaf nets cannot hold the flops that the
+capacity rule asks for in the lanes, and farther ones need clock wires of
+up to 349 um (the stage's record). The groups
+whose lattice node has no design register within 20 um hold no flops: the
+10 groups 0_0, 1_1, 41_8, 42_0, 42_1, 42_2, 42_3, 42_4, 42_7 and 42_8, in the
+patch library's channels and the core's south-west corner, where no
+register stands either. The capacity rule's flop part holds at every point
+with a register within 20 um (25,009 of the 26,109 points sampled).
+
+14.2 Counts
+-----------
+
+The spares stand beside the function's figures and are excluded from them:
+the design has 72,605 synthesized cells and 16,643 registers (16,641 scan
+flops and 2 synchronizer stages); route-10 has 95,920 instances, route-11
+97,754, of which 1,834 are spares (186 SDFHx1, 412 AOI22x1, 103 OAI22x1,
+206 NAND2x1, 206 NOR2x1, 412 INVx2, 103 XOR2x1, 103 BUFx4, 103 TIELOx1).
+The scan chains hold 1,040 or 1,041 of the design's flops each and 2 to 31
+spare flops, 1,042 to 1,072 flops in all; each spare flop has its place in
+the chain tables of the hand-off set, and the spare table gives every spare
+cell's place, and for a flop its clock net, chain and position.
+
+14.3 Checks
+-----------
+
+The floorplan check (``make check-final``, in CI and ``make checks``) holds
+route-11 to this plan: groups, cells and names; a group at every grid point;
+the capacity rule at every point of the standard-cell area 1 um apart; no
+floating input and no loaded output on a spare; every spare flop clocked
+from the tree, on the scan enable and in a chain; every instance of route-10
+unmoved. ``make test-spares`` plants a floating input, a missing group, a
+spare flop cut out of its chain, a loaded spare output and a moved instance
+in copies of route-11, and the check fails on each.
+
+Sign-off's equivalence check proves every output, every design register's
+clock and reset and every macro input of route-11 equal to the synthesized
+netlist, and decides the next state of 131 of the 186 spare flops, the 105
+on ungated leaf nets (constant 0) among them, but not of 55 of the 81
+behind stage clock gates, which no register of the synthesized netlist
+matches: the row of each grade in
+``signoff/pending`` says so, with a reason that starts ``tool:``. The
+project's own equivalence check (``make check-equivalence``), which leaves
+registers free, proves route-11's netlist equal to the RTL with the spares
+in place, and the spare check holds every spare flop's D to its tie cell and
+its output to the next scan input alone. The scan shift simulation
+(``make check-scan``) shifts through all 16 chains, spare flops included;
+the four-state reset check runs on the RTL, which the spares do not
+change; the layer check reads route-11's GDS, spares included.

@@ -703,7 +703,7 @@ margin of the block at its SRAM pins is an estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-10, read from ``build/signoff/cbr/timing``. The data path
+Worst paths of route-11, read from ``build/signoff/cbr/timing``. The data path
 runs from the launch clock's arrival to the end point, external delay
 included. Skew against is the clock skew, after pessimism removal, that takes
 margin from the path. The main contributor is the port budget where an
@@ -723,35 +723,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 79.0
-     - 539.6
-     - 39.5
-     - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 79.1
-     - 539.1
-     - 39.3
+     - 80.6
+     - 539.3
+     - 37.9
      - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 79.9
-     - 538.3
-     - 39.5
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 80.8
+     - 539.6
+     - 38.0
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 80.1
-     - 539.0
-     - 39.1
+     - 80.8
+     - 538.9
+     - 38.4
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 82.3
+     - 537.7
+     - 37.9
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 82.1
-     - 536.9
-     - 39.3
+     - 82.7
+     - 537.1
+     - 38.6
      - port budget
 
 .. list-table:: func, SS, hold
@@ -765,33 +765,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.5
+     - 27.3
      - 49.8
-     - 1.3
+     - 1.4
      - cell
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.7
+     - 42.6
+     - 0.9
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 27.9
+     - 50.0
      - 1.0
      - cell
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.8
-     - 0.4
+     - 41.7
+     - 0.3
      - cell
    * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
      - 28.3
      - 49.3
      - 1.2
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 28.3
-     - 50.2
-     - 1.0
      - cell
 
 .. list-table:: func, FF, setup
@@ -805,33 +805,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 214.0
-     - 415.5
-     - 29.3
+     - 213.9
+     - 415.6
+     - 29.2
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 220.8
-     - 407.3
-     - 29.3
+     - 220.9
+     - 407.4
+     - 29.2
      - port budget
    * - ``out_ready``
      - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 230.2
-     - 403.3
-     - 25.1
+     - 229.9
+     - 403.4
+     - 25.3
+     - port budget
+   * - ``out_ready``
+     - ``u_output.read_pointer$_SDFF_PP0_``
+     - 234.3
+     - 397.8
+     - 25.2
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 234.3
-     - 409.4
-     - 18.9
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 234.4
-     - 408.9
-     - 18.8
+     - 234.9
+     - 409.3
+     - 18.5
      - port budget
 
 .. list-table:: func, FF, hold
@@ -843,35 +843,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
-     - 9.1
-     - 74.3
+   * - ``u_patch.library_enable[0]$_SDFF_PP0_``
+     - ``u_patch.g_lib[0].u_ram.u_macro``
      - 7.1
+     - 88.6
+     - 23.5
      - SRAM arc
+   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
+     - ``u_detect.waiting[0][35]$_DFFE_PP_``
+     - 9.3
+     - 32.0
+     - 7.2
+     - cell
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 9.8
+     - 10.0
      - 31.5
-     - 6.8
+     - 6.7
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 10.3
+     - 34.8
+     - 10.0
+     - clock skew
    * - ``u_input.beat_data[249]$_DFFE_PP_``
      - ``u_input.beat_data[75]$_DFFE_PP_``
      - 10.5
      - 27.9
-     - 0.2
-     - cell
-   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
-     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
-     - 10.6
-     - 31.1
-     - 5.5
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 10.7
-     - 27.4
-     - 0.8
+     - 0.3
      - cell
 
 .. list-table:: shift, SS, setup
@@ -883,35 +883,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2659.4
-     - 2269.6
-     - 39.5
-     - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2659.5
-     - 2269.1
-     - 39.3
+     - 2661.0
+     - 2269.3
+     - 37.9
      - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2660.3
-     - 2268.3
-     - 39.5
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 2661.2
+     - 2269.6
+     - 38.0
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 2660.5
-     - 2269.0
-     - 39.1
+     - 2661.2
+     - 2268.9
+     - 38.4
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2662.7
+     - 2267.7
+     - 37.9
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 2662.5
-     - 2266.9
-     - 39.3
+     - 2663.1
+     - 2267.1
+     - 38.6
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -925,33 +925,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.5
+     - 27.3
      - 49.8
-     - 1.3
+     - 1.4
      - cell
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.7
+     - 42.6
+     - 0.9
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 27.9
+     - 50.0
      - 1.0
      - cell
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.8
-     - 0.4
+     - 41.7
+     - 0.3
      - cell
    * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
      - 28.3
      - 49.3
      - 1.2
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 28.3
-     - 50.2
-     - 1.0
      - cell
 
 .. list-table:: shift, FF, setup
@@ -965,33 +965,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2814.7
-     - 2139.4
-     - 18.9
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2814.8
-     - 2138.9
-     - 18.8
+     - 2815.3
+     - 2139.3
+     - 18.5
      - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2815.0
-     - 2139.0
-     - 18.7
+     - 2815.4
+     - 2139.1
+     - 18.3
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2815.7
+     - 2138.6
+     - 18.4
      - port budget
    * - ``in_data[126]``
      - ``u_input.beat_data[126]$_DFFE_PP_``
-     - 2816.8
+     - 2816.6
      - 2134.8
-     - 21.6
+     - 21.8
      - port budget
-   * - ``in_data[82]``
-     - ``u_input.beat_data[82]$_DFFE_PP_``
+   * - ``in_data[101]``
+     - ``u_input.beat_data[101]$_DFFE_PP_``
      - 2817.0
-     - 2136.0
-     - 20.5
+     - 2133.5
+     - 22.7
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -1003,36 +1003,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
-     - 9.1
-     - 74.3
-     - 7.1
-     - SRAM arc
+   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
+     - ``u_detect.waiting[0][35]$_DFFE_PP_``
+     - 9.3
+     - 32.0
+     - 7.2
+     - cell
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 9.8
+     - 10.0
      - 31.5
-     - 6.8
+     - 6.7
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 10.3
+     - 34.8
+     - 10.0
+     - clock skew
    * - ``u_input.beat_data[249]$_DFFE_PP_``
      - ``u_input.beat_data[75]$_DFFE_PP_``
      - 10.5
      - 27.9
-     - 0.2
+     - 0.3
      - cell
-   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
-     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
-     - 10.6
-     - 31.1
-     - 5.5
-     - cell
-   * - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.carry_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - 10.8
-     - 27.6
-     - 1.0
-     - cell
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
+     - 10.5
+     - 74.6
+     - 6.0
+     - SRAM arc
 
 .. end generated worst paths
 

@@ -192,6 +192,24 @@ in the records.
      - 0
      - 14,287
      - ``speed_grade.rst``
+   * - spares-1 to spares-9, spares stage on route-10
+     - Spare cells placed, tied, clocked and stitched; new nets routed
+     - -7.9 to +10.6 at 625 ps
+     - 0
+     - -65.3 to +7.5
+     - 0
+     - 0 or 4
+     - 14,516 to 14,523
+     - ``spares.rst``
+   * - route-11 (release 1.3)
+     - Spares stage on route-10
+     - 10.2 at 625 ps, 74.8 at 689.6 ps
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 14,523
+     - ``spares.rst``
 
 Route-8 and route-9 differ from route-7 in the set-up alone (release 1.1);
 the RTL and the flow settings are unchanged. Sign-off counts 72,605
@@ -211,3 +229,10 @@ and their TNS was not kept where marked n/a. Each attempt and its cause are
 in ``speed_grade.rst``, section 2. Sign-off gives route-10 +14.4 ps at
 625 ps (record-10-1g6) and +79.0 ps at 689.6 ps (record-10).
 
+Route-11 is route-10 with the spare cells (release 1.3): its timing is the
+spares stage's on extracted wires, and every instance of route-10 keeps its
+place. The spares runs before it and the two after it that tried to clock
+every spare flop from the ungated branch (spares-10 and spares-11, stopped
+before routing) are in ``spares.rst``. Sign-off gives route-11 +16.0 ps at
+625 ps (route11-1g6) and +80.6 ps at 689.6 ps (route11-cbr), with the
+equivalence check's open rows of ``signoff/pending``.

@@ -283,7 +283,7 @@ which writes the 1.45 GHz grade's into the clock tree record).
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-10, 1.6 GHz grade, read from
+Worst paths of route-11, 1.6 GHz grade, read from
 ``build/signoff/cbr_1g6/timing``. The data path runs from the launch clock's
 arrival to the end point, external delay included. Skew against is the clock
 skew, after pessimism removal, that takes margin from the path. The main
@@ -303,35 +303,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 14.4
-     - 539.6
-     - 39.5
-     - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 14.5
-     - 539.1
-     - 39.3
+     - 16.0
+     - 539.3
+     - 37.9
      - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 15.3
-     - 538.3
-     - 39.5
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 16.2
+     - 539.6
+     - 38.0
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 15.5
-     - 539.0
-     - 39.1
+     - 16.2
+     - 538.9
+     - 38.4
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 17.7
+     - 537.7
+     - 37.9
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 17.5
-     - 536.9
-     - 39.3
+     - 18.1
+     - 537.1
+     - 38.6
      - port budget
 
 .. list-table:: func, SS, hold
@@ -345,33 +345,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.5
+     - 27.3
      - 49.8
-     - 1.3
+     - 1.4
      - cell
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.7
+     - 42.6
+     - 0.9
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 27.9
+     - 50.0
      - 1.0
      - cell
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.8
-     - 0.4
+     - 41.7
+     - 0.3
      - cell
    * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
      - 28.3
      - 49.3
      - 1.2
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 28.3
-     - 50.2
-     - 1.0
      - cell
 
 .. list-table:: func, FF, setup
@@ -385,33 +385,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 149.4
-     - 415.5
-     - 29.3
+     - 149.3
+     - 415.6
+     - 29.2
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 156.2
-     - 407.3
-     - 29.3
+     - 156.3
+     - 407.4
+     - 29.2
      - port budget
    * - ``out_ready``
      - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 165.6
-     - 403.3
-     - 25.1
+     - 165.3
+     - 403.4
+     - 25.3
+     - port budget
+   * - ``out_ready``
+     - ``u_output.read_pointer$_SDFF_PP0_``
+     - 169.7
+     - 397.8
+     - 25.2
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 169.7
-     - 409.4
-     - 18.9
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 169.8
-     - 408.9
-     - 18.8
+     - 170.3
+     - 409.3
+     - 18.5
      - port budget
 
 .. list-table:: func, FF, hold
@@ -423,35 +423,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
-     - 9.1
-     - 74.3
+   * - ``u_patch.library_enable[0]$_SDFF_PP0_``
+     - ``u_patch.g_lib[0].u_ram.u_macro``
      - 7.1
+     - 88.6
+     - 23.5
      - SRAM arc
+   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
+     - ``u_detect.waiting[0][35]$_DFFE_PP_``
+     - 9.3
+     - 32.0
+     - 7.2
+     - cell
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 9.8
+     - 10.0
      - 31.5
-     - 6.8
+     - 6.7
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 10.3
+     - 34.8
+     - 10.0
+     - clock skew
    * - ``u_input.beat_data[249]$_DFFE_PP_``
      - ``u_input.beat_data[75]$_DFFE_PP_``
      - 10.5
      - 27.9
-     - 0.2
-     - cell
-   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
-     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
-     - 10.6
-     - 31.1
-     - 5.5
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 10.7
-     - 27.4
-     - 0.8
+     - 0.3
      - cell
 
 .. list-table:: shift, SS, setup
@@ -463,35 +463,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2659.4
-     - 2269.6
-     - 39.5
-     - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2659.5
-     - 2269.1
-     - 39.3
+     - 2661.0
+     - 2269.3
+     - 37.9
      - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2660.3
-     - 2268.3
-     - 39.5
+   * - ``in_data[133]``
+     - ``u_input.beat_data[133]$_DFFE_PP_``
+     - 2661.2
+     - 2269.6
+     - 38.0
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 2660.5
-     - 2269.0
-     - 39.1
+     - 2661.2
+     - 2268.9
+     - 38.4
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2662.7
+     - 2267.7
+     - 37.9
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 2662.5
-     - 2266.9
-     - 39.3
+     - 2663.1
+     - 2267.1
+     - 38.6
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -505,33 +505,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.5
+     - 27.3
      - 49.8
-     - 1.3
+     - 1.4
      - cell
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.7
+     - 42.6
+     - 0.9
+     - cell
+   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
+     - 27.9
+     - 50.0
      - 1.0
      - cell
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.8
-     - 0.4
+     - 41.7
+     - 0.3
      - cell
    * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
      - 28.3
      - 49.3
      - 1.2
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 28.3
-     - 50.2
-     - 1.0
      - cell
 
 .. list-table:: shift, FF, setup
@@ -545,33 +545,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2814.7
-     - 2139.4
-     - 18.9
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2814.8
-     - 2138.9
-     - 18.8
+     - 2815.3
+     - 2139.3
+     - 18.5
      - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2815.0
-     - 2139.0
-     - 18.7
+     - 2815.4
+     - 2139.1
+     - 18.3
+     - port budget
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2815.7
+     - 2138.6
+     - 18.4
      - port budget
    * - ``in_data[126]``
      - ``u_input.beat_data[126]$_DFFE_PP_``
-     - 2816.8
+     - 2816.6
      - 2134.8
-     - 21.6
+     - 21.8
      - port budget
-   * - ``in_data[82]``
-     - ``u_input.beat_data[82]$_DFFE_PP_``
+   * - ``in_data[101]``
+     - ``u_input.beat_data[101]$_DFFE_PP_``
      - 2817.0
-     - 2136.0
-     - 20.5
+     - 2133.5
+     - 22.7
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -583,35 +583,68 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
-     - 9.1
-     - 74.3
-     - 7.1
-     - SRAM arc
+   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
+     - ``u_detect.waiting[0][35]$_DFFE_PP_``
+     - 9.3
+     - 32.0
+     - 7.2
+     - cell
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 9.8
+     - 10.0
      - 31.5
-     - 6.8
+     - 6.7
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 10.3
+     - 34.8
+     - 10.0
+     - clock skew
    * - ``u_input.beat_data[249]$_DFFE_PP_``
      - ``u_input.beat_data[75]$_DFFE_PP_``
      - 10.5
      - 27.9
-     - 0.2
+     - 0.3
      - cell
-   * - ``u_tilebuf.g_bank[4].previous[57]$_DFF_P_``
-     - ``u_tilebuf.g_bank[4].drained[31]$_DFF_P_``
-     - 10.6
-     - 31.1
-     - 5.5
-     - cell
-   * - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.carry_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[2].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - 10.8
-     - 27.6
-     - 1.0
-     - cell
+   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
+     - 10.5
+     - 74.6
+     - 6.0
+     - SRAM arc
 
 .. end generated worst paths
+
+6. North inputs on route-11
+===========================
+
+Run route11-1g6 (``signoff run signoff/cbr_1g6.toml`` on route-11, the
+release 1.3 layout) gives the grade's worst setup path as ``in_data[113]``
+into ``u_input.beat_data[113]`` at +16.0 ps, and ``in_data[133]`` into
+``u_input.beat_data[133]`` at +16.2 ps; the spares left these paths 1.6 ps
+better than on route-10. The path of ``in_data[133]`` at SS, from the run's
+``timing/func/SS/setup.rpt``:
+
+- Port reference: the input budget of 270 ps counts from the clock arrival
+  at ``u_patch.library_even_data[12]`` (``CLK`` at 337.3 ps), the register
+  that the constraints' ``at_mean_arrival`` picks.
+- Capture: ``u_input.beat_data[133]`` is clocked at 299.3 ps, 38.0 ps before
+  that reference, by ``clkbuf_leaf_113_clk`` (43 registers) of the ungated
+  branch.
+- Data path: 269.6 ps from the port to the register: the wire from the pin
+  (1.2 ps), the input buffer (22.9 ps), two AO32 gates of the input
+  unit's capture logic (83.3 ps), and six hold buffers (161.9 ps) that the
+  flow put in for the hold side of the same budget.
+
+The cause is the register's clock arrival against the port's reference
+(38.0 ps) together with the hold buffers that the same reference called
+for; the wire from the pin and the register's place cost almost nothing.
+On route-9 the same path had +31.4 ps; the 17 ps that route-10 lost came
+with route-10's new tree and hold repair, and were not split further. Not
+fixed in route-11: a later clock at the input unit's capture registers
+(within the 30 ps of sign-off's port-register rule) needs a new leaf buffer
+or a re-clustered leaf net, and fewer hold buffers need the hold repair
+again, both changes to cells and the tree of the tape-out layout, which the
+spares stage keeps as route-10 has them (design review, R23). The path
+keeps +16.0 ps at 1.6 GHz and +80.6 ps at 1.45 GHz.
