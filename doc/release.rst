@@ -11,8 +11,7 @@ Release 1.3
 
 Release 1.3 of ``cbr`` is the layout route-11, the tape-out database:
 route-10 with 103 groups of spare cells for a metal-only change
-(specification, section 14), tagged ``v1.3``. The release commit and its
-clean-checkout run are named at the end of this section.
+(specification, section 14), from commit ``be6f4e4``, tagged ``v1.3``.
 
 - The routed repair writes ``eco.odb`` (route-10); the ``spares`` stage
   (``flow/spares.tcl``, settings in ``flow/spare_settings.tcl``) locks every
@@ -43,7 +42,17 @@ design register's clock and reset and every macro input is proved. The two
 rows of ``signoff/pending`` hold the item open with a reason that starts
 ``tool:``; the project's own equivalence check (registers free) and the
 spare check stand in, and pass. Release 1.3 is therefore not signed off,
-and ``--release`` was not run. The own checks (scan shift through all 16
+and ``--release`` was not run.
+
+From a clean checkout of commit ``be6f4e4``, ``make signoff`` rebuilt
+route-11 (its DEF equal byte for byte to the working build's), built and
+checked the hand-off set, passed the own checks, the model check under both
+grades and the clock-view check, and gave ``SIGNOFF OPEN cbr`` and
+``SIGNOFF OPEN cbr_1g6``: 28 checks passed each, the record among them,
+and ``equiv`` open on the two rows of ``signoff/pending``, in 103 minutes
+(``runs/signoff-release-1.3.txt``). CI passed 19 of 19 steps from a fresh
+clone of the same commit with an empty ``HOME`` in 27 minutes 46 seconds,
+beside that run. The own checks (scan shift through all 16
 chains with the spare flops, four-state reset, SLVT, layers, equivalence,
 route under both grades' keys, floorplan and spares, feed points) and the
 hand-off checks pass on route-11.
@@ -98,10 +107,10 @@ Known weaknesses and what was not run
   capture register clocked 38.0 ps before the port's reference, and six
   hold buffers) is recorded in ``runs/speed_grade.rst``, section 6, and was
   not fixed, since the fix changes the tape-out layout's tree and cells.
-- The model check's and the clock record's committed tables
-  (``runs/timing_model*.rst``, ``runs/clock_tree.rst``) are route-10's;
-  ``make signoff`` runs the model check and the clock-view check on the
-  build it makes.
+- The model check's and the clock record's tables were made again on
+  route-11 after the release commit (``make model-record``, ``make
+  clock-record``, in the records commit); the prose of those records that
+  compares earlier layouts was not revised beyond the layout's name.
 - The chains gain 2 to 31 spare flops each; a full load takes 1,072 shift
   cycles, 31 more than route-10.
 

@@ -1,33 +1,33 @@
 ======================
-Clock tree of route-10
+Clock tree of route-11
 ======================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
 and 71 clock gates to the 16,643 registers, and through leaf buffers of
 their own to the 38 clock pins of the 22 SRAM macros. This record reads that
-tree back from the routed database of route-10, the release 1.2 layout, with
+tree back from the routed database of route-11, the release 1.3 layout, with
 the hand-off parasitics and constraints, at SS and FF in the functional
 mode of each speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz)
 and in ``shift``. The same runs give the worst slack at the SRAM pins at
 1.45 GHz, hold the views' clock tree arcs to the tree, and read the worst
-paths of the sign-off run of route-10 at 1.45 GHz; those at 1.6 GHz are in
+paths of the sign-off run of route-11 at 1.45 GHz; those at 1.6 GHz are in
 the grade's record, "1.6 GHz grade: measurement and closure".
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-10. The layout tool ran one corner and mode a session on
-four threads. The sign-off runs read are ``record-10`` (1.45 GHz) and
-``record-10-1g6`` (1.6 GHz), the whole sign-off runs of route-10 that
-recorded ``runs/signoff.csv``, from their folders ``build/signoff/cbr`` and
-``build/signoff/cbr_1g6``.
+build of route-11. The layout tool ran one corner and mode a session on
+four threads. The sign-off runs read are ``route11-cbr`` (1.45 GHz) and
+``route11-1g6`` (1.6 GHz), the whole sign-off runs of route-11, from their
+folders ``build/signoff/cbr`` and ``build/signoff/cbr_1g6``. The spare
+flops are registers of the tree like any other.
 
 .. code-block:: text
 
-   make clock-record LAYOUT_NAME=route-10
+   make clock-record LAYOUT_NAME=route-11
    make check-clock-views
-   make worst-paths LAYOUT_NAME=route-10
+   make worst-paths LAYOUT_NAME=route-11
    make test-clock-report test-clock-record test-worst-paths
 
 Each script was seen to fail on the bad inputs below, with the message
@@ -103,63 +103,63 @@ All times are in ps.
    * - func
      - SS
      - 28.2
-     - 276.8
+     - 277.1
      - 366.7
-     - 314.0
-     - 48.1
-     - 39.3
-     - 216.1
-     - 153.0
+     - 314.1
+     - 47.6
+     - 38.8
+     - 218.2
+     - 154.8
    * - func
      - FF
      - 16.8
-     - 163.6
+     - 164.1
      - 218.7
      - 188.8
-     - 31.2
-     - 27.0
-     - 131.9
-     - 83.2
+     - 31.0
+     - 26.3
+     - 133.0
+     - 84.1
    * - func_1g6
      - SS
      - 28.2
-     - 276.8
+     - 277.1
      - 366.7
-     - 314.0
-     - 48.1
-     - 39.3
-     - 216.1
-     - 153.0
+     - 314.1
+     - 47.6
+     - 38.8
+     - 218.2
+     - 154.8
    * - func_1g6
      - FF
      - 16.8
-     - 163.6
+     - 164.1
      - 218.7
      - 188.8
-     - 31.2
-     - 27.0
-     - 131.9
-     - 83.2
+     - 31.0
+     - 26.3
+     - 133.0
+     - 84.1
    * - shift
      - SS
      - 28.2
-     - 276.8
+     - 277.1
      - 366.7
-     - 314.0
-     - 48.1
-     - 39.3
-     - 216.1
-     - 153.0
+     - 314.1
+     - 47.6
+     - 38.8
+     - 218.2
+     - 154.8
    * - shift
      - FF
      - 16.8
-     - 163.6
+     - 164.1
      - 218.7
      - 188.8
-     - 31.2
-     - 27.0
-     - 131.9
-     - 83.2
+     - 31.0
+     - 26.3
+     - 133.0
+     - 84.1
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -178,7 +178,7 @@ the largest at a register clock pin.
      - Slew (ps)
    * - func
      - SS
-     - 16643
+     - 16829
      - 38
      - 561
      - 71
@@ -187,16 +187,16 @@ the largest at a register clock pin.
      - 68.9
    * - func
      - FF
-     - 16643
+     - 16829
      - 38
      - 561
      - 71
      - 5 to 7
      - 7
-     - 47.7
+     - 50.1
    * - func_1g6
      - SS
-     - 16643
+     - 16829
      - 38
      - 561
      - 71
@@ -205,16 +205,16 @@ the largest at a register clock pin.
      - 68.9
    * - func_1g6
      - FF
-     - 16643
+     - 16829
      - 38
      - 561
      - 71
      - 5 to 7
      - 7
-     - 47.7
+     - 50.1
    * - shift
      - SS
-     - 16643
+     - 16829
      - 38
      - 561
      - 71
@@ -223,13 +223,13 @@ the largest at a register clock pin.
      - 68.9
    * - shift
      - FF
-     - 16643
+     - 16829
      - 38
      - 561
      - 71
      - 5 to 7
      - 7
-     - 47.7
+     - 50.1
 
 The tree holds these cells.
 
@@ -267,73 +267,73 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 321.7
-     - 365.2
+     - 321.6
+     - 365.1
      - 192.1
-     - 218.7
+     - 218.6
      - 5
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
-     - 323.4
-     - 367.2
+     - 323.2
+     - 367.1
      - 193.8
-     - 220.7
+     - 220.6
      - 5
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 322.3
-     - 365.9
+     - 322.2
+     - 365.8
      - 192.7
      - 219.3
      - 5
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
-     - 323.8
-     - 367.6
+     - 323.6
+     - 367.5
      - 194.2
      - 221.1
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
      - 293.6
-     - 333.0
-     - 174.5
-     - 198.0
+     - 332.9
+     - 174.4
+     - 197.9
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 300.0
-     - 344.3
-     - 177.5
-     - 203.6
+     - 299.8
+     - 344.0
+     - 177.4
+     - 203.4
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
      - 297.7
-     - 340.7
+     - 340.8
      - 173.8
      - 198.3
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
      - 306.7
-     - 353.4
+     - 353.3
      - 181.8
      - 209.1
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 292.0
-     - 335.8
-     - 175.2
-     - 201.3
+     - 291.7
+     - 335.5
+     - 175.0
+     - 201.1
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 305.4
+     - 305.3
      - 346.1
-     - 180.8
-     - 205.1
+     - 180.7
+     - 205.0
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
@@ -351,73 +351,73 @@ latest over its clock pins.
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 309.1
-     - 351.9
-     - 184.6
-     - 210.3
+     - 308.9
+     - 351.8
+     - 184.4
+     - 210.1
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 292.9
-     - 337.3
-     - 174.8
-     - 201.1
+     - 292.6
+     - 336.9
+     - 174.6
+     - 200.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 292.8
-     - 337.2
-     - 174.7
-     - 201.0
+     - 292.5
+     - 336.9
+     - 174.5
+     - 200.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
      - 307.7
      - 354.6
      - 182.8
-     - 210.4
+     - 210.3
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 303.9
-     - 349.4
-     - 181.7
-     - 208.9
+     - 303.7
+     - 349.1
+     - 181.6
+     - 208.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 291.0
-     - 334.3
-     - 172.7
-     - 198.1
+     - 290.7
+     - 334.0
+     - 172.6
+     - 197.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 287.3
-     - 327.7
-     - 167.8
-     - 191.0
+     - 287.1
+     - 327.6
+     - 167.7
+     - 190.9
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
      - 302.8
      - 347.8
      - 177.8
-     - 203.5
+     - 203.4
      - 5
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 286.7
-     - 326.4
-     - 173.1
-     - 196.9
+     - 286.6
+     - 326.2
+     - 173.0
+     - 196.7
      - 5
    * - ``u_vqueue.g_bank[1].u_ram.u_macro``
      - clk
-     - 291.1
-     - 330.5
-     - 179.1
-     - 203.6
+     - 290.8
+     - 330.2
+     - 178.9
+     - 203.4
      - 5
 
 .. end generated clock tree
@@ -429,7 +429,7 @@ because ``report_clock_skew`` counts the clock gates' clock pins, which sit
 about half way down the tree, as targets of the gating checks, so that
 figure is the skew of a gating check, not of registers. The late-arrival
 skew at SS rose from 43.2 ps on route-3 to 51.5 ps on route-7, with the
-denser M7 grid over the tree's routes; section 2 gives route-10's.
+denser M7 grid over the tree's routes; section 2 gives route-11's.
 
 .. begin generated sign-off
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
@@ -437,7 +437,7 @@ denser M7 grid over the tree's routes; section 2 gives route-10's.
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
 (``build/signoff/cbr/report.json``), stands beside the report's mean below.
-Its clock skew figure is 41.6 ps and its clock-pin slew at TT 49.7 ps.
+Its clock skew figure is 40.9 ps and its clock-pin slew at TT 52.0 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -449,34 +449,34 @@ Its clock skew figure is 41.6 ps and its clock-pin slew at TT 49.7 ps.
      - Difference (ps)
    * - func
      - SS
-     - 314.0
-     - 315.5
-     - -1.5
+     - 314.1
+     - 315.8
+     - -1.7
    * - func
      - FF
      - 188.8
-     - 191.0
-     - -2.2
+     - 191.2
+     - -2.3
    * - func_1g6
      - SS
-     - 314.0
-     - 315.5
-     - -1.5
+     - 314.1
+     - 315.8
+     - -1.7
    * - func_1g6
      - FF
      - 188.8
-     - 191.0
-     - -2.2
+     - 191.2
+     - -2.3
    * - shift
      - SS
-     - 314.0
-     - 315.5
-     - -1.5
+     - 314.1
+     - 315.8
+     - -1.7
    * - shift
      - FF
      - 188.8
-     - 191.0
-     - -2.2
+     - 191.2
+     - -2.3
 
 .. end generated sign-off
 
@@ -517,8 +517,8 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 263.5
-     - 263.5
+     - 263.8
+     - 263.8
      - +0.0
      - 5.3
      - pass
@@ -526,8 +526,8 @@ view's value, whichever is larger.
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 322.0
-     - 322.0
+     - 321.8
+     - 321.8
      - +0.0
      - 6.4
      - pass
@@ -535,8 +535,8 @@ view's value, whichever is larger.
      - func
      - ``min_clock_tree_path``
      - 53.2
-     - 275.8
-     - 276.8
+     - 276.1
+     - 277.1
      - +1.0
      - 5.5
      - not judged
@@ -544,17 +544,17 @@ view's value, whichever is larger.
      - func
      - ``max_clock_tree_path``
      - 53.2
-     - 334.2
-     - 367.6
-     - +33.5
+     - 334.1
+     - 367.5
+     - +33.4
      - 6.7
      - not judged
    * - FF
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 161.9
-     - 161.9
+     - 162.4
+     - 162.4
      - +0.0
      - 3.2
      - pass
@@ -562,8 +562,8 @@ view's value, whichever is larger.
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 200.2
-     - 200.2
+     - 200.1
+     - 200.1
      - +0.0
      - 4.0
      - pass
@@ -571,8 +571,8 @@ view's value, whichever is larger.
      - func
      - ``min_clock_tree_path``
      - 26.5
-     - 165.9
-     - 163.6
+     - 166.3
+     - 164.1
      - -2.3
      - 3.3
      - not judged
@@ -620,19 +620,19 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 237.6
+     - 237.7
      - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[18]``
      - ``u_patch.patch_rows[1][18]$_DFF_P_/D``
    * - SS
      - setup
      - to an SRAM
-     - 223.0
+     - 222.6
      - ``u_patch.library_address[1]$_DFF_P_/QN``
      - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[1]``
    * - SS
      - setup
      - elsewhere
-     - 75.2
+     - 74.8
      - ``u_detect.beat_count[3]$_SDFFE_PP0P_/QN``
      - ``u_detect.waiting[1][28]$_DFFE_PP_/D``
    * - SS
@@ -644,9 +644,9 @@ input, and elsewhere, which is neither.
    * - SS
      - hold
      - to an SRAM
-     - 64.4
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/raddr_in[3]``
+     - 56.8
+     - ``u_patch.library_enable[0]$_SDFF_PP0_/QN``
+     - ``u_patch.g_lib[0].u_ram.u_macro/ce_in``
    * - SS
      - hold
      - elsewhere
@@ -662,33 +662,33 @@ input, and elsewhere, which is neither.
    * - FF
      - setup
      - to an SRAM
-     - 383.4
+     - 383.3
      - ``u_patch.library_address[6]$_DFF_P_/QN``
      - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[6]``
    * - FF
      - setup
      - elsewhere
-     - 208.2
+     - 210.2
      - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_/D``
    * - FF
      - hold
      - from an SRAM
-     - 166.5
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/rdata_out[41]``
-     - ``u_tilebuf.g_bank[6].captured[41]$_DFF_P_/D``
+     - 166.4
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/rdata_out[44]``
+     - ``u_tilebuf.g_bank[6].captured[44]$_DFF_P_/D``
    * - FF
      - hold
      - to an SRAM
-     - 11.2
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/raddr_in[3]``
+     - 7.7
+     - ``u_patch.library_enable[0]$_SDFF_PP0_/QN``
+     - ``u_patch.g_lib[0].u_ram.u_macro/ce_in``
    * - FF
      - hold
      - elsewhere
-     - 10.8
-     - ``u_input.beat_data[249]$_DFFE_PP_/QN``
-     - ``u_input.beat_data[75]$_DFFE_PP_/SI``
+     - 10.2
+     - ``u_detect.waiting[0][33]$_DFFE_PP_/QN``
+     - ``u_detect.waiting[0][35]$_DFFE_PP_/SI``
 
 .. end generated sram paths
 
@@ -1052,9 +1052,9 @@ These steps would be tried next if more margin were needed.
 
 - Setup in the lanes: the adder chains are cell delay, with 12 to 17 ps of
   skew against them. Faster cells on those chains cost little, as SLVT is
-  7.6% of the logic cells on route-10 against a limit of 32%, and a
+  7.4% of the logic cells on route-11 against a limit of 32%, and a
   carry-save form of the final addition would shorten them. At 1.6 GHz
-  the worst path is a north input (+14.4 ps in record-10-1g6).
+  the worst path is a north input (+16.0 ps in route11-1g6).
 - Hold at FF on scan-in links: a hold margin of its own for the ``SI``
   pins in repair adds a buffer to the shortest links, which have the whole
   shift period to spare in the ``shift`` mode.
