@@ -12,6 +12,8 @@ fi
 netlist=$(readlink -f "$1")
 name=${2:-$(basename "$netlist" .v)}
 stages=$(readlink -f "${EQ_STAGES:-$root/build/cbr/synth_stages}")
+design=$(readlink -f "${EQ_DESIGN:-$root/design.json}")
+renames=${EQ_RENAME:+$(readlink -f "$EQ_RENAME")}
 manifest=$root/build/platform/platform.json
 
 fail() {
@@ -22,6 +24,8 @@ fail() {
 [ -f "$netlist" ] || fail "netlist $1 is missing"
 [ -d "$stages" ] || fail "synthesis stages $stages are missing"
 [ -f "$manifest" ] || fail "platform manifest $manifest is missing"
+[ -f "$design" ] || fail "design file $design is missing"
+[ -z "$renames" ] || [ -f "$renames" ] || fail "register map $EQ_RENAME is missing"
 for tool in gatesyn eqcheck; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
@@ -42,7 +46,7 @@ mapfile -t sources < <(python3 -c "
 import json, sys
 for path in json.load(open(sys.argv[1]))['files']:
     print(sys.argv[2] + '/' + path)
-" "$root/design.json" "$root")
+" "$design" "$root")
 mapfile -t libraries < <(python3 -c "
 import json, sys
 for path in json.load(open(sys.argv[1]))['liberty_slow']:
@@ -70,11 +74,21 @@ fi
 # Netlist copy without the scan outputs
 # ---------------------------------------------------------------------------
 
-python3 - "$netlist" in/net.v <<'EOF' || fail "scan_out could not be taken off the netlist"
+python3 - "$netlist" in/net.v "$renames" <<'EOF' || fail "scan_out could not be taken off the netlist"
 import re
 import sys
 
 text = open(sys.argv[1]).read()
+
+# Spare flops that an ECO uses take the names of the registers they hold
+if sys.argv[3]:
+    for line in open(sys.argv[3]):
+        if line.startswith("#") or not line.strip():
+            continue
+        register, instance = line.split()
+        text, count = re.subn(r"(?<=\s)%s(?=\s*\()" % re.escape(instance), "\\\\%s " % register, text)
+        if count != 1:
+            sys.exit("instance %s found %d times" % (instance, count))
 header = re.search(r"\bmodule\s+cbr\s*\((.*?)\);", text, re.S)
 if not header:
     sys.exit("no module cbr")

@@ -13,6 +13,10 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 
+# One module alone, and logic mapped onto the layout's spare cells, for ECOs
+SYNTH_MODULE_RUN = $(SYNTH) tools/synth_module.tcl
+ECO_MAP_RUN      = $(SYNTH) tools/eco_map.tcl
+
 # ---------------------------------------------------------------------------
 # Place and route: laypnr
 # ---------------------------------------------------------------------------
@@ -33,3 +37,9 @@ export EXTRACT_ARGS := -allow_connection_faults
 # ---------------------------------------------------------------------------
 
 EQUIV_RUN     := tools/eqcheck.sh
+
+# ---------------------------------------------------------------------------
+# Simulation: Poppy
+# ---------------------------------------------------------------------------
+
+SIM_RUN       := tools/sim.sh
