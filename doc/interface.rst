@@ -130,6 +130,10 @@ input stream and is listed below.
      - Threshold packet, header bits [15:8]
      - 128
      - From the next tile header in the stream
+   * - Own threshold of a tile, 8 bits, ECO 1 revision only
+     - Tile header bits [15:8], with bit 5 set
+     - None
+     - For that tile alone
    * - Patch p(i, r, c), 64 x 16 x 16 x 8 bits
      - Patch load, one patch a packet
      - Not reset; undefined until first loaded
@@ -178,6 +182,10 @@ the ports is the same either way.
      - Threshold
      - Every tile before it uses the old threshold, and every tile after it
        the new one
+   * - A tile with its own threshold between tiles, ECO 1 revision only
+     - Threshold
+     - That tile uses its own threshold. T is left unchanged, and every
+       tile before and after it whose header has bit 5 clear uses T
    * - Reset during a packet
      - Every unit
      - The packet is lost, and so is every tile not yet fully sent on the
@@ -229,3 +237,44 @@ every 268 cycles. The first output beat of a tile follows the last input
 pixel beat by a latency that grows by 20 cycles when the tile holds one
 vertex instead of none, because the engine writes a vertex's first row pair
 13 cycles after its pop and its last 7 cycles later.
+
+7. Engineering change 1
+=======================
+
+Engineering change 1 (ECO 1) is a metal-only revision of the taped-out
+layout in which a tile may carry its own threshold (specification,
+section 15). The base revision is route-11 as taped out. Ports, handshakes,
+reset and tile timing are the same in both revisions, and so are the
+patch load, threshold and reserved packets.
+
+The fields of a tile header in the ECO 1 revision are listed below. In the
+base revision bits [15:5] are ignored.
+
+.. list-table:: Tile header, ECO 1 revision
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - 0, packet type of a tile
+   * - [4:2]
+     - Process variant, 0 to 7
+   * - [5]
+     - 1 when the tile carries its own threshold, else 0
+   * - [7:6]
+     - Ignored
+   * - [15:8]
+     - Own threshold, 0 to 255, when bit 5 is 1. Ignored when bit 5 is 0
+   * - [31:16]
+     - Tile x position
+   * - [47:32]
+     - Tile y position
+   * - [255:48]
+     - Ignored
+
+A tile with bit 5 set is evaluated at its own threshold, and T stays as the
+last threshold packet or reset left it. The output header has the same
+fields in both revisions and does not report the threshold. The sender must
+keep bit 5 of a tile header at 0 unless the tile carries its own threshold,
+since a set bit 5 makes bits [15:8] the tile's threshold whatever they hold.
+

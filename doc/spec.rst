@@ -145,7 +145,9 @@ The packet types are listed below.
      - Reserved, discarded
      - Up to and including the beat with ``in_last``
 
-The header beat fields are given below. Bits not named are ignored.
+The header beat fields are given below with the revisions that have them
+(section 15). Bits not named are ignored, so bit 5 and bits [15:8] of a tile
+header are ignored in the base revision.
 
 .. list-table:: Input header beat
    :header-rows: 1
@@ -153,24 +155,39 @@ The header beat fields are given below. Bits not named are ignored.
    * - Bits
      - Field
      - Packet
+     - Revision
    * - [1:0]
      - Packet type
+     - All
      - All
    * - [4:2]
      - Process variant, 0 to 7
      - Tile
+     - All
+   * - [5]
+     - Own threshold flag, 1 when the tile carries its own threshold
+     - Tile
+     - ECO 1 only
+   * - [15:8]
+     - Own threshold of the tile, 0 to 255, read only when bit 5 is 1
+     - Tile
+     - ECO 1 only
    * - [31:16]
      - Tile x position, passed to the output header
      - Tile
+     - All
    * - [47:32]
      - Tile y position, passed to the output header
      - Tile
+     - All
    * - [13:8]
      - Patch index, 0 to 63
      - Patch load
+     - All
    * - [15:8]
      - Threshold, 0 to 255
      - Threshold
+     - All
 
 The second beat of a tile packet is the bias map. It holds 32 unsigned 8-bit
 gains, one for each 16 x 16-pixel region of the tile. The gain of region
@@ -259,7 +276,9 @@ agree where they overlap, and no tile may drop vertices (section 4.2).
 
 A pixel is inside when its coverage is at least the threshold T. T is 128
 after reset. A threshold packet sets T for every tile that follows it in the
-stream. Write P(x, y) for the coverage and B(x, y) for the inside bit.
+stream. In the ECO 1 revision a tile may carry its own threshold, which
+takes the place of T for that tile alone (section 15). Write P(x, y) for the
+coverage and B(x, y) for the inside bit.
 
 A pixel (x, y) with 1 <= x <= 126 and 1 <= y <= 62 and B(x, y) = 1 is a
 vertex when its 3 x 3 window matches one of eight patterns. The orientation
@@ -1035,3 +1054,95 @@ its output to the next scan input alone. The scan shift simulation
 (``make check-scan``) shifts through all 16 chains, spare flops included;
 the four-state reset check runs on the RTL, which the spares do not
 change; the layer check reads route-11's GDS, spares included.
+
+
+15. Engineering change 1
+========================
+
+Engineering change 1 (ECO 1) lets each tile carry its own threshold. It is
+a metal-only revision of the taped-out layout, so its new logic is built
+from the spare cells of section 14. Two revisions are named in this
+specification:
+
+- the base revision (route-11 as taped out), release 1.3, whose RTL, bench,
+  model and cases stay as they are;
+- the ECO 1 revision, whose RTL, model and case generator are those of the
+  base revision with the patches in ``eco/eco1/`` applied.
+
+A statement of sections 1 to 14 holds for both revisions unless it is
+marked as ECO 1 only. The ports, packet lengths, output format, tile
+interval, reset sequence and clocks are the same in both.
+
+15.1 Threshold of a tile
+------------------------
+
+A tile header with bit 5 set carries the tile's own threshold in bits
+[15:8], and the tile is evaluated with it. The stream threshold T is set by
+threshold packets alone, as in section 4.2. A tile with its own threshold
+leaves T unchanged, and T applies to every later tile whose header has
+bit 5 clear. Reset sets T to 128 in both revisions.
+
+The table below gives the threshold with which a tile is evaluated.
+
+.. list-table:: Threshold of a tile
+   :header-rows: 1
+
+   * - Tile header bit 5
+     - Base revision (route-11 as taped out)
+     - ECO 1 revision
+   * - 0
+     - T
+     - T
+   * - 1
+     - T, with bits [15:8] ignored
+     - Bits [15:8] of the tile header
+
+An own threshold of 0 puts every pixel inside, so that tile has no vertex
+and leaves the block unchanged. The own threshold travels with the tile's
+bias map into the detector, so a tile whose header is accepted while the
+tile before it is still in the detector leaves that tile's threshold
+unchanged, as the stream threshold does in section 4.2.
+
+Bit 5 and bits [15:8] of the other packet types keep their meaning in the
+ECO 1 revision. Bits [15:8] of a threshold packet set T whatever bit 5
+holds, bits [13:8] of a patch load give the patch index, and the other bits
+of these headers and every bit of a reserved packet's header are ignored.
+
+15.2 Contract change
+--------------------
+
+In the base revision the rasterizer may send any value in bit 5 of a tile
+header. In the ECO 1 revision bit 5 of a tile header must be 0 unless the
+tile carries its own threshold, because a tile header with bit 5 set is
+evaluated at whatever its bits [15:8] hold. A stream that sets bit 5 of
+tile headers at random is valid input for the base revision only.
+
+15.3 Implementation
+-------------------
+
+The change is confined to ``cbr_input``. The registers that it adds are
+listed below.
+
+.. list-table:: Registers added by ECO 1
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Loaded
+     - Function
+   * - ``own_threshold``
+     - 1
+     - At every header beat, from bit 5
+     - The tile carries its own threshold
+   * - ``own_threshold_high``
+     - 2
+     - At every header beat, from bits [15:14]
+     - Bits [7:6] of the own threshold
+
+Bits [5:0] of the own threshold come from ``lib_patch``, which already
+holds header bits [13:8] of every packet. In the ECO 1 revision
+``hdr_threshold`` (section 12.2) is the tile's own threshold when
+``own_threshold`` is set and T otherwise. The detector takes it at
+``hdr_fire`` as before. The stream threshold register and its reset are
+unchanged.
+

@@ -418,3 +418,167 @@ edge 4), and it still fails on its listed bad input.
   during its traffic before the first reset, when ``rst`` is already low but
   the state is not yet reset. The sign-off simulator starts from zeros,
   where they pass, and so do the property runs.
+
+5. Engineering change 1
+=======================
+
+The ECO 1 revision (specification, section 15) is checked by the same
+bench, unchanged, on copies of the RTL, the model and the case generator
+with the patches of ``eco/eco1/`` applied. The make targets of the change
+build and run them under ``build/cbr_eco1/src/``, as listed below.
+
+.. list-table:: Make targets of ECO 1
+   :header-rows: 1
+
+   * - Target
+     - Function
+   * - ``make eco1-sources``
+     - Copies ``rtl/``, ``model/`` and the bench's files of ``tb/``,
+       applies the patches with ``patch -p1`` and no fuzz, and writes the
+       ECO 1 cases with the patched generator. It is redone only when the
+       content of its inputs changes, and it fails when a hunk does not
+       apply
+   * - ``make eco1-model-test``
+     - The patched model's tests, with ``test_own_threshold``
+   * - ``make eco1-bench``
+     - Every run of ``design_eco1.json`` in the simulator, from the
+       project's root as sign-off runs the bench, with the unit property
+       files bound in as ``make check-assertions`` does. Fails when any run
+       fails
+
+5.1 Cases
+---------
+
+The patched generator draws the random fill of a tile header as before and
+then clears bit 5. Each ECO 1 case therefore holds every beat of the base
+case with bit 5 of its tile headers cleared, and the same expected output.
+The sustained segment of ``test=workload`` keeps its 40 tiles of
+32 vertices, and its expected output equals the base case's byte for byte.
+
+The committed cases in ``tests/cases/`` set bit 5 of the tile header at
+random, in 67 of their 129 tile headers, and are not valid traffic for the
+ECO 1 revision.
+
+Sign-off allows twelve bench runs, and the base design file uses all
+twelve. ``design_eco1.json`` therefore keeps the twelve runs of
+``design.json``, each pointed at the ECO 1 cases with ``+cases=``, and the
+new directed cases are segments added at the end of ``test=config``,
+``test=bias`` and ``test=reset_min``. The segments before them are those of
+the base cases. The bench needed no change.
+
+The directed cases are listed below. Each tile in them is drawn so that its
+vertex list at the threshold that applies differs from its list at each
+threshold that a wrong design could take, and the generator asserts it. The
+vertex counts are from the patched model on the cases of ``make
+eco1-sources``.
+
+.. list-table:: Directed cases of ECO 1
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Input
+     - Vertices at the threshold that applies, and at the wrong one
+   * - Own thresholds on alternating tiles
+     - ``test=bias``, segment 2
+     - T = 150, then tiles with own thresholds 90, 200 and 164, each
+       followed by a tile without one
+     - Each own-threshold tile 16, against 0, 34 and 32 at 150. Each tile
+       between them 16 at 150, against 34, 0 and 0 at the own threshold of
+       the tile before it
+   * - Threshold packet between own-threshold tiles
+     - ``test=bias``, segment 3
+     - Own threshold 110, a threshold packet of 170, own threshold 230,
+       then a tile without one
+     - 16 at 110 against 0 at 150, 16 at 230 against 34 at 170, and the
+       last tile 16 at 170 against 0 at 230 and 32 at 150
+   * - Own-threshold header accepted while the tile before is in the
+       detector
+     - ``test=bias``, segment 4
+     - T = 100. Tile A with 164 vertices on rows 61 and 62, then tile B
+       with own threshold 200, then a tile without one
+     - A 164 at 100 against 0 at 200, B 16 at 200 against 46 at 100. The
+       header of B must move at least 1000 cycles before the header of A
+       leaves
+   * - Own thresholds of 0 and 255
+     - ``test=bias``, segment 5
+     - T = 128, own threshold 0, own threshold 255, then a tile without one
+     - 0 at 0 against 20 at 128, 16 at 255 against 46 at 128, and the last
+       tile 16 at 128 against 0 at 255
+   * - Bit 5 set on a patch load, a threshold packet and a reserved packet
+     - ``test=config``, segment 3
+     - T = 128. A load of patch 20 with bits [15:14] set, so that bits
+       [15:8] read 212, a threshold packet of 90 and a reserved packet with
+       bits [15:8] of 40, each followed by a tile
+     - 24 at 128 against 0 at 212, with pixels that differ from those of
+       the patch before the load. 16 at 90 against 0 at 128, and 16 at 90
+       against 40 at 40
+   * - Reset in mid-tile
+     - ``test=reset_min``, segments 5 and 6
+     - T = 170 and a tile, then a 16-cycle reset at input beat 100 of a
+       tile with own threshold 60. After it a tile without an own
+       threshold, offered from the first cycle, and a tile with own
+       threshold 60
+     - The first tile after the reset 16 at 128, against 0 at 170 and 36
+       at 60. The second 16 at 60 against 0 at 128
+
+In ``make eco1-bench`` the header of B moved 1347 cycles before the header
+of A left. The bench cannot see the detector, so a probe bound into
+``cbr_detect`` of a copy of the ECO 1 RTL, outside any make target, printed
+the cycle of each ``hdr_fire`` and ``cnt_valid`` in a run of the same case
+with the same seed, which gave the same cycles at the ports. B's
+``hdr_fire`` came 60 cycles before A's ``cnt_valid``, so B's header and
+bias map were taken while the detector still serialized A.
+
+5.2 Results
+-----------
+
+The results of the runs made for ECO 1 are given below.
+
+.. list-table:: Results of ECO 1
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make eco1-model-test``
+     - 17 of 17 model tests pass. ``test_own_threshold`` failed on a copy
+       of the patched model that ignores bit 5
+   * - ``make eco1-bench``, ECO 1 RTL and cases
+     - 12 of 12 runs pass. ``test=workload`` printed ``tile_cycles``
+       262.89, longest 267, and ``pop_to_write_cycles`` 13, as on the base.
+       The runs took 257,256 cycles together, 4% more than the 247,220 of
+       the base runs below
+   * - ``make eco1-bench`` in a copy of the project, with the base
+       ``cbr_input`` in place of the patched one, as a bad input
+     - ``test=bias`` fails at the header of tile 0 of segment 2 and
+       ``test=reset_min`` at the header of tile 1 of segment 6. The other
+       ten runs hold no tile with its own threshold and pass
+   * - ``make eco1-bench`` in a copy of the project, with an ECO 1
+       ``cbr_input`` whose own-threshold header also sets T, as a bad input
+     - ``test=bias`` fails at the header of tile 1 of segment 2, and the
+       other eleven runs pass
+   * - The bench on the ECO 1 RTL with the eleven committed cases, one run
+       each
+     - All eleven fail
+   * - ``scripts/check_assertions``, the script of ``make
+       check-assertions``, on the base RTL and committed cases
+     - 12 of 12 runs pass, so nothing of the base moved
+
+5.3 Known weaknesses of the ECO 1 checks
+----------------------------------------
+
+- The early-header case is held at the ports by the gap between B's header
+  and A's output header alone. That the detector still held A was seen
+  only in the probe run of section 5.1, and no bad RTL was tried that fails
+  this case alone.
+- The segment of ``test=config`` passes on the base RTL too, since bit 5
+  of those packets means the same in both revisions. It was not seen to
+  fail on its own. An ECO 1 RTL that ignores a threshold packet with bit 5
+  set failed first in ``test=stalls``, whose threshold packets set bit 5 at
+  random, and in segment 0 of ``test=config``.
+- Sign-off's bench, coverage, mutant and gate-level checks were not run on
+  ``design_eco1.json``, and neither were the proofs of ``make proofs`` on
+  the ECO 1 RTL. The unit properties were bound into every run of ``make
+  eco1-bench`` and held.
+- The ECO 1 cases are generated under ``build/`` by ``make eco1-sources``
+  and are not committed.
