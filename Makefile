@@ -599,3 +599,9 @@ ir-common: $(BUILD)/final.odb
 	@$(PYTHON) -c "import json, sys; f = json.load(open(sys.argv[1]))['figures']; \
 	  print('sign-off: %.2f mV, %.2f%% (worst rail), %.2f mW' % (f['ir_drop_mv'], f['ir_drop_pct'], f['power_mw']))" \
 	  $(SIGNOFF_RUN)/report.json
+
+# ---------------------------------------------------------------------------
+# Engineering change 1, a metal-only revision of the final layout
+# ---------------------------------------------------------------------------
+
+include eco/eco1/eco1.mk eco/eco1/layout.mk

@@ -1,0 +1,126 @@
+# ============================================================================
+# layout.mk : engineering change 1 made on the taped-out layout
+# ============================================================================
+
+ECO1_DIR    := build/cbr_eco1
+ECO1_PLAN   := $(ECO1_DIR)/plan
+ECO1_MARKS  := $(ECO1_DIR)/stamps
+ECO1_RTL    := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+ECO1_VIEWS  := $(ECO1_DIR)/views
+ECO1_REPORT := $(ECO1_DIR)/reports
+
+# The patch changes the input unit alone; its ports are where the change
+# enters the layout
+ECO1_MODULE   := cbr_input
+ECO1_INSTANCE := u_input.
+
+ECO1_PLAN_ARGS = --base $(VIEWS)/cbr.v --base-def $(BUILD)/final.def --patched $(ECO1_DIR)/synth.v \
+  --module $(ECO1_PLAN)/module.v --module-top $(ECO1_MODULE) --module-prefix $(ECO1_INSTANCE) \
+  --liberty $(PLATFORM)/platform.json --map "$(ECO_MAP_RUN)" --out $(ECO1_PLAN)
+ECO1_SCRIPTS := scripts/eco_plan scripts/eco_cone.py scripts/netlist.py scripts/defread.py
+
+.PHONY: eco1 eco1-synth eco1-plan eco1-gds eco1-views eco1-handoff eco1-checks eco1-check-equivalence \
+        eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt eco1-check-frozen
+
+eco1: eco1-gds eco1-views
+
+# ---------------------------------------------------------------------------
+# Functional reference: the patched RTL through the project's synthesis
+# ---------------------------------------------------------------------------
+
+eco1-synth: $(ECO1_DIR)/synth.v
+
+$(ECO1_MARKS)/synth: $(ECO1_SRC)/cases.txt $(PLATFORM)/platform.json FORCE
+	@mkdir -p $(ECO1_MARKS)
+	@$(STAMP) $@ $(ECO1_RTL) $(SYNTH_SCRIPT) $(SDC_SYNTH) $(SDC_LIB) $(PLATFORM_FILES) --text "$(SYNTH_VERSION)"
+
+$(ECO1_DIR)/synth.v: $(ECO1_MARKS)/synth
+	$(call logged,$(SYNTH_RUN) $(ECO1_DIR) $(ECO1_RTL),eco1_synth)
+
+$(ECO1_MARKS)/module: $(ECO1_SRC)/cases.txt $(PLATFORM)/platform.json FORCE
+	@mkdir -p $(ECO1_MARKS)
+	@$(STAMP) $@ $(ECO1_SRC)/rtl/$(ECO1_MODULE).sv tools/synth_module.tcl $(PLATFORM_FILES) --text "$(SYNTH_VERSION)"
+
+$(ECO1_PLAN)/module.v: $(ECO1_MARKS)/module
+	@mkdir -p $(ECO1_PLAN)
+	$(call logged,$(SYNTH_MODULE_RUN) $@ $(ECO1_MODULE) $(ECO1_SRC)/rtl/$(ECO1_MODULE).sv,eco1_module)
+
+# ---------------------------------------------------------------------------
+# Plan: changed registers, their logic on spare cells, the connections
+# ---------------------------------------------------------------------------
+
+eco1-plan: $(ECO1_PLAN)/edits.tsv
+
+$(ECO1_MARKS)/points: $(ECO1_DIR)/synth.v $(ECO1_PLAN)/module.v $(VIEWS)/cbr.v $(BUILD)/final.def FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO1_SCRIPTS)
+
+$(ECO1_PLAN)/timing_points.tsv: $(ECO1_MARKS)/points
+	$(call logged,$(PYTHON) scripts/eco_plan $(ECO1_PLAN_ARGS),eco1_points)
+
+$(ECO1_MARKS)/arrivals: $(ECO1_PLAN)/timing_points.tsv $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(BUILD)/final.spef flow/eco1_arrivals.tcl $(SETTINGS) $(SDC_FUNC) --text "$(PNR_VERSION)"
+
+$(ECO1_PLAN)/arrivals.tsv: $(ECO1_MARKS)/arrivals
+	$(call logged,$(PNR_RUN) flow/eco1_arrivals.tcl,eco1_arrivals)
+
+$(ECO1_MARKS)/plan: $(ECO1_PLAN)/arrivals.tsv FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) tools/eco_map.tcl --text "$(SYNTH_VERSION)"
+
+$(ECO1_PLAN)/edits.tsv: $(ECO1_MARKS)/plan
+	$(call logged,$(PYTHON) scripts/eco_plan $(ECO1_PLAN_ARGS) --arrivals $(ECO1_PLAN)/arrivals.tsv,eco1_plan)
+	@tail -n 4 $(LOGS)/eco1_plan.log
+
+# ---------------------------------------------------------------------------
+# Layout: connections, trimmed wires, the changed nets routed with every
+# other wire held, then the layout timed at both grades
+# ---------------------------------------------------------------------------
+
+$(ECO1_MARKS)/edit: $(ECO1_PLAN)/edits.tsv $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/eco1.tcl $(SETTINGS) --text "$(PNR_VERSION)"
+
+$(ECO1_DIR)/patched_untrimmed.def: $(ECO1_MARKS)/edit
+	$(call logged,$(PNR_RUN) flow/eco1.tcl,eco1_edit)
+
+$(ECO1_DIR)/patched.def: $(ECO1_DIR)/patched_untrimmed.def scripts/eco_def
+	$(PYTHON) scripts/eco_def trim --input $< --pins $(ECO1_DIR)/trimmed_pins.tsv --lef $(PLATFORM)/tech.lef \
+	  --output $@ --report $(ECO1_REPORT)/eco1_trim.tsv
+
+$(ECO1_DIR)/routed_scratch.def: $(ECO1_DIR)/patched.def flow/eco1_route.tcl
+	$(call logged,$(PNR_RUN) flow/eco1_route.tcl,eco1_route)
+
+$(ECO1_DIR)/final.def: $(ECO1_DIR)/routed_scratch.def scripts/eco_def
+	$(PYTHON) scripts/eco_def splice --input $(ECO1_DIR)/patched.def --routed $< \
+	  --nets $(ECO1_DIR)/routed_nets.txt --output $@
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.def flow/eco1_final.tcl flow/routed_timing.tcl $(SUMMARY)
+	$(call logged,$(PNR_RUN) flow/eco1_final.tcl,eco1_final)
+
+$(ECO1_DIR)/final.spef: $(ECO1_DIR)/final.odb
+
+eco1-gds: $(ECO1_DIR)/final.gds
+
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def scripts/stream_gds.py
+	$(call logged,$(KLAYOUT_PYTHON) scripts/stream_gds.py --platform $(PLATFORM)/platform.json \
+	  --def $< --top cbr --out $@,eco1_gds)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+eco1-views: $(ECO1_VIEWS)/cbr.lef $(VIEW_CORNERS:%=$(ECO1_VIEWS)/cbr_%.lib) $(ECO1_VIEWS)/cbr.gds
+	$(PYTHON) scripts/check_views --dir $(ECO1_VIEWS)
+
+$(ECO1_VIEWS)/cbr.gds: $(ECO1_DIR)/final.gds
+	@mkdir -p $(ECO1_VIEWS)
+	cp $< $@
+
+$(ECO1_VIEWS)/cbr.lef: $(ECO1_DIR)/final.odb flow/eco1_views.tcl
+	@mkdir -p $(ECO1_VIEWS)
+	$(call logged,$(PNR_RUN) flow/eco1_views.tcl,eco1_views)
+
+$(ECO1_VIEWS)/cbr.v $(ECO1_DIR)/cbr_lvs.v: $(ECO1_VIEWS)/cbr.lef
+
+$(ECO1_VIEWS)/cbr_%.lib: $(ECO1_DIR)/final.odb $(VIEWS)/cbr_model.sdc flow/timing_view.tcl
+	@mkdir -p $(ECO1_VIEWS)
+	$(call logged,env VIEW_CORNER=$* VIEW_DB=$(ECO1_DIR)/final.odb VIEW_OUT=$(ECO1_VIEWS) \
+	  $(PNR_RUN) flow/timing_view.tcl,eco1_view_$*)
