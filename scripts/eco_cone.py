@@ -191,6 +191,28 @@ class Design:
         local[net] = function(*values)
         return local[net]
 
+    def fanout_nets(self, instance, limit=5000):
+        """Nets that a gate's output reaches through logic, its own included."""
+        nets, stack, seen = set(), [instance], set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if len(seen) > limit:
+                raise ConeError("fan-out of %s is too large to follow" % instance)
+            cell = self.cell(current)
+            for pin, net in self.netlist.pins[current].items():
+                if cell["pins"].get(pin.split("[")[0]) != "output":
+                    continue
+                nets.add(net)
+                for load, load_pin in self.netlist.loads.get(net, []):
+                    load_cell = self.cell(load)
+                    if load_cell["pins"].get(load_pin.split("[")[0]) != "output" and load_cell["compiled"] \
+                            and not load_cell["sequential"]:
+                        stack.append(load)
+        return nets
+
     def fanout_sinks(self, instance, limit=5000):
         """Register, clock gate, macro and port pins that a gate reaches
         through logic."""
@@ -356,8 +378,10 @@ def rectify(base, patched, module, changed, depth=3):
                         next_frontier.append(base.netlist.pins[gate][pin])
             layers.append(pins)
             frontier = next_frontier
-        choice = None
-        for pins in reversed(layers):
+        # An input that takes the module's output as it is comes first, since
+        # an inverted one costs an inverter on x1 spares; then the deepest
+        matches = []
+        for level, pins in enumerate(layers):
             for gate, pin in sorted(pins):
                 low = base.signature_with(d_net, {(gate, pin): 0})
                 high = base.signature_with(d_net, {(gate, pin): MASK})
@@ -365,15 +389,10 @@ def rectify(base, patched, module, changed, depth=3):
                 if (target ^ low) & ~care & MASK:
                     continue
                 wanted = ~(target ^ high) & care & MASK
-                for value, (point, inverted) in points.items():
-                    if value & care == wanted:
-                        if fanout_unchanged(base, patched, patched_registers, gate, pin, value):
-                            choice = (gate, pin, point, inverted)
-                            break
-                if choice:
-                    break
-            if choice:
-                break
+                for value, (point, inverted) in sorted(points.items(), key=lambda item: item[1]):
+                    if value & care == wanted and fanout_unchanged(base, patched, patched_registers, gate, pin, value):
+                        matches.append((inverted, -level, gate, pin, point))
+        choice = min(matches)[2:] + (min(matches)[0],) if matches else None
         if choice is None:
             raise ConeError("no input of the D cone of %s (depth %d) takes an output of the patched module" % (name, depth))
         found[name] = choice

@@ -64,7 +64,7 @@ $(ECO1_PLAN)/arrivals.tsv: $(ECO1_MARKS)/arrivals
 	$(call logged,$(PNR_RUN) flow/eco1_arrivals.tcl,eco1_arrivals)
 
 $(ECO1_MARKS)/plan: $(ECO1_PLAN)/arrivals.tsv FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) tools/eco_map.tcl --text "$(SYNTH_VERSION)"
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(ECO1_SCRIPTS) tools/eco_map.tcl --text "$(SYNTH_VERSION)"
 
 $(ECO1_PLAN)/edits.tsv: $(ECO1_MARKS)/plan
 	$(call logged,$(PYTHON) scripts/eco_plan $(ECO1_PLAN_ARGS) --arrivals $(ECO1_PLAN)/arrivals.tsv,eco1_plan)
@@ -124,3 +124,28 @@ $(ECO1_VIEWS)/cbr_%.lib: $(ECO1_DIR)/final.odb $(VIEWS)/cbr_model.sdc flow/timin
 	@mkdir -p $(ECO1_VIEWS)
 	$(call logged,env VIEW_CORNER=$* VIEW_DB=$(ECO1_DIR)/final.odb VIEW_OUT=$(ECO1_VIEWS) \
 	  $(PNR_RUN) flow/timing_view.tcl,eco1_view_$*)
+
+# ---------------------------------------------------------------------------
+# Own checks of the ECO layout
+# ---------------------------------------------------------------------------
+
+eco1-checks: eco1-check-equivalence eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt
+
+# The spare flops that hold new registers take those registers' names in
+# the checker's copy of the netlist
+eco1-check-equivalence: $(ECO1_VIEWS)/cbr.v $(ECO1_DIR)/synth.v
+	env EQ_DESIGN=design_eco1.json EQ_STAGES=$(ECO1_DIR)/synth_stages EQ_RENAME=$(ECO1_PLAN)/register_map.tsv \
+	  $(EQUIV_RUN) $(ECO1_VIEWS)/cbr.v eco1
+
+eco1-check-route: $(ECO1_DIR)/final.odb
+	$(PYTHON) scripts/check_route --summary flow $(ECO1_REPORT)/eco1_summary.txt \
+	  --summary flow_1g6 $(ECO1_REPORT)/eco1_1g6_summary.txt
+
+eco1-check-layers: $(ECO1_DIR)/final.gds $(ECO1_VIEWS)/cbr.lef
+	$(PYTHON) scripts/check_layers --gds $(ECO1_DIR)/final.gds --def $(ECO1_DIR)/final.def --lef $(ECO1_VIEWS)/cbr.lef
+
+eco1-check-scan: $(ECO1_VIEWS)/cbr.v
+	$(PYTHON) scripts/check_scan $(ECO1_VIEWS)/cbr.v
+
+eco1-check-slvt: $(ECO1_DIR)/final.def
+	$(PYTHON) scripts/check_slvt $(ECO1_DIR)/final.def
