@@ -526,12 +526,14 @@ clean:
 # such as --release.
 SIGNOFF_CORES ?= 6
 SIGNOFF_ARGS  ?=
-GRADES        := cbr cbr_1g6
+GRADES        := cbr cbr_1g6 cbr_eco1 cbr_eco1_1g6
 
 signoff: final gds views power-views
 	$(MAKE) handoff
 	$(MAKE) checks model-check check-clock-views
+	$(MAKE) eco1 eco1-handoff
 	@status=0; \
+	$(MAKE) -k eco1-checks || { echo "eco1-checks: FAIL"; status=1; }; \
 	for grade in $(GRADES); do \
 	  echo "signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)"; \
 	  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \

@@ -2,8 +2,9 @@
 # eco1_arrivals.tcl : times on the taped-out layout for the ECO mapping
 # ============================================================================
 #
-# Arrival at each net's driver and required time at each pin that the ECO
-# plan names, under the 1.6 GHz grade's constraints at the slow corner.
+# Arrival at each net's driver, its worst slew over all its pins, and the
+# required time at each pin that the ECO plan names, under the 1.6 GHz grade's constraints at the slow
+# corner.
 
 source flow/settings.tcl
 set_thread_count $threads
@@ -40,6 +41,12 @@ while {[gets $points line] >= 0} {
       error "eco1_arrivals: net $name has [llength $pin] drivers"
     }
     set value [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set edge 0.0
+    foreach net_pin [get_pins -of_objects [get_nets $name]] {
+      set edge [expr {max($edge, [get_property $net_pin slew_max_rise], [get_property $net_pin slew_max_fall])}]
+    }
+    puts $times [format "%s\t%s\t%.1f\t%.1f" $kind $name $value $edge]
+    continue
   } else {
     set pin [get_pins $name]
     set value [expr {min([get_property $pin required_max_rise], [get_property $pin required_max_fall])}]

@@ -278,7 +278,7 @@ def net_index(design, skip):
     return index
 
 
-def extract_cone(design, index, starts, new_outputs, usable=lambda net: True):
+def extract_cone(design, index, starts, new_outputs, usable=lambda net: True, met=None):
     """The design's logic between the base's nets and the start nets:
     gates, taps (net to base nets and polarity), the new registers' outputs
     that it reads, and the nets refused for lying on frozen layers. A base
@@ -299,6 +299,8 @@ def extract_cone(design, index, starts, new_outputs, usable=lambda net: True):
         if value in (0, MASK):
             taps[net] = ("1'b1" if value else "1'b0", False)
             continue
+        if met is not None:
+            met.update(index.get(value, []) + index.get(~value & MASK, []))
         same = [base for base in index.get(value, []) if usable(base)]
         inverse = [base for base in index.get(~value & MASK, []) if usable(base)]
         if same:

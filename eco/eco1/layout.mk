@@ -20,7 +20,7 @@ ECO1_PLAN_ARGS = --base $(VIEWS)/cbr.v --base-def $(BUILD)/final.def --patched $
 ECO1_SCRIPTS := scripts/eco_plan scripts/eco_cone.py scripts/netlist.py scripts/defread.py
 
 .PHONY: eco1 eco1-synth eco1-plan eco1-gds eco1-views eco1-handoff eco1-checks eco1-check-equivalence \
-        eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt eco1-check-frozen
+        eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt eco1-check-reset
 
 eco1: eco1-gds eco1-views
 
@@ -129,7 +129,7 @@ $(ECO1_VIEWS)/cbr_%.lib: $(ECO1_DIR)/final.odb $(VIEWS)/cbr_model.sdc flow/timin
 # Own checks of the ECO layout
 # ---------------------------------------------------------------------------
 
-eco1-checks: eco1-check-equivalence eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt
+eco1-checks: eco1-check-equivalence eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt eco1-check-reset
 
 # The spare flops that hold new registers take those registers' names in
 # the checker's copy of the netlist
@@ -149,3 +149,7 @@ eco1-check-scan: $(ECO1_VIEWS)/cbr.v
 
 eco1-check-slvt: $(ECO1_DIR)/final.def
 	$(PYTHON) scripts/check_slvt $(ECO1_DIR)/final.def
+
+# The four-state reset check on a copy of the RTL with the ECO's patch
+eco1-check-reset:
+	$(PYTHON) scripts/check_reset --patch $(ECO1)/rtl.patch --work build/checks/reset_eco1
