@@ -153,3 +153,29 @@ eco1-check-slvt: $(ECO1_DIR)/final.def
 # The four-state reset check on a copy of the RTL with the ECO's patch
 eco1-check-reset:
 	$(PYTHON) scripts/check_reset --patch $(ECO1)/rtl.patch --work build/checks/reset_eco1
+
+# ---------------------------------------------------------------------------
+# Hand-off set of the ECO layout, with the masks that it remakes
+# ---------------------------------------------------------------------------
+
+ECO1_HANDOFF := $(ECO1_DIR)/handoff
+
+$(ECO1_DIR)/scan/cbr_scan_chains.tsv $(ECO1_DIR)/scan/cbr_scan_flops.tsv &: $(ECO1_VIEWS)/cbr.v scripts/scan_chains
+	@mkdir -p $(ECO1_DIR)/scan
+	$(PYTHON) scripts/scan_chains $< --summary $(ECO1_DIR)/scan/cbr_scan_chains.tsv --flops $(ECO1_DIR)/scan/cbr_scan_flops.tsv
+
+$(ECO1_DIR)/spares/cbr_spares.tsv: $(ECO1_DIR)/final.def $(ECO1_DIR)/scan/cbr_scan_flops.tsv scripts/spare_table
+	@mkdir -p $(ECO1_DIR)/spares
+	$(PYTHON) scripts/spare_table --def $< --flops $(ECO1_DIR)/scan/cbr_scan_flops.tsv --out $@
+
+# Each GDS layer of the two layouts compared by its merged shapes, which
+# takes about a quarter of an hour
+$(ECO1_DIR)/masks.tsv: $(BUILD)/final.gds $(ECO1_DIR)/final.gds scripts/gds_layers scripts/kit_layers.py
+	$(call logged,$(KLAYOUT_PYTHON) scripts/gds_layers --base $(BUILD)/final.gds --revised $(ECO1_DIR)/final.gds \
+	  --kit $(KIT) --out $@,eco1_masks)
+
+eco1-handoff: eco1-views $(ECO1_DIR)/cbr_lvs.v $(ECO1_DIR)/scan/cbr_scan_chains.tsv $(ECO1_DIR)/spares/cbr_spares.tsv \
+              $(ECO1_DIR)/masks.tsv $(ECO1_PLAN)/edits.tsv
+	$(PYTHON) scripts/handoff --table flow/handoff_eco1.tsv --out $(ECO1_HANDOFF)
+	$(PYTHON) scripts/check_views --dir $(ECO1_HANDOFF)
+	$(PYTHON) scripts/check_handoff --dir $(ECO1_HANDOFF) --def $(ECO1_DIR)/final.def
