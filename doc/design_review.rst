@@ -291,3 +291,47 @@ in this release, and stand open there.
        lies within 20 um, and the flop part of the rule is judged there.
      - ``make check-final`` (capacity; ``make test-spares`` removes a grid
        group and the check fails), the spare table of the hand-off set
+   * - R22
+     - Tile-header bit 5 was ignored, and the project's own case generator
+       set it at random: 67 of the 129 tiles of the committed cases set it,
+       and 53 of those would get another vertex list under ECO 1, which
+       would also push the workload from 32 to about 34 vertices a tile.
+     - Serious
+     - The specification (section 15.2) and the integration notes state
+       the contract change; the patched generator clears bit 5 in its
+       random fill, the ECO's cases are generated anew under ``build/``
+       and keep 32 vertices a tile; directed cases cover own thresholds;
+       the base's cases are listed as invalid traffic for the ECO revision.
+     - ``make eco1-bench`` and sign-off's ``bench`` and ``gatesim`` of
+       ``cbr_eco1`` and ``cbr_eco1_1g6`` (tile interval 262.89 cycles, pop
+       to write 13), on the patched RTL and the ECO netlist
+   * - R25 (ECO)
+     - Mapping the change gate for gate onto spares of the same kind meets
+       cells the groups do not hold, and about 36 cells with 17 AOI or OAI
+       gates need more groups than lie within reach.
+     - Serious
+     - The ECO stage rectifies each changed register at an input of its
+       own base logic, driven by the patched input unit's port, so the base
+       hold multiplexers stay in use; it maps the rest by function onto the
+       spare kinds that a group holds at least twice, with the layout's
+       arrival times and at most four loads a net, and takes each gate from
+       the nearest free spare, the latest gates first: 30 gates (11 AOI22,
+       19 INVx2) and 3 spare flops in 7 groups.
+     - The ECO stage's record (``runs/eco1.rst``), the frozen check and
+       ``goals`` (no cell added, removed, moved or resized) of sign-off, and
+       ``make eco1-check-equivalence``
+   * - R26
+     - Bits 5 and [15:8] of other packet types are not ignored (threshold,
+       patch index); the router moves fixed neighbouring wires; the group
+       area was overstated.
+     - Minor
+     - Section 15.1 keeps their meaning in both revisions. The ECO routes in
+       a scratch session read from DEF in which every other routed net is
+       special wiring of its own shapes, on M2 to M4 alone, and splices the
+       changed nets' wiring back; nets on the frozen masks that only lost
+       pins are trimmed, not routed. The group area is 2.362 um2
+       (section 14).
+     - Directed case ``config`` segment 3 (bit 5 on a patch load, a
+       threshold packet and a reserved packet); sign-off's ``frozen`` check
+       (M5 to M7 and V4 to V6, base layers, pins, ports and clock tree
+       unchanged against route-11) and the mask list of the hand-off set

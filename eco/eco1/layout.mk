@@ -22,7 +22,7 @@ ECO1_SCRIPTS := scripts/eco_plan scripts/eco_cone.py scripts/netlist.py scripts/
 .PHONY: eco1 eco1-synth eco1-plan eco1-gds eco1-views eco1-handoff eco1-checks eco1-check-equivalence \
         eco1-check-route eco1-check-layers eco1-check-scan eco1-check-slvt eco1-check-reset
 
-eco1: eco1-gds eco1-views
+eco1: eco1-gds eco1-views $(ECO1_REPORT)/eco1_nets.tsv
 
 # ---------------------------------------------------------------------------
 # Functional reference: the patched RTL through the project's synthesis
@@ -96,6 +96,11 @@ $(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.def flow/eco1_final.tcl flow/routed_tim
 	$(call logged,$(PNR_RUN) flow/eco1_final.tcl,eco1_final)
 
 $(ECO1_DIR)/final.spef: $(ECO1_DIR)/final.odb
+
+# Spares used by group, and the layers of each changed net's wires
+$(ECO1_REPORT)/eco1_nets.tsv: $(ECO1_DIR)/final.def $(ECO1_PLAN)/spares_used.tsv scripts/eco_report
+	$(PYTHON) scripts/eco_report --def $< --routed $(ECO1_DIR)/routed_nets.txt --trimmed $(ECO1_DIR)/trimmed_pins.tsv \
+	  --spares $(ECO1_PLAN)/spares_used.tsv --out $@
 
 eco1-gds: $(ECO1_DIR)/final.gds
 
