@@ -1146,3 +1146,34 @@ holds header bits [13:8] of every packet. In the ECO 1 revision
 ``hdr_fire`` as before. The stream threshold register and its reset are
 unchanged.
 
+
+15.4 Layout of the ECO 1 revision
+---------------------------------
+
+The ECO 1 revision is route-11 with M1 to M4 and V1 to V3 remade, and every
+other layer, every cell and its place as taped out (``make eco1``). The
+three new registers are spare flops on ungated leaf nets, and the new logic
+is built from spare gates. The counts are given beside the function's, not
+in them: the table below lists the cells that the change takes.
+
+.. list-table:: Spare cells that ECO 1 uses
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - SDFHx1
+     - 3
+     - ``own_threshold`` and ``own_threshold_high[1:0]``, each with a hold
+       gate, in their scan chains as before
+   * - AOI22x1
+     - 11
+     - Eight threshold selects and three hold gates
+   * - INVx2
+     - 19
+     - Inverters of the flag and of tapped nets, at most four loads each
+
+Each detector threshold register keeps its hold multiplexer; one input of
+each multiplexer now takes the selected threshold in place of T. One
+inverter of route-11 is left in place with its output unloaded. The
+remaining 1,801 spare cells stay tied and unused.
