@@ -35,6 +35,7 @@ $(ECO1_MARKS)/synth: $(ECO1_SRC)/cases.txt $(PLATFORM)/platform.json FORCE
 	@$(STAMP) $@ $(ECO1_RTL) $(SYNTH_SCRIPT) $(SDC_SYNTH) $(SDC_LIB) $(PLATFORM_FILES) --text "$(SYNTH_VERSION)"
 
 $(ECO1_DIR)/synth.v: $(ECO1_MARKS)/synth
+	@mkdir -p $(ECO1_DIR)/reports
 	$(call logged,$(SYNTH_RUN) $(ECO1_DIR) $(ECO1_RTL),eco1_synth)
 
 $(ECO1_MARKS)/module: $(ECO1_SRC)/cases.txt $(PLATFORM)/platform.json FORCE
