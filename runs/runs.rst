@@ -210,6 +210,24 @@ in the records.
      - 0
      - 14,523
      - ``spares.rst``
+   * - eco1-1 to eco1-8, ECO stage on route-11
+     - ECO 1 from spare cells, changed nets routed on M2 to M4
+     - -330.5 to +7.6 at 625 ps
+     - n/a
+     - 7.7
+     - 0
+     - 0
+     - 14,523
+     - ``eco1.rst``
+   * - eco1-9, the ECO 1 layout (release 1.4)
+     - ECO stage on route-11
+     - 10.3 at 625 ps, 74.9 at 689.6 ps
+     - 0
+     - 7.7
+     - 0
+     - 0
+     - 14,523
+     - ``eco1.rst``
 
 Route-8 and route-9 differ from route-7 in the set-up alone (release 1.1);
 the RTL and the flow settings are unchanged. Sign-off counts 72,605
@@ -236,3 +254,7 @@ every spare flop from the ungated branch (spares-10 and spares-11, stopped
 before routing) are in ``spares.rst``. Sign-off gives route-11 +16.0 ps at
 625 ps (route11-1g6) and +80.6 ps at 689.6 ps (route11-cbr), with the
 equivalence check's open rows of ``signoff/pending``.
+
+The ECO 1 layout is route-11 with M1 to M4 and V1 to V3 remade (release
+1.4); no cell moved, and the cell area is route-11's, the spares counted in
+it as before. Its runs and the change's own paths are in ``eco1.rst``.
