@@ -6,6 +6,79 @@ Each release is a layout built by ``make signoff`` from a clean checkout of
 its release commit, named in the README and tagged. This note lists what
 each release holds, what is known to be weak and what was not run.
 
+Release 1.4
+===========
+
+Release 1.4 of ``cbr`` is two layouts: route-11 as taped out (release 1.3,
+unchanged) and the ECO 1 layout, route-11 with engineering change 1 made in
+metal only (specification, section 15). The frozen design's RTL, bench,
+model, cases and scripts are release 1.3's, so ``make`` still rebuilds
+route-11, whose DEF is byte for byte release 1.3's (sha256 ``f79936cd``).
+
+- ``eco/eco1/`` holds the patches of the input unit, the reference model
+  and the case generator; ``make eco1-sources`` applies them to copies under
+  ``build/cbr_eco1/src`` and generates the ECO's cases there. The bench
+  needed no change. The ECO's design files are ``design_eco1.json`` and
+  ``design_eco1_1g6.json``.
+- The ECO stage (``make eco1``; ``scripts/eco_plan``, ``scripts/eco_cone.py``,
+  ``scripts/eco_def``, ``flow/eco1*.tcl``) finds the changed registers by
+  signature, rectifies the detector's threshold registers at an input of
+  their own hold multiplexers, maps the rest onto spare cells with the
+  layout's times, makes the connections, trims or reroutes the changed nets
+  on M2 to M4 with every other wire held, and writes the ECO layout, its
+  GDS and views. It uses 33 spare cells in 7 groups and changes 60 nets.
+- ``signoff/cbr_eco1.toml`` and ``signoff/cbr_eco1_1g6.toml`` judge the ECO
+  layout with the locked limits and feed of ``cbr`` and ``cbr_1g6`` and a
+  ``[frozen]`` table against route-11's DEF: base layers, pins, pin order,
+  outline, ports and clock tree kept, M5 to M7 and V4 to V6 unchanged, and
+  goals of no cell added, removed, resized or moved.
+- ``make eco1-checks`` runs the own checks on the ECO layout: equivalence to
+  the patched RTL, the routed stage's timing, layers, scan shift through all
+  16 chains, SLVT share and the reset check on the patched RTL. ``make
+  signoff`` judges all four configurations and runs both layouts' checks;
+  CI builds the ECO layout after route-11 and runs its equivalence, route
+  and layer checks and ``signoff run --only lock,design,bench`` on
+  ``cbr_eco1``.
+- ``make eco1-handoff`` writes the ECO's hand-off set with its manifest,
+  the spares that it uses and the list of masks remade: M2, V1, V2, M3, V3
+  and M4 (integration notes, section 11.1).
+
+Results
+-------
+
+Whole sign-off runs of the ECO 1 layout, eco1-full-2 (``cbr_eco1``) and
+eco1-1g6 (``cbr_eco1_1g6``, ``runs/signoff-eco1.txt``), passed 28 checks
+each, the frozen items and the goals of no cell added, removed, resized or
+moved among them, and left ``equiv`` open on the same 55 unused spare flops
+behind stage clock gates as route-11, held by ``tool:`` rows of
+``signoff/pending``. Both give ``SIGNOFF OPEN``: setup +80.3 ps and
++15.7 ps, hold +7.1 ps, power 111.0 mW and 122.2 mW, static drop 2.32% /
+2.61% and 2.56% / 2.88% (VDD / VSS), tile interval 262.89 cycles and pop to
+write 13, 60 nets rerouted. The first whole run of the ECO (eco1-full-1)
+failed the slew limit at 19 pins of a tapped enable net, which the stage's
+slew rule then avoided (``runs/eco1.rst``). The own checks of the ECO
+layout pass: equivalence to the patched RTL, route, layers, scan shift
+through all 16 chains, SLVT 7.43% and the reset check on the patched RTL.
+
+Route-11 is unchanged; its release 1.3 runs (route11-cbr, route11-1g6)
+stand, and a whole run of ``cbr`` on it in this release is in
+``runs/signoff-eco1.txt``. The release is not signed off: every
+configuration is OPEN on the equivalence rows. ``make signoff`` from a clean
+checkout of the release commit and ``--release`` were not run.
+
+Known weaknesses
+----------------
+
+- The 55 unused spare flops behind stage clock gates leave sign-off's
+  equivalence open at every configuration, as in release 1.3.
+- The ECO's directed cases ride in three of the twelve bench runs that
+  sign-off allows (``config``, ``bias``, ``reset_min``); the early-header
+  case is held at the ports only by the cycle gap that the bench measures.
+- The mapping's wire margin (120 ps) and the slew rule for taps (120 ps)
+  were set from the runs of ``runs/eco1.rst``, not derived.
+- ``make signoff`` was not run from a clean checkout of the release commit,
+  and ``--release`` was not run.
+
 Release 1.3
 ===========
 

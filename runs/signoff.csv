@@ -33,3 +33,37 @@ cbr_1g6,setup_slack_ns,0.014355
 cbr_1g6,synth_cells,72605
 cbr_1g6,timed_endpoints,70386
 cbr_1g6,wire_length_um,689964
+cbr_eco1,bench_pop_to_write_cycles,13
+cbr_eco1,bench_tile_cycles,262.89
+cbr_eco1,bench_tile_cycles_bottom,263.43
+cbr_eco1,bench_tile_cycles_max,267
+cbr_eco1,bench_tile_cycles_top,263.36
+cbr_eco1,cell_area_um2,14523.3
+cbr_eco1,core_area_um2,38737.6
+cbr_eco1,die_area_um2,39694.1
+cbr_eco1,excepted_endpoints,0
+cbr_eco1,exceptions,2
+cbr_eco1,hold_slack_ns,0.007069
+cbr_eco1,period_ns,0.6896
+cbr_eco1,power_mw,110.997
+cbr_eco1,setup_slack_ns,0.080316
+cbr_eco1,synth_cells,72221
+cbr_eco1,timed_endpoints,70764
+cbr_eco1,wire_length_um,694842
+cbr_eco1_1g6,bench_pop_to_write_cycles,13
+cbr_eco1_1g6,bench_tile_cycles,262.89
+cbr_eco1_1g6,bench_tile_cycles_bottom,263.43
+cbr_eco1_1g6,bench_tile_cycles_max,267
+cbr_eco1_1g6,bench_tile_cycles_top,263.36
+cbr_eco1_1g6,cell_area_um2,14523.3
+cbr_eco1_1g6,core_area_um2,38737.6
+cbr_eco1_1g6,die_area_um2,39694.1
+cbr_eco1_1g6,excepted_endpoints,0
+cbr_eco1_1g6,exceptions,2
+cbr_eco1_1g6,hold_slack_ns,0.007069
+cbr_eco1_1g6,period_ns,0.625
+cbr_eco1_1g6,power_mw,122.21
+cbr_eco1_1g6,setup_slack_ns,0.015716
+cbr_eco1_1g6,synth_cells,72221
+cbr_eco1_1g6,timed_endpoints,70764
+cbr_eco1_1g6,wire_length_um,694842
