@@ -15,8 +15,8 @@ against the chip's feed and the specification's figures, R17 to R21
 from the review of the plan for the 1.6 GHz grade (specification,
 section 13), and R23 to R25 from the review of the plan for the spare
 cells (specification, section 14). That review's R22, R26 and the part of
-R25 on a functional change concern engineering change 1, which is not made
-in this release, and stand open there.
+R25 on a functional change concern engineering change 1 (specification,
+section 15).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -268,15 +268,24 @@ in this release, and stand open there.
        repair: every instance locked, groups in free row space, spare flops
        on existing leaf nets with no new tree buffer, only the new and
        changed nets routed, both grades timed; groups and flops that broke a
-       bar were moved or left out (runs spares-1 to route-11).
-     - ``make check-final`` (unmoved against route-10), the spares stage's
-       record, and whole sign-off of ``cbr`` and ``cbr_1g6`` on route-11
+       bar were moved or left out (runs spares-1 to route-11). Route-11's
+       81 spare flops behind stage clock gates left sign-off's equivalence
+       check undecided on the 55 that fed a design register; route-12
+       gathers the gated spare flops into runs that end in a spare flop on
+       the ungated branch, with delay cells for hold (runs spares-12 to
+       route-12).
+     - ``make check-final`` (unmoved against route-10; spare runs, which
+       ``make test-spares`` breaks by moving a spare flop that feeds a
+       design register behind a clock gate), the spares stage's record,
+       and whole sign-off of ``cbr`` and ``cbr_1g6`` on route-12
    * - R24
      - Spare flops outside the chains fail the project's scan check, and
        a used spare flop outside every chain makes its logic untestable.
      - Serious
      - Spare flops are the design's scan flop, SDFHx1, D tied low, each
-       stitched into a link of a chain on its own clock leaf net.
+       stitched into a link of a chain on its own clock leaf net; a spare
+       behind a clock gate links only into other spare flops, and each such
+       run ends in an ungated spare flop before a design flop.
      - ``make check-final`` (spare chains; ``make test-spares`` cuts a spare
        flop out of its chain and the check fails), and ``check-scan``'s
        shift simulation through all 16 chains with the 186 spare flops
@@ -315,8 +324,9 @@ in this release, and stand open there.
        hold multiplexers stay in use; it maps the rest by function onto the
        spare kinds that a group holds at least twice, with the layout's
        arrival times and at most four loads a net, and takes each gate from
-       the nearest free spare, the latest gates first: 30 gates (11 AOI22,
-       19 INVx2) and 3 spare flops in 7 groups.
+       the nearest free spare, the gates that read a base net first and then
+       the latest: on route-12, 31 gates (11 AOI22, 15 INVx2, 5 BUFx4) and 3
+       spare flops in 6 groups.
      - The ECO stage's record (``runs/eco1.rst``), the frozen check and
        ``goals`` (no cell added, removed, moved or resized) of sign-off, and
        ``make eco1-check-equivalence``
@@ -334,4 +344,4 @@ in this release, and stand open there.
      - Directed case ``config`` segment 3 (bit 5 on a patch load, a
        threshold packet and a reserved packet); sign-off's ``frozen`` check
        (M5 to M7 and V4 to V6, base layers, pins, ports and clock tree
-       unchanged against route-11) and the mask list of the hand-off set
+       unchanged against route-12) and the mask list of the hand-off set

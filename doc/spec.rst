@@ -924,8 +924,10 @@ that a later functional change can reach silicon by remaking metal and via
 masks alone. The spares are chosen from the floorplan alone: nothing in
 their mix, places or connections anticipates a particular change. They are
 added to the routed, repaired layout (route-10) by a stage of their own,
-``spares``, which locks every existing instance, and the result (route-11)
-is signed off again at both grades.
+``spares``, which locks every existing instance, and the result (route-12,
+the tape-out database) is signed off again at both grades. Route-11, the
+first layout of this plan, hung 81 spare flops behind stage clock gates
+and is superseded (below).
 
 14.1 Plan
 ---------
@@ -977,9 +979,21 @@ is signed off again at both grades.
        ungated branch whose nearest register lies within 20 um, else the
        nearest gated register leaf net within 20 um (a flop that legalization
        took beyond the reach, the nearest with room: at most 22.2 um); at
-       most 3 spare flops on one leaf net, and no new tree buffer. Chain: it splits a link whose two
-       flops both hang on its leaf net, else one whose first flop does, the
-       link that it lengthens least.
+       most 3 spare flops on one leaf net, and no new tree buffer. Chain: it
+       splits a link whose two flops both hang on its leaf net, else one
+       whose first flop does, the link that it lengthens least.
+   * - Runs
+     - A spare flop behind a clock gate feeds only spare flops: the gated
+       spares form runs, each ended by a spare flop on the ungated branch
+       that feeds the design register. A tail of gated spares that would
+       feed a design register joins the nearest run end within 45 um (at
+       most 12 spares a run), its old link closing again; else its last
+       spare becomes a run end on the nearest leaf net of the ungated branch
+       within 70 um that drives no tree buffer and feeds clock gates (at
+       most 6 spare flops a net) or registers (at most 3), never a macro's
+       clock net. Delay cells
+       (BUFx2) on the shift paths into every spare of a run and out of its
+       end hold the hold slack.
    * - Placement
      - Each cell, widest first, in the free sites nearest to its group's
        point; every existing instance keeps its place, orientation and
@@ -998,17 +1012,29 @@ Hung on the nearest ungated leaf net, 39 spare flops fell on one net and the
 shift paths through them missed hold by 65 ps; hung on gated leaf nets up to
 184 um away, the flops' wires cost the 1.6 GHz grade up to 42 ps (the
 stage's record, "Spare cells: the spares stage"). So a spare flop takes the
-nearest register leaf net within 20 um, ungated first: 105 of the 186 are ungated, 81 gated. A
-gated spare flop captures only while its stage's clock gate is open, and
-always in scan shift; a change that uses one for logic outside that stage
-must gate the stage's enable to suit, or use an ungated spare. A gated
-spare flop also matches no register of the synthesized netlist while its
-next state depends on the gate, so sign-off's equivalence check leaves 55 of
-them undecided; that item stands open in ``signoff/pending`` (section 14.3).
-Clocking every spare flop from the ungated branch was tried twice and
-failed: within 20 um the ungated leaf nets cannot hold the flops that the
-capacity rule asks for in the lanes, and farther ones need clock wires of
-up to 349 um (the stage's record). The groups
+nearest register leaf net within 20 um, ungated first. A gated spare flop
+captures only while its stage's clock gate is open, and always in scan
+shift; a change that uses one for logic outside that stage must gate the
+stage's enable to suit, or use an ungated spare. In functional mode a
+spare flop's next state is 0 in every cycle that its clock runs; behind a
+gate it holds its value while the gate is shut, which no register of the
+RTL matches. On route-11, 56 gated spare flops fed a design register's
+scan input, and sign-off's equivalence check left 55 of them undecided,
+while every gated spare that fed only another spare was decided. Route-12
+therefore gathers the gated spares into runs that end on the ungated
+branch (row "Runs"): of the 186 spare flops, 116 are on the ungated branch
+(105 on ungated register leaf nets within 20 um, 11 run ends on farther
+ungated leaf nets, up to 67.3 um away) and 70 behind a gate, each feeding
+only spare flops; 139 delay cells stand on 82 shift paths. Clocking every
+spare flop from the ungated branch was tried and failed: within 20 um the
+ungated leaf nets cannot hold the flops that the capacity rule asks for in
+the lanes; farther ones need clock wires of up to 349 um; and moving all 56
+tails' last flops onto the gates' input nets (up to 8 a net) delayed the
+gates' clocks by up to 35 ps and broke hold by 42.6 ps (the stage's
+record). A macro's clock net is not used: one run end on a library
+macro's clock net took the hold of that macro's enable input from +7.7 ps to
++2.3 ps. Nor is a net that also drives tree buffers: three run ends on such
+nets missed sign-off's clock slew limit (86.1 ps at TT against 60 ps). The groups
 whose lattice node has no design register within 20 um hold no flops: the
 10 groups 0_0, 1_1, 41_8, 42_0, 42_1, 42_2, 42_3, 42_4, 42_7 and 42_8, in the
 patch library's channels and the core's south-west corner, where no
@@ -1020,11 +1046,12 @@ with a register within 20 um (25,009 of the 26,109 points sampled).
 
 The spares stand beside the function's figures and are excluded from them:
 the design has 72,605 synthesized cells and 16,643 registers (16,641 scan
-flops and 2 synchronizer stages); route-10 has 95,920 instances, route-11
-97,754, of which 1,834 are spares (186 SDFHx1, 412 AOI22x1, 103 OAI22x1,
-206 NAND2x1, 206 NOR2x1, 412 INVx2, 103 XOR2x1, 103 BUFx4, 103 TIELOx1).
-The scan chains hold 1,040 or 1,041 of the design's flops each and 2 to 31
-spare flops, 1,042 to 1,072 flops in all; each spare flop has its place in
+flops and 2 synchronizer stages); route-10 has 95,920 instances, route-12
+97,893, of which 1,834 are spares (186 SDFHx1, 412 AOI22x1, 103 OAI22x1,
+206 NAND2x1, 206 NOR2x1, 412 INVx2, 103 XOR2x1, 103 BUFx4, 103 TIELOx1) and
+139 delay cells on the spares' shift paths. The scan chains hold 1,040 or
+1,041 of the design's flops each and 0 to 29 spare flops, 1,040 to 1,069
+flops in all; each spare flop has its place in
 the chain tables of the hand-off set, and the spare table gives every spare
 cell's place, and for a flop its clock net, chain and position.
 
@@ -1032,28 +1059,26 @@ cell's place, and for a flop its clock net, chain and position.
 -----------
 
 The floorplan check (``make check-final``, in CI and ``make checks``) holds
-route-11 to this plan: groups, cells and names; a group at every grid point;
+route-12 to this plan: groups, cells and names; a group at every grid point;
 the capacity rule at every point of the standard-cell area 1 um apart; no
 floating input and no loaded output on a spare; every spare flop clocked
-from the tree, on the scan enable and in a chain; every instance of route-10
-unmoved. ``make test-spares`` plants a floating input, a missing group, a
-spare flop cut out of its chain, a loaded spare output and a moved instance
-in copies of route-11, and the check fails on each.
+from the tree, on the scan enable and in a chain; every spare flop behind a
+clock gate feeding only spare flops (through buffers); every instance of
+route-10 unmoved. ``make test-spares`` plants a floating input, a missing
+group, a spare flop cut out of its chain, a spare flop that feeds a design
+register moved behind a clock gate, a loaded spare output and a moved
+instance in copies of route-12, and the check fails on each.
 
-Sign-off's equivalence check proves every output, every design register's
-clock and reset and every macro input of route-11 equal to the synthesized
-netlist, and decides the next state of 131 of the 186 spare flops, the 105
-on ungated leaf nets (constant 0) among them, but not of 55 of the 81
-behind stage clock gates, which no register of the synthesized netlist
-matches: the row of each grade in
-``signoff/pending`` says so, with a reason that starts ``tool:``. The
-project's own equivalence check (``make check-equivalence``), which leaves
-registers free, proves route-11's netlist equal to the RTL with the spares
-in place, and the spare check holds every spare flop's D to its tie cell and
-its output to the next scan input alone. The scan shift simulation
-(``make check-scan``) shifts through all 16 chains, spare flops included;
-the four-state reset check runs on the RTL, which the spares do not
-change; the layer check reads route-11's GDS, spares included.
+Sign-off's equivalence check proves route-12's netlist equal to the
+synthesized netlist, spare flops included: the 116 on the ungated branch
+have next state 0, and the 70 behind gates reach no compared point in
+functional mode. The project's own equivalence check (``make
+check-equivalence``), which leaves registers free, proves route-12's
+netlist equal to the RTL with the spares in place, and the spare check holds
+every spare flop's D to its tie cell and its output to the next scan input
+alone. The scan shift simulation (``make check-scan``) shifts through all
+16 chains, spare flops and delay cells included; the four-state reset check runs on the RTL, which the spares do not
+change; the layer check reads route-12's GDS, spares included.
 
 
 15. Engineering change 1
@@ -1064,7 +1089,7 @@ a metal-only revision of the taped-out layout, so its new logic is built
 from the spare cells of section 14. Two revisions are named in this
 specification:
 
-- the base revision (route-11 as taped out), release 1.3, whose RTL, bench,
+- the base revision (route-12 as taped out), release 1.3, whose RTL, bench,
   model and cases stay as they are;
 - the ECO 1 revision, whose RTL, model and case generator are those of the
   base revision with the patches in ``eco/eco1/`` applied.
@@ -1088,7 +1113,7 @@ The table below gives the threshold with which a tile is evaluated.
    :header-rows: 1
 
    * - Tile header bit 5
-     - Base revision (route-11 as taped out)
+     - Base revision (route-12 as taped out)
      - ECO 1 revision
    * - 0
      - T
@@ -1150,7 +1175,7 @@ unchanged.
 15.4 Layout of the ECO 1 revision
 ---------------------------------
 
-The ECO 1 revision is route-11 with M1 to M4 and V1 to V3 remade, and every
+The ECO 1 revision is route-12 with M1 to M4 and V1 to V3 remade, and every
 other layer, every cell and its place as taped out (``make eco1``). The
 three new registers are spare flops on ungated leaf nets, and the new logic
 is built from spare gates. The counts are given beside the function's, not
@@ -1170,10 +1195,14 @@ in them: the table below lists the cells that the change takes.
      - 11
      - Eight threshold selects and three hold gates
    * - INVx2
-     - 19
+     - 15
      - Inverters of the flag and of tapped nets, at most four loads each
+   * - BUFx4
+     - 5
+     - Buffers that fan the flag and a select signal out, at most four loads
+       each
 
 Each detector threshold register keeps its hold multiplexer; one input of
 each multiplexer now takes the selected threshold in place of T. One
-inverter of route-11 is left in place with its output unloaded. The
-remaining 1,801 spare cells stay tied and unused.
+inverter of route-12 is left in place with its output unloaded. The
+remaining 1,800 spare cells stay tied and unused.

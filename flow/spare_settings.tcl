@@ -43,6 +43,30 @@ set spare_capacity    {sdf 4 aoi 8 inv 8 nand 4 nor 4}
 set spare_clock_reach       20.0
 set spare_clock_loads_max   3
 
+# Spare flops that this puts behind a clock gate are gathered into runs
+# whose last spare, the one that feeds a design register, hangs on the
+# ungated branch (see the stage): a tail of them joins a run whose end lies
+# within the run reach (um), up to the run's most spare flops; else its
+# last spare ends a new run on the nearest leaf net of the ungated branch,
+# one that feeds clock gates, a macro or registers, within the far reach
+# (um) of its nearest clock pin, with at most the given spare flops on a
+# clock-gate leaf and on a macro's, the limit above on a register leaf. A
+# macro's clock net takes none: one spare flop on a library macro's clock
+# net cost its enable input 5 ps of hold (the stage's record).
+set spare_run_reach         45.0
+set spare_run_max           12
+set spare_far_reach         70.0
+set spare_gate_loads_max    6
+set spare_macro_loads_max   0
+
+# Delay cells on the shift paths into every spare of a run and out of its
+# end, until the hold
+# slack at the fast corner, before the new wires are made, reaches the
+# target (ps); at most this many on one path
+set spare_hold_cell         BUFx2_ASAP7_75t_L
+set spare_hold_target       25.0
+set spare_hold_cells_max    16
+
 # A spare flop splits a link of the chains: one whose flops both
 # hang on the spare's leaf net if any, else one whose first flop does, else
 # one whose first flop is clocked at least the margin (ps) later than the

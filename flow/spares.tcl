@@ -7,8 +7,10 @@
 # capacity rule falls short, places them into free row space, ties their
 # inputs low, hangs each spare flop on the nearest register leaf net within
 # the clock reach (ungated first) and stitches it into a chain link on that
-# leaf net, routes the new and changed nets, and writes the final layout
-# with both grades timed. spares.txt records the figures of each step.
+# leaf net, gathers the spare flops behind clock gates into runs that end
+# on the ungated branch, with delay cells for hold, routes the new and
+# changed nets, and writes the final layout with both grades timed.
+# spares.txt records the figures of each step.
 
 source flow/settings.tcl
 source flow/spare_settings.tcl
@@ -551,6 +553,7 @@ proc is_clock_gate {master} {
 set clock_net [[$block findBTerm $clock_port] getNet]
 set todo [list [list $clock_net 0]]
 set leaf_nets {}
+set gate_leaf_nets {}
 set visited [dict create]
 while {[llength $todo]} {
   lassign [lindex $todo 0] net gated
@@ -558,11 +561,23 @@ while {[llength $todo]} {
   if {[dict exists $visited [$net getName]]} continue
   dict set visited [$net getName] 1
   set sinks {}
+  set gate_sinks {}
+  set repeaters 0
   set macro 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [$inst getMaster]
+    if {[is_clock_gate $master] && !$gated && [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} {
+        lassign [inst_centre $inst] pin_x pin_y
+        set pin_x [dbu $pin_x]
+        set pin_y [dbu $pin_y]
+      }
+      lappend gate_sinks [list "[$inst getName]/CLK" [um $pin_x] [um $pin_y]]
+    }
+    incr repeaters [is_repeater $master]
     if {[is_repeater $master] || [is_clock_gate $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -581,7 +596,13 @@ while {[llength $todo]} {
     }
   }
   if {[llength $sinks]} {
-    lappend leaf_nets [list $net $gated $sinks $macro]
+    lappend leaf_nets [list $net $gated $sinks $macro $repeaters]
+  }
+  # A leaf net that feeds clock gates and no tree buffer: a net that also
+  # drives buffers carries the slew of the branches below it, and a spare
+  # flop on it missed sign-off's clock slew limit
+  if {[llength $gate_sinks] && !$repeaters} {
+    lappend gate_leaf_nets [list $net 0 $gate_sinks 0 0]
   }
 }
 set ungated 0
@@ -598,6 +619,7 @@ if {!$ungated} {
 }
 record register_leaf_nets_ungated $ungated
 record register_leaf_nets_gated [expr {[llength $leaf_nets] - $ungated - $macro_leaves}]
+record clock_gate_leaf_nets [llength $gate_leaf_nets]
 
 # Distance from a point to a leaf net's nearest sink, and that sink's pin
 proc leaf_nearest {leaf x y} {
@@ -638,6 +660,51 @@ proc spare_clock {x y} {
     }
   }
   error "spares: no register leaf net with room for a spare flop at ($x, $y)"
+}
+
+# The nearest leaf net of the ungated branch among the given leaves (macro
+# leaves or not) that drives no tree buffer, within reach of (x, y), with
+# fewer than loads_max spare flops on it: {net distance sink}, or nothing
+proc nearest_ungated_leaf {leaves x y reach loads_max macros} {
+  set best ""
+  set best_distance 1e9
+  foreach leaf $leaves {
+    lassign $leaf net gated sinks macro repeaters
+    if {$gated || $macro != $macros || $repeaters} continue
+    set loads [expr {[dict exists $::clock_loads [$net getName]] ? [dict get $::clock_loads [$net getName]] : 0}]
+    if {$loads >= $loads_max} continue
+    lassign [leaf_nearest $leaf $x $y] distance sink
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $net $distance $sink]
+    }
+  }
+  if {$best ne "" && $best_distance <= $reach} {
+    return $best
+  }
+  return ""
+}
+
+# The clock of a spare flop that would hang behind a clock gate and whose
+# scan output reaches a design register: the nearest leaf net of the
+# ungated branch within the far reach, one that feeds clock gates, a macro
+# or registers: {net kind distance sink}
+proc spare_far_clock {x y} {
+  set found {}
+  foreach {kind leaves loads_max macros} [list \
+      gate     $::gate_leaf_nets $::spare_gate_loads_max  0 \
+      macro    $::leaf_nets      $::spare_macro_loads_max 1 \
+      register $::leaf_nets      $::spare_clock_loads_max 0] {
+    set best [nearest_ungated_leaf $leaves $x $y $::spare_far_reach $loads_max $macros]
+    if {$best ne ""} {
+      lassign $best net distance sink
+      lappend found [list $net $kind $distance $sink]
+    }
+  }
+  if {![llength $found]} {
+    error "spares: no ungated leaf net with room within $::spare_far_reach um of a spare flop at ($x, $y)"
+  }
+  lindex [lsort -real -index 2 $found] 0
 }
 
 # ---------------------------------------------------------------------------
@@ -775,9 +842,239 @@ record links_on_the_spares_leaf "[dict get $link_ranks 0] both flops, [dict get 
 close $clock_table
 close $chain_table
 record clock_leaf_nets_used [dict size $clock_loads]
-record spare_flops_on_gated_leaves $clock_gated
+record spare_flops_on_gated_leaves_before_runs $clock_gated
 record clock_farthest_register_um [format "%.2f" $clock_farthest]
 record clock_loads_added_max [tcl::mathfunc::max {*}[dict values $clock_loads]]
+
+# ---------------------------------------------------------------------------
+# The last spare flop before a design register on the ungated branch
+# ---------------------------------------------------------------------------
+
+# In functional mode (scan enable low) a spare flop's next state is its D,
+# tied low, in every cycle that its clock runs. Behind a clock gate it holds
+# its value while the gate is shut, which no register of the RTL matches;
+# equivalence cannot decide such a register where its scan output reaches a
+# design register. A spare that feeds only other spares reaches nothing in
+# functional mode, so the spares behind a gate are gathered into runs that
+# end in a spare flop on the ungated branch:
+# - a tail is the spares behind gates that lead, one into the next, to a
+#   design register's scan input;
+# - a tail within the run reach of a run's end, with room in the run, leaves
+#   its link (which closes again) and goes in just before that end;
+# - else its last spare becomes a run's end: it moves to the nearest leaf
+#   net of the ungated branch within the far reach.
+# A run's end is clocked ahead of the gated registers next to it (by the
+# gate and the gated tree below it) or, on a far leaf, behind the spares
+# before it, and a run joins spares on different leaf nets: the shift paths
+# into every spare of a run and out of its end get delay cells, one at a
+# time, before the scan input, until the hold slack at the fast corner with
+# the new wires not yet made reaches the target.
+proc hold_slack {pin_name} {
+  get_property [get_pins [exact $pin_name]] slack_min
+}
+set spare_names [dict create]
+foreach spare $spares {
+  dict set spare_names [[lindex $spare 3] getName] 1
+}
+proc is_spare {inst} {
+  dict exists $::spare_names [$inst getName]
+}
+proc behind_gate {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  foreach leaf $::leaf_nets {
+    if {[lindex $leaf 0] eq $clock} {
+      return [lindex $leaf 1]
+    }
+  }
+  return 0
+}
+# The scan input that a flop's scan output drives
+proc next_input {inst} {
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "spares: [$inst getName] drives no scan input"
+}
+# The flop that a flop's scan output reaches, through buffers
+proc next_flop {inst} {
+  set iterm [next_input $inst]
+  while {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set out [[$iterm getInst] findITerm Y]
+    set found ""
+    foreach load [[$out getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set found $load
+      }
+    }
+    if {$found eq ""} {
+      error "spares: the buffer [[$iterm getInst] getName] on a scan path drives nothing"
+    }
+    set iterm $found
+  }
+  $iterm getInst
+}
+# The flop whose scan output drives a flop's scan input directly, or nothing
+proc previous_flop {inst} {
+  set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc mark_changed {args} {
+  foreach net $args {
+    dict set ::changed [$net getName] $net
+  }
+}
+proc set_touch {insts value} {
+  foreach inst $insts {
+    $inst setDoNotTouch $value
+  }
+}
+
+set run_ends {}
+set run_sizes [dict create]
+set far_farthest 0.0
+set moved_tails 0
+set far_table [open $report_dir/spares_runs.txt w]
+foreach spare $spares {
+  lassign $spare column row tag last
+  if {$tag ne $spare_flop_tag || ![behind_gate $last]} continue
+  set next [next_input $last]
+  if {[is_spare [next_flop $last]]} continue
+  # The tail: this spare and the gated spares that lead into it
+  set tail [list $last]
+  while {1} {
+    set before [previous_flop [lindex $tail 0]]
+    if {$before eq "" || ![is_spare $before] || ![behind_gate $before]} break
+    set tail [linsert $tail 0 $before]
+  }
+  set first [lindex $tail 0]
+  lassign [inst_centre $last] fx fy
+
+  # The nearest run end within reach with room for the tail
+  set end ""
+  set end_distance 1e9
+  foreach candidate $run_ends {
+    lassign [inst_centre $candidate] ex ey
+    set distance [manhattan $fx $fy $ex $ey]
+    if {$distance <= $spare_run_reach && $distance < $end_distance
+        && [dict get $run_sizes [$candidate getName]] + [llength $tail] <= $spare_run_max} {
+      set end $candidate
+      set end_distance $distance
+    }
+  }
+  if {$end ne ""} {
+    # Close the tail's link, then put the tail just before the run's end
+    set_touch [concat $tail [list $end]] 0
+    set in_net [[$first findITerm SI] getNet]
+    set out_net [[$last findITerm QN] getNet]
+    $next disconnect
+    $next connect $in_net
+    [$first findITerm SI] disconnect
+    set end_in [[$end findITerm SI] getNet]
+    [$end findITerm SI] disconnect
+    [$first findITerm SI] connect $end_in
+    [$end findITerm SI] connect $out_net
+    set_touch [concat $tail [list $end]] 1
+    mark_changed $in_net $out_net $end_in
+    dict incr run_sizes [$end getName] [llength $tail]
+    incr moved_tails
+    puts $far_table [format "%-28s tail of %d joins the run ending at %-28s %6.2f um away; its link to %s closes" \
+      [$last getName] [llength $tail] [$end getName] $end_distance [[$next getInst] getName]]
+    continue
+  }
+
+  # A new run's end on the ungated branch
+  set old_clock [[$last findITerm CLK] getNet]
+  lassign [spare_far_clock $fx $fy] best kind distance sink
+  $last setDoNotTouch 0
+  [$last findITerm CLK] disconnect
+  [$last findITerm CLK] connect $best
+  $last setDoNotTouch 1
+  dict incr clock_loads [$old_clock getName] -1
+  dict incr clock_loads [$best getName]
+  mark_changed $old_clock $best
+  lappend run_ends $last
+  dict set run_sizes [$last getName] [llength $tail]
+  set far_farthest [expr {max($far_farthest, $distance)}]
+  puts $far_table [format "%-28s tail of %d ends a run on %-32s %-8s %6.2f um" [$last getName] [llength $tail] [$best getName] $kind $distance]
+}
+
+# Delay cells into each run end and out of it
+set hold_cells 0
+set hold_links 0
+proc hold_fix {pin_name near_inst} {
+  set iterm [[$::block findInst [lindex [split $pin_name /] 0]] findITerm [lindex [split $pin_name /] 1]]
+  set start [hold_slack $pin_name]
+  set slack $start
+  set added 0
+  lassign [inst_centre $near_inst] nx ny
+  while {$slack < $::spare_hold_target} {
+    if {$added >= $::spare_hold_cells_max} {
+      error "spares: $pin_name keeps [format %.1f $slack] ps of hold slack after $added delay cells"
+    }
+    set load [$iterm getInst]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    insert_buffer -buffer_cell $::spare_hold_cell -load_pins [get_pins [exact $pin_name]] \
+      -buffer_name scan_delay -net_name scan_delay
+    $load setDoNotTouch $touch
+    set cell [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [take_site [[$cell getMaster] getWidth] [dbu $nx] [dbu $ny]] cx cy orient
+    $cell setOrient $orient
+    $cell setLocation $cx $cy
+    $cell setPlacementStatus PLACED
+    mark_changed [$iterm getNet]
+    incr added
+    set slack [hold_slack $pin_name]
+  }
+  incr ::hold_cells $added
+  incr ::hold_links [expr {$added > 0}]
+  puts $::far_table [format "hold %-70s %7.1f -> %7.1f ps with %d delay cells" $pin_name $start $slack $added]
+}
+foreach spare $spares {
+  lassign $spare column row tag inst
+  if {$tag eq $spare_flop_tag && ([behind_gate $inst] || $inst in $run_ends)} {
+    hold_fix "[$inst getName]/SI" $inst
+  }
+}
+foreach end $run_ends {
+  set next [next_input $end]
+  hold_fix "[[$next getInst] getName]/[[$next getMTerm] getName]" [$next getInst]
+}
+close $far_table
+
+set behind_gates 0
+set behind_gates_to_design 0
+foreach spare $spares {
+  lassign $spare column row tag inst
+  if {$tag ne $spare_flop_tag || ![behind_gate $inst]} continue
+  incr behind_gates
+  if {![is_spare [next_flop $inst]]} {
+    incr behind_gates_to_design
+  }
+}
+if {$behind_gates_to_design} {
+  error "spares: $behind_gates_to_design spare flops behind a clock gate still feed a design register"
+}
+record run_ends_on_the_ungated_branch [llength $run_ends]
+record tails_moved_into_runs $moved_tails
+record run_end_clock_farthest_um [format "%.2f" $far_farthest]
+record spare_flops_behind_gates "$behind_gates, each feeding only another spare flop's scan input"
+record hold_delay_cells "$hold_cells on $hold_links shift paths ($spare_hold_cell, target $spare_hold_target ps)"
+
+# The delay cells into legal sites, every other cell held
+foreach spare $spares {
+  [lindex $spare 3] setPlacementStatus LOCKED
+}
+detailed_placement
+check_placement
+foreach spare $spares {
+  [lindex $spare 3] setPlacementStatus PLACED
+}
 
 # Every existing instance keeps its place and its status from the repaired
 # layout; the spares stay placed and untouchable

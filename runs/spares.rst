@@ -95,7 +95,8 @@ routed repair: 1.45 GHz setup +74.2 ps, 1.6 GHz setup +9.6 ps, hold
 After route-11's first whole sign-off run (section 3) left 55 spare flops
 behind stage clock gates undecided in sign-off's equivalence check, two more
 runs tried to clock every spare flop from the ungated branch. Neither was
-kept, and route-11 stands as above.
+kept; section 4 gives the runs that led to route-12, which replaces
+route-11.
 
 .. list-table:: Runs with every spare flop on the ungated branch
    :header-rows: 1
@@ -202,3 +203,83 @@ records of release 1.2, which give the worst of each check only. The
 group at the drop's hot spot near (196.5, 56.7) um did not need to move:
 the VSS drop there fell by 0.03 points at each grade, since the spares add
 leakage and clock load only.
+
+4. Route-12: runs of gated spare flops that end on the ungated branch
+=====================================================================
+
+Section 3's sign-off run left undecided exactly the gated spare flops whose
+scan output fed a design register (55 of 56); the 25 gated spare flops that
+fed another spare flop were all decided (``build/signoff/cbr/equiv/points.txt``
+of run route11-cbr, read against route-11's netlist). In functional mode a
+spare flop that feeds only spares reaches no compared point, and one on the
+ungated branch has next state 0. Route-12 keeps route-11's plan and
+placement and changes only the clocks and links of those spare flops. Each
+run below read route-10's database (``eco.odb``); figures are the stage's
+own (setup at SS, hold at FF on extracted wires).
+
+.. list-table:: Runs of the spares stage towards route-12
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - What changed
+     - Result and cause
+   * - spares-12
+     - Every spare flop that route-11 hangs behind a gate moves to the
+       nearest leaf net of the ungated branch within 60 um, clock-gate input
+       nets included (38 such nets), at most 8 and then 16 spare flops a net.
+     - Stopped in the plan: no such net with room near (309.2, 0.9) um at 8
+       a net, nor near (325.2, 87.1) um at 16; the lanes' gates hang on six
+       nets.
+   * - spares-13
+     - Only the 56 gated spare flops that feed a design register move (up
+       to 8 a clock-gate net, 2 a macro's clock net, 3 a register leaf net,
+       within 60 um); delay cells (BUFx2) before the next scan input until
+       its hold slack at FF, before routing, reaches 15 ps.
+     - 279 delay cells. Hold -42.6 ps (SS) / -28.1 ps (FF), setup +69.1 ps,
+       1.6 GHz +4.5 ps: the added clock wire delayed the gates' inputs by up
+       to 35 ps (``u_patch.g_stage[2]``'s gate 165.1 to 199.6 ps at FF), and
+       the paths into the moved spares missed hold.
+   * - spares-14
+     - Runs: a tail of gated spares that would feed a design register joins
+       the nearest run end within 30 um (at most 8 a run) and its old link
+       closes; else its last spare ends a new run on a far ungated leaf (at
+       most 3 a clock-gate net, 1 a macro's); delay cells into and out of
+       each run end, target 25 ps.
+     - 16 run ends, 40 tails moved, 106 delay cells. Hold -6.6 ps between
+       spare flops of a run on different leaf nets.
+   * - spares-15
+     - Delay cells before the scan input of every spare flop of a run.
+     - 186 delay cells; hold +2.3 ps at ``u_patch.g_lib[0]``'s ``ce_in``:
+       a run end on the macro's clock net ``clkmacro_21_clock`` loaded it
+       with 34 fF (45.6 ps in its buffer at SS).
+   * - spares-16
+     - No macro clock nets for run ends (their limit was not applied when
+       no spare hung on the net yet, now mended); delay cells named
+       ``scan_delay*``.
+     - 16 run ends, 40 tails moved, 185 delay cells on 77 shift paths:
+       +74.3 ps, 1.6 GHz +9.7 ps, hold +6.0 ps; sign-off's equivalence
+       check passed (``--only equiv``). Its whole sign-off run failed
+       ``clocks``: 86.1 ps of slew at TT (limit 60 ps) at three run ends,
+       two on ``clknet_leaf_0_clk`` and one on ``clknet_leaf_28_clk``, nets
+       that also drive tree buffers.
+   * - spares-17
+     - Run ends only on leaf nets that drive no tree buffer, at most 3 and
+       then 6 spare flops a clock-gate net.
+     - Stopped in the plan: no such net with room within 60 um of
+       (295.5, 77.4) um, at the top of the lanes.
+   * - route-12
+     - A tail joins a run end within 45 um, up to 12 spare flops a run;
+       far reach 70 um; at most 6 spare flops a clock-gate net.
+     - 11 run ends, 45 tails moved, 139 delay cells on 82 shift paths, no
+       overflow, no router violation: 1.45 GHz +74.7 ps, 1.6 GHz
+       +10.1 ps, hold +8.3 ps (func and shift). Kept.
+
+From ``spares.txt`` of route-12: 103 groups and 1,834 spare cells as in
+route-11; 116 spare flops on the ungated branch (105 on register leaf nets
+within 22.2 um, 11 run ends on leaf nets that drive no tree buffer, up to
+67.3 um away: 9 on nets that feed clock gates, 2 on register leaf nets), 70
+behind gates, each feeding only spare flops; 756 nets new or changed, 320
+with wires to remake; 97,893 instances, 14,533.4 um2 of cells. The
+floorplan check passes on route-12, and fails on each of the six faults of
+``make test-spares``.

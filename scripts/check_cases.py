@@ -295,6 +295,23 @@ def spare_cases():
     cut = drop_pin(cut, link, flop, "SI")
     faults["outside_chains"] = add_pin(cut, link, loads[0], "SI")
 
+    # A spare flop whose scan output feeds a design register, clocked behind
+    # a clock gate: its held value would reach that register
+    feeder = None
+    for name in sorted(set(re.findall(r"^\s*- (spare_\d+_\d+_sdf\d+) ", text, re.M))):
+        record = text[slice(*net_record(text, net_with(text, name, "QN")))]
+        loads = re.findall(r"\(\s*(\S+)\s+SI\s*\)", record)
+        if len(loads) == 1 and not loads[0].startswith("spare_"):
+            feeder = name
+            break
+    if feeder is None:
+        raise RuntimeError("%s has no spare flop that feeds a design register directly" % FINAL_DEF)
+    gate = re.search(r"^\s*- (\S+) ICG\S+ ", text, re.M)
+    if gate is None:
+        raise RuntimeError("%s has no clock gate" % FINAL_DEF)
+    gated_net = net_with(text, gate.group(1), "GCLK")
+    faults["behind_gate"] = add_pin(drop_pin(text, net_with(text, feeder, "CLK"), feeder, "CLK"), gated_net, feeder, "CLK")
+
     # A spare gate's output loaded by a design net
     faults["loaded"] = add_pin(text, link, group + "_inv0", "Y")
 
@@ -317,6 +334,8 @@ def spare_cases():
         ("spare gate input off its tie", check("floating"), 1, r"FAIL  spare inputs .* floating inputs, such as %s_aoi0/A1" % group),
         ("grid point without its group", check("missing_group"), 1, r"FAIL  spare grid .* have no group, such as .* column 1 row 1"),
         ("spare flop outside the chains", check("outside_chains"), 1, r"FAIL  spare chains .* in no scan chain, such as %s" % flop),
+        ("spare flop behind a clock gate feeding a design register", check("behind_gate"), 1,
+         r"FAIL  spare runs .* feed a design register's scan input, such as %s" % feeder),
         ("spare gate output loaded", check("loaded"), 1, r"FAIL  spare outputs .* %s_inv0/Y drives" % group),
         ("design instance moved", check("moved"), 1, r"FAIL  unmoved .* %s" % re.escape(victim.group(1).replace("\\", ""))),
     ]

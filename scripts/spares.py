@@ -255,6 +255,25 @@ def clock_source(design, masters_of, net_of, drivers, net, clock_net):
     return False, gated
 
 
+def next_flops(name, net_of, loads_on, masters_of):
+    """The flops that a flop's scan output (QN) reaches through repeaters."""
+    reached = []
+    todo = [net_of.get((name, "QN"))]
+    seen = set()
+    while todo:
+        net = todo.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads_on.get(net, []):
+            master = masters_of.get(inst, "")
+            if REPEATER.match(master):
+                todo.append(net_of.get((inst, "Y")))
+            else:
+                reached.append(inst)
+    return reached
+
+
 def check_spare_flops(report, design, groups, net_of, directions, settings, chains):
     flop_tag = settings["spare_flop_tag"]
     clock_port = settings["clock_port"]
@@ -268,14 +287,27 @@ def check_spare_flops(report, design, groups, net_of, directions, settings, chai
                 drivers[net] = (inst, pin)
 
     flops = [component["name"] for cells in groups.values() for tag, _, component in cells if tag == flop_tag]
+    flop_set = set(flops)
     off_tree = []
     gated = 0
     off_enable = []
+    to_design = []
+    loads_on = {}
+    for (inst, pin), net in net_of.items():
+        if directions.get(masters_of.get(inst, ""), {}).get(pin) == "INPUT":
+            loads_on.setdefault(net, []).append((inst, pin))
     for name in flops:
         on_tree, behind_gate = clock_source(design, masters_of, net_of, drivers, net_of.get((name, "CLK")), port_net.get(clock_port))
         if not on_tree:
             off_tree.append(name)
         gated += behind_gate
+        if behind_gate:
+            # The flop that its scan output reaches, through repeaters: in
+            # functional mode a spare behind a clock gate may feed only
+            # spares, so that its held value reaches no design register
+            reached = next_flops(name, net_of, loads_on, masters_of)
+            if any(other not in flop_set for other in reached):
+                to_design.append(name)
         on_enable, _ = clock_source(design, masters_of, net_of, drivers, net_of.get((name, "SE")), port_net.get(scan_enable))
         if not on_enable:
             off_enable.append(name)
@@ -284,6 +316,12 @@ def check_spare_flops(report, design, groups, net_of, directions, settings, chai
     else:
         report.passed("spare clocks", "%d spare flops on leaf nets of the clock tree, %d of them behind a clock gate"
                       % (len(flops), gated))
+    if to_design:
+        report.fail("spare runs", "%d spare flops behind a clock gate feed a design register's scan input, such as %s"
+                    % (len(to_design), to_design[0]))
+    else:
+        report.passed("spare runs", "%d spare flops behind a clock gate, each feeding only spare flops; every spare "
+                      "flop that feeds a design register is on the ungated branch" % gated)
     if off_enable:
         report.fail("spare scan enable", "%d spare flops are not on the scan enable, such as %s" % (len(off_enable), off_enable[0]))
     else:
