@@ -1,12 +1,13 @@
-==============================================
-Engineering change 1: the ECO stage on route-11
-==============================================
+======================================================
+Engineering change 1: the ECO stage on route-11 and 12
+======================================================
 
 This record follows engineering change 1 (specification, section 15) from
-its first plan to the ECO layout. Every run read route-11, the release 1.3
-database (``build/cbr/final.odb`` and its DEF), and wrote a layout of its
+its first plan to the ECO layout. Every run of sections 2 to 5 read
+route-11, the first release 1.3 database (``build/cbr/final.odb`` and its DEF), and wrote a layout of its
 own under ``build/cbr_eco1``; no cell was added, removed, moved or resized
-in any of them. The figures are the stage's own (``eco1_summary.txt`` and
+in any of them; section 6 gives the runs on route-12, which replaced
+route-11 as the tape-out database. The figures are the stage's own (``eco1_summary.txt`` and
 ``eco1_1g6_summary.txt``: setup at SS, hold at FF, on extracted wires)
 unless a sign-off run is named. Route-11 timed the same way by the spares
 stage: 1.45 GHz setup +74.8 ps, 1.6 GHz setup +10.2 ps, hold +7.7 ps.
@@ -274,3 +275,69 @@ The wire margin of the mapping (120 ps) and the slew rule for taps (120 ps)
 were set from these runs, not derived. The ECO netlist is simulated by
 sign-off's gate simulation alone (24 items passed in each run). ``make
 signoff`` was not run from a clean checkout of the release commit.
+
+6. The ECO on route-12
+======================
+
+Route-12 replaces route-11 as the tape-out database (``runs/spares.rst``,
+section 4): the same groups and spare cells in the same places, 56 spare
+flops' clocks and links changed and 139 delay cells added on the spares'
+shift paths. The ECO stage ran again on it with the patches unchanged;
+the first two runs below read spares-16, the candidate for route-12 that
+failed sign-off's clock slew limit (``runs/spares.rst``, section 4), the
+last route-12 itself. The figures are the stage's own, as in section 2;
+spares-16 timed by the spares stage: +74.3 ps at 1.45 GHz, +9.7 ps at
+1.6 GHz, hold +6.0 ps; route-12: +74.7 ps, +10.1 ps, hold +8.3 ps.
+
+.. list-table:: Runs of the ECO stage on route-12
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Run
+     - What changed
+     - Result and cause
+   * - eco1-10
+     - The rules of eco1-9 on spares-16.
+     - The mapping, with route-12's arrival times, took 5 BUFx4 and 15
+       INVx2 in place of 19 INVx2. 1.45 GHz +61.8 ps, 1.6 GHz -2.8 ps from
+       ``u_input.beat_data[5]`` into the detector: the inverter on that
+       tap took a spare at group 5_7, 33 um away, since the gates placed
+       before it had taken the near ones, and the tap's net grew from 10.9
+       to 109.8 um of wire (207 ps of slew at the flop's output).
+   * - eco1-11
+     - The gates that read a base net take their spares first, then the
+       latest gates: a tap's wire loads a net of the design and slows the
+       design's own paths.
+     - +74.5 ps and +9.9 ps, hold +6.0 ps; the new registers' own paths
+       +101.2 ps and +36.6 ps, hold +51.7 ps; the tap's net 26.1 um; no
+       router violation.
+   * - eco1-12
+     - The rules of eco1-11 on route-12.
+     - The ECO 1 layout: +74.7 ps and +10.1 ps, hold +8.3 ps, as route-12;
+       the new registers' own paths +104.2 ps and +39.6 ps, hold +51.6 ps;
+       the same mapping and spares as eco1-11, the tap's net 26.1 um; no
+       router violation.
+
+The change on route-12 uses 34 spare cells in 6 groups: 31 gates (11
+AOI22x1, 15 INVx2, 5 BUFx4) and the same 3 spare flops as on route-11
+(``spare_9_4_sdf0``, ``spare_9_5_sdf0``, ``spare_9_6_sdf0``, each on an
+ungated leaf net). The same gate ``_091945_`` is displaced and the same net
+``_036075_`` trimmed; 59 nets are routed anew, 60 changed in all.
+
+.. list-table:: Spare cells used by group on route-12 (group column_row)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+   * - 9_4
+     - 2 AOI22x1, 1 BUFx4, 4 INVx2, 1 SDFHx1
+   * - 9_5
+     - 4 AOI22x1, 1 BUFx4, 4 INVx2, 1 SDFHx1
+   * - 9_6
+     - 4 AOI22x1, 1 BUFx4, 4 INVx2, 1 SDFHx1
+   * - 12_5
+     - 1 BUFx4, 1 INVx2
+   * - 12_6
+     - 1 AOI22x1, 1 BUFx4
+   * - 5_5
+     - 2 INVx2

@@ -228,6 +228,53 @@ in the records.
      - 0
      - 14,523
      - ``eco1.rst``
+   * - spares-12 to spares-17, spares stage on route-10
+     - Gated spare flops that feed a design register moved to the ungated
+       branch, then gathered into runs; delay cells for hold
+     - +4.5 to +9.7 at 625 ps (spares-12 and spares-17 stopped in the
+       plan)
+     - 0
+     - -42.6 to +6.0
+     - 0
+     - 0
+     - 14,531 to 14,544
+     - ``spares.rst``
+   * - route-12 (release 1.3, the tape-out database)
+     - Spares stage on route-10, runs of gated spare flops
+     - 10.1 at 625 ps, 74.7 at 689.6 ps
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 14,533
+     - ``spares.rst``
+   * - eco1-10, ECO stage on spares-16
+     - The rules of eco1-9
+     - -2.8 at 625 ps, 61.8 at 689.6 ps
+     - n/a
+     - 6.0
+     - 0
+     - 0
+     - 14,537
+     - ``eco1.rst``
+   * - eco1-11, ECO stage on spares-16
+     - Gates that read a base net placed first
+     - 9.9 at 625 ps, 74.5 at 689.6 ps
+     - 0
+     - 6.0
+     - 0
+     - 0
+     - 14,537
+     - ``eco1.rst``
+   * - eco1-12, the ECO 1 layout (release 1.4)
+     - ECO stage on route-12
+     - 10.1 at 625 ps, 74.7 at 689.6 ps
+     - 0
+     - 8.3
+     - 0
+     - 0
+     - 14,533
+     - ``eco1.rst``
 
 Route-8 and route-9 differ from route-7 in the set-up alone (release 1.1);
 the RTL and the flow settings are unchanged. Sign-off counts 72,605
@@ -258,3 +305,10 @@ equivalence check's open rows of ``signoff/pending``.
 The ECO 1 layout is route-11 with M1 to M4 and V1 to V3 remade (release
 1.4); no cell moved, and the cell area is route-11's, the spares counted in
 it as before. Its runs and the change's own paths are in ``eco1.rst``.
+
+Route-12 replaces route-11 as the tape-out database (release 1.3): the
+same spare groups, with the gated spare flops gathered into runs that end
+on the ungated branch and 139 delay cells on their shift paths, so that
+sign-off's equivalence check decides every spare flop (``spares.rst``,
+section 4). The ECO 1 layout of release 1.4 is route-12 with M1 to M4 and
+V1 to V3 remade (eco1-12, ``eco1.rst``, section 6).

@@ -20,7 +20,7 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------- frozen
-# A metal-only revision of route-11: only M1 to M4 and V1 to V3 are remade
+# A metal-only revision of route-12: only M1 to M4 and V1 to V3 are remade
 [frozen]
 start  = "build/cbr/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
