@@ -6,8 +6,43 @@ Each release is a layout built by ``make signoff`` from a clean checkout of
 its release commit, named in the README and tagged. This note lists what
 each release holds, what is known to be weak and what was not run.
 
-Release 1.4
-===========
+Releases 1.3 and 1.4 on route-12
+================================
+
+The first builds of releases 1.3 (commit ``be6f4e4``) and 1.4 (``851c5a8``)
+signed off OPEN: sign-off's equivalence check left undecided the next state
+of 55 spare flops that hung behind stage clock gates and fed a design
+register's scan input. Route-12 mends the cause in the spares stage, and
+both releases are built again from one commit on it: release 1.3 is
+route-12, the tape-out database, and release 1.4 is route-12 with ECO 1 in
+metal only. Tags ``v1.3`` and ``v1.4`` name that commit; the first builds
+stay in the history at the commits above.
+
+- The spares stage (``flow/spares.tcl``, ``flow/spare_settings.tcl``)
+  gathers the spare flops behind clock gates into runs that end in a spare
+  flop on the ungated branch, so that no gated spare feeds a design
+  register (specification, section 14.1, row "Runs"): 45 tails joined
+  runs, 11 run ends hang on ungated leaf nets that drive no tree buffer,
+  up to 67.3 um away (9 that feed clock gates, 2 register leaf nets; no
+  macro clock net), and 139
+  delay cells (BUFx2, ``scan_delay*``) hold the shift paths' hold. 116
+  spare flops are on the ungated branch, 70 behind gates. Route-12 has
+  97,893 instances; groups, spare cells and places are route-11's.
+- The floorplan check holds every gated spare flop to feeding only spare
+  flops (``spare runs``); ``make test-spares`` gains a sixth fault, a spare
+  flop that feeds a design register moved behind a clock gate.
+- The ECO stage (``scripts/eco_plan``) gives a spare first to each mapped
+  gate that reads a base net, then to the latest gates: on route-12 the
+  rules of route-11's ECO put a tap's inverter 33 um away and cost the
+  1.6 GHz grade 12.5 ps on a design path (``runs/eco1.rst``, section 6).
+  ECO 1 on route-12 uses 34 spare cells in 6 groups (3 SDFHx1, 11
+  AOI22x1, 15 INVx2, 5 BUFx4) and changes 60 nets; the masks remade are
+  M2, V1, V2, M3, V3 and M4, as before.
+- ``signoff/pending`` is empty: the four ``tool:`` rows of the equivalence
+  item are gone.
+
+Release 1.4, first build
+========================
 
 Release 1.4 of ``cbr`` is two layouts: route-11 as taped out (release 1.3,
 unchanged) and the ECO 1 layout, route-11 with engineering change 1 made in
@@ -79,8 +114,8 @@ Known weaknesses
 - ``make signoff`` was not run from a clean checkout of the release commit,
   and ``--release`` was not run.
 
-Release 1.3
-===========
+Release 1.3, first build
+========================
 
 Release 1.3 of ``cbr`` is the layout route-11, the tape-out database:
 route-10 with 103 groups of spare cells for a metal-only change

@@ -2,7 +2,7 @@
 # eco1.tcl : ECO 1 connections made on the taped-out layout
 # ============================================================================
 #
-# Reads route-11 (final.odb), makes the connections of the ECO plan
+# Reads the tape-out layout (final.odb), makes the connections of the ECO plan
 # (scripts/eco_plan), unloads and cuts off the gates that the plan
 # displaces, and writes the patched layout as DEF with the changed nets
 # unrouted. No instance is added, removed, moved or resized. Every changed
