@@ -41,6 +41,27 @@ stay in the history at the commits above.
 - ``signoff/pending`` is empty: the four ``tool:`` rows of the equivalence
   item are gone.
 
+Results
+-------
+
+From a clean checkout of the release commit, ``make signoff
+SIGNOFF_ARGS=--release SIGNOFF_CORES=10`` rebuilt route-12 (its DEF byte
+for byte the working build's, sha256 ``148d8cec``) and the ECO 1 layout,
+passed the hand-off checks, the own checks on both layouts, the model check
+and the clock-view check, and gave SIGNOFF PASS with release true and
+nothing open for all four configurations (``runs/signoff-release-1.4.txt``):
+
+- ``cbr`` (release-cbr): 29 passed; setup +80.2 ps, hold +7.7 ps, power 111.0 mW, drop 2.32% / 2.61%.
+- ``cbr_1g6`` (release-1g6): 29 passed; setup +15.6 ps, hold +7.7 ps, power 122.2 mW, drop 2.56% / 2.88%.
+- ``cbr_eco1`` (release-eco1): 30 passed, the frozen items (12 of 12) and no cell added,
+  removed, resized or moved among them; setup +79.7 ps, hold +7.7 ps, power 111.0 mW, drop 2.32% / 2.61%; 60 nets rerouted.
+- ``cbr_eco1_1g6`` (release-eco1-1g6): 30 passed; setup +15.1 ps, hold +7.7 ps, power 122.2 mW, drop 2.56% / 2.88%.
+
+Each whole run was made once, with ``--release``; no separate plain run
+was made on that checkout. CI (``.ci/run``) passed its 26 steps in 25
+minutes from a fresh clone of the release commit with an empty ``HOME``,
+beside the release run.
+
 Release 1.4, first build
 ========================
 

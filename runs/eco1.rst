@@ -341,3 +341,12 @@ ungated leaf net). The same gate ``_091945_`` is displaced and the same net
      - 1 AOI22x1, 1 BUFx4
    * - 5_5
      - 2 INVx2
+
+Sign-off of the ECO 1 layout on route-12: runs release-eco1 and
+release-eco1-1g6 (``runs/signoff-release-1.4.txt``), from the clean
+checkout of the release commit, both SIGNOFF PASS with release true and
+nothing open: setup +79.7 ps and +15.1 ps, hold +7.7 ps, power 111.0 and 122.2 mW, static drop
+2.32% / 2.61% and 2.56% / 2.88% (VDD / VSS), the frozen items and no cell added,
+removed, resized or moved, 60 nets rerouted, tile interval 262.89 cycles
+and pop to write 13. Route-12 itself gives +80.2 ps and +15.6 ps (release-cbr,
+release-1g6).

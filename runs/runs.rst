@@ -311,4 +311,8 @@ same spare groups, with the gated spare flops gathered into runs that end
 on the ungated branch and 139 delay cells on their shift paths, so that
 sign-off's equivalence check decides every spare flop (``spares.rst``,
 section 4). The ECO 1 layout of release 1.4 is route-12 with M1 to M4 and
-V1 to V3 remade (eco1-12, ``eco1.rst``, section 6).
+V1 to V3 remade (eco1-12, ``eco1.rst``, section 6). Sign-off gives
+route-12 +15.6 ps at 625 ps and +80.2 ps at 689.6 ps, and the ECO 1 layout
++15.1 ps and +79.7 ps, all four configurations SIGNOFF PASS with release
+true (release-1g6, release-cbr, release-eco1-1g6, release-eco1,
+``signoff-release-1.4.txt``).

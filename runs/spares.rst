@@ -283,3 +283,63 @@ behind gates, each feeding only spare flops; 756 nets new or changed, 320
 with wires to remake; 97,893 instances, 14,533.4 um2 of cells. The
 floorplan check passes on route-12, and fails on each of the six faults of
 ``make test-spares``.
+
+5. Sign-off of route-12 at both grades
+======================================
+
+Runs release-cbr and release-1g6: ``signoff run signoff/cbr.toml --release``
+and ``signoff run signoff/cbr_1g6.toml --release``, made by ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of the release commit, whose
+build gave route-12's DEF byte for byte as in the working build (sha256
+``148d8cec``). Both gave SIGNOFF PASS, 29 checks passed, the record among
+them, with nothing pending and release true (``runs/signoff-release-1.4.txt``).
+
+.. list-table:: Route-11 (runs route11-cbr, route11-1g6) against route-12 (runs release-cbr, release-1g6)
+   :header-rows: 1
+
+   * - Figure
+     - Route-11
+     - Route-12
+   * - 1.45 GHz setup, func, SS / TT / FF
+     - +80.6 / +170.5 / +213.9 ps
+     - +80.2 / +170.6 / +213.9 ps
+   * - 1.6 GHz setup, func, SS / TT / FF
+     - +16.0 / +105.9 / +149.3 ps
+     - +15.6 / +106.0 / +149.3 ps
+   * - Hold, func and shift, SS / TT / FF (both grades)
+     - +27.3 / +17.1 / +7.1 ps
+     - +24.2 / +13.8 / +7.7 ps; at TT and FF the shift path from spare
+       flop ``spare_38_7_sdf0`` into ``u_patch.library_enable[0]``, at SS a
+       lane register's into ``u_patch.read_upper``
+   * - Setup, shift, SS / TT / FF
+     - +2,661.0 / not recorded / +2,815.3 ps
+     - +2,660.6 / +2,761.3 / +2,815.2 ps
+   * - Power at TT on the workload, 1.45 / 1.6 GHz
+     - 111.0 / 122.2 mW (41.6 / 45.7 mW in the macros)
+     - 111.0 / 122.2 mW (41.6 / 45.7 mW in the macros)
+   * - Static drop, 1.45 GHz, VDD / VSS
+     - 2.32% / 2.61%
+     - 2.32% / 2.61%, worst at clkmacro_2 (196.5, 32.7) and clkmacro_10
+       (196.5, 56.7) um
+   * - Static drop, 1.6 GHz, VDD / VSS
+     - 2.56% / 2.88%
+     - 2.56% / 2.88%, at the same points
+   * - SLVT share (``make check-slvt``)
+     - 7.43% of 97,732 logic cells
+     - 7.42% of 97,871 logic cells
+   * - Instances; synthesized cells
+     - 97,754 (1,834 spares); 72,605
+     - 97,893 (1,834 spares, 139 delay cells); 72,605
+   * - Cell area; utilization (sign-off's)
+     - 14,523.3 um2; 66.0%
+     - 14,533.4 um2; 66.0%
+   * - Router DRC, deck DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - Equivalence (``equiv``)
+     - 55 spare flops undecided (open)
+     - pass, every register decided
+
+The scan shift simulation through all 16 chains, the reset check, the layer
+check, the own equivalence check and the floorplan check passed on route-12
+in the same ``make signoff``.
