@@ -28,7 +28,16 @@ SDC_LIB  := /opt/signoff/sdc.tcl
 
 KIT_FILES      := $(addprefix $(KIT)/,lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl rcx_patterns.rules)
 PLATFORM_FILES := $(addprefix $(PLATFORM)/,platform.json platform.tcl tech.lef make_tracks.tcl setRC.tcl rcx_patterns.rules)
-SETTINGS       := flow/settings.tcl $(PLATFORM_FILES) $(PNR_SETTINGS)
+# A derivative layout's own settings, which flow/settings.tcl sources last
+# (flow/short.mk names them); the base layout names none
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
+SETTINGS       := flow/settings.tcl $(PLATFORM_FILES) $(PNR_SETTINGS) $(LAYOUT_SETTINGS)
+
+# Speed grades offered besides 1.45 GHz, whose constraints the views carry
+# and whose routed timing the checks read; a derivative may offer none
+OTHER_GRADES ?= 1g6
+GRADE_SDCS    = $(OTHER_GRADES:%=$(VIEWS)/cbr_func_%.sdc)
 
 # Runs a stage's command into its log, and shows the log's end if it fails
 define logged
@@ -135,9 +144,12 @@ MODES        := func shift
 
 .SECONDARY: $(VIEW_CORNERS:%=$(STAMPS)/view_%)
 
-views: $(VIEWS)/cbr.gds $(VIEWS)/cbr.lef $(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) $(VIEWS)/cbr_func_1g6.sdc \
+# The views' constraint files: each mode's, and each other grade's func
+VIEW_MODES = $(MODES) $(OTHER_GRADES:%=func_%)
+
+views: $(VIEWS)/cbr.gds $(VIEWS)/cbr.lef $(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) $(GRADE_SDCS) \
        $(VIEW_CORNERS:%=$(VIEWS)/cbr_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/cbr_%.spef)
-	$(PYTHON) scripts/check_views --dir $(VIEWS)
+	$(PYTHON) scripts/check_views --dir $(VIEWS) --modes $(VIEW_MODES)
 
 $(VIEWS)/cbr.gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
@@ -150,7 +162,7 @@ $(VIEWS)/cbr.lef: $(STAMPS)/abstract
 	@mkdir -p $(VIEWS)
 	$(call logged,$(PNR_RUN) flow/abstract.tcl,abstract)
 
-$(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) $(VIEWS)/cbr_func_1g6.sdc: $(VIEWS)/cbr.lef
+$(VIEWS)/cbr.v $(MODES:%=$(VIEWS)/cbr_%.sdc) $(GRADE_SDCS): $(VIEWS)/cbr.lef
 
 # Timing views are written one corner a session, from constraints without
 # the driving cell, which would count into every arc of the model
@@ -177,7 +189,9 @@ $(VIEWS)/cbr_%.spef: $(VIEWS)/cbr_%.lib
 # ---------------------------------------------------------------------------
 
 HANDOFF       := $(BUILD)/handoff
-HANDOFF_TABLE := flow/handoff.tsv
+HANDOFF_TABLE ?= flow/handoff.tsv
+# The hand-off's files are named by this prefix; the cell stays cbr
+HANDOFF_NAME  ?= cbr
 SCAN_TABLES   := $(BUILD)/scan/cbr_scan_chains.tsv $(BUILD)/scan/cbr_scan_flops.tsv
 SPARE_TABLE   := $(BUILD)/spares/cbr_spares.tsv
 
@@ -185,7 +199,7 @@ SPARE_TABLE   := $(BUILD)/spares/cbr_spares.tsv
 
 handoff: views gds final $(BUILD)/cbr_lvs.v $(SCAN_TABLES) $(SPARE_TABLE) $(PLATFORM_FILES)
 	$(PYTHON) scripts/handoff --table $(HANDOFF_TABLE) --out $(HANDOFF)
-	$(PYTHON) scripts/check_views --dir $(HANDOFF)
+	$(PYTHON) scripts/check_views --dir $(HANDOFF) --prefix $(HANDOFF_NAME) --modes $(VIEW_MODES)
 	$(PYTHON) scripts/check_handoff --dir $(HANDOFF) --def $(BUILD)/final.def
 
 $(STAMPS)/lvs_netlist: $(BUILD)/final.odb FORCE
@@ -238,15 +252,19 @@ model-figures-1g6-%: $(BUILD)/final.odb $(VIEWS)/cbr_%.lib $(VIEWS)/cbr_%.spef $
 	$(call logged,env CHECK_CORNER=$* CHECK_SIDE=model CHECK_DIR=$(MODEL_CHECK_1G6) CHECK_MODEL=$(VIEWS)/cbr_$*.lib \
 	  CHECK_SDC=$(VIEWS)/cbr_model_1g6.sdc $(PNR_RUN) flow/model_check.tcl,model_check_1g6_model_$*)
 
-model-check: $(MODEL_CORNERS:%=model-figures-%) $(MODEL_CORNERS:%=model-figures-1g6-%)
+MODEL_GRADE_FIGURES = $(if $(filter 1g6,$(OTHER_GRADES)),$(MODEL_CORNERS:%=model-figures-1g6-%))
+
+model-check: $(MODEL_CORNERS:%=model-figures-%) $(MODEL_GRADE_FIGURES)
 	@status=0; \
 	for corner in $(MODEL_CORNERS); do \
 	  $(MODEL_CHECK_RUN) compare --corner $$corner --layout "$(MODEL_LAYOUT), 1.45 GHz" \
 	    --design $(MODEL_CHECK)/design_$$corner.txt --model $(MODEL_CHECK)/model_$$corner.txt \
 	    --out $(MODEL_CHECK)/table_$$corner.rst || status=1; \
+	  if [ -n "$(MODEL_GRADE_FIGURES)" ]; then \
 	  $(MODEL_CHECK_RUN) compare --corner $$corner --layout "$(MODEL_LAYOUT), 1.6 GHz" \
 	    --design $(MODEL_CHECK_1G6)/design_$$corner.txt --model $(MODEL_CHECK_1G6)/model_$$corner.txt \
 	    --out $(MODEL_CHECK_1G6)/table_$$corner.rst || status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
@@ -277,22 +295,25 @@ model-record: $(MODEL_CORNERS:%=model-figures-%) $(MODEL_CORNERS:%=model-figures
 # Pictures and figures
 # ---------------------------------------------------------------------------
 
-image: runs/cbr_placed.png
+# The pictures are named by this prefix in runs/
+IMAGE_PREFIX ?= cbr
+
+image: runs/$(IMAGE_PREFIX)_placed.png
 
 $(STAMPS)/image: $(BUILD)/place.def FORCE
 	@$(STAMP) $@ $(BUILD)/place.def flow/image.tcl $(PLATFORM_FILES)
 
-runs/cbr_placed.png: $(STAMPS)/image
+runs/$(IMAGE_PREFIX)_placed.png: $(STAMPS)/image
 	$(call logged,env QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/image.tcl,image)
 	convert $(BUILD)/cbr_place_full.png -resize 900x -colors 64 \
 	  -set comment "Generated by make image (flow/image.tcl) from $(BUILD)/place.def" $@
 
-image-routed: runs/cbr_routed.png
+image-routed: runs/$(IMAGE_PREFIX)_routed.png
 
 $(STAMPS)/image_routed: $(BUILD)/final.def FORCE
 	@$(STAMP) $@ $(BUILD)/final.def flow/image.tcl $(PLATFORM_FILES)
 
-runs/cbr_routed.png: $(STAMPS)/image_routed
+runs/$(IMAGE_PREFIX)_routed.png: $(STAMPS)/image_routed
 	$(call logged,env QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(VIEWER) -no_init -exit flow/image.tcl,image_routed)
 	convert $(BUILD)/cbr_final_full.png -resize 900x -colors 64 \
 	  -set comment "Generated by make image-routed (flow/image.tcl) from $(BUILD)/final.def" $@
@@ -300,13 +321,17 @@ runs/cbr_routed.png: $(STAMPS)/image_routed
 utilization: $(BUILD)/place.def
 	$(PYTHON) scripts/utilization $(BUILD)/place.def
 
+# A derivative names its slot's outline here (--die WIDTH HEIGHT), which
+# the check holds the layout to beside the settings
+OUTLINE_ARGS ?=
+
 check-floorplan: $(BUILD)/place.def
-	$(PYTHON) scripts/check_floorplan --def $(BUILD)/place.def
+	$(PYTHON) scripts/check_floorplan --def $(BUILD)/place.def $(OUTLINE_ARGS)
 
 # The final layout, with its spare cells held to their plan and every other
 # instance to its place in the repaired layout that the spares stage read
 check-final: $(BUILD)/final.def $(BUILD)/eco.def
-	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def --spares $(BUILD)/eco.def
+	$(PYTHON) scripts/check_floorplan --routed --def $(BUILD)/final.def --spares $(BUILD)/eco.def $(OUTLINE_ARGS)
 
 # The spare check fails on each planted fault of the final layout
 test-spares: $(BUILD)/final.def $(BUILD)/eco.def $(PLATFORM)/platform.json
@@ -317,7 +342,7 @@ test-spares: $(BUILD)/final.def $(BUILD)/eco.def $(PLATFORM)/platform.json
 # flow_1g6_* for 1.6 GHz
 check-route: $(BUILD)/final.def
 	$(PYTHON) scripts/check_route --summary flow $(REPORTS)/spares_summary.txt \
-	  --summary flow_1g6 $(REPORTS)/spares_1g6_summary.txt
+	  $(foreach grade,$(OTHER_GRADES),--summary flow_$(grade) $(REPORTS)/spares_$(grade)_summary.txt)
 
 # ---------------------------------------------------------------------------
 # Clock tree and SRAM path reports
@@ -326,7 +351,7 @@ check-route: $(BUILD)/final.def
 CLOCK_REPORTS  := $(REPORTS)/clock
 CLOCK_CORNERS  := ss ff
 # The tree under each grade's functional constraints, and in shift
-CLOCK_MODES    := func func_1g6 shift
+CLOCK_MODES    ?= func func_1g6 shift
 SIGNOFF_RUN    ?= build/signoff/cbr
 SIGNOFF_RUN_1G6 ?= build/signoff/cbr_1g6
 LAYOUT_NAME    ?= the current layout
@@ -438,8 +463,11 @@ checks: check-scan check-reset check-slvt check-layers check-equivalence check-r
 check-scan: $(FINAL_NETLIST)
 	$(PYTHON) scripts/check_scan $(FINAL_NETLIST)
 
+# A derivative of a revision checks that revision's RTL (RESET_ARGS)
+RESET_ARGS ?=
+
 check-reset:
-	$(PYTHON) scripts/check_reset
+	$(PYTHON) scripts/check_reset $(RESET_ARGS)
 
 check-slvt: $(FINAL_DEF)
 	$(PYTHON) scripts/check_slvt $(FINAL_DEF)
@@ -447,8 +475,11 @@ check-slvt: $(FINAL_DEF)
 check-layers: $(FINAL_GDS) $(FINAL_LEF)
 	$(PYTHON) scripts/check_layers --gds $(FINAL_GDS) --def $(FINAL_DEF) --lef $(FINAL_LEF)
 
+# The design file whose RTL the final netlist must equal
+EQUIV_DESIGN ?= design.json
+
 check-equivalence: $(FINAL_NETLIST)
-	$(EQUIV_RUN) $(FINAL_NETLIST)
+	env EQ_DESIGN=$(EQUIV_DESIGN) EQ_STAGES=$(BUILD)/synth_stages $(EQUIV_RUN) $(FINAL_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Unit properties: the bench runs with tb/formal bound in, and their proofs
@@ -567,15 +598,18 @@ test-power-views: power-views
 .PHONY: feed-points check-feed-points test-feed-points
 
 # Writes the committed feed file from the grid settings
+FEED_FILE     ?= signoff/cbr.feed.toml
+FEED_SETTINGS := --settings flow/settings.tcl $(LAYOUT_SETTINGS:%=--settings %)
+
 feed-points:
-	$(PYTHON) scripts/feed_points write --settings flow/settings.tcl --out signoff/cbr.feed.toml
+	$(PYTHON) scripts/feed_points write $(FEED_SETTINGS) --out $(FEED_FILE)
 
 # The committed file is what the settings give, and fits the routed grid
 check-feed-points: $(FINAL_DEF)
 	@mkdir -p $(BUILD)/feed
-	$(PYTHON) scripts/feed_points write --settings flow/settings.tcl --out $(BUILD)/feed/cbr.feed.toml
-	cmp signoff/cbr.feed.toml $(BUILD)/feed/cbr.feed.toml
-	$(PYTHON) scripts/feed_points check --def $(FINAL_DEF) --feed signoff/cbr.feed.toml
+	$(PYTHON) scripts/feed_points write $(FEED_SETTINGS) --out $(BUILD)/feed/$(notdir $(FEED_FILE))
+	cmp $(FEED_FILE) $(BUILD)/feed/$(notdir $(FEED_FILE))
+	$(PYTHON) scripts/feed_points check --def $(FINAL_DEF) --feed $(FEED_FILE)
 
 test-feed-points:
 	$(PYTHON) scripts/check_cases.py feed
@@ -590,7 +624,7 @@ test-feed-points:
 # own figure. A record for the power-grid notes, not a sign-off item.
 .PHONY: ir-common
 
-IR_COMMON_ENV = IR_POWERS=$(SIGNOFF_RUN)/power/instances.tsv IR_SOURCES=signoff/cbr.feed.toml
+IR_COMMON_ENV = IR_POWERS=$(SIGNOFF_RUN)/power/instances.tsv IR_SOURCES=$(FEED_FILE)
 
 ir-common: $(BUILD)/final.odb
 	$(call logged,env $(IR_COMMON_ENV) IR_SUMMARY=$(REPORTS)/ir_common_layout.txt $(PNR_RUN) flow/ir_common.tcl,ir_common_layout)
@@ -607,3 +641,9 @@ ir-common: $(BUILD)/final.odb
 # ---------------------------------------------------------------------------
 
 include eco/eco1/eco1.mk eco/eco1/layout.mk
+
+# ---------------------------------------------------------------------------
+# The derivative cbr_short, the engineering change 1 revision in a shorter slot
+# ---------------------------------------------------------------------------
+
+include flow/short.mk

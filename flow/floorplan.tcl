@@ -96,12 +96,39 @@ initialize_floorplan \
   -core_area [list $core_llx $core_lly $core_urx $core_ury] \
   -site      $site
 
+# A core whose west edge is off the site grid counted from the die's corner
+# (a slot's side margins, 2.709 um in the derivative's) loses a site: the
+# rows are snapped east to the grid. They are made again at the core's edge
+# with every site, and every layer's tracks move east with them by the same
+# amount, so that rows, cells and tracks stand as they do on the grid.
+set grid_shift [expr {round($core_llx * $dbu) % round($site_width * $dbu)}]
+if {$grid_shift != 0} {
+  set row_site    [[lindex [$block getRows] 0] getSite]
+  foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+  }
+  set site_dbu [expr {round($site_width * $dbu)}]
+  set row_dbu  [expr {round($row_height * $dbu)}]
+  for {set index 0} {$index < $core_rows} {incr index} {
+    odb::dbRow_create $block ROW_$index $row_site [expr {round($core_llx * $dbu)}] \
+      [expr {round($core_lly * $dbu) + $index * $row_dbu}] [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL \
+      $core_sites $site_dbu
+  }
+  $block setCoreArea [odb::new_Rect [expr {round($core_llx * $dbu)}] [expr {round($core_lly * $dbu)}] \
+    [expr {round($core_urx * $dbu)}] [expr {round($core_ury * $dbu)}]]
+  puts [format "floorplan: %d rows of %d sites made again at x = %.3f um, %.3f um off the site grid" \
+    $core_rows $core_sites $core_llx [expr {double($grid_shift) / $dbu}]]
+}
+
 # Tracks from the set-up for M1 to M7 only: it keeps the kit's Pad layer,
 # which nothing joins to M7, and signals and supplies stop at M7
 set handle [open $platform_tracks]
 foreach line [split [read $handle] \n] {
   if {[regexp {^\s*make_tracks\s+(\S+)} $line -> layer] && ![regexp {^M[1-7]$} $layer]} {
     continue
+  }
+  if {$grid_shift != 0 && [regexp {^(.*-x_offset\s+)([-\d.]+)(.*)$} $line -> head offset tail]} {
+    set line [format "%s%.3f%s" $head [expr {$offset + double($grid_shift) / $dbu}] $tail]
   }
   eval $line
 }

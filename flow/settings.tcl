@@ -194,6 +194,17 @@ set view_liberty [dict create \
   ff $platform_liberty_fast]
 
 # ---------------------------------------------------------------------------
+# Derivative layouts
+# ---------------------------------------------------------------------------
+
+# A derivative layout is these settings with a file of its own sourced last,
+# which make names in LAYOUT_SETTINGS (flow/short_settings.tcl for the
+# derivative cbr_short). The base layout names none.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
+# ---------------------------------------------------------------------------
 # Tool settings
 # ---------------------------------------------------------------------------
 

@@ -82,8 +82,20 @@ set spare_link_skew_cost 10.0
 set spare_free_box    6.0
 set spare_free_groups 2.0
 
+# Groups added for capacity stand at most one to a node of a lattice at the
+# grid's pitch over this even number of divisions
+set spare_node_divisions 2
+
 # Points of the standard-cell area are sampled at this step (um), for the
 # plan and its check; a group added for capacity stands on every this many
 # samples in each direction
 set spare_sample         1.0
 set spare_candidate_step 2
+
+# A derivative layout's own spare settings (spare_overrides, a list of
+# names and values that its settings file sets) stand over these
+if {[info exists spare_overrides]} {
+  foreach {name value} $spare_overrides {
+    set $name $value
+  }
+}

@@ -246,9 +246,16 @@ set pitch_x [expr {$width / $grid_columns}]
 set pitch_y [expr {$height / $grid_rows}]
 record grid [format "%d x %d points at %.3f x %.3f um" $grid_columns $grid_rows $pitch_x $pitch_y]
 
-# Lattice node nearest to a point, at half the grid's pitch
+# Lattice node nearest to a point, at the grid's pitch over an even number
+# of divisions (two: half the pitch); the grid's points are the nodes in the
+# middle of each cell of the grid
+set node_divisions [expr {int($spare_node_divisions)}]
+if {$node_divisions < 2 || $node_divisions % 2} {
+  error "spares: spare_node_divisions must be even and at least 2, not $spare_node_divisions"
+}
 proc node_of {x y} {
-  list [expr {int(round(($x - $::core_llx) / ($::pitch_x / 2.0)))}] [expr {int(round(($y - $::core_lly) / ($::pitch_y / 2.0)))}]
+  list [expr {int(round(($x - $::core_llx) / ($::pitch_x / $::node_divisions)))}] \
+    [expr {int(round(($y - $::core_lly) / ($::pitch_y / $::node_divisions)))}]
 }
 
 # Groups as {column row x y}
@@ -263,8 +270,10 @@ for {set i 0} {$i < $grid_columns} {incr i} {
       incr skipped
       continue
     }
-    lappend groups [list [expr {2 * $i + 1}] [expr {2 * $j + 1}] $x $y]
-    dict set used_nodes [list [expr {2 * $i + 1}] [expr {2 * $j + 1}]] 1
+    set column [expr {$node_divisions * $i + $node_divisions / 2}]
+    set row    [expr {$node_divisions * $j + $node_divisions / 2}]
+    lappend groups [list $column $row $x $y]
+    dict set used_nodes [list $column $row] 1
   }
 }
 record grid_groups [llength $groups]
@@ -315,7 +324,8 @@ proc register_within {x y reach} {
   return 0
 }
 proc node_has_flops {column row} {
-  register_within [expr {$::core_llx + $column * $::pitch_x / 2.0}] [expr {$::core_lly + $row * $::pitch_y / 2.0}] $::spare_clock_reach
+  register_within [expr {$::core_llx + $column * $::pitch_x / $::node_divisions}] \
+    [expr {$::core_lly + $row * $::pitch_y / $::node_divisions}] $::spare_clock_reach
 }
 set flop_need [expr {int(ceil(double([dict get $spare_capacity $spare_flop_tag]) / [dict get $per_group $spare_flop_tag]))}]
 

@@ -67,6 +67,10 @@ def check_spares(report, design, base, masters, directions, core, settings):
     rows = max(1, round((ury - lly) / pitch))
     pitch_x = (urx - llx) / columns
     pitch_y = (ury - lly) / rows
+    # Groups are named by the node of a lattice at the pitch over this even
+    # number of divisions; the grid's points are the middle nodes
+    divisions = int(float(settings.get("spare_node_divisions", "2")))
+    middle = divisions // 2
 
     # The design's registers: a group holds flops only where one lies within
     # the clock reach of its lattice node
@@ -106,8 +110,8 @@ def check_spares(report, design, base, masters, directions, core, settings):
             if index >= count:
                 problems.append("%s is beyond the group's %d %s cells" % (component["name"], count, tag))
             found.setdefault(tag, set()).add(index)
-        node_x = llx + key[0] * pitch_x / 2.0
-        node_y = lly + key[1] * pitch_y / 2.0
+        node_x = llx + key[0] * pitch_x / divisions
+        node_y = lly + key[1] * pitch_y / divisions
         with_flops = register_within(node_x, node_y, clock_reach)
         for tag, (master, count) in members.items():
             if tag == flop_tag and not with_flops:
@@ -136,8 +140,9 @@ def check_spares(report, design, base, masters, directions, core, settings):
             if inside(keep_outs, x, y):
                 continue
             points += 1
-            if (2 * i + 1, 2 * j + 1) not in groups:
-                missing.append("(%.2f, %.2f), column %d row %d" % (x, y, 2 * i + 1, 2 * j + 1))
+            node = (divisions * i + middle, divisions * j + middle)
+            if node not in groups:
+                missing.append("(%.2f, %.2f), column %d row %d" % (x, y, node[0], node[1]))
     if missing:
         report.fail("spare grid", "%d of %d grid points have no group, such as %s" % (len(missing), points, missing[0]))
     else:

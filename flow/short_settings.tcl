@@ -1,0 +1,102 @@
+# ============================================================================
+# short_settings.tcl : the derivative cbr_short, the block in the shorter slot
+# ============================================================================
+#
+# Sourced last by flow/settings.tcl when make names it in LAYOUT_SETTINGS
+# (make short-*). Every setting not named here is the base layout's. The
+# derivative is the engineering change 1 revision of the block in the nine-
+# renderer chip's slot of 396.000 x 89.100 um, closed at 1.45 GHz alone
+# (specification, section 16).
+
+# ---------------------------------------------------------------------------
+# Common
+# ---------------------------------------------------------------------------
+
+set build_dir     build/cbr_short
+set report_dir    build/cbr_short/reports
+set netlist       build/cbr_short/synth.v
+
+# Only the 1.45 GHz grade is offered: the flow closes its constraints, and
+# the routed stages time under them alone
+set sdc_func      constraints/cbr_func.sdc
+set func_grades {
+  1g45 constraints/cbr_func.sdc ""
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The chip's slot: 7,233 sites of 0.054 um with 2.709 um side margins give
+# exactly 396.000 um, 326 rows with the base's 0.540 um margins 89.100 um
+set core_sites        7233
+set margin_x          2.709
+set die_width         396.000
+set die_height        89.100
+
+# Regions from west to east, in um from the core's west edge (the floor is
+# the core: no scaling). The macros keep their widths, so the 49.518 um that
+# the slot is shorter come out of the standard-cell regions, planned from
+# each region's placed cell density on route-12 (cells by their centre, over
+# the region's rows less the macros and their 1 um halo):
+#
+#   region    route-12 width  placed density  derivative width  planned density
+#   entry         15.67          17.4%            11.67             23.4%
+#   input         57.47          51.8%            48.00             65.4%
+#   bank         130.61          66.9%           142.61             56.5%
+#   lanes        156.73          49.0%           108.68             71.1%
+#   library       79.62          15.1%            79.62             15.1%
+#
+# The lanes and the crossbar between them and the bank block give the most,
+# then the input unit. The bank block gains 12 um, 3 um in each of its four
+# channels (20.06 um against the base's 15.56): the in_* pins stand over the
+# input unit and the channels' north ends, the macros' edges being closed to
+# pins, so the north input capture registers and their hold buffers fill
+# those ends. With the base's channels (run short-2) the first channel's
+# north end was 100% full after the clock tree and no spare group found
+# room within reach of it; with 1.5 um more (short-3) the second's was.
+# Every region stays within about 72% at placement.
+set floor_width       390.582
+set region_entry      {0.0    11.67}
+set region_input      {11.67  59.67}
+set region_bank       {59.67  202.28}
+set region_lanes      {202.28 310.962}
+set region_library    {310.962 390.582}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# The same power is drawn over 11% less length. M5 straps at half the base's
+# pitch halve the length of rail that feeds each cell, the local part of the
+# drop; M6 and M7, which the bank buses cross, keep the base's straps. On the
+# routed layouts before spares (sign-off's power and drop checks alone): the
+# base's grid gave 2.25% on VDD and 2.19% on VSS (run short-2), this grid
+# 1.74% and 1.64% (run short-grid2).
+set m5_pitch          2.700
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Groups added for capacity stand on a lattice of a quarter of the grid's
+# pitch, and where the free rows within the box around them hold one group:
+# the derivative's rows are fuller, and near the channels' north ends no
+# node of the base's half-pitch lattice had room for two groups (short-3).
+# A run of gated spare flops may end on an ungated leaf net up to 100 um
+# away: the derivative has 97 ungated register leaf nets and 8 leaf nets of
+# clock gates (the base 109 and 25), and the patch library's channels have
+# none with room within the base's 70 um (short-4; the farthest run end is
+# 99.7 um away).
+set spare_overrides {
+  spare_node_divisions 4
+  spare_free_groups    1.0
+  spare_far_reach      100.0
+}
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+set view_dir          build/cbr_short/views
+set view_sdc          build/cbr_short/views/cbr_model.sdc
