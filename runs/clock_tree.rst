@@ -1,33 +1,34 @@
 ======================
-Clock tree of route-11
+Clock tree of route-12
 ======================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
 and 71 clock gates to the 16,643 registers, and through leaf buffers of
 their own to the 38 clock pins of the 22 SRAM macros. This record reads that
-tree back from the routed database of route-11, the release 1.3 layout, with
+tree back from the routed database of route-12, the tape-out layout, with
 the hand-off parasitics and constraints, at SS and FF in the functional
 mode of each speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz)
 and in ``shift``. The same runs give the worst slack at the SRAM pins at
 1.45 GHz, hold the views' clock tree arcs to the tree, and read the worst
-paths of the sign-off run of route-11 at 1.45 GHz; those at 1.6 GHz are in
+paths of the sign-off run of route-12 at 1.45 GHz; those at 1.6 GHz are in
 the grade's record, "1.6 GHz grade: measurement and closure".
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-11. The layout tool ran one corner and mode a session on
-four threads. The sign-off runs read are ``route11-cbr`` (1.45 GHz) and
-``route11-1g6`` (1.6 GHz), the whole sign-off runs of route-11, from their
+build of route-12, rebuilt byte for byte (``final.def`` SHA-256
+148d8cec...). The layout tool ran one corner and mode a session on
+four threads. The sign-off runs read are ``release-cbr`` (1.45 GHz) and
+``release-1g6`` (1.6 GHz), the release 1.4 sign-off runs of route-12, from their
 folders ``build/signoff/cbr`` and ``build/signoff/cbr_1g6``. The spare
 flops are registers of the tree like any other.
 
 .. code-block:: text
 
-   make clock-record LAYOUT_NAME=route-11
+   make clock-record LAYOUT_NAME=route-12
    make check-clock-views
-   make worst-paths LAYOUT_NAME=route-11
+   make worst-paths LAYOUT_NAME=route-12
    make test-clock-report test-clock-record test-worst-paths
 
 Each script was seen to fail on the bad inputs below, with the message
@@ -103,63 +104,63 @@ All times are in ps.
    * - func
      - SS
      - 28.2
-     - 277.1
-     - 366.7
-     - 314.1
-     - 47.6
-     - 38.8
-     - 218.2
-     - 154.8
+     - 211.9
+     - 366.6
+     - 314.2
+     - 126.1
+     - 103.8
+     - 218.1
+     - 154.7
    * - func
      - FF
-     - 16.8
-     - 164.1
-     - 218.7
-     - 188.8
-     - 31.0
-     - 26.3
-     - 133.0
-     - 84.1
+     - 16.7
+     - 126.0
+     - 218.8
+     - 188.9
+     - 76.1
+     - 64.3
+     - 132.9
+     - 84.0
    * - func_1g6
      - SS
      - 28.2
-     - 277.1
-     - 366.7
-     - 314.1
-     - 47.6
-     - 38.8
-     - 218.2
-     - 154.8
+     - 211.9
+     - 366.6
+     - 314.2
+     - 126.1
+     - 103.8
+     - 218.1
+     - 154.7
    * - func_1g6
      - FF
-     - 16.8
-     - 164.1
-     - 218.7
-     - 188.8
-     - 31.0
-     - 26.3
-     - 133.0
-     - 84.1
+     - 16.7
+     - 126.0
+     - 218.8
+     - 188.9
+     - 76.1
+     - 64.3
+     - 132.9
+     - 84.0
    * - shift
      - SS
      - 28.2
-     - 277.1
-     - 366.7
-     - 314.1
-     - 47.6
-     - 38.8
-     - 218.2
-     - 154.8
+     - 211.9
+     - 366.6
+     - 314.2
+     - 126.1
+     - 103.8
+     - 218.1
+     - 154.7
    * - shift
      - FF
-     - 16.8
-     - 164.1
-     - 218.7
-     - 188.8
-     - 31.0
-     - 26.3
-     - 133.0
-     - 84.1
+     - 16.7
+     - 126.0
+     - 218.8
+     - 188.9
+     - 76.1
+     - 64.3
+     - 132.9
+     - 84.0
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -182,7 +183,7 @@ the largest at a register clock pin.
      - 38
      - 561
      - 71
-     - 5 to 7
+     - 4 to 7
      - 7
      - 68.9
    * - func
@@ -191,7 +192,7 @@ the largest at a register clock pin.
      - 38
      - 561
      - 71
-     - 5 to 7
+     - 4 to 7
      - 7
      - 50.1
    * - func_1g6
@@ -200,7 +201,7 @@ the largest at a register clock pin.
      - 38
      - 561
      - 71
-     - 5 to 7
+     - 4 to 7
      - 7
      - 68.9
    * - func_1g6
@@ -209,7 +210,7 @@ the largest at a register clock pin.
      - 38
      - 561
      - 71
-     - 5 to 7
+     - 4 to 7
      - 7
      - 50.1
    * - shift
@@ -218,7 +219,7 @@ the largest at a register clock pin.
      - 38
      - 561
      - 71
-     - 5 to 7
+     - 4 to 7
      - 7
      - 68.9
    * - shift
@@ -227,7 +228,7 @@ the largest at a register clock pin.
      - 38
      - 561
      - 71
-     - 5 to 7
+     - 4 to 7
      - 7
      - 50.1
 
@@ -267,92 +268,92 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 321.6
-     - 365.1
+     - 321.5
+     - 365.0
      - 192.1
      - 218.6
      - 5
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
      - 323.2
-     - 367.1
+     - 367.0
      - 193.8
      - 220.6
      - 5
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 322.2
-     - 365.8
+     - 322.1
+     - 365.7
      - 192.7
-     - 219.3
+     - 219.2
      - 5
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
      - 323.6
      - 367.5
      - 194.2
-     - 221.1
+     - 221.0
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 293.6
-     - 332.9
+     - 293.5
+     - 332.8
      - 174.4
-     - 197.9
+     - 197.8
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 299.8
+     - 299.7
      - 344.0
-     - 177.4
+     - 177.3
      - 203.4
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 297.7
-     - 340.8
-     - 173.8
-     - 198.3
+     - 297.4
+     - 340.4
+     - 173.7
+     - 198.2
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 306.7
+     - 306.6
      - 353.3
-     - 181.8
-     - 209.1
+     - 181.7
+     - 209.0
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
      - 291.7
-     - 335.5
+     - 335.4
      - 175.0
      - 201.1
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 305.3
-     - 346.1
+     - 305.2
+     - 346.0
      - 180.7
-     - 205.0
+     - 204.9
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 297.7
-     - 340.4
-     - 173.9
-     - 198.0
+     - 297.4
+     - 340.0
+     - 173.7
+     - 197.8
      - 5
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 305.3
-     - 351.6
-     - 180.4
-     - 207.3
+     - 305.2
+     - 351.5
+     - 180.3
+     - 207.2
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 308.9
-     - 351.8
+     - 308.8
+     - 351.7
      - 184.4
      - 210.1
      - 5
@@ -365,50 +366,50 @@ latest over its clock pins.
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 292.5
-     - 336.9
-     - 174.5
+     - 292.4
+     - 336.8
+     - 174.4
      - 200.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 307.7
-     - 354.6
-     - 182.8
+     - 307.6
+     - 354.5
+     - 182.7
      - 210.3
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 303.7
-     - 349.1
-     - 181.6
-     - 208.8
+     - 303.6
+     - 349.0
+     - 181.5
+     - 208.7
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 290.7
-     - 334.0
-     - 172.6
+     - 290.6
+     - 333.9
+     - 172.5
      - 197.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
      - 287.1
-     - 327.6
+     - 327.5
      - 167.7
-     - 190.9
+     - 190.8
      - 5
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 302.8
-     - 347.8
-     - 177.8
+     - 302.7
+     - 347.7
+     - 177.7
      - 203.4
      - 5
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 286.6
-     - 326.2
+     - 286.5
+     - 326.1
      - 173.0
      - 196.7
      - 5
@@ -429,7 +430,7 @@ because ``report_clock_skew`` counts the clock gates' clock pins, which sit
 about half way down the tree, as targets of the gating checks, so that
 figure is the skew of a gating check, not of registers. The late-arrival
 skew at SS rose from 43.2 ps on route-3 to 51.5 ps on route-7, with the
-denser M7 grid over the tree's routes; section 2 gives route-11's.
+denser M7 grid over the tree's routes; section 2 gives route-12's.
 
 .. begin generated sign-off
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
@@ -437,7 +438,7 @@ denser M7 grid over the tree's routes; section 2 gives route-11's.
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
 (``build/signoff/cbr/report.json``), stands beside the report's mean below.
-Its clock skew figure is 40.9 ps and its clock-pin slew at TT 52.0 ps.
+Its clock skew figure is 113.2 ps and its clock-pin slew at TT 52.0 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -449,32 +450,32 @@ Its clock skew figure is 40.9 ps and its clock-pin slew at TT 52.0 ps.
      - Difference (ps)
    * - func
      - SS
-     - 314.1
-     - 315.8
+     - 314.2
+     - 315.9
      - -1.7
    * - func
      - FF
-     - 188.8
+     - 188.9
      - 191.2
      - -2.3
    * - func_1g6
      - SS
-     - 314.1
-     - 315.8
+     - 314.2
+     - 315.9
      - -1.7
    * - func_1g6
      - FF
-     - 188.8
+     - 188.9
      - 191.2
      - -2.3
    * - shift
      - SS
-     - 314.1
-     - 315.8
+     - 314.2
+     - 315.9
      - -1.7
    * - shift
      - FF
-     - 188.8
+     - 188.9
      - 191.2
      - -2.3
 
@@ -517,10 +518,10 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 263.8
-     - 263.8
+     - 195.2
+     - 195.2
      - +0.0
-     - 5.3
+     - 3.9
      - pass
    * - SS
      - view
@@ -534,17 +535,17 @@ view's value, whichever is larger.
    * - SS
      - func
      - ``min_clock_tree_path``
-     - 53.2
-     - 276.1
-     - 277.1
-     - +1.0
-     - 5.5
+     - 53.1
+     - 207.5
+     - 211.9
+     - +4.4
+     - 4.2
      - not judged
    * - SS
      - func
      - ``max_clock_tree_path``
-     - 53.2
-     - 334.1
+     - 53.1
+     - 334.0
      - 367.5
      - +33.4
      - 6.7
@@ -553,10 +554,10 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 162.4
-     - 162.4
+     - 122.4
+     - 122.4
      - +0.0
-     - 3.2
+     - 2.4
      - pass
    * - FF
      - view
@@ -570,19 +571,19 @@ view's value, whichever is larger.
    * - FF
      - func
      - ``min_clock_tree_path``
-     - 26.5
-     - 166.3
-     - 164.1
-     - -2.3
-     - 3.3
+     - 26.4
+     - 126.3
+     - 126.0
+     - -0.3
+     - 2.5
      - not judged
    * - FF
      - func
      - ``max_clock_tree_path``
-     - 26.5
+     - 26.4
      - 204.0
-     - 221.1
-     - +17.1
+     - 221.0
+     - +17.0
      - 4.1
      - not judged
 
@@ -620,7 +621,7 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 237.7
+     - 245.7
      - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[18]``
      - ``u_patch.patch_rows[1][18]$_DFF_P_/D``
    * - SS
@@ -632,7 +633,7 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - elsewhere
-     - 74.8
+     - 74.7
      - ``u_detect.beat_count[3]$_SDFFE_PP0P_/QN``
      - ``u_detect.waiting[1][28]$_DFFE_PP_/D``
    * - SS
@@ -644,7 +645,7 @@ input, and elsewhere, which is neither.
    * - SS
      - hold
      - to an SRAM
-     - 56.8
+     - 65.5
      - ``u_patch.library_enable[0]$_SDFF_PP0_/QN``
      - ``u_patch.g_lib[0].u_ram.u_macro/ce_in``
    * - SS
@@ -656,19 +657,19 @@ input, and elsewhere, which is neither.
    * - FF
      - setup
      - from an SRAM
-     - 328.9
+     - 332.6
      - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[17]``
      - ``u_patch.patch_rows[1][17]$_DFF_P_/D``
    * - FF
      - setup
      - to an SRAM
-     - 383.3
+     - 384.2
      - ``u_patch.library_address[6]$_DFF_P_/QN``
      - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[6]``
    * - FF
      - setup
      - elsewhere
-     - 210.2
+     - 208.0
      - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_/D``
    * - FF
@@ -680,15 +681,15 @@ input, and elsewhere, which is neither.
    * - FF
      - hold
      - to an SRAM
-     - 7.7
+     - 11.5
      - ``u_patch.library_enable[0]$_SDFF_PP0_/QN``
      - ``u_patch.g_lib[0].u_ram.u_macro/ce_in``
    * - FF
      - hold
      - elsewhere
-     - 10.2
-     - ``u_detect.waiting[0][33]$_DFFE_PP_/QN``
-     - ``u_detect.waiting[0][35]$_DFFE_PP_/SI``
+     - 8.3
+     - ``spare_38_7_sdf0/QN``
+     - ``u_patch.library_enable[0]$_SDFF_PP0_/SI``
 
 .. end generated sram paths
 
@@ -703,7 +704,7 @@ margin of the block at its SRAM pins is an estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-11, read from ``build/signoff/cbr/timing``. The data path
+Worst paths of route-12, read from ``build/signoff/cbr/timing``. The data path
 runs from the launch clock's arrival to the end point, external delay
 included. Skew against is the clock skew, after pessimism removal, that takes
 margin from the path. The main contributor is the port budget where an
@@ -725,33 +726,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 80.6
+     - 80.2
      - 539.3
-     - 37.9
+     - 38.3
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 80.8
+     - 80.3
      - 539.6
-     - 38.0
+     - 38.5
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 80.8
+     - 80.5
      - 538.9
-     - 38.4
+     - 38.8
      - port budget
    * - ``in_data[85]``
      - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 82.3
+     - 81.8
      - 537.7
-     - 37.9
+     - 38.4
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 82.7
-     - 537.1
-     - 38.6
+     - 82.3
+     - 537.0
+     - 39.1
      - port budget
 
 .. list-table:: func, SS, hold
@@ -763,6 +764,12 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
+   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
+     - ``u_patch.read_upper$_DFF_P_``
+     - 24.2
+     - 104.4
+     - 64.9
+     - clock skew
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
      - 27.3
@@ -772,8 +779,8 @@ ports' lines and is understated. Times are in ps.
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.6
-     - 0.9
+     - 42.7
+     - 1.0
      - cell
    * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
@@ -784,14 +791,8 @@ ports' lines and is understated. Times are in ps.
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.7
+     - 41.8
      - 0.3
-     - cell
-   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
-     - 28.3
-     - 49.3
-     - 1.2
      - cell
 
 .. list-table:: func, FF, setup
@@ -811,27 +812,27 @@ ports' lines and is understated. Times are in ps.
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 220.9
+     - 220.8
      - 407.4
      - 29.2
      - port budget
    * - ``out_ready``
      - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 229.9
+     - 229.8
      - 403.4
      - 25.3
      - port budget
    * - ``out_ready``
      - ``u_output.read_pointer$_SDFF_PP0_``
-     - 234.3
+     - 234.2
      - 397.8
      - 25.2
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 234.9
-     - 409.3
-     - 18.5
+     - 234.8
+     - 409.4
+     - 18.6
      - port budget
 
 .. list-table:: func, FF, hold
@@ -843,35 +844,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_enable[0]$_SDFF_PP0_``
-     - ``u_patch.g_lib[0].u_ram.u_macro``
-     - 7.1
-     - 88.6
-     - 23.5
-     - SRAM arc
+   * - ``spare_38_7_sdf0``
+     - ``u_patch.library_enable[0]$_SDFF_PP0_``
+     - 7.7
+     - 30.3
+     - 8.6
+     - clock skew
+   * - ``spare_31_7_sdf1``
+     - ``spare_33_3_sdf0``
+     - 9.1
+     - 51.0
+     - 28.1
+     - clock skew
    * - ``u_detect.waiting[0][33]$_DFFE_PP_``
      - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.3
+     - 9.5
      - 32.0
-     - 7.2
+     - 7.0
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 9.9
+     - 34.7
+     - 10.3
+     - clock skew
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
      - 10.0
      - 31.5
-     - 6.7
-     - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 10.3
-     - 34.8
-     - 10.0
-     - clock skew
-   * - ``u_input.beat_data[249]$_DFFE_PP_``
-     - ``u_input.beat_data[75]$_DFFE_PP_``
-     - 10.5
-     - 27.9
-     - 0.3
+     - 6.6
      - cell
 
 .. list-table:: shift, SS, setup
@@ -885,33 +886,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2661.0
+     - 2660.6
      - 2269.3
-     - 37.9
+     - 38.3
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2661.2
+     - 2660.7
      - 2269.6
-     - 38.0
+     - 38.5
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 2661.2
+     - 2660.9
      - 2268.9
-     - 38.4
+     - 38.8
      - port budget
    * - ``in_data[85]``
      - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2662.7
+     - 2662.2
      - 2267.7
-     - 37.9
+     - 38.4
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 2663.1
-     - 2267.1
-     - 38.6
+     - 2662.7
+     - 2267.0
+     - 39.0
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -923,6 +924,12 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
+   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
+     - ``u_patch.read_upper$_DFF_P_``
+     - 24.2
+     - 104.4
+     - 64.9
+     - clock skew
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
      - 27.3
@@ -932,8 +939,8 @@ ports' lines and is understated. Times are in ps.
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.6
-     - 0.9
+     - 42.7
+     - 1.0
      - cell
    * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
@@ -944,14 +951,8 @@ ports' lines and is understated. Times are in ps.
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.7
+     - 41.8
      - 0.3
-     - cell
-   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
-     - 28.3
-     - 49.3
-     - 1.2
      - cell
 
 .. list-table:: shift, FF, setup
@@ -965,21 +966,21 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2815.3
-     - 2139.3
-     - 18.5
+     - 2815.2
+     - 2139.4
+     - 18.6
      - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2815.4
+     - 2815.3
      - 2139.1
-     - 18.3
+     - 18.4
      - port budget
    * - ``in_data[85]``
      - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2815.7
-     - 2138.6
-     - 18.4
+     - 2815.6
+     - 2138.7
+     - 18.5
      - port budget
    * - ``in_data[126]``
      - ``u_input.beat_data[126]$_DFFE_PP_``
@@ -1003,46 +1004,51 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
+   * - ``spare_38_7_sdf0``
+     - ``u_patch.library_enable[0]$_SDFF_PP0_``
+     - 7.7
+     - 30.3
+     - 8.6
+     - clock skew
+   * - ``spare_31_7_sdf1``
+     - ``spare_33_3_sdf0``
+     - 9.1
+     - 51.0
+     - 28.1
+     - clock skew
    * - ``u_detect.waiting[0][33]$_DFFE_PP_``
      - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.3
+     - 9.5
      - 32.0
-     - 7.2
+     - 7.0
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 9.9
+     - 34.7
+     - 10.3
+     - clock skew
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
      - 10.0
      - 31.5
-     - 6.7
+     - 6.6
      - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 10.3
-     - 34.8
-     - 10.0
-     - clock skew
-   * - ``u_input.beat_data[249]$_DFFE_PP_``
-     - ``u_input.beat_data[75]$_DFFE_PP_``
-     - 10.5
-     - 27.9
-     - 0.3
-     - cell
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
-     - 10.5
-     - 74.6
-     - 6.0
-     - SRAM arc
 
 .. end generated worst paths
 
 Setup at SS is bound by the vertical-shift adders of the lanes
 (``u_vertical.carry_row`` to ``vertical``), chains of majority and XOR
 cells about 620 ps long, and by one detector path, within 5 ps of each
-other. Hold at SS lies near 29 to 31 ps. At FF, hold is bound by scan-in
-paths between neighbouring registers of the tile buffer entries (10.7 ps)
-and by the north inputs, whose capture registers are clocked about 26 ps
-after the reference of the port budget. In the ``shift`` mode setup has
+other; on route-12 the worst setup paths at SS are north inputs (+80.2 ps),
+whose 38 ps of skew against are mostly the constraints' 5% early and late
+derates on the clock paths that the port's reference register and the
+capture register do not share. Hold at SS lies near 24 to 31 ps. At FF,
+hold is bound by a spare flop's scan-in link (``spare_38_7_sdf0`` into
+``u_patch.library_enable[0]``, +7.7 ps), by scan-in paths between
+neighbouring registers, and by the north inputs, whose capture registers
+are clocked about 26 ps after the reference of the port budget under the
+same derates. In the ``shift`` mode setup has
 2.6 ns of margin, and the worst hold paths are those of ``func``.
 
 6. Margin
@@ -1052,9 +1058,9 @@ These steps would be tried next if more margin were needed.
 
 - Setup in the lanes: the adder chains are cell delay, with 12 to 17 ps of
   skew against them. Faster cells on those chains cost little, as SLVT is
-  7.4% of the logic cells on route-11 against a limit of 32%, and a
+  7.42% of the logic cells on route-12 against a limit of 32%, and a
   carry-save form of the final addition would shorten them. At 1.6 GHz
-  the worst path is a north input (+16.0 ps in route11-1g6).
+  the worst path is a north input (+15.6 ps in release-1g6).
 - Hold at FF on scan-in links: a hold margin of its own for the ``SI``
   pins in repair adds a buffer to the shortest links, which have the whole
   shift period to spare in the ``shift`` mode.
@@ -1103,19 +1109,19 @@ buffer, which the top's own driver replaces.
      - Port to tree (ps)
    * - SS
      - ``func``, ``func_1g6``, ``shift``
-     - 277
+     - 212
      - 367
      - 314
-     - 48
-     - 287
-     - 368
+     - 126
+     - 286
+     - 367
      - 28
    * - FF
      - ``func``, ``func_1g6``, ``shift``
-     - 164
+     - 126
      - 219
      - 189
-     - 31
+     - 76
      - 168
      - 221
      - 17

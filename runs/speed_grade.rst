@@ -283,7 +283,7 @@ which writes the 1.45 GHz grade's into the clock tree record).
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-11, 1.6 GHz grade, read from
+Worst paths of route-12, 1.6 GHz grade, read from
 ``build/signoff/cbr_1g6/timing``. The data path runs from the launch clock's
 arrival to the end point, external delay included. Skew against is the clock
 skew, after pessimism removal, that takes margin from the path. The main
@@ -305,33 +305,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 16.0
+     - 15.6
      - 539.3
-     - 37.9
+     - 38.3
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 16.2
+     - 15.7
      - 539.6
-     - 38.0
+     - 38.5
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 16.2
+     - 15.9
      - 538.9
-     - 38.4
+     - 38.8
      - port budget
    * - ``in_data[85]``
      - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 17.7
+     - 17.2
      - 537.7
-     - 37.9
+     - 38.4
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 18.1
-     - 537.1
-     - 38.6
+     - 17.7
+     - 537.0
+     - 39.1
      - port budget
 
 .. list-table:: func, SS, hold
@@ -343,6 +343,12 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
+   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
+     - ``u_patch.read_upper$_DFF_P_``
+     - 24.2
+     - 104.4
+     - 64.9
+     - clock skew
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
      - 27.3
@@ -352,8 +358,8 @@ only the last wire and the ports' lines and is understated. Times are in ps.
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.6
-     - 0.9
+     - 42.7
+     - 1.0
      - cell
    * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
@@ -364,14 +370,8 @@ only the last wire and the ports' lines and is understated. Times are in ps.
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.7
+     - 41.8
      - 0.3
-     - cell
-   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
-     - 28.3
-     - 49.3
-     - 1.2
      - cell
 
 .. list-table:: func, FF, setup
@@ -391,27 +391,27 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 156.3
+     - 156.2
      - 407.4
      - 29.2
      - port budget
    * - ``out_ready``
      - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 165.3
+     - 165.2
      - 403.4
      - 25.3
      - port budget
    * - ``out_ready``
      - ``u_output.read_pointer$_SDFF_PP0_``
-     - 169.7
+     - 169.6
      - 397.8
      - 25.2
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 170.3
-     - 409.3
-     - 18.5
+     - 170.2
+     - 409.4
+     - 18.6
      - port budget
 
 .. list-table:: func, FF, hold
@@ -423,35 +423,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_enable[0]$_SDFF_PP0_``
-     - ``u_patch.g_lib[0].u_ram.u_macro``
-     - 7.1
-     - 88.6
-     - 23.5
-     - SRAM arc
+   * - ``spare_38_7_sdf0``
+     - ``u_patch.library_enable[0]$_SDFF_PP0_``
+     - 7.7
+     - 30.3
+     - 8.6
+     - clock skew
+   * - ``spare_31_7_sdf1``
+     - ``spare_33_3_sdf0``
+     - 9.1
+     - 51.0
+     - 28.1
+     - clock skew
    * - ``u_detect.waiting[0][33]$_DFFE_PP_``
      - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.3
+     - 9.5
      - 32.0
-     - 7.2
+     - 7.0
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 9.9
+     - 34.7
+     - 10.3
+     - clock skew
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
      - 10.0
      - 31.5
-     - 6.7
-     - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 10.3
-     - 34.8
-     - 10.0
-     - clock skew
-   * - ``u_input.beat_data[249]$_DFFE_PP_``
-     - ``u_input.beat_data[75]$_DFFE_PP_``
-     - 10.5
-     - 27.9
-     - 0.3
+     - 6.6
      - cell
 
 .. list-table:: shift, SS, setup
@@ -465,33 +465,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2661.0
+     - 2660.6
      - 2269.3
-     - 37.9
+     - 38.3
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2661.2
+     - 2660.7
      - 2269.6
-     - 38.0
+     - 38.5
      - port budget
    * - ``in_data[115]``
      - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 2661.2
+     - 2660.9
      - 2268.9
-     - 38.4
+     - 38.8
      - port budget
    * - ``in_data[85]``
      - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2662.7
+     - 2662.2
      - 2267.7
-     - 37.9
+     - 38.4
      - port budget
    * - ``in_data[98]``
      - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 2663.1
-     - 2267.1
-     - 38.6
+     - 2662.7
+     - 2267.0
+     - 39.0
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -503,6 +503,12 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
+   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
+     - ``u_patch.read_upper$_DFF_P_``
+     - 24.2
+     - 104.4
+     - 64.9
+     - clock skew
    * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
      - 27.3
@@ -512,8 +518,8 @@ only the last wire and the ports' lines and is understated. Times are in ps.
    * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
      - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
      - 27.8
-     - 42.6
-     - 0.9
+     - 42.7
+     - 1.0
      - cell
    * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
      - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
@@ -524,14 +530,8 @@ only the last wire and the ports' lines and is understated. Times are in ps.
    * - ``u_patch.patch_rows[1][36]$_DFF_P_``
      - ``u_patch.patch_rows[1][12]$_DFF_P_``
      - 28.2
-     - 41.7
+     - 41.8
      - 0.3
-     - cell
-   * - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[7].u_lane.u_gain.carry_row[3]$_DFF_P_``
-     - 28.3
-     - 49.3
-     - 1.2
      - cell
 
 .. list-table:: shift, FF, setup
@@ -545,21 +545,21 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2815.3
-     - 2139.3
-     - 18.5
+     - 2815.2
+     - 2139.4
+     - 18.6
      - port budget
    * - ``in_data[113]``
      - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2815.4
+     - 2815.3
      - 2139.1
-     - 18.3
+     - 18.4
      - port budget
    * - ``in_data[85]``
      - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2815.7
-     - 2138.6
-     - 18.4
+     - 2815.6
+     - 2138.7
+     - 18.5
      - port budget
    * - ``in_data[126]``
      - ``u_input.beat_data[126]$_DFFE_PP_``
@@ -583,36 +583,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
+   * - ``spare_38_7_sdf0``
+     - ``u_patch.library_enable[0]$_SDFF_PP0_``
+     - 7.7
+     - 30.3
+     - 8.6
+     - clock skew
+   * - ``spare_31_7_sdf1``
+     - ``spare_33_3_sdf0``
+     - 9.1
+     - 51.0
+     - 28.1
+     - clock skew
    * - ``u_detect.waiting[0][33]$_DFFE_PP_``
      - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.3
+     - 9.5
      - 32.0
-     - 7.2
+     - 7.0
      - cell
+   * - ``u_patch.library_even_data[78]$_DFF_P_``
+     - ``u_patch.library_even_data[75]$_DFF_P_``
+     - 9.9
+     - 34.7
+     - 10.3
+     - clock skew
    * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
      - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
      - 10.0
      - 31.5
-     - 6.7
+     - 6.6
      - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 10.3
-     - 34.8
-     - 10.0
-     - clock skew
-   * - ``u_input.beat_data[249]$_DFFE_PP_``
-     - ``u_input.beat_data[75]$_DFFE_PP_``
-     - 10.5
-     - 27.9
-     - 0.3
-     - cell
-   * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].read_word[3]$_DFF_P_``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
-     - 10.5
-     - 74.6
-     - 6.0
-     - SRAM arc
 
 .. end generated worst paths
 
