@@ -78,6 +78,13 @@ file delete -force $congestion_report
 remove_fillers
 global_route -allow_congestion
 global_route -start_incremental
+if {$routed_slew_margin ne ""} {
+  # The functional constraints hold the scan enable at 0, and the timer
+  # repairs no slew on a constant net; sign-off judges those slews too
+  unset_case_analysis [get_ports $scan_enable_port]
+  repair_design -slew_margin $routed_slew_margin
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

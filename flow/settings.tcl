@@ -155,6 +155,10 @@ set clock_wire_layer    M5
 set setup_margin        10
 set hold_margin         10
 
+# Slew margin in percent of the routed repair's design repair, kept for what
+# the spares stage adds to a net; none where empty
+set routed_slew_margin  ""
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------

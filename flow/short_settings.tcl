@@ -76,6 +76,18 @@ set region_library    {310.962 390.582}
 set m5_pitch          2.700
 
 # ---------------------------------------------------------------------------
+# Routed repair
+# ---------------------------------------------------------------------------
+
+# The routed repair mends slews with 20% to spare, the scan enable's nets
+# among them: the spares stage puts each spare flop's scan enable on its
+# chain neighbour's net, and on short-5 four spare flops took a BUFx2's
+# scan enable net of 35 loads to 0.3285 ns at SS, over the 0.32 ns limit,
+# in sign-off's electrical check. With the scan enable held at 0 by the
+# functional constraints, the repair did not see that net (short-6).
+set routed_slew_margin 20
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 
@@ -87,11 +99,15 @@ set m5_pitch          2.700
 # away: the derivative has 97 ungated register leaf nets and 8 leaf nets of
 # clock gates (the base 109 and 25), and the patch library's channels have
 # none with room within the base's 70 um (short-4; the farthest run end is
-# 99.7 um away).
+# 99.7 um away). Such a run end takes its clock through a BUFx4 beside the
+# leaf net's nearest sink: on short-5 the wire alone gave four spare flops
+# a clock slew of 73.8 ps at TT, over sign-off's 60 ps.
 set spare_overrides {
-  spare_node_divisions 4
-  spare_free_groups    1.0
-  spare_far_reach      100.0
+  spare_node_divisions   4
+  spare_free_groups      1.0
+  spare_far_reach        100.0
+  spare_far_buffer       BUFx4_ASAP7_75t_L
+  spare_far_buffer_reach 70.0
 }
 
 # ---------------------------------------------------------------------------

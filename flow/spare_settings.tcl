@@ -92,6 +92,12 @@ set spare_node_divisions 2
 set spare_sample         1.0
 set spare_candidate_step 2
 
+# A run end farther than this (um) from its leaf net's nearest sink takes
+# its clock through a buffer of this cell beside that sink; none where no
+# cell is named
+set spare_far_buffer       ""
+set spare_far_buffer_reach 70.0
+
 # A derivative layout's own spare settings (spare_overrides, a list of
 # names and values that its settings file sets) stand over these
 if {[info exists spare_overrides]} {

@@ -947,6 +947,7 @@ proc set_touch {insts value} {
 set run_ends {}
 set run_sizes [dict create]
 set far_farthest 0.0
+set far_buffers 0
 set moved_tails 0
 set far_table [open $report_dir/spares_runs.txt w]
 foreach spare $spares {
@@ -1003,6 +1004,22 @@ foreach spare $spares {
   $last setDoNotTouch 0
   [$last findITerm CLK] disconnect
   [$last findITerm CLK] connect $best
+  # A run end farther from its leaf net than the buffer reach takes its
+  # clock through a buffer beside the leaf net's nearest sink, which drives
+  # the long wire, so that the leaf net's slew stays as it was
+  if {$spare_far_buffer ne "" && $distance > $spare_far_buffer_reach} {
+    insert_buffer -buffer_cell $spare_far_buffer -load_pins [get_pins [exact "[$last getName]/CLK"]] \
+      -buffer_name clkspare -net_name clkspare
+    set cell [[[[$last findITerm CLK] getNet] getFirstOutput] getInst]
+    lassign [inst_centre [$block findInst [lindex [split $sink /] 0]]] bx by
+    lassign [take_site [[$cell getMaster] getWidth] [dbu $bx] [dbu $by]] cx cy orient
+    $cell setOrient $orient
+    $cell setLocation $cx $cy
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    mark_changed [[$last findITerm CLK] getNet]
+    incr far_buffers
+  }
   $last setDoNotTouch 1
   dict incr clock_loads [$old_clock getName] -1
   dict incr clock_loads [$best getName]
@@ -1073,6 +1090,9 @@ if {$behind_gates_to_design} {
 record run_ends_on_the_ungated_branch [llength $run_ends]
 record tails_moved_into_runs $moved_tails
 record run_end_clock_farthest_um [format "%.2f" $far_farthest]
+if {$spare_far_buffer ne ""} {
+  record run_end_clock_buffers "$far_buffers ($spare_far_buffer beyond $spare_far_buffer_reach um)"
+}
 record spare_flops_behind_gates "$behind_gates, each feeding only another spare flop's scan input"
 record hold_delay_cells "$hold_cells on $hold_links shift paths ($spare_hold_cell, target $spare_hold_target ps)"
 
