@@ -475,11 +475,13 @@ check-slvt: $(FINAL_DEF)
 check-layers: $(FINAL_GDS) $(FINAL_LEF)
 	$(PYTHON) scripts/check_layers --gds $(FINAL_GDS) --def $(FINAL_DEF) --lef $(FINAL_LEF)
 
-# The design file whose RTL the final netlist must equal
+# The design file whose RTL the final netlist must equal, and the name of
+# the check's work folder
 EQUIV_DESIGN ?= design.json
+EQUIV_NAME   ?= cbr
 
 check-equivalence: $(FINAL_NETLIST)
-	env EQ_DESIGN=$(EQUIV_DESIGN) EQ_STAGES=$(BUILD)/synth_stages $(EQUIV_RUN) $(FINAL_NETLIST)
+	env EQ_DESIGN=$(EQUIV_DESIGN) EQ_STAGES=$(BUILD)/synth_stages $(EQUIV_RUN) $(FINAL_NETLIST) $(EQUIV_NAME)
 
 # ---------------------------------------------------------------------------
 # Unit properties: the bench runs with tb/formal bound in, and their proofs

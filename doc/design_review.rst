@@ -16,7 +16,8 @@ from the review of the plan for the 1.6 GHz grade (specification,
 section 13), and R23 to R25 from the review of the plan for the spare
 cells (specification, section 14). That review's R22, R26 and the part of
 R25 on a functional change concern engineering change 1 (specification,
-section 15).
+section 15). R27 to R31 come from the review of the plan for the derivative
+``cbr_short`` (specification, section 16).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -345,3 +346,61 @@ section 15).
        threshold packet and a reserved packet); sign-off's ``frozen`` check
        (M5 to M7 and V4 to V6, base layers, pins, ports and clock tree
        unchanged against route-12) and the mask list of the hand-off set
+   * - R27
+     - The derivative cited the superseded spare plan: one group per
+       400 um2 of rows and spare flops on ungated leaf nets only, which gave
+       route-11 55 spare flops that sign-off's equivalence left undecided;
+       at that rate the derivative would get about 54 groups.
+     - Serious
+     - The derivative takes route-12's method (specification, sections 14.1
+       and 16.5): the capacity rule at points 1 um apart sets the count
+       (89 groups), gated spare flops form runs that end on the ungated
+       branch. Three changes were needed on the fuller rows, each from a
+       stopped run: groups on a quarter-pitch lattice with room for one
+       group (short-3), run ends within 100 um (short-4), and a BUFx4 for a
+       run end beyond 70 um (short-5's clock slew).
+     - The floorplan check's spare items on the final layout
+       (``make short-checks``) and sign-off's ``equiv`` and ``clocks`` on
+       ``cbr_short``
+   * - R28
+     - The derivative's outline breaks requirement 5 (5:1 at 62%) while the
+       plan called every requirement unchanged, and its utilization was
+       understated.
+     - Serious
+     - The specification (section 16.1) states that the slot replaces
+       requirement 5 for ``cbr_short`` alone and that every target of
+       requirement 6 stands; the utilization is measured and stated: 68.9%
+       placed (short-2; 69.3% expected), 73.86% routed.
+     - The floorplan check with ``--stated-utilization`` on the placed and
+       final layouts, and sign-off's ``utilisation_pct``
+   * - R29
+     - With the base's 2.700 um margins no whole number of sites gives
+       396.000 um, and the planned area range admitted 396.036 um.
+     - Serious
+     - 7,233 sites with 2.709 um margins; the floorplan stage makes the rows
+       again on the off-grid core edge, where the floorplan tool would have
+       moved them and lost a site (short-1), and the locked goal on die area
+       is 35,283 to 35,284 um2.
+     - Sign-off's die-area goal on ``cbr_short`` (35,283.6 um2) and the
+       floorplan check's outline item with ``--die 396.000 89.100``
+   * - R30
+     - The drop estimate at the base's grid scaled only the strap current;
+       with the local part it gives about 3.07%, over the limit.
+     - Minor
+     - Judged by sign-off's solver before the spares on routed layouts,
+       since sign-off cannot extract a placed one: 2.25% and 2.19% at the
+       base's grid (short-2), 1.74% and 1.64% with M5 at half the pitch
+       (short-grid2), which the derivative keeps (specification,
+       section 16.4).
+     - Sign-off's ``ir`` on ``cbr_short`` and ``make short-checks``'s feed
+       check
+   * - R31
+     - The derivative's hand-off would carry the 1.6 GHz constraints, which
+       it never closes, and files named as the base's.
+     - Minor
+     - ``flow/handoff_short.tsv`` leaves them out and names the files
+       ``cbr_short.*``; the cell stays ``cbr`` (integration notes,
+       section 12).
+     - ``make short-handoff``: the view check with ``--prefix cbr_short
+       --modes func shift`` and the hand-off check on
+       ``build/cbr_short/handoff``

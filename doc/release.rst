@@ -3,8 +3,49 @@ CBR renderer: releases
 ========================
 
 Each release is a layout built by ``make signoff`` from a clean checkout of
-its release commit, named in the README and tagged. This note lists what
-each release holds, what is known to be weak and what was not run.
+its release commit, named in the README and tagged. A tag, once set, is
+never moved: a release that is built again takes the next number (such as
+v1.5.1). The tags stand at ``v1.0`` 2105c6f, ``v1.1`` 01a8dfc, ``v1.2``
+a9ac464, ``v1.3`` and ``v1.4`` 02ea97e. This note lists what each release
+holds, what is known to be weak and what was not run.
+
+Release 1.5: the derivative ``cbr_short``
+=========================================
+
+Release 1.5 is the derivative ``cbr_short``: the ECO 1 revision laid out
+anew in the nine-renderer chip's slot of exactly 396.000 x 89.100 um, at
+1.45 GHz (specification, section 16). Route-12, the ECO 1 layout and their
+four configurations are unchanged: with this release's scripts route-12's
+``final.def`` rebuilds byte for byte (sha256 ``148d8cec``) and the ECO 1
+layout's as well (``3075eb32``).
+
+- The derivative is ``flow/short_settings.tcl``, sourced last by the
+  base's settings, and its own folder ``build/cbr_short``; ``flow/short.mk``
+  gives its targets (``make short-layout``, ``short-handoff``,
+  ``short-checks``, ``short-signoff``). Its sign-off configuration is
+  ``signoff/cbr_short.toml`` with the locked ``cbr_short.limits.toml`` and
+  its own feed file.
+- Floorplan: 7,233 sites with 2.709 um margins; the floorplan stage makes
+  the rows again on the off-grid core edge and moves the tracks with them.
+  Regions from route-12's placed densities, the bank block's four channels
+  3 um wider than the base's (``runs/short.rst``).
+- Grid: M5 straps at 2.7 um, half the base's pitch; M6 and M7 as the base.
+- Clock tree: the base's; the north input capture registers arrive within
+  10 ps of the mean (``runs/short.rst``, section 3).
+- Spares: route-12's method with groups on a quarter-pitch lattice, runs
+  of gated spare flops ending within 100 um, and a clock buffer for a run
+  end beyond 70 um; 89 groups, 1,588 cells.
+- Routed repair: slews mended with 20% to spare, the scan enable's nets
+  among them.
+- Hand-off: ``build/cbr_short/handoff``, files ``cbr_short.*`` without the
+  1.6 GHz constraints; the cell stays ``cbr``.
+- CI adds the derivative's configuration check, its placement with the
+  outline check, and the early checks of its placed layout.
+
+Weaknesses: 921 hold buffers on the north input paths; one run end of
+spare flops 99.7 um from its leaf net behind a BUFx4; the grid was judged
+on routed layouts, since sign-off cannot extract a placed one; the 1.6 GHz
+grade is not offered on the derivative.
 
 Releases 1.3 and 1.4 on route-12
 ================================
@@ -140,7 +181,8 @@ Release 1.3, first build
 
 Release 1.3 of ``cbr`` is the layout route-11, the tape-out database:
 route-10 with 103 groups of spare cells for a metal-only change
-(specification, section 14), from commit ``be6f4e4``, tagged ``v1.3``.
+(specification, section 14), from commit ``be6f4e4``; the tag ``v1.3``
+stands on the later release commit ``02ea97e``.
 
 - The routed repair writes ``eco.odb`` (route-10); the ``spares`` stage
   (``flow/spares.tcl``, settings in ``flow/spare_settings.tcl``) locks every

@@ -1206,3 +1206,145 @@ Each detector threshold register keeps its hold multiplexer; one input of
 each multiplexer now takes the selected threshold in place of T. One
 inverter of route-12 is left in place with its output unloaded. The
 remaining 1,800 spare cells stay tied and unused.
+
+16. Derivative: ``cbr_short``
+=============================
+
+The derivative chip places nine renderers where this chip has eight, in the
+same width, so each renderer gets a slot 8/9 as long at the same height;
+the gap between the rasterizer and the comparator is unchanged. The
+derivative, level ``cbr_short``, is a new layout of the ECO 1 revision in
+that slot. Route-12, the ECO 1 layout and their configurations stay as
+released. A statement of sections 1 to 15 holds for the derivative unless
+this section says otherwise.
+
+16.1 What differs
+-----------------
+
+.. list-table:: The derivative against the base
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - Derivative ``cbr_short``
+     - Base ``cbr`` (route-12, and the ECO 1 layout on it)
+   * - Outline
+     - Given by the chip: exactly 396.000 x 89.100 um (35,283.6 um2), origin
+       at (0, 0); 4.44:1. Core 390.582 x 88.020 um: 326 rows of 0.27 um with
+       the base's 0.540 um margins north and south, 7,233 sites of
+       0.054 um with 2.709 um margins west and east
+     - 445.50 x 89.10 um (39,694 um2), section 9
+   * - Requirement 5
+     - Replaced by the slot: the outline is the chip's, and the utilization
+       is measured and stated, not set
+     - 5:1 strip at 62% starting utilization (section 9)
+   * - Function
+     - The ECO 1 revision: the base RTL with the ``eco/eco1/`` patches
+       applied, its bench and cases (section 15)
+     - Base revision (route-12); ECO 1 revision on the ECO layout
+   * - Speed grade
+     - 1.45 GHz only; the 1.6 GHz grade of section 13 is not offered
+     - 1.45 and 1.6 GHz
+   * - Targets
+     - Every target of requirement 6 and every other requirement unchanged:
+       setup and hold with OCV and uncertainties, edges and port budgets,
+       SLVT share, drop within 3% a rail at the stated macro power, layers,
+       tile interval within 268 cycles, pop to write within 14 cycles
+     - The same
+   * - Top cell
+     - ``cbr``: the derivative chip holds no base block; the hand-off's files
+       are named ``cbr_short.*``
+     - ``cbr``
+
+The ports, packet formats, function, reset, clocks and modes, memories,
+scan (16 chains), macros, layers and pins by edge (``in_*`` north above the
+input unit and bank block, ``out_*`` south below the bank block, clock and
+test on the west edge) are those of the ECO 1 revision.
+
+16.2 Rows and sites
+-------------------
+
+The slot's 396.000 um is 7,233 sites of 0.054 um (390.582 um) and two side
+margins of 2.709 um. The core's west edge is then 0.009 um off the site
+grid counted from the die's corner, which the floorplan tool would close by
+moving the rows east and losing a site; the floorplan stage makes the rows
+again at the core's edge with all 7,233 sites, and moves every layer's
+tracks east by the same 0.009 um, so that rows, cells and tracks stand to
+each other as in the base. The derivative's DEF carries its own tracks.
+
+16.3 Floorplan
+--------------
+
+The macros keep their widths: the patch library's four 16.72 um macros in
+two facing pairs and the eight tile bank columns of 8.36 um. The 49.518 um
+that the slot is shorter come out of the standard-cell regions; the
+regions are a table in the derivative's settings
+(``flow/short_settings.tcl``), planned from each region's cell density on
+route-12's placement. The bank block is wider than the base's: the ``in_*``
+pins stand over the input unit and the bank channels' north ends, since
+the macros along the north edge are closed to pins, so the north input
+capture logic fills those ends.
+
+.. list-table:: Regions of the derivative (x from the core's west edge)
+   :header-rows: 1
+
+   * - x (um)
+     - Region
+     - Width against the base's (um)
+   * - 0 to 11.67
+     - Clock entry, reset synchronizer, scan ports
+     - 11.67 (15.67)
+   * - 11.67 to 59.67
+     - Input unit, detector and row buffers, queue macros
+     - 48.00 (57.47)
+   * - 59.67 to 202.28
+     - Tile bank block, four channels of 20.06 um (15.56)
+     - 142.61 (130.61)
+   * - 202.28 to 310.96
+     - Lanes, multipliers and alignment crossbar
+     - 108.68 (156.73)
+   * - 310.96 to 390.58
+     - Patch library
+     - 79.62 (79.62)
+
+The utilization is measured and stated, not set: the same cells over
+34,379 um2 of core were expected to fill about 69% of it at placement and
+73 to 74% routed, against the base's 61.5% and 66.0%. The measured figures
+are in the README. The floorplan stage stops, as in the base, if the placed
+cells would need more of the free core than the placement density of 68%.
+
+16.4 Power grid
+---------------
+
+The grid's layers, M7 straps and feed are the base's (section 10): M7
+straps of 0.576 um at a 3.6 um pitch, fed only at both ends on the north
+and south die edges, here 108 pairs. The M5 straps stand at a 2.7 um pitch,
+half the base's, over the standard-cell area; M6 keeps the base's straps,
+so the bank buses keep their tracks. The derivative's feed file is
+``signoff/cbr_short.feed.toml``, written by ``scripts/feed_points`` from
+the base's and the derivative's settings. The drop limit and the macro
+power are those of section 10.
+
+16.5 Spare cells
+----------------
+
+The derivative takes the spare plan of section 14.1 with two differences:
+groups added for capacity stand on a lattice of a quarter of the grid's
+pitch (the names' column and row count on it, the grid's points being the
+nodes at 2 + 4k), and where the free row length within 3 um holds one
+group. The capacity rule, checked at points 1 um apart, sets the group
+count; gated spare flops are gathered into runs that end on the ungated
+branch. Section 14.2's counts are the base's; the derivative's are in the
+README and the derivative's record of the runs.
+
+16.6 Which statement holds for which layout
+-------------------------------------------
+
+- Sections 9 (outline and regions) and 10 (M5 pitch, the number of M7
+  straps and the feed file) hold for the base layouts; 16.2 to 16.4 replace
+  them for the derivative.
+- Section 13 (1.6 GHz) holds for route-12 and the ECO 1 layout only.
+- Section 14.2 (spare counts) and 15.4 (the ECO made in metal) hold for
+  route-12 and the ECO 1 layout; the derivative is a new layout of the
+  ECO 1 revision, whose registers of section 15.3 are ordinary registers
+  of its netlist, and its own spares stay unused.

@@ -20,7 +20,7 @@ SHORT_VARS = BUILD=$(SHORT_BUILD) LAYOUT_SETTINGS=$(SHORT_SETTINGS) \
   HANDOFF_TABLE=flow/handoff_short.tsv HANDOFF_NAME=cbr_short \
   OUTLINE_ARGS="--die $(SHORT_DIE) --stated-utilization" \
   RESET_ARGS="--patch $(ECO1)/rtl.patch --work build/checks/reset_short" \
-  EQUIV_DESIGN=design_eco1.json FEED_FILE=signoff/cbr_short.feed.toml \
+  EQUIV_DESIGN=design_eco1.json EQUIV_NAME=short FEED_FILE=signoff/cbr_short.feed.toml \
   IMAGE_PREFIX=cbr_short MODEL_LAYOUT=cbr_short
 
 SHORT_MAKE = $(MAKE) --no-print-directory $(SHORT_VARS)

@@ -248,6 +248,69 @@ in the records.
      - 0
      - 14,533
      - ``spares.rst``
+   * - short-1, derivative, first regions
+     - Detailed route; filler placement stopped
+     - 44.1 at global route
+     - 0
+     - 10.0
+     - 0
+     - not counted
+     - not recorded
+     - ``short.rst``
+   * - short-2, derivative, slot's rows
+     - Spares stage, stopped
+     - 39.2
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - not recorded
+     - ``short.rst``
+   * - short-grid2, M5 at 2.7 um
+     - Spares stage, stopped
+     - 48.2
+     - 0
+     - 10.8
+     - 0
+     - 0
+     - not recorded
+     - ``short.rst``
+   * - short-3, bank channels +1.5 um, capture buffers
+     - Spares stage, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - ``short.rst``
+   * - short-4, bank channels +3 um
+     - Spares stage, stopped at a run end
+     - 46.1
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - not recorded
+     - ``short.rst``
+   * - short-5, run ends within 100 um
+     - Final; sign-off FAIL (clocks, electrical)
+     - 44.2
+     - 0
+     - 8.6
+     - 0
+     - 0
+     - 14,364
+     - ``short.rst``
+   * - short-7, the derivative (release 1.5)
+     - Final; SIGNOFF PASS
+     - 44.0 at 689.6 ps
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 14,364
+     - ``short.rst``
    * - eco1-10, ECO stage on spares-16
      - The rules of eco1-9
      - -2.8 at 625 ps, 61.8 at 689.6 ps
@@ -316,3 +379,9 @@ route-12 +15.6 ps at 625 ps and +80.2 ps at 689.6 ps, and the ECO 1 layout
 +15.1 ps and +79.7 ps, all four configurations SIGNOFF PASS with release
 true (release-1g6, release-cbr, release-eco1-1g6, release-eco1,
 ``signoff-release-1.4.txt``).
+
+The derivative's runs (release 1.5) are timed under the 1.45 GHz grade's
+constraints (689.6 ps) alone; their figures are the routed repair's or the
+spares stage's, and each run and trial is in ``short.rst``. Sign-off gives
+short-7 +50.0 ps of setup and +8.6 ps of hold at 689.6 ps (short7-signoff,
+``signoff-short-7.txt``).

@@ -67,3 +67,20 @@ cbr_eco1_1g6,setup_slack_ns,0.015716
 cbr_eco1_1g6,synth_cells,72221
 cbr_eco1_1g6,timed_endpoints,70764
 cbr_eco1_1g6,wire_length_um,694842
+cbr_short,bench_pop_to_write_cycles,13
+cbr_short,bench_tile_cycles,262.89
+cbr_short,bench_tile_cycles_bottom,263.43
+cbr_short,bench_tile_cycles_max,267
+cbr_short,bench_tile_cycles_top,263.36
+cbr_short,cell_area_um2,14364.1
+cbr_short,core_area_um2,34379
+cbr_short,die_area_um2,35283.6
+cbr_short,excepted_endpoints,0
+cbr_short,exceptions,2
+cbr_short,hold_slack_ns,0.008564
+cbr_short,period_ns,0.6896
+cbr_short,power_mw,109.791
+cbr_short,setup_slack_ns,0.050031
+cbr_short,synth_cells,72221
+cbr_short,timed_endpoints,70726
+cbr_short,wire_length_um,667222
