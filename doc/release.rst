@@ -42,6 +42,21 @@ layout's as well (``3075eb32``).
 - CI adds the derivative's configuration check, its placement with the
   outline check, and the early checks of its placed layout.
 
+Results
+-------
+
+From a clean checkout of the release commit ``d8ee9a1``, ``make
+short-signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=8`` (53 minutes) rebuilt
+short-7 byte for byte (sha256 ``59948e12``), passed the hand-off checks and
+the own checks, and gave SIGNOFF PASS for ``cbr_short``, 29 passed, release
+true, nothing open (release-short, ``runs/signoff-release-1.5.txt``): setup
++50.0 ps, hold +8.6 ps, 109.8 mW (macros 41.6), drop 1.52% VDD at
+``clkmacro_3`` and 1.59% VSS at ``clkbuf_0__018296_``, utilization 73.86%,
+tile interval 262.89 cycles, pop to write 13. ``make eco1`` from the same
+checkout rebuilt route-12 and the ECO 1 layout byte for byte; their four
+configurations were not run again. CI passed its 29 steps in 29.5 minutes
+from a fresh clone with an empty ``HOME``, beside those runs.
+
 Weaknesses: 921 hold buffers on the north input paths; one run end of
 spare flops 99.7 um from its leaf net behind a BUFx4; the grid was judged
 on routed layouts, since sign-off cannot extract a placed one; the 1.6 GHz
