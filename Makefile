@@ -487,12 +487,34 @@ check-equivalence: $(FINAL_NETLIST)
 # Unit properties: the bench runs with tb/formal bound in, and their proofs
 # ---------------------------------------------------------------------------
 
-.PHONY: properties check-assertions proofs test-properties
+.PHONY: properties check-assertions check-scan-assertions proofs test-properties
 
-properties: check-assertions proofs
+properties: check-assertions check-scan-assertions proofs
 
 check-assertions:
 	$(PYTHON) scripts/check_assertions
+
+# Scan shift in mid-traffic and the reset after it, with the property files
+# bound in. The run fails on any assertion, on a wrong output beat and on a
+# missing PASS line. SCAN_BENCH_LIST may name another RTL's bench file list.
+SCAN_BENCH_LIST ?= tb/cbr_tb.f
+SCAN_BENCH_WORK := $(BUILD)/checks/scan_assertions
+
+check-scan-assertions:
+	@mkdir -p $(SCAN_BENCH_WORK)
+	@grep -v -e '^//' -e 'tb/cbr_tb.sv' $(SCAN_BENCH_LIST) > $(SCAN_BENCH_WORK)/files.f
+	@echo tb/unit/scan_assert_tb.sv >> $(SCAN_BENCH_WORK)/files.f
+	@env SIM_START=zero SIM_START_MODULE=cbr timeout 300 $(SIM_RUN) $(SCAN_BENCH_WORK)/files.f scan_assert_tb 1 \
+	  $(SCAN_BENCH_ARGS) > $(SCAN_BENCH_WORK)/run.log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v '^[[:space:]]*$$' $(SCAN_BENCH_WORK)/run.log | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "scan_assert_tb: PASS" ] \
+	   && ! grep -q -i -E 'assertion failed|%Error|^ERROR|^Error|FAIL' $(SCAN_BENCH_WORK)/run.log; then \
+	  grep '^scan_assert_tb:' $(SCAN_BENCH_WORK)/run.log; echo "check-scan-assertions: PASS"; \
+	else \
+	  grep -m 6 -i -E 'assertion failed|%Error|^ERROR|^Error|FAIL' $(SCAN_BENCH_WORK)/run.log | sed 's/^/      /'; \
+	  echo "check-scan-assertions: FAIL (exit $$status)"; exit 1; \
+	fi
 
 proofs:
 	$(PYTHON) scripts/check_proofs
@@ -559,14 +581,12 @@ clean:
 # such as --release.
 SIGNOFF_CORES ?= 6
 SIGNOFF_ARGS  ?=
-GRADES        := cbr cbr_1g6 cbr_eco1 cbr_eco1_1g6
+GRADES        := cbr cbr_1g6
 
 signoff: final gds views power-views
 	$(MAKE) handoff
-	$(MAKE) checks model-check check-clock-views
-	$(MAKE) eco1 eco1-handoff
 	@status=0; \
-	$(MAKE) -k eco1-checks || { echo "eco1-checks: FAIL"; status=1; }; \
+	$(MAKE) -k checks model-check check-clock-views || { echo "checks: FAIL"; status=1; }; \
 	for grade in $(GRADES); do \
 	  echo "signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)"; \
 	  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -639,13 +659,7 @@ ir-common: $(BUILD)/final.odb
 	  $(SIGNOFF_RUN)/report.json
 
 # ---------------------------------------------------------------------------
-# Engineering change 1, a metal-only revision of the final layout
-# ---------------------------------------------------------------------------
-
-include eco/eco1/eco1.mk eco/eco1/layout.mk
-
-# ---------------------------------------------------------------------------
-# The derivative cbr_short, the engineering change 1 revision in a shorter slot
+# The derivative cbr_short in a shorter slot
 # ---------------------------------------------------------------------------
 
 include flow/short.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# short.mk : the derivative cbr_short, engineering change 1 in the shorter slot
+# short.mk : the derivative cbr_short, the design in the shorter slot
 # ============================================================================
 #
 # The derivative is the base's stages with flow/short_settings.tcl sourced
@@ -14,13 +14,13 @@ SHORT_SETTINGS ?= flow/short_settings.tcl
 SHORT_DIE   := 396.000 89.100
 
 SHORT_VARS = BUILD=$(SHORT_BUILD) LAYOUT_SETTINGS=$(SHORT_SETTINGS) \
-  RTL="$(ECO1_RTL)" SDC_FUNC=constraints/cbr_func.sdc \
+  SDC_FUNC=constraints/cbr_func.sdc \
   SDC="constraints/cbr_func.sdc constraints/cbr_shift.sdc" \
   OTHER_GRADES= CLOCK_MODES="func shift" \
   HANDOFF_TABLE=flow/handoff_short.tsv HANDOFF_NAME=cbr_short \
   OUTLINE_ARGS="--die $(SHORT_DIE) --stated-utilization" \
-  RESET_ARGS="--patch $(ECO1)/rtl.patch --work build/checks/reset_short" \
-  EQUIV_DESIGN=design_eco1.json EQUIV_NAME=short FEED_FILE=signoff/cbr_short.feed.toml \
+  RESET_ARGS="--work build/checks/reset_short" \
+  EQUIV_NAME=short FEED_FILE=signoff/cbr_short.feed.toml \
   IMAGE_PREFIX=cbr_short MODEL_LAYOUT=cbr_short
 
 SHORT_MAKE = $(MAKE) --no-print-directory $(SHORT_VARS)
@@ -31,18 +31,18 @@ SHORT_MAKE = $(MAKE) --no-print-directory $(SHORT_VARS)
 # Layout, GDS, views, pictures and the placed and final floorplan checks
 short: short-layout
 
-short-synth: eco1-sources
+short-synth:
 	$(SHORT_MAKE) synth
 
 # Floorplan and grid with the outline check, as CI runs them
-short-floorplan: eco1-sources
+short-floorplan:
 	$(SHORT_MAKE) pdn
 	$(PYTHON) scripts/check_floorplan --def $(SHORT_BUILD)/floorplan.def --die $(SHORT_DIE) --floorplan-only
 
-short-place: eco1-sources
+short-place:
 	$(SHORT_MAKE) place utilization check-floorplan
 
-short-layout: eco1-sources
+short-layout:
 	$(SHORT_MAKE) final gds views image image-routed utilization check-floorplan
 
 short-handoff: short-layout

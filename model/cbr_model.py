@@ -22,6 +22,8 @@ TYPE_PATCH      = 1
 TYPE_THRESHOLD  = 2
 TYPE_RESERVED   = 3
 
+OWN_THRESHOLD   = 1 << 5
+
 TILE_BEATS      = 258
 PATCH_BEATS     = 9
 OUTPUT_BEATS    = 257
@@ -166,16 +168,31 @@ def clean_patch(rows):
     return patch
 
 
-def patch_delta(patch, fx, fy, gain):
-    """d(r, c) of one vertex, exactly as the arithmetic is specified."""
+def vertex_shifts(vertex):
+    """Shifts (sx, sy) in sixteenths of a pixel, from 0 to 16.
+
+    The edge of a corner that faces west (ox = 0) or north (oy = 0) moves
+    west or north as its coverage nibble rises, so that axis shifts by 16
+    less the nibble and the patch follows the edge.
+    """
+    ox = vertex.cls & 1
+    oy = (vertex.cls >> 1) & 1
+    sx = vertex.fx if ox else 16 - vertex.fx
+    sy = vertex.fy if oy else 16 - vertex.fy
+    return sx, sy
+
+
+def patch_delta(patch, sx, sy, gain):
+    """d(r, c) of one vertex at shifts sx and sy, exactly as the arithmetic is specified."""
+    assert 0 <= sx <= 16 and 0 <= sy <= 16
     p = np.asarray(patch, dtype=np.int64)
     left = np.zeros_like(p)
     left[:, 1:] = p[:, :-1]
-    h = (16 - fx) * p + fx * left
+    h = (16 - sx) * p + sx * left
 
     above = np.zeros_like(h)
     above[1:, :] = h[:-1, :]
-    v = (16 - fy) * h + fy * above
+    v = (16 - sy) * h + sy * above
 
     s = gain * v
     return (s + 16384) >> 15
@@ -183,7 +200,7 @@ def patch_delta(patch, fx, fy, gain):
 
 def apply_vertex(pixels, vertex, patch):
     height, width = pixels.shape
-    delta = patch_delta(patch, vertex.fx, vertex.fy, vertex.gain)
+    delta = patch_delta(patch, *vertex_shifts(vertex), vertex.gain)
     if vertex.concave:
         sign = 1
     else:
@@ -281,16 +298,20 @@ def tile_bias(gains, x0, y0):
 # Packet building
 # ============================================================================
 
-def tile_header(variant, x, y, extra=0):
-    return (TYPE_TILE | (variant & 7) << 2 | (x & 0xFFFF) << 16 | (y & 0xFFFF) << 32 | extra) & BEAT_MASK
+def tile_header(variant, x, y, extra=0, threshold=None):
+    """A threshold, when given, is the tile's own, sent in bits [15:8] with bit 5 set."""
+    header = TYPE_TILE | (variant & 7) << 2 | (x & 0xFFFF) << 16 | (y & 0xFFFF) << 32 | extra
+    if threshold is not None:
+        header = header & ~0xFF00 | OWN_THRESHOLD | (threshold & 0xFF) << 8
+    return header & BEAT_MASK
 
 
-def tile_packet(variant, x, y, bias, pixels, lasts=None, extra=0):
+def tile_packet(variant, x, y, bias, pixels, lasts=None, extra=0, threshold=None):
     """258 beats of (data, last). lasts gives in_last of each beat, which a tile ignores."""
     pixels = np.asarray(pixels)
     assert pixels.shape == (TILE_HEIGHT, TILE_WIDTH)
     assert len(bias) == 32
-    beats = [tile_header(variant, x, y, extra), pack_bytes(bias)]
+    beats = [tile_header(variant, x, y, extra, threshold), pack_bytes(bias)]
     for n in range(256):
         row = n // 4
         col = 32 * (n % 4)
@@ -354,7 +375,7 @@ class Renderer:
         self.loads = []
 
     def reset(self):
-        """Threshold back to 128; a patch load in progress leaves its patch undefined."""
+        """Stream threshold back to 128; a patch load in progress leaves its patch undefined."""
         if self.packet and (self.packet[0][0] & 3) == TYPE_PATCH:
             self.library[(self.packet[0][0] >> 8) & 63] = None
         self.packet = []
@@ -406,7 +427,11 @@ class Renderer:
             col = 32 * (n % 4)
             pixels[row, col:col + 32] = unpack_bytes(data)
         self.packet = []
-        result_pixels, vertices, applied, dropped = render_tile(pixels, self.threshold, bias, variant, self.library)
+        if header & OWN_THRESHOLD:
+            threshold = (header >> 8) & 0xFF
+        else:
+            threshold = self.threshold
+        result_pixels, vertices, applied, dropped = render_tile(pixels, threshold, bias, variant, self.library)
         result = TileResult(variant, x, y, result_pixels, vertices, applied, dropped)
         self.results.append(result)
         return output_beats(result)

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import dataclasses
 import pathlib
 
 import numpy as np
@@ -207,7 +208,7 @@ def random_bias(rng, low=64, high=255):
     return rng.integers(low, high + 1, size=32).tolist()
 
 
-def tile(case, pixels, variant=None, bias=None, noisy_last=True):
+def tile(case, pixels, variant=None, bias=None, noisy_last=True, threshold=None):
     rng = case.rng
     if variant is None:
         variant = int(rng.integers(0, 8))
@@ -218,7 +219,11 @@ def tile(case, pixels, variant=None, bias=None, noisy_last=True):
     lasts = random_lasts(rng, m.TILE_BEATS) if noisy_last else None
     extra = (int(rng.integers(0, 1 << 60)) << 80 | int(rng.integers(0, 256)) << 48
              | int(rng.integers(0, 1 << 11)) << 5)
-    return m.tile_packet(variant, x, y, bias, pixels, lasts=lasts, extra=extra)
+
+    # Bit 5 is cleared after the draw rather than left out of it, so that the
+    # random stream, and every other bit of the cases, stays as it was
+    extra &= ~m.OWN_THRESHOLD
+    return m.tile_packet(variant, x, y, bias, pixels, lasts=lasts, extra=extra, threshold=threshold)
 
 
 def junk_beat(rng):
@@ -478,6 +483,74 @@ def spaced_rectangles(rng, per_row=3, threshold=128, level=255):
     return pixels
 
 
+def bottom_squares(rng, low, high):
+    """2 x 2 squares on a 3-pixel pitch in rows 61 and 62, whose vertices come with the last pixel beats."""
+    pixels = rng.integers(0, 41, size=(m.TILE_HEIGHT, m.TILE_WIDTH))
+    for x in range(2, 124, 3):
+        pixels[61:63, x:x + 2] = rng.integers(low, high + 1, size=(2, 2))
+    return pixels
+
+
+def corner_pixels(cls, cover_x, cover_y):
+    """One vertex of class cls, drawn as class 0 or 4 at (60, 30) and mirrored.
+
+    cover_x is the coverage of the inside pixels along the vertical edge and
+    cover_y of those along the horizontal edge.
+    """
+    pixels = np.zeros((m.TILE_HEIGHT, m.TILE_WIDTH), dtype=np.int64)
+    if cls & 4:
+        pixels[:, :] = 255
+        pixels[0:30, 0:60] = 0
+        pixels[0:30, 60] = cover_x
+        pixels[30, 0:60] = cover_y
+        pixels[30, 60] = 255 - (255 - cover_x) * (255 - cover_y) // 255
+    else:
+        pixels[31:, 61:] = 255
+        pixels[31:, 60] = cover_x
+        pixels[30, 61:] = cover_y
+        pixels[30, 60] = cover_x * cover_y // 256
+    if cls & 1:
+        pixels = pixels[:, ::-1]
+    if cls & 2:
+        pixels = pixels[::-1, :]
+    return np.ascontiguousarray(pixels)
+
+
+def correction_centre(vertex, patch):
+    """Centre (x, y) of the magnitude of a vertex's correction, before the clamp."""
+    delta = np.abs(m.patch_delta(patch, *m.vertex_shifts(vertex), vertex.gain)).astype(float)
+    total = delta.sum()
+    assert total > 0
+    columns = vertex.x - 8 + np.arange(m.PATCH_SIZE)
+    rows = vertex.y - 8 + np.arange(m.PATCH_SIZE)
+    return (delta.sum(axis=0) * columns).sum() / total, (delta.sum(axis=1) * rows).sum() / total
+
+
+def bars(top, level=200, first=33, count=16):
+    """Vertical bars 2 pixels wide on a 3-pixel pitch, from row top to the bottom edge."""
+    pixels = np.zeros((m.TILE_HEIGHT, m.TILE_WIDTH), dtype=np.int64)
+    for k in range(count):
+        pixels[top:, first + 3 * k:first + 3 * k + 2] = level
+    return pixels
+
+
+def group_then_singles(row, level=200):
+    """A group of 16 vertices in windows of beat (row + 1, 3), then one vertex in each of the 16 beats after it.
+
+    The group is the lower corners of 8 bars that hang from the top edge to row. Below them, two squares
+    and then three rectangles give four rows of corners, one corner in each quarter of a row.
+    """
+    pixels = np.zeros((m.TILE_HEIGHT, m.TILE_WIDTH), dtype=np.int64)
+    for k in range(8):
+        pixels[0:row + 1, 97 + 3 * k:99 + 3 * k] = level
+    pixels[row + 1:row + 3, 30:32] = level
+    pixels[row + 1:row + 3, 94:96] = level
+    pixels[row + 3:row + 5, 0:16] = level
+    pixels[row + 3:row + 5, 45:81] = level
+    pixels[row + 3:row + 5, 110:128] = level
+    return pixels
+
+
 def stripe_pixels(rng, width, height, pitch_x=m.PITCH_COLUMNS, pitch_y=m.PITCH_ROWS):
     """Boxes over a stripe of several tiles, with boxes that bridge every seam.
 
@@ -510,6 +583,20 @@ def variant_shows(library, pixels, threshold, bias, variant, other):
     first = m.render_tile(pixels, threshold, bias, variant, library)[0]
     second = m.render_tile(pixels, threshold, bias, other, library)[0]
     return not np.array_equal(first, second)
+
+
+def threshold_shows(pixels, threshold, other):
+    """True when the tile gives other vertices at the other threshold."""
+    return m.find_vertices(pixels, threshold, [128] * 32) != m.find_vertices(pixels, other, [128] * 32)
+
+
+def shift_shows(pixels, vertex, patch):
+    """True when the tile comes out differently with the patch shifted by the nibbles alone, as for a
+    corner facing south-east."""
+    rule = m.apply_vertices(pixels, [vertex], 0, [patch] * m.PATCH_COUNT)
+    other = np.array(pixels, dtype=np.int64)
+    m.apply_vertex(other, dataclasses.replace(vertex, cls=vertex.cls | 3), patch)
+    return not np.array_equal(rule, other)
 
 
 # ============================================================================
@@ -625,6 +712,34 @@ def config():
     case.send(tile(case, low_edges, variant=7, bias=bias))
     case.send(tile(case, pixels, variant=7, bias=[255] * 32))
     case.finish(idle=100)
+
+    # Bit 5 set on a patch load, a threshold packet and a reserved packet.
+    # Bits [15:8] of the patch load and of the reserved packet would change
+    # the tile after each of them if they were taken as its threshold.
+    case.begin(stalls=LIGHT)
+    case.send(m.threshold_packet(128))
+    index = 8 * 2 + 4
+    rows = random_patch(rng)
+    case.send(m.patch_packet(index, rows, extra=m.OWN_THRESHOLD | 3 << 14))
+    loaded = compose(rng, 24, level=170).pixels()
+    bias_map = random_bias(rng)
+    library_after = list(case.model.library)
+    library_after[index] = m.clean_patch(rows)
+    assert threshold_shows(loaded, 128, 0xC0 | index)
+    assert not np.array_equal(m.render_tile(loaded, 128, bias_map, 4, case.model.library)[0],
+                              m.render_tile(loaded, 128, bias_map, 4, library_after)[0])
+    case.send(tile(case, loaded, variant=4, bias=bias_map))
+
+    case.send(m.threshold_packet(90, payload=[junk_beat(rng)], extra=m.OWN_THRESHOLD))
+    after_threshold = threshold_probe(rng, 90)
+    assert threshold_shows(after_threshold, 90, 128)
+    case.send(tile(case, after_threshold, variant=5))
+
+    case.send(m.reserved_packet(header_extra=m.OWN_THRESHOLD | 40 << 8, payload=[junk_beat(rng)]))
+    after_reserved = threshold_probe(rng, 90)
+    assert threshold_shows(after_reserved, 90, 40)
+    case.send(tile(case, after_reserved, variant=5))
+    case.finish(idle=60)
     return case
 
 
@@ -708,7 +823,44 @@ def forward():
         assert (found[0].x, found[0].y) == (x0, 52)
         case.send(tile(case, pixels))
     case.finish(idle=100)
+
+    corner_edges(case)
     return case
+
+
+def corner_edges(case, reset=0):
+    """Single corners of each class, whose correction must follow the corner's edges."""
+    threshold = 8
+    tap = [[0] * 16 for _ in range(16)]
+    tap[7][7] = -64 & 0xFF
+    patch = m.clean_patch(tap)
+
+    case.begin(reset=reset)
+    case.send(m.threshold_packet(threshold))
+    case.send(library(case, range(64), maker=lambda rng: tap))
+
+    # Each class at two coverages of one edge, the other edge at 128. The
+    # correction must move as far as the edge, and in its direction: toward
+    # x - 1 as the coverage rises when the inside lies east of the edge, at
+    # x + 1 - c / 256, and toward x + 1 when it lies west, at x + c / 256.
+    low, high = 32, 224
+    for cls in range(8):
+        for axis in (0, 1):
+            centres = []
+            for cover in (low, high):
+                covers = (cover, 128) if axis == 0 else (128, cover)
+                pixels = corner_pixels(cls, *covers)
+                found = m.find_vertices(pixels, threshold, [128] * 32)
+                assert [(v.cls, v.fx, v.fy) for v in found] == [(cls, covers[0] >> 4, covers[1] >> 4)]
+                result = m.render_tile(pixels, threshold, [128] * 32, 0, [patch] * m.PATCH_COUNT)[0]
+                assert not np.array_equal(result, pixels)
+                if not (cls >> axis) & 1:
+                    assert shift_shows(pixels, found[0], patch)
+                centres.append(correction_centre(found[0], patch)[axis])
+                case.send(tile(case, pixels, variant=0, bias=[128] * 32))
+            edge = (high - low) / 256 * (1 if (cls >> axis) & 1 else -1)
+            assert abs(centres[1] - centres[0] - edge) < 1 / 8, (cls, axis, centres, edge)
+    case.finish(idle=100)
 
 
 def bias():
@@ -754,6 +906,67 @@ def bias():
         positions.add(case.current["beats"][-m.TILE_BEATS][0] >> 16 & 0xFFFFFFFF)
     assert len(positions) == 3
     case.finish(idle=100, mark=(header_c, 0, 200))
+
+    # Own thresholds on alternating tiles, and the stream threshold of 150 on
+    # the tiles between them
+    case.begin()
+    stream = 150
+    case.send(m.threshold_packet(stream))
+    before = stream
+    for own in (90, None, 200, None, 164, None):
+        threshold = stream if own is None else own
+        pixels = threshold_probe(rng, threshold)
+        for other in {stream, before} - {threshold}:
+            assert threshold_shows(pixels, threshold, other)
+        case.send(tile(case, pixels, threshold=own))
+        before = threshold
+    case.finish(idle=100)
+
+    # A threshold packet between two own-threshold tiles sets the threshold
+    # of the tile after them, and of neither of them
+    case.begin()
+    first = threshold_probe(rng, 110)
+    second = threshold_probe(rng, 230)
+    after = threshold_probe(rng, 170)
+    assert threshold_shows(first, 110, 150) and threshold_shows(second, 230, 170)
+    assert threshold_shows(after, 170, 150) and threshold_shows(after, 170, 230)
+    case.send(tile(case, first, threshold=110))
+    case.send(m.threshold_packet(170))
+    case.send(tile(case, second, threshold=230))
+    case.send(tile(case, after))
+    case.finish(idle=100)
+
+    # Tile A ends in 164 vertices on rows 61 and 62, which the detector still
+    # serializes when the header and bias map of B, with its own threshold of
+    # 200, are taken. A at 200 and B at the stream threshold of 100 would
+    # give other vertices. The header of B must move at least 1000 cycles
+    # before the header of A leaves.
+    case.begin()
+    case.send(m.threshold_packet(100))
+    last_rows = bottom_squares(rng, 120, 190)
+    early = threshold_probe(rng, 200)
+    after = threshold_probe(rng, 100)
+    assert count(last_rows, 100) == 164 and count(last_rows, 200) == 0
+    assert threshold_shows(early, 200, 100) and threshold_shows(after, 100, 200)
+    case.send(tile(case, last_rows, variant=1, noisy_last=False))
+    header_b = len(case.current["beats"])
+    case.send(tile(case, early, variant=6, threshold=200, noisy_last=False))
+    case.send(tile(case, after, variant=2, noisy_last=False))
+    case.finish(idle=100, mark=(header_b, 0, 1000))
+
+    # Own thresholds of 0, which finds no vertex, and 255
+    case.begin()
+    case.send(m.threshold_packet(128))
+    shapes = compose(rng, 20).pixels()
+    top = threshold_probe(rng, 255)
+    after = threshold_probe(rng, 128)
+    assert count(shapes, 0) == 0 and threshold_shows(shapes, 0, 128)
+    assert threshold_shows(top, 255, 128)
+    assert threshold_shows(after, 128, 255)
+    case.send(tile(case, shapes, threshold=0))
+    case.send(tile(case, top, threshold=255))
+    case.send(tile(case, after))
+    case.finish(idle=100)
     return case
 
 
@@ -856,6 +1069,28 @@ def interval():
     for _ in range(6):
         case.send(tile(case, compose(rng, 32, region=(0, 0, 128, 24), cell=(12, 12)).pixels(), noisy_last=False))
     case.finish(idle=100)
+
+    # One unbroken stream of 32-vertex tiles, 8 of each drawing in turn. The
+    # detector serializes their vertices from the last pixel beats, in groups
+    # of 20 and 12 on row 61, then on row 62, then in groups of 11 and 21
+    # closed by beats 254 and 255. The last drawing has a group of 16 and 16
+    # singles. Every interval after tile 3 is measured, those where the
+    # drawing changes included. The two tile buffers take turns, so the
+    # intervals can alternate, and each drawing gives an even count of them.
+    stream = [
+        (bars(61), {(61, 1): 20, (61, 2): 12}),
+        (bars(62), {(62, 1): 20, (62, 2): 12}),
+        (bars(62, first=79), {(62, 2): 11, (62, 3): 21}),
+        (group_then_singles(58), {(58, 3): 16, **{(59 + n // 4, n % 4): 1 for n in range(16)}}),
+    ]
+    case.begin(measure=MEASURE_INTERVAL, skip=3)
+    for variant, (pixels, groups) in enumerate(stream):
+        assert count(pixels) == 32
+        assert {key: len(windows) for key, windows in serial_groups(pixels).items()} == groups
+        packet = tile(case, pixels, variant=variant, bias=random_bias(rng), noisy_last=False)
+        for _ in range(8):
+            case.send(packet)
+    case.finish(idle=200)
     return case
 
 
@@ -975,6 +1210,25 @@ def reset_min():
     case.send(some_tile(24, variant=2))
     case.send(some_tile())
     case.finish(idle=100)
+
+    # Cut at input beat 100 of a tile with its own threshold of 60, under a
+    # stream threshold of 170. The first tile after the reset is offered from
+    # its first cycle and is evaluated at 128.
+    case.begin()
+    case.send(m.threshold_packet(170))
+    case.send(some_tile())
+    cut = len(case.current["beats"]) + 100
+    case.send(tile(case, threshold_probe(rng, 60), variant=2, threshold=60))
+    case.finish(END_IN_BEAT, at=cut)
+
+    case.begin(reset=16, phase=3)
+    first_after = threshold_probe(rng, 128)
+    own_after = threshold_probe(rng, 60)
+    assert threshold_shows(first_after, 128, 170) and threshold_shows(first_after, 128, 60)
+    assert threshold_shows(own_after, 60, 128)
+    case.send(tile(case, first_after, variant=3))
+    case.send(tile(case, own_after, variant=2, threshold=60))
+    case.finish(idle=100)
     return case
 
 
@@ -983,7 +1237,7 @@ CASES = [workload, stalls, config, counts, first, forward, bias, seams, interval
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "bench"))
     parser.add_argument("cases", nargs="*")
     options = parser.parse_args()
     folder = pathlib.Path(options.out)

@@ -95,10 +95,10 @@ def test_rounding_is_floor_of_half_up():
 
 
 def test_arithmetic_ranges():
-    for fx in range(16):
-        for fy in range(16):
-            high = m.patch_delta(m.clean_patch([[127] * 16] * 16), fx, fy, 255)
-            low = m.patch_delta(m.clean_patch([[128] * 16] * 16), fx, fy, 255)
+    for sx in range(17):
+        for sy in range(17):
+            high = m.patch_delta(m.clean_patch([[127] * 16] * 16), sx, sy, 255)
+            low = m.patch_delta(m.clean_patch([[128] * 16] * 16), sx, sy, 255)
             assert high.max() == 253 and low.min() == -255
             assert high.min() >= 0 and low.max() <= 0
 
@@ -113,8 +113,8 @@ def test_sequential_saturation():
     pixels = blank_tile() + 250
     patch = np.zeros((16, 16), dtype=np.int64)
     patch[8, 8] = 20
-    concave = m.Vertex(40, 30, 4, 0, 0, 128)
-    convex = m.Vertex(40, 30, 0, 0, 0, 128)
+    concave = m.Vertex(40, 30, 7, 0, 0, 128)
+    convex = m.Vertex(40, 30, 3, 0, 0, 128)
     m.apply_vertex(pixels, concave, patch)
     assert pixels[30, 40] == 255
     m.apply_vertex(pixels, convex, patch)
@@ -124,9 +124,82 @@ def test_sequential_saturation():
 def test_clip_at_tile_edge():
     pixels = blank_tile() + 100
     patch = np.ones((16, 16), dtype=np.int64) * 8
-    m.apply_vertex(pixels, m.Vertex(1, 62, 0, 0, 0, 128), patch)
+    m.apply_vertex(pixels, m.Vertex(1, 62, 3, 0, 0, 128), patch)
     assert pixels[54:64, 0:9].min() == 92
     assert pixels[53, 0] == 100 and pixels[62, 9] == 100
+
+
+def test_shifts_by_orientation():
+    # A nibble of 0 shifts a west or north corner by a whole pixel
+    shifts = [m.vertex_shifts(m.Vertex(40, 30, cls, 3, 12, 128)) for cls in range(8)]
+    assert shifts == [(13, 4), (3, 4), (13, 12), (3, 12)] * 2
+    assert m.vertex_shifts(m.Vertex(40, 30, 4, 0, 0, 128)) == (16, 16)
+    patch = np.zeros((16, 16), dtype=np.int64)
+    patch[7, 7] = 64
+    d = m.patch_delta(patch, 16, 16, 128)
+    assert d[8, 8] == 64 and np.count_nonzero(d) == 1
+
+
+def corner_tile(cls, cover_x, cover_y, level=128):
+    """One corner of class cls, drawn as class 0 or 4 at (60, 30) and mirrored.
+
+    cover_x is the coverage of the inside pixels along the vertical edge and
+    cover_y of those along the horizontal edge.
+    """
+    pixels = blank_tile()
+    if cls & 4:
+        pixels[:, :] = level
+        pixels[0:30, 0:60] = 0
+        pixels[0:30, 60] = cover_x
+        pixels[30, 0:60] = cover_y
+    else:
+        pixels[31:, 61:] = level
+        pixels[31:, 60] = cover_x
+        pixels[30, 61:] = cover_y
+        pixels[30, 60] = cover_x * cover_y // 255
+    if cls & 1:
+        pixels = pixels[:, ::-1]
+    if cls & 2:
+        pixels = pixels[::-1, :]
+    return np.ascontiguousarray(pixels)
+
+
+def test_correction_follows_edge():
+    # One tap at p(7, 7), of the sign that raises the pixels under it, so no
+    # pixel of the correction saturates
+    library = []
+    for cls in range(8):
+        patch = np.zeros((16, 16), dtype=np.int64)
+        patch[7, 7] = 64 if cls & 4 else -64
+        library.extend([patch] * 8)
+
+    def centre(cls, cover_x, cover_y):
+        pixels = corner_tile(cls, cover_x, cover_y)
+        found = m.find_vertices(pixels, 8, UNITY_BIAS)
+        assert [(v.cls, v.fx, v.fy) for v in found] == [(cls, cover_x >> 4, cover_y >> 4)]
+        result, _, _, _ = m.render_tile(pixels, 8, UNITY_BIAS, 0, library)
+        change = result - pixels
+        assert change.min() >= 0 and change.sum() > 0
+        assert change.max() + pixels.max() < 255
+        total = change.sum()
+        return (change.sum(axis=0) * np.arange(m.TILE_WIDTH)).sum() / total, \
+               (change.sum(axis=1) * np.arange(m.TILE_HEIGHT)).sum() / total
+
+    # An edge with its inside east of it stands at x + 1 - c / 256, and one
+    # with its inside west at x + c / 256; likewise in y
+    low, high = 48, 176
+    for cls in range(8):
+        ox, oy = cls & 1, (cls >> 1) & 1
+        edge_x = (high - low) / 256 if ox else -(high - low) / 256
+        edge_y = (high - low) / 256 if oy else -(high - low) / 256
+        moved_x = centre(cls, high, 128)[0] - centre(cls, low, 128)[0]
+        moved_y = centre(cls, 128, high)[1] - centre(cls, 128, low)[1]
+        assert abs(moved_x - edge_x) < 1 / 16, (cls, moved_x, edge_x)
+        assert abs(moved_y - edge_y) < 1 / 16, (cls, moved_y, edge_y)
+
+        # The other axis stays put
+        assert centre(cls, high, 128)[1] == centre(cls, low, 128)[1]
+        assert centre(cls, 128, high)[0] == centre(cls, 128, low)[0]
 
 
 # ============================================================================
@@ -162,6 +235,33 @@ def test_threshold_order_and_reserved():
     renderer.run(tile)
     applied = [result.applied for result in renderer.results]
     assert applied == [0, 4, 0]
+
+
+def test_own_threshold():
+    renderer = m.Renderer()
+    load_library(renderer)
+    pixels = blank_tile()
+    fill(pixels, 10, 10, 20, 20, 100)
+    fill(pixels, 70, 30, 90, 50, 255)
+
+    def applied(threshold=None):
+        renderer.run(m.tile_packet(0, 0, 0, UNITY_BIAS, pixels, threshold=threshold))
+        return renderer.results[-1].applied
+
+    # The own threshold serves its tile alone
+    assert [applied(), applied(100), applied(), applied(255), applied(0), applied(101)] == [4, 8, 4, 4, 0, 4]
+    assert m.tile_header(0, 0, 0, extra=0xFF00, threshold=3) == m.OWN_THRESHOLD | 3 << 8
+
+    # Bit 5 of the other packet types keeps its former meaning
+    renderer.run(m.threshold_packet(100, extra=m.OWN_THRESHOLD))
+    assert [applied(), applied(200)] == [8, 4]
+    renderer.run(m.patch_packet(9, [[1] * 16] * 16, extra=m.OWN_THRESHOLD | 3 << 14))
+    assert renderer.library[9][0, 0] == 1
+    renderer.run(m.reserved_packet(header_extra=m.OWN_THRESHOLD | 200 << 8, payload=[7]))
+    assert applied() == 8
+
+    renderer.reset()
+    assert [applied(), applied(100)] == [4, 8]
 
 
 def test_patch_load_and_cap():

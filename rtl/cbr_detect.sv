@@ -47,6 +47,7 @@ module cbr_detect (
   // ==========================================================================
 
   logic [7:0] beat_count;
+  logic [7:0] beat_count_next;
   logic [5:0] row;
   logic [1:0] quarter;
   logic [5:0] center_row;
@@ -55,11 +56,13 @@ module cbr_detect (
   assign quarter    = beat_count[1:0];
   assign center_row = row - 6'd1;
 
+  assign beat_count_next = beat_count + {7'd0, pix_fire};
+
   always_ff @(posedge clk) begin
     if (rst)
       beat_count <= '0;
-    else if (pix_fire)
-      beat_count <= beat_count + 8'd1;
+    else
+      beat_count <= beat_count_next;
   end
 
   // ==========================================================================
@@ -257,15 +260,27 @@ module cbr_detect (
     logic         tile_end;
   } group_t;
 
-  group_t incoming;
-  group_t waiting [2];
-  group_t active;
-  logic   waiting_valid [2];
-  logic   active_valid;
-  logic   active_done;
-  logic   active_free;
-  logic   advance;
-  logic   incoming_keep;
+  // Waiting groups in a ring, ahead of the active group. Six slots hold the
+  // groups of a tile's last rows while the next tile's first rows come in;
+  // the input waits only when a seventh group would arrive.
+  localparam int SLOTS = 6;
+
+  group_t     incoming;
+  group_t     slot [SLOTS];
+  group_t     active;
+  logic [2:0] slot_head;
+  logic [2:0] slot_tail;
+  logic [2:0] slot_count;
+  logic [2:0] slot_count_next;
+  logic       slots_full;
+  logic       slots_full_next;
+  logic       active_valid;
+  logic       active_done;
+  logic       active_free;
+  logic       take_slot;
+  logic       take_incoming;
+  logic       store_incoming;
+  logic       incoming_keep;
 
   assign incoming.mask     = window_mask;
   assign incoming.zero     = ~|window_mask;
@@ -305,42 +320,65 @@ module cbr_detect (
       active_done = active_valid & active.single & (active.zero | capped | ~hold_valid | vq_ready);
   end
 
-  // Two waiting groups absorb a row whose vertices share a beat. The ready
-  // comes straight from a register because it fans out to every beat register.
-  assign active_free = ~active_valid | active_done;
-  assign advance     = active_free & waiting_valid[0];
-  assign pix_ready   = ~waiting_valid[1];
+  assign active_free     = ~active_valid | active_done;
+  assign take_slot       = active_free & (slot_count != 3'd0);
+  assign take_incoming   = active_free & (slot_count == 3'd0) & incoming_keep;
+  assign store_incoming  = incoming_keep & ~take_incoming;
+  assign slot_count_next = slot_count + {2'd0, store_incoming} - {2'd0, take_slot};
 
+  // With one slot free a kept beat fills the ring unless a slot leaves. A
+  // group goes straight to the active register only from an empty ring, so
+  // the kept beat is stored here.
+  assign slots_full_next = ~take_slot & (slots_full | ((slot_count == 3'(SLOTS - 1)) & incoming_keep));
+
+  // The ready is a register because it fans out to every beat register.
+  // Beats of rows 0 and 1 hold no window, so they are taken even with every
+  // slot full.
   always_ff @(posedge clk) begin
     if (rst) begin
-      active_valid     <= 1'b0;
-      waiting_valid[0] <= 1'b0;
-      waiting_valid[1] <= 1'b0;
+      active_valid <= 1'b0;
+      slot_head    <= '0;
+      slot_tail    <= '0;
+      slot_count   <= '0;
+      slots_full   <= 1'b0;
+      pix_ready    <= 1'b1;
     end
-    else if (advance) begin
-      active_valid     <= 1'b1;
-      waiting_valid[0] <= waiting_valid[1] | incoming_keep;
-      waiting_valid[1] <= waiting_valid[1] & incoming_keep;
-    end
-    else if (active_free) begin
-      active_valid     <= incoming_keep;
-    end
-    else if (incoming_keep) begin
-      waiting_valid[0] <= 1'b1;
-      waiting_valid[1] <= waiting_valid[0];
+    else begin
+      if (active_free)
+        active_valid <= take_slot | take_incoming;
+      if (take_slot)
+        slot_head <= (slot_head == 3'(SLOTS - 1)) ? 3'd0 : slot_head + 3'd1;
+      if (store_incoming)
+        slot_tail <= (slot_tail == 3'(SLOTS - 1)) ? 3'd0 : slot_tail + 3'd1;
+      slot_count <= slot_count_next;
+      slots_full <= slots_full_next;
+      pix_ready  <= ~slots_full_next | (beat_count_next[7:3] == 5'd0);
     end
   end
 
+  group_t slot_out;
+
+  always_comb begin
+    slot_out = slot[0];
+    for (int k = 1; k < SLOTS; k++) begin
+      if (slot_head == 3'(k))
+        slot_out = slot[k];
+    end
+  end
+
+  // Every beat taken is written into the tail slot, which holds nothing
+  // until the tail moves past it. The slots' enables then do not wait for
+  // the windows.
   always_ff @(posedge clk) begin
-    if (advance | (pix_fire & ~waiting_valid[0]))
-      waiting[0] <= (advance & waiting_valid[1]) ? waiting[1] : incoming;
-    if (pix_fire)
-      waiting[1] <= incoming;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (pix_fire & ~slots_full & (slot_tail == 3'(k)))
+        slot[k] <= incoming;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (active_free) begin
-      active <= waiting_valid[0] ? waiting[0] : incoming;
+      active <= (slot_count != 3'd0) ? slot_out : incoming;
     end
     else if (emit) begin
       active.mask   <= mask_after;

@@ -12,8 +12,8 @@ module cbr_lane (
 
   input  logic signed [7:0]  pixel,
   input  logic signed [7:0]  pixel_left,
-  input  logic        [3:0]  fx,
-  input  logic        [3:0]  fy,
+  input  logic        [4:0]  shift_x,
+  input  logic        [4:0]  shift_y,
   input  logic        [7:0]  gain,
   input  logic               convex,
   input  logic               top_row,
@@ -25,7 +25,7 @@ module cbr_lane (
 );
 
   // ---------------------------------------------------------------- horizontal shift
-  // h = 16 p(c) + fx (p(c-1) - p(c)), exact in 12 bits
+  // h = 16 p(c) + sx (p(c-1) - p(c)), exact in 12 bits
   logic signed [8:0]  horizontal_step;
   logic signed [11:0] horizontal_product;
   logic signed [7:0]  pixel_base;
@@ -34,12 +34,12 @@ module cbr_lane (
 
   cbr_mul #(
     .A_WIDTH (9),
-    .B_WIDTH (4),
+    .B_WIDTH (5),
     .P_WIDTH (12)
   ) u_horizontal (
     .clk          (clk_stage4),
     .multiplicand (horizontal_step),
-    .multiplier   (fx),
+    .multiplier   (shift_x),
     .product      (horizontal_product)
   );
 
@@ -52,7 +52,7 @@ module cbr_lane (
   end
 
   // ---------------------------------------------------------------- vertical shift
-  // v = 16 h(r) + fy (h(r-1) - h(r)), exact in 16 bits
+  // v = 16 h(r) + sy (h(r-1) - h(r)), exact in 16 bits
   logic signed [11:0] above;
   logic signed [12:0] vertical_step;
   logic signed [15:0] vertical_product;
@@ -63,12 +63,12 @@ module cbr_lane (
 
   cbr_mul #(
     .A_WIDTH (13),
-    .B_WIDTH (4),
+    .B_WIDTH (5),
     .P_WIDTH (16)
   ) u_vertical (
     .clk          (clk_stage6),
     .multiplicand (vertical_step),
-    .multiplier   (fy),
+    .multiplier   (shift_y),
     .product      (vertical_product)
   );
 

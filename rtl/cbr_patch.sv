@@ -155,8 +155,8 @@ module cbr_patch #(
   logic       vertex_clock;
   logic [6:0] vertex_x;
   logic [5:0] vertex_y;
-  logic [3:0] vertex_fx;
-  logic [3:0] vertex_fy;
+  logic [4:0] vertex_shift_x;
+  logic [4:0] vertex_shift_y;
   logic [5:0] vertex_index;
   logic [7:0] vertex_gain;
   logic       vertex_buffer;
@@ -168,15 +168,17 @@ module cbr_patch #(
     .gclk    (vertex_clock)
   );
 
-  // Patch index is 8 x class + variant
+  // Patch index is 8 x class + variant. The edge of a corner that faces
+  // west (ox = 0) or north (oy = 0) moves west or north as its coverage
+  // nibble rises, so that axis shifts by 16 minus the nibble.
   always_ff @(posedge vertex_clock) begin
-    vertex_x      <= head_entry[6:0];
-    vertex_y      <= head_entry[12:7];
-    vertex_fx     <= head_entry[16:13];
-    vertex_fy     <= head_entry[20:17];
-    vertex_index  <= {head_entry[23:21], buf_variant[3 * expected_buffer +: 3]};
-    vertex_gain   <= head_entry[31:24];
-    vertex_buffer <= expected_buffer;
+    vertex_x       <= head_entry[6:0];
+    vertex_y       <= head_entry[12:7];
+    vertex_shift_x <= head_entry[21] ? {1'b0, head_entry[16:13]} : 5'd16 - {1'b0, head_entry[16:13]};
+    vertex_shift_y <= head_entry[22] ? {1'b0, head_entry[20:17]} : 5'd16 - {1'b0, head_entry[20:17]};
+    vertex_index   <= {head_entry[23:21], buf_variant[3 * expected_buffer +: 3]};
+    vertex_gain    <= head_entry[31:24];
+    vertex_buffer  <= expected_buffer;
   end
 
   // ==========================================================================
@@ -323,28 +325,28 @@ module cbr_patch #(
   // Each register below is loaded as row pair 0 enters its stage and holds
   // for the eight row pairs of the vertex. The vertex register itself is
   // only reloaded by the next pop, eight cycles or more later.
-  logic       fx_clock;
-  logic       fy_clock;
+  logic       shift_x_clock;
+  logic       shift_y_clock;
   logic       bank_clock;
   logic       sign_clock;
   logic       crossbar_clock;
-  logic [3:0] lane_fx;
-  logic [3:0] lane_fy;
+  logic [4:0] lane_shift_x;
+  logic [4:0] lane_shift_y;
   logic [7:0] lane_gain;
   logic       lane_convex;
 
-  cbr_clock_gate u_fx_gate (
+  cbr_clock_gate u_shift_x_gate (
     .clk     (clk),
     .enable  (stage_valid[3] & stage_first[3]),
     .scan_en (scan_en),
-    .gclk    (fx_clock)
+    .gclk    (shift_x_clock)
   );
 
-  cbr_clock_gate u_fy_gate (
+  cbr_clock_gate u_shift_y_gate (
     .clk     (clk),
     .enable  (stage_valid[5] & stage_first[5]),
     .scan_en (scan_en),
-    .gclk    (fy_clock)
+    .gclk    (shift_y_clock)
   );
 
   cbr_clock_gate u_bank_gate (
@@ -368,12 +370,12 @@ module cbr_patch #(
     .gclk    (crossbar_clock)
   );
 
-  always_ff @(posedge fx_clock) begin
-    lane_fx <= vertex_fx;
+  always_ff @(posedge shift_x_clock) begin
+    lane_shift_x <= vertex_shift_x;
   end
 
-  always_ff @(posedge fy_clock) begin
-    lane_fy <= vertex_fy;
+  always_ff @(posedge shift_y_clock) begin
+    lane_shift_y <= vertex_shift_y;
   end
 
   always_ff @(posedge sign_clock) begin
@@ -459,8 +461,8 @@ module cbr_patch #(
         .clk_stage9       (stage_clock[9]),
         .pixel            (patch_rows[row][8 * column +: 8]),
         .pixel_left       (pixel_left),
-        .fx               (lane_fx),
-        .fy               (lane_fy),
+        .shift_x          (lane_shift_x),
+        .shift_y          (lane_shift_y),
         .gain             (lane_gain),
         .convex           (lane_convex),
         .top_row          (top_row),
@@ -564,20 +566,29 @@ module cbr_patch #(
   // Assertions
   // ==========================================================================
 
+  // Scan shift leaves every register arbitrary, so the assertions stand
+  // aside from the cycle in which scan_en rises until the next reset. The
+  // register has no load in the netlist.
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    shifted <= (shifted | scan_en) & ~rst;
+  end
+
   // Row pair 0 of a vertex moves one stage a cycle from its pop to the bank
   // request registers, which it reaches in cycle 9, so the tile buffer
   // writes it in cycle 13. Single-cycle steps let a reset in between end
   // the check.
-  pop_to_issue : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_to_issue : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shifted)
     vertex_pop |=> (stage_valid[1] & stage_first[1]));
 
   for (genvar s = 1; s <= 8; s++) begin : g_stage_step
-    stage_to_next : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    stage_to_next : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shifted)
       (stage_valid[s] & stage_first[s]) |=> (stage_valid[s + 1] & stage_first[s + 1]));
   end
 
   // Library writes never meet a read
-  write_during_read : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  write_during_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shifted)
     !(lib_write & issue_active));
 
   // Only the 32-lane engine is built

@@ -323,6 +323,18 @@ module cbr_tilebuf (
   end
 
   // ==========================================================================
+  // Assertion enable
+  // ==========================================================================
+  // Scan shift leaves every register arbitrary, so the assertions stand
+  // aside from the cycle in which scan_en rises until the next reset. The
+  // register has no load in the netlist.
+  logic shifted;
+
+  always_ff @(posedge clk) begin
+    shifted <= (shifted | scan_en) & ~rst;
+  end
+
+  // ==========================================================================
   // Read-modify-write, one pipeline per bank
   // ==========================================================================
   // Stage 1 reads the macro, stage 2 captures, stage 3 adds and stage 4
@@ -461,10 +473,10 @@ module cbr_tilebuf (
 
     // Operations target a buffer in its patch phase. The checks start once
     // the internal reset is known, which takes a few cycles from the pin.
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) rmw_en[i] |-> grant[rmw_buf]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shifted) rmw_en[i] |-> grant[rmw_buf]);
 
     // A forwarded result comes from the same buffer and word
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shifted)
       valid[3] && use_result |-> valid[4] && buffer_tag[4] == buffer_tag[3] && word_tag[4] == word_tag[3]);
   end
 
@@ -542,7 +554,7 @@ module cbr_tilebuf (
         );
 
         // Engine and fill never share a write port
-        assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rmw_write && fill_write));
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0 || shifted) !(rmw_write && fill_write));
       end
     end
   end

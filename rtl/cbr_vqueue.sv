@@ -27,6 +27,8 @@ module cbr_vqueue (
   logic        full;
 
   logic        push_accept;
+  logic        push_bypass;
+  logic        push_store;
   logic        push_bank;
   logic        read_wanted;
   logic        read_bank;
@@ -41,12 +43,19 @@ module cbr_vqueue (
   assign push_accept = push & ~full;
   assign push_bank   = write_pointer[0];
 
+  // An entry pushed into an empty queue goes straight to a free head
+  // register, three cycles ahead of the macro path. The first vertex of a
+  // tile whose vertices all lie in its last rows then reaches the engine in
+  // time for the tile interval.
+  assign push_bypass = push_accept & (write_pointer == read_pointer) & ~read_issued & ~read_return & (~head_valid | pop);
+  assign push_store  = push_accept & ~push_bypass;
+
   // Next head read, one outstanding
   assign read_wanted = (write_pointer != read_pointer) & (~head_valid | pop) & ~read_issued & ~read_return;
   assign read_bank   = read_pointer[0];
 
   // A push takes the macro and the read retries in the next cycle
-  assign read_start  = read_wanted & ~(push_accept & (push_bank == read_bank));
+  assign read_start  = read_wanted & ~(push_store & (push_bank == read_bank));
 
   assign count_next  = count + {9'd0, push_accept} - {9'd0, pop};
 
@@ -58,7 +67,7 @@ module cbr_vqueue (
       full          <= 1'b0;
     end
     else begin
-      if (push_accept)
+      if (push_store)
         write_pointer <= write_pointer + 10'd1;
       if (read_start)
         read_pointer <= read_pointer + 10'd1;
@@ -84,15 +93,15 @@ module cbr_vqueue (
     end
     else begin
       for (int m = 0; m < 2; m++) begin
-        mem_enable[m] <= (push_accept & (push_bank == m[0])) | (read_start & (read_bank == m[0]));
-        mem_write[m]  <= push_accept & (push_bank == m[0]);
+        mem_enable[m] <= (push_store & (push_bank == m[0])) | (read_start & (read_bank == m[0]));
+        mem_write[m]  <= push_store & (push_bank == m[0]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (push_accept & (push_bank == m[0]))
+      if (push_store & (push_bank == m[0]))
         mem_addr[m] <= write_pointer[8:1];
       else
         mem_addr[m] <= read_pointer[8:1];
@@ -128,7 +137,7 @@ module cbr_vqueue (
     else begin
       read_issued <= read_start;
       read_return <= read_issued;
-      if (read_return)
+      if (read_return | push_bypass)
         head_valid <= 1'b1;
       else if (pop)
         head_valid <= 1'b0;
@@ -144,14 +153,17 @@ module cbr_vqueue (
 
   cbr_clock_gate u_head_gate (
     .clk     (clk),
-    .enable  (read_return),
+    .enable  (read_return | push_bypass),
     .scan_en (scan_en),
     .gclk    (head_clk)
   );
 
-  // Macro output through one 2:1 mux
+  // Macro output through one 2:1 mux, or the bypassed entry
   always_ff @(posedge head_clk) begin
-    head_entry <= read_return_bank ? mem_rdata[1] : mem_rdata[0];
+    if (push_bypass)
+      head_entry <= push_entry;
+    else
+      head_entry <= read_return_bank ? mem_rdata[1] : mem_rdata[0];
   end
 
 endmodule

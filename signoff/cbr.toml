@@ -57,6 +57,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# ---------------------------------------------------------------- goals
+# The limit's goal reads the workload's mean interval. Every single interval
+# of every measured stream is held to the same 268 cycles, the tiles of 32
+# vertices on the last rows among them (test=interval).
+[[goal]]
+figure = "bench_max_tile_cycles_max"
+max = 268
+
 # ---------------------------------------------------------------- platform
 # Seven-layer technology from scripts/platform.py, with the kit's cells
 [platform]

@@ -5,11 +5,10 @@
 # The derivative's limits (the base's with the slot's die area) and the
 # supply feed of its own straps, which scripts/feed_points writes from the
 # base's and the derivative's settings (make short-feed-points). The
-# function is engineering change 1's: make short-layout builds the patched
-# sources, synthesizes them and lays the revision out in the slot.
+# function is the base's, from the same sources.
 include = ["signoff/cbr_short.limits.toml", "signoff/cbr_short.feed.toml"]
 name    = "cbr_short"
-design  = "design_eco1.json"
+design  = "design.json"
 patience = 3
 
 # A saved layout can be judged with -D layout=FOLDER
@@ -56,6 +55,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- goals
+# The limit's goal reads the workload's mean interval. Every single interval
+# of every measured stream is held to the same 268 cycles, the tiles of 32
+# vertices on the last rows among them (test=interval).
+[[goal]]
+figure = "bench_max_tile_cycles_max"
+max = 268
 
 # ---------------------------------------------------------------- platform
 [platform]

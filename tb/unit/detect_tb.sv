@@ -163,6 +163,7 @@ module detect_tb;
   logic [256:0] stream [$];
 
   int errors;
+  int own_percent;
   int tiles_generated;
   int tiles_counted;
   int entries_checked;
@@ -174,6 +175,8 @@ module detect_tb;
   int headers_checked;
   int early_headers;
   int stall_cycles;
+  int ring_full_cycles;
+  int ring_full_early_beats;
   int last_progress;
   int cycle;
 
@@ -381,6 +384,19 @@ module detect_tb;
     end
   endtask
 
+  // A group of 16 vertices in beat (row, 3) from bars that hang from the top
+  // edge, then one vertex in each of the 16 beats that follow
+  task automatic group_then_singles(input int row);
+    fill_tile(8'd0);
+    for (int k = 0; k < 8; k++)
+      draw_rectangle(97 + 3 * k, 0, 98 + 3 * k, row, 8'd255, 1'b0);
+    draw_rectangle(30, row + 1, 31, row + 2, 8'd255, 1'b0);
+    draw_rectangle(94, row + 1, 95, row + 2, 8'd255, 1'b0);
+    draw_rectangle(0, row + 3, 15, row + 4, 8'd255, 1'b0);
+    draw_rectangle(45, row + 3, 80, row + 4, 8'd255, 1'b0);
+    draw_rectangle(110, row + 3, 127, row + 4, 8'd255, 1'b0);
+  endtask
+
   task automatic random_bias(output logic [255:0] bias);
     for (int i = 0; i < 8; i++)
       bias[32*i +: 32] = $urandom;
@@ -401,18 +417,20 @@ module detect_tb;
     return data;
   endfunction
 
-  // Tile packet from tile_pixel, with its expectations
+  // Tile packet from tile_pixel, with its expectations. Header bit 5 gives
+  // the tile its own threshold, in bits [15:8].
   task automatic send_tile(input logic [255:0] bias);
     logic [255:0] header;
     header_t      expected;
 
     header        = random_data();
     header[1:0]   = 2'd0;
+    header[5]     = ($urandom_range(99) < own_percent);
     expected.variant   = header[4:2];
     expected.x         = header[31:16];
     expected.y         = header[47:32];
     expected.bias      = bias;
-    expected.threshold = stream_threshold;
+    expected.threshold = header[5] ? header[15:8] : stream_threshold;
     expect_header.push_back(expected);
     stream.push_back(beat(header, $urandom_range(1) == 1));
     stream.push_back(beat(bias, $urandom_range(1) == 1));
@@ -423,7 +441,7 @@ module detect_tb;
       stream.push_back(beat(data, $urandom_range(7) == 0));
       expect_pixel.push_back(data);
     end
-    model_tile(stream_threshold, bias);
+    model_tile(expected.threshold, bias);
     tiles_generated++;
   endtask
 
@@ -646,6 +664,17 @@ module detect_tb;
 
       if (pix_valid && !pix_ready_det)
         stall_cycles++;
+
+      // Waiting groups: never one more than the slots, and beats of rows 0
+      // and 1, which hold no window, never wait
+      if (u_detect.store_incoming && !u_detect.take_slot && u_detect.slot_count == 3'(u_detect.SLOTS))
+        fail("group stored with every slot full");
+      if (u_detect.slot_count == 3'(u_detect.SLOTS))
+        ring_full_cycles++;
+      if (pix_valid && !pix_ready_det && u_detect.beat_count[7:3] == 5'd0)
+        fail($sformatf("beat %0d of rows 0 and 1 held off by the detector", u_detect.beat_count));
+      if (pix_fire && u_detect.beat_count[7:3] == 5'd0 && u_detect.slot_count == 3'(u_detect.SLOTS))
+        ring_full_early_beats++;
     end
   end
 
@@ -737,9 +766,11 @@ module detect_tb;
     // Random packets with random stalls on every side
     // ------------------------------------------------------------------------
     knobs(80, 70, 60, 1, 12);
+    own_percent = 30;
     for (int i = 0; i < random_packets; i++)
       random_packet();
     wait_drained(20000);
+    own_percent = 0;
     $display("random packets: %0d tiles, %0d entries, %0d library beats", tiles_generated, entries_checked, library_beats);
 
     // ------------------------------------------------------------------------
@@ -798,6 +829,58 @@ module detect_tb;
     send_patch(6'd5);
     random_tile(5);
     wait_drained(20000);
+
+    // ------------------------------------------------------------------------
+    // A group of 16 vertices, then 16 single-vertex groups in a row. The
+    // input takes 258 cycles a tile and the interval limit is 268, so the
+    // detector may hold the pixels off for at most 10 cycles a tile.
+    // ------------------------------------------------------------------------
+    knobs(100, 100, 100, 8, 8);
+    send_setting(2'd2, 8'd128, 0);
+    wait_drained(20000);
+    stall_cycles     = 0;
+    ring_full_cycles = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [255:0] bias;
+      group_then_singles((i % 2 == 0) ? 58 : 20 + i);
+      random_bias(bias);
+      send_tile(bias);
+    end
+    wait_drained(20000);
+    $display("group then singles: %0d pixel stall cycles over 8 tiles, %0d cycles with every slot full",
+             stall_cycles, ring_full_cycles);
+    if (ring_full_cycles == 0)
+      fail("group then singles did not fill the slots");
+    if (stall_cycles > 8 * 10)
+      fail("detector held the pixels off for more than 10 cycles a tile");
+
+    // ------------------------------------------------------------------------
+    // Slots full at the end of a tile while the queue is backed up, so that
+    // the next tile's beats of rows 0 and 1 arrive with every slot full
+    // ------------------------------------------------------------------------
+    knobs(100, 100, 100, 8, 8);
+    pops_stopped          = 1'b1;
+    ring_full_early_beats = 0;
+    random_tile(4);
+    random_tile(4);
+    for (int i = 0; i < 4; i++) begin
+      logic [255:0] bias;
+      fill_tile(8'd0);
+      bottom_comb(8'd250);
+      random_bias(bias);
+      send_tile(bias);
+    end
+    ready_cycle = cycle;
+    while (vq_push_ready !== 1'b0 && cycle - ready_cycle < 6000)
+      @(posedge clk);
+    if (vq_push_ready !== 1'b0)
+      fail("queue did not fill");
+    repeat (200) @(posedge clk);
+    pops_stopped = 1'b0;
+    wait_drained(40000);
+    $display("backed-up queue: %0d beats of rows 0 and 1 taken with every slot full", ring_full_early_beats);
+    if (ring_full_early_beats == 0)
+      fail("no beat of rows 0 and 1 met a full set of slots");
 
     // ------------------------------------------------------------------------
     // Sustained rate with sparse vertices

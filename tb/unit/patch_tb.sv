@@ -97,28 +97,29 @@ module patch_tb;
     end
   endtask
 
-  // Pixel increments of one vertex, spec section 4.3
+  // Pixel increments of one vertex, spec section 4.3. A corner facing west
+  // (ox = 0) or north (oy = 0) shifts by 16 minus its nibble.
   task automatic patch_deltas(input logic [33:0] entry, input int variant, output int deltas [16][16]);
-    int fx;
-    int fy;
+    int shift_x;
+    int shift_y;
     int gain;
     int index;
     int horizontal [16][16];
     int vertical;
     int scaled;
     int rounded;
-    fx    = int'(entry[16:13]);
-    fy    = int'(entry[20:17]);
-    gain  = int'(entry[31:24]);
-    index = 8 * int'(entry[23:21]) + variant;
+    shift_x = entry[21] ? int'(entry[16:13]) : 16 - int'(entry[16:13]);
+    shift_y = entry[22] ? int'(entry[20:17]) : 16 - int'(entry[20:17]);
+    gain    = int'(entry[31:24]);
+    index   = 8 * int'(entry[23:21]) + variant;
     for (int r = 0; r < 16; r++) begin
       for (int c = 0; c < 16; c++) begin
-        horizontal[r][c] = (16 - fx) * int'(patches[index][r][c]) + fx * ((c > 0) ? int'(patches[index][r][c - 1]) : 0);
+        horizontal[r][c] = (16 - shift_x) * int'(patches[index][r][c]) + shift_x * ((c > 0) ? int'(patches[index][r][c - 1]) : 0);
       end
     end
     for (int r = 0; r < 16; r++) begin
       for (int c = 0; c < 16; c++) begin
-        vertical = (16 - fy) * horizontal[r][c] + fy * ((r > 0) ? horizontal[r - 1][c] : 0);
+        vertical = (16 - shift_y) * horizontal[r][c] + shift_y * ((r > 0) ? horizontal[r - 1][c] : 0);
         scaled   = gain * vertical;
         rounded  = (scaled + 16384) >>> 15;
         if (rounded < -255 || rounded > 253) begin
@@ -446,7 +447,7 @@ module patch_tb;
   // pair with index step x INSTANCES + i.
   localparam int SWEEPS = 5;
   localparam int SWEEP_A         [SWEEPS] = '{9,  9,  13, 16, 8};
-  localparam int SWEEP_B         [SWEEPS] = '{4,  4,  4,  8,  8};
+  localparam int SWEEP_B         [SWEEPS] = '{5,  4,  5,  8,  8};
   localparam int SWEEP_P         [SWEEPS] = '{12, 14, 16, 24, 16};
   localparam int SWEEP_INSTANCES [SWEEPS] = '{32, 32, 32, 128, 64};
 

@@ -46,6 +46,8 @@ module vqueue_tb;
   int bank_conflicts;
   int empty_since;
   int worst_fill_latency;
+  bit head_due;
+  int empty_pushes;
   int popped_at;
   int worst_refill_latency;
 
@@ -64,6 +66,7 @@ module vqueue_tb;
       reference.delete();
       empty_since = -1;
       popped_at   = -1;
+      head_due    = 1'b0;
     end
     else begin
       if ($isunknown({head_valid, push_ready}))
@@ -78,6 +81,12 @@ module vqueue_tb;
         full_cycles++;
       if (u_vqueue.read_wanted && u_vqueue.push_accept && u_vqueue.read_bank == u_vqueue.push_bank)
         bank_conflicts++;
+
+      // A push into an empty queue, whose head is free, is at the head in
+      // the next cycle
+      if (head_due && !head_valid)
+        fail($sformatf("entry pushed into an empty queue in cycle %0d is not at the head", empty_since));
+      head_due = 1'b0;
 
       // Latency from a push into an empty queue, and from a pop to the next head
       if (head_valid && empty_since >= 0) begin
@@ -101,8 +110,11 @@ module vqueue_tb;
       end
       if (push && push_ready) begin
         pushes++;
-        if (reference.size() == 0)
+        if (reference.size() == 0) begin
           empty_since = cycle;
+          head_due    = 1'b1;
+          empty_pushes++;
+        end
         reference.push_back(push_entry);
       end
     end
@@ -162,10 +174,11 @@ module vqueue_tb;
 
     $display("pushes %0d, pops %0d, full cycles %0d, push and read on one macro %0d", pushes, pops, full_cycles, bank_conflicts);
     $display("latency: push to head %0d cycles, pop to next head %0d cycles", worst_fill_latency, worst_refill_latency);
+    $display("pushes into an empty queue %0d", empty_pushes);
     if (bank_conflicts == 0)
       fail("no push met a read on the same macro");
-    if (worst_fill_latency > 4)
-      fail("push into an empty queue took more than 4 cycles to reach the head");
+    if (empty_pushes == 0)
+      fail("no push into an empty queue");
     if (reference.size() != 0)
       fail("queue not drained");
     if (errors != 0)
