@@ -91,23 +91,29 @@ set routed_slew_margin 20
 # Spare cells
 # ---------------------------------------------------------------------------
 
-# Groups added for capacity stand on a lattice of a quarter of the grid's
-# pitch, and where the free rows within the box around them hold one group:
-# the derivative's rows are fuller, and near the channels' north ends no
-# node of the base's half-pitch lattice had room for two groups (short-3).
-# A run of gated spare flops may end on an ungated leaf net up to 100 um
-# away: the derivative has 97 ungated register leaf nets and 8 leaf nets of
-# clock gates (the base 109 and 25), and the patch library's channels have
-# none with room within the base's 70 um (short-4; the farthest run end is
-# 99.7 um away). Such a run end takes its clock through a BUFx4 beside the
+# The plan counts at the base's former 27 um: at 24 um no free node near
+# the patch library's north edge at (345.2, 88.0) lifts its shortfall
+# (short-8 trials). Cells that full rows push away are answered by the
+# groups that the stage adds after placement (three on short-8).
+# A run of gated spare flops may end on an ungated leaf net up to 150 um
+# away: the derivative has 162 ungated register leaf nets and 31 leaf nets
+# of clock gates, and the patch library's channels have none with room
+# within the base's 70 um (short-4). Short-7's farthest run end was 99.7 um
+# away, and short-8's tree left none within 100 um of a flop at
+# (334.7, 74.9). Such a run end takes its clock through a BUFx4 beside the
 # leaf net's nearest sink: on short-5 the wire alone gave four spare flops
-# a clock slew of 73.8 ps at TT, over sign-off's 60 ps.
+# a clock slew of 73.8 ps at TT, over sign-off's 60 ps. With that reach
+# alone a run end at (371.6, 88.2) still found no leaf net with room, so a
+# tail joins a run up to 70 um away, a run holds up to 16 spare flops and a
+# clock-gate leaf net takes up to 12 run ends.
 set spare_overrides {
-  spare_node_divisions   4
-  spare_free_groups      1.0
-  spare_far_reach        100.0
+  spare_plan_reach       27.0
+  spare_far_reach        150.0
   spare_far_buffer       BUFx4_ASAP7_75t_L
   spare_far_buffer_reach 70.0
+  spare_run_reach        70.0
+  spare_run_max          16
+  spare_gate_loads_max   12
 }
 
 # ---------------------------------------------------------------------------

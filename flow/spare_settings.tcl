@@ -29,9 +29,11 @@ set spare_pitch       20.0
 
 # Capacity: within this Manhattan distance of every point of the standard-
 # cell area, the groups hold at least these counts (tag, count). The stage
-# plans at the shorter reach, since legalization spreads a group's cells.
+# plans at the shorter reach, since legalization spreads a group's cells: on
+# route-13's fuller rows it moved spare flops up to 16.7 um, and a plan at
+# 27 um left 8 points with two flops in reach.
 set spare_reach       30.0
-set spare_plan_reach  27.0
+set spare_plan_reach  24.0
 set spare_capacity    {sdf 4 aoi 8 inv 8 nand 4 nor 4}
 
 # A spare flop's clock: the nearest register leaf net of the ungated clock
@@ -80,11 +82,13 @@ set spare_link_skew_cost 10.0
 # A group added for capacity stands only where the free row length within a
 # box of this side (um) around it holds this many groups
 set spare_free_box    6.0
-set spare_free_groups 2.0
+set spare_free_groups 1.0
 
 # Groups added for capacity stand at most one to a node of a lattice at the
-# grid's pitch over this even number of divisions
-set spare_node_divisions 2
+# grid's pitch over this even number of divisions. At the shorter plan reach
+# a half-pitch lattice had no free node near (185.2, 88.0), the north edge
+# above the bank block; a quarter-pitch lattice has.
+set spare_node_divisions 4
 
 # Points of the standard-cell area are sampled at this step (um), for the
 # plan and its check; a group added for capacity stands on every this many

@@ -427,6 +427,91 @@ record groups_added_for_capacity $added
 record groups [llength $groups]
 
 # ---------------------------------------------------------------------------
+# Capacity of placed groups, at the rule's reach
+# ---------------------------------------------------------------------------
+
+# Places of each kind, by bins of 10 um
+proc spare_kinds {} {
+  set kinds [dict create]
+  foreach spare $::spares {
+    lassign $spare column row tag inst
+    if {[dict exists $::spare_capacity $tag]} {
+      lassign [inst_centre $inst] x y
+      dict lappend kinds [list $tag [expr {int(floor($x / 10.0))}] [expr {int(floor($y / 10.0))}]] [list $x $y]
+    }
+  }
+  return $kinds
+}
+proc count_within {kinds tag x y reach} {
+  set span [expr {int(ceil($reach / 10.0))}]
+  set bx [expr {int(floor($x / 10.0))}]
+  set by [expr {int(floor($y / 10.0))}]
+  set n 0
+  for {set i [expr {$bx - $span}]} {$i <= $bx + $span} {incr i} {
+    for {set j [expr {$by - $span}]} {$j <= $by + $span} {incr j} {
+      if {![dict exists $kinds [list $tag $i $j]]} continue
+      foreach place [dict get $kinds [list $tag $i $j]] {
+        if {[manhattan $x $y {*}$place] <= $reach} {
+          incr n
+        }
+      }
+    }
+  }
+  return $n
+}
+
+# The sample points short of the rule, as {x y}; the least count of each
+# kind and the points near registers go to ::least and ::flop_points
+proc capacity_short {} {
+  set kinds [spare_kinds]
+  set ::least [dict create]
+  foreach {tag wanted} $::spare_capacity {
+    dict set ::least $tag 1000000
+  }
+  set ::flop_points 0
+  set short_list {}
+  foreach sample $::samples {
+    lassign $sample x y
+    set short 0
+    set near_register [register_within $x $y $::spare_clock_reach]
+    incr ::flop_points $near_register
+    foreach {tag wanted} $::spare_capacity {
+      if {$tag eq $::spare_flop_tag && !$near_register} continue
+      set n [count_within $kinds $tag $x $y $::spare_reach]
+      dict set ::least $tag [expr {min([dict get $::least $tag], $n)}]
+      if {$n < $wanted} {
+        set short 1
+      }
+    }
+    if {$short} {
+      lappend short_list [list $x $y]
+    }
+  }
+  return $short_list
+}
+
+# Free row length (um) in the box around a point, as the cells placed so
+# far leave it
+proc free_now {x y} {
+  set half [dbu [expr {$::spare_free_box / 2.0}]]
+  set px [dbu $x]
+  set py [dbu $y]
+  set total 0
+  foreach ry $::gap_rows {
+    if {$ry + $::row_step < $py - $half || $ry > $py + $half} continue
+    foreach gap [dict get $::gaps $ry] {
+      lassign $gap x0 x1
+      set left [expr {max($x0, $px - $half)}]
+      set right [expr {min($x1, $px + $half)}]
+      if {$right > $left} {
+        incr total [expr {$right - $left}]
+      }
+    }
+  }
+  um $total
+}
+
+# ---------------------------------------------------------------------------
 # Placement into free row space, every existing instance locked
 # ---------------------------------------------------------------------------
 
@@ -488,18 +573,15 @@ proc take_site {width px py} {
 
 # Each group's cells, widest first, each in the free sites nearest to the
 # group's point
-set spares {}
-set flopless {}
-foreach group $groups {
-  lassign $group column row x y
+proc place_group {column row x y} {
   set with_flops [node_has_flops $column $row]
   if {!$with_flops} {
-    lappend flopless "${column}_$row"
+    lappend ::flopless "${column}_$row"
   }
   set cells {}
-  foreach {tag master_name n} $spare_group {
-    if {$tag eq $spare_flop_tag && !$with_flops} continue
-    set master [$db findMaster $master_name]
+  foreach {tag master_name n} $::spare_group {
+    if {$tag eq $::spare_flop_tag && !$with_flops} continue
+    set master [$::db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spares: no master $master_name"
     }
@@ -509,14 +591,21 @@ foreach group $groups {
   }
   foreach cell [lsort -integer -decreasing -index 3 $cells] {
     lassign $cell tag k master width
-    set name [format "%s_%d_%d_%s%d" $spare_prefix $column $row $tag $k]
-    set inst [odb::dbInst_create $block $master $name]
+    set name [format "%s_%d_%d_%s%d" $::spare_prefix $column $row $tag $k]
+    set inst [odb::dbInst_create $::block $master $name]
     lassign [take_site $width [dbu $x] [dbu $y]] cx cy orient
     $inst setOrient $orient
     $inst setLocation $cx $cy
     $inst setPlacementStatus PLACED
-    lappend spares [list $column $row $tag $inst]
+    lappend ::spares [list $column $row $tag $inst]
   }
+}
+
+set spares {}
+set flopless {}
+foreach group $groups {
+  lassign $group column row x y
+  place_group $column $row $x $y
 }
 detailed_placement
 check_placement
@@ -536,6 +625,59 @@ foreach group $groups {
     set max_move [expr {max($max_move, $move)}]
   }
 }
+# Where a full row pushed a group's cells away and left a point short of
+# the rule, a group is added at the free node within the plan's reach that
+# covers most of the short points near it, in up to four rounds
+set groups_after_placement 0
+for {set round 0} {$round < 4} {incr round} {
+  set short_list [capacity_short]
+  if {![llength $short_list]} break
+  while {[llength $short_list]} {
+    lassign [lindex $short_list 0] sx sy
+    set best ""
+    set best_score 0
+    foreach candidate $samples {
+      lassign $candidate cx cy ci cj
+      if {$ci % $spare_candidate_step || $cj % $spare_candidate_step} continue
+      if {[manhattan $cx $cy $sx $sy] > $spare_plan_reach} continue
+      set node [node_of $cx $cy]
+      if {[dict exists $used_nodes $node]} continue
+      if {[free_now $cx $cy] < $spare_free_groups * $group_width} continue
+      set score 0
+      foreach point $short_list {
+        if {[manhattan {*}$point $cx $cy] <= $spare_plan_reach} {
+          incr score
+        }
+      }
+      if {$score > $best_score} {
+        set best_score $score
+        set best $candidate
+      }
+    }
+    if {$best eq ""} {
+      puts [format "spares: no free node within %.1f um of the short point (%.1f, %.1f)" $spare_plan_reach $sx $sy]
+      set short_list [lrange $short_list 1 end]
+      continue
+    }
+    lassign $best cx cy
+    lassign [node_of $cx $cy] column row
+    lappend groups [list $column $row $cx $cy]
+    dict set used_nodes [list $column $row] 1
+    place_group $column $row $cx $cy
+    incr groups_after_placement
+    set remaining {}
+    foreach point $short_list {
+      if {[manhattan {*}$point $cx $cy] > $spare_plan_reach} {
+        lappend remaining $point
+      }
+    }
+    set short_list $remaining
+  }
+  detailed_placement
+  check_placement
+}
+record groups_added_after_placement $groups_after_placement
+
 record spare_cells [llength $spares]
 record groups_without_flops "[llength $flopless]: [join $flopless { }]"
 record farthest_cell_from_point_um [format "%.2f" $max_move]
@@ -1119,52 +1261,11 @@ foreach inst [$block getInsts] {
 # Capacity of the placed groups, at the rule's reach
 # ---------------------------------------------------------------------------
 
-# Places of each kind, by bins of 10 um
-set kinds [dict create]
-foreach spare $spares {
-  lassign $spare column row tag inst
-  if {[dict exists $spare_capacity $tag]} {
-    lassign [inst_centre $inst] x y
-    dict lappend kinds [list $tag [expr {int(floor($x / 10.0))}] [expr {int(floor($y / 10.0))}]] [list $x $y]
-  }
-}
-proc count_within {tag x y reach} {
-  set span [expr {int(ceil($reach / 10.0))}]
-  set bx [expr {int(floor($x / 10.0))}]
-  set by [expr {int(floor($y / 10.0))}]
-  set n 0
-  for {set i [expr {$bx - $span}]} {$i <= $bx + $span} {incr i} {
-    for {set j [expr {$by - $span}]} {$j <= $by + $span} {incr j} {
-      if {![dict exists $::kinds [list $tag $i $j]]} continue
-      foreach place [dict get $::kinds [list $tag $i $j]] {
-        if {[manhattan $x $y {*}$place] <= $reach} {
-          incr n
-        }
-      }
-    }
-  }
-  return $n
-}
-set least [dict create]
-foreach {tag wanted} $spare_capacity {
-  dict set least $tag 1000000
-}
-set short_points 0
-set flop_points 0
-foreach sample $samples {
-  lassign $sample x y
-  set short 0
-  set near_register [register_within $x $y $spare_clock_reach]
-  incr flop_points $near_register
-  foreach {tag wanted} $spare_capacity {
-    if {$tag eq $spare_flop_tag && !$near_register} continue
-    set n [count_within $tag $x $y $spare_reach]
-    dict set least $tag [expr {min([dict get $least $tag], $n)}]
-    if {$n < $wanted} {
-      set short 1
-    }
-  }
-  incr short_points $short
+set short_list [capacity_short]
+set short_points [llength $short_list]
+set short_places {}
+foreach point [lrange $short_list 0 11] {
+  lappend short_places [format "(%.1f, %.1f)" {*}$point]
 }
 foreach {tag wanted} $spare_capacity {
   record least_${tag}_in_reach "[dict get $least $tag] (rule $wanted)"
@@ -1173,6 +1274,7 @@ record sample_points [llength $samples]
 record sample_points_near_registers $flop_points
 record sample_points_short $short_points
 if {$short_points} {
+  record sample_points_short_at [join $short_places " "]
   error "spares: $short_points sample points have fewer spares within $spare_reach um than the rule asks"
 }
 
