@@ -105,12 +105,16 @@ set routed_slew_margin 20
 # a clock slew of 73.8 ps at TT, over sign-off's 60 ps. With that reach
 # alone a run end at (371.6, 88.2) still found no leaf net with room, so a
 # tail joins a run up to 70 um away, a run holds up to 16 spare flops and a
-# clock-gate leaf net takes up to 12 run ends.
+# clock-gate leaf net takes up to 12 run ends. Short-8's first sign-off
+# found a run end 57.9 um from its leaf net at 63.0 ps of clock slew (TT),
+# and the scan input of u_patch.library_odd_data[73] at -1.3 ps of hold at
+# FF (+1.0 ps in the stage's own timing). With the buffer from 45 um that
+# run end is driven by a BUFx4, and the stage gives that input +7.3 ps.
 set spare_overrides {
   spare_plan_reach       27.0
   spare_far_reach        150.0
   spare_far_buffer       BUFx4_ASAP7_75t_L
-  spare_far_buffer_reach 70.0
+  spare_far_buffer_reach 45.0
   spare_run_reach        70.0
   spare_run_max          16
   spare_gate_loads_max   12
