@@ -17,7 +17,8 @@ section 13), and R23 to R25 from the review of the plan for the spare
 cells (specification, section 14). That review's R22, R26 and the part of
 R25 on a functional change concern engineering change 1 (specification,
 section 15). R27 to R31 come from the review of the plan for the derivative
-``cbr_short`` (specification, section 16).
+``cbr_short`` (specification, section 16), and R32 to R34 from a reading of
+the function at the ports.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -404,3 +405,36 @@ section 15). R27 to R31 come from the review of the plan for the derivative
      - ``make short-handoff``: the view check with ``--prefix cbr_short
        --modes func shift`` and the hand-off check on
        ``build/cbr_short/handoff``
+   * - R32
+     - The shift moved the patch against the corner for ox = 0 in x and for
+       oy = 0 in y. For the convex class-0 vertex at (60, 30), with
+       coverage 32 and then 224 in column 60 and a patch of p(7, 7) = -64
+       alone, the correction was centred near column 59.1 and then 59.9,
+       while the edge moved from 60.875 to 60.125.
+     - Serious
+     - The shift is 16 - ``fx`` for ox = 0 and 16 - ``fy`` for oy = 0
+       (specification, section 4.3).
+     - ``test=forward``, segment 1, and the model's tests of the shift
+       direction
+   * - R33
+     - Sustained tiles with 32 vertices on row 61 left every 270 cycles,
+       and on row 62 every 273 to 274, against 268. The two waiting groups
+       filled with the groups of beats 249 and 250 and the tile-end group,
+       so the input stalled 14 cycles on rows 0 and 1 of the next tile.
+     - Serious
+     - Six waiting groups, and the beats of rows 0 and 1 taken when every
+       slot is full; an entry pushed into an empty vertex queue goes
+       straight to its head register (specification, sections 5 and 12.1).
+       A stream that turns from last-row tiles to tiles with a group of 16
+       vertices followed by single vertices still gives one interval of
+       277 cycles, which stays open.
+     - ``test=interval``, segment 3, and sign-off's goal on the longest
+       interval of every run
+   * - R34
+     - With ``scan_en`` raised for 20 cycles in the middle of traffic, the
+       tile buffer's read-modify-write assertion and
+       ``engine_reads_granted`` fired. The netlist is not affected.
+     - Minor
+     - The assertions stand aside from the cycle in which ``scan_en`` rises
+       until the next reset (specification, section 11).
+     - ``make check-scan-assertions``

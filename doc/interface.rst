@@ -110,8 +110,9 @@ cycles between or inside packets, and the receiver may hold ``out_ready``
 low for any number of cycles. Neither stall loses or reorders a beat.
 
 The input stream has no other flow control. ``in_ready`` is low while the
-tile buffer has no free space for the beat, while the detector serializes a
-beat with many vertices, and while a patch load waits for earlier tiles.
+tile buffer has no free space for the beat, while every waiting slot of the
+detector's serializer is full (except for the beats of a tile's rows 0 and
+1), and while a patch load waits for earlier tiles.
 
 3. Programmable state
 =====================
@@ -130,7 +131,7 @@ input stream and is listed below.
      - Threshold packet, header bits [15:8]
      - 128
      - From the next tile header in the stream
-   * - Own threshold of a tile, 8 bits, ECO 1 revision only
+   * - Own threshold of a tile, 8 bits
      - Tile header bits [15:8], with bit 5 set
      - None
      - For that tile alone
@@ -182,7 +183,7 @@ the ports is the same either way.
      - Threshold
      - Every tile before it uses the old threshold, and every tile after it
        the new one
-   * - A tile with its own threshold between tiles, ECO 1 revision only
+   * - A tile with its own threshold between tiles
      - Threshold
      - That tile uses its own threshold. T is left unchanged, and every
        tile before and after it whose header has bit 5 clear uses T
@@ -233,24 +234,22 @@ cut.
 ==============
 
 With both streams unstalled and 32 vertices a tile, a tile leaves at most
-every 268 cycles. The first output beat of a tile follows the last input
+268 cycles after the previous one, with one known exception given in the
+specification, section 5 (277 cycles). The first output beat of a tile follows the last input
 pixel beat by a latency that grows by 20 cycles when the tile holds one
 vertex instead of none, because the engine writes a vertex's first row pair
-13 cycles after its pop and its last 7 cycles later.
+13 cycles after its pop and its last 7 cycles later. The growth is 21 cycles
+when the vertex lies in row 62 at column 95 or more, whose window closes with
+the last pixel beat, because that vertex is popped one cycle later than the
+marker of an empty tile.
 
-7. Engineering change 1
-=======================
+7. Tile header
+==============
 
-Engineering change 1 (ECO 1) is a metal-only revision of the taped-out
-layout in which a tile may carry its own threshold (specification,
-section 15). The base revision is route-11 as taped out. Ports, handshakes,
-reset and tile timing are the same in both revisions, and so are the
-patch load, threshold and reserved packets.
+A tile may carry its own threshold (specification, section 15). The fields
+of a tile header are listed below.
 
-The fields of a tile header in the ECO 1 revision are listed below. In the
-base revision bits [15:5] are ignored.
-
-.. list-table:: Tile header, ECO 1 revision
+.. list-table:: Tile header
    :header-rows: 1
 
    * - Bits
@@ -273,8 +272,7 @@ base revision bits [15:5] are ignored.
      - Ignored
 
 A tile with bit 5 set is evaluated at its own threshold, and T stays as the
-last threshold packet or reset left it. The output header has the same
-fields in both revisions and does not report the threshold. The sender must
-keep bit 5 of a tile header at 0 unless the tile carries its own threshold,
-since a set bit 5 makes bits [15:8] the tile's threshold whatever they hold.
-
+last threshold packet or reset left it. The output header does not report
+the threshold. The sender must keep bit 5 of a tile header at 0 unless the
+tile carries its own threshold, since a set bit 5 makes bits [15:8] the
+tile's threshold whatever they hold.

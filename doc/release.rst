@@ -6,18 +6,20 @@ Each release is a layout built by ``make signoff`` from a clean checkout of
 its release commit, named in the README and tagged. A tag, once set, is
 never moved: a release that is built again takes the next number (such as
 v1.5.1). The tags stand at ``v1.0`` 2105c6f, ``v1.1`` 01a8dfc, ``v1.2``
-a9ac464, ``v1.3`` and ``v1.4`` 02ea97e. This note lists what each release
-holds, what is known to be weak and what was not run.
+a9ac464, ``v1.3`` and ``v1.4`` 02ea97e, and ``v1.5`` d8ee9a1. This note
+lists what each release holds, what is known to be weak and what was not
+run.
 
 Release 1.5: the derivative ``cbr_short``
 =========================================
 
 Release 1.5 is the derivative ``cbr_short``: the ECO 1 revision laid out
 anew in the nine-renderer chip's slot of exactly 396.000 x 89.100 um, at
-1.45 GHz (specification, section 16). Route-12, the ECO 1 layout and their
-four configurations are unchanged: with this release's scripts route-12's
-``final.def`` rebuilds byte for byte (sha256 ``148d8cec``) and the ECO 1
-layout's as well (``3075eb32``).
+1.45 GHz (specification, section 16). The slot replaces requirement 5 for
+the derivative alone, and every target of requirement 6 stands. Route-12,
+the ECO 1 layout and their four configurations are unchanged: with this
+release's scripts route-12's ``final.def`` rebuilds byte for byte (sha256
+``148d8cec``) and the ECO 1 layout's as well (``3075eb32``).
 
 - The derivative is ``flow/short_settings.tcl``, sourced last by the
   base's settings, and its own folder ``build/cbr_short``; ``flow/short.mk``
@@ -40,7 +42,8 @@ layout's as well (``3075eb32``).
 - Hand-off: ``build/cbr_short/handoff``, files ``cbr_short.*`` without the
   1.6 GHz constraints; the cell stays ``cbr``.
 - CI adds the derivative's configuration check, its placement with the
-  outline check, and the early checks of its placed layout.
+  outline check, and the early checks of its placed layout. Its routing,
+  own checks, hand-off and sign-off are left to make.
 
 Results
 -------
@@ -51,16 +54,32 @@ short-7 byte for byte (sha256 ``59948e12``), passed the hand-off checks and
 the own checks, and gave SIGNOFF PASS for ``cbr_short``, 29 passed, release
 true, nothing open (release-short, ``runs/signoff-release-1.5.txt``): setup
 +50.0 ps, hold +8.6 ps, 109.8 mW (macros 41.6), drop 1.52% VDD at
-``clkmacro_3`` and 1.59% VSS at ``clkbuf_0__018296_``, utilization 73.86%,
-tile interval 262.89 cycles, pop to write 13. ``make eco1`` from the same
-checkout rebuilt route-12 and the ECO 1 layout byte for byte; their four
-configurations were not run again. CI passed its 29 steps in 29.5 minutes
-from a fresh clone with an empty ``HOME``, beside those runs.
+``clkmacro_3`` and 1.59% VSS at ``clkbuf_0__018296_``, utilization 68.87%
+placed and 73.86% routed (route-12: 61.5% and 66.02%), tile interval
+262.89 cycles, pop to write 13. The working run short7-signoff gave the
+same figures (``runs/signoff-short-7.txt``). The own checks of ``make
+short-checks`` were scan shift through 16 chains, reset on the patched RTL,
+SLVT, layers in GDS, DEF and abstract, equivalence to the ECO 1 RTL, the
+routed stage, feed points, and the floorplan and spare check with the
+slot's outline. ``make eco1`` from the same checkout rebuilt route-12 and
+the ECO 1 layout byte for byte in 20 minutes; their four configurations
+were not run again. CI passed its 29 steps in 29.5 minutes from a fresh
+clone with an empty ``HOME``, beside those runs.
 
-Weaknesses: 921 hold buffers on the north input paths; one run end of
-spare flops 99.7 um from its leaf net behind a BUFx4; the grid was judged
-on routed layouts, since sign-off cannot extract a placed one; the 1.6 GHz
-grade is not offered on the derivative.
+Short-7 holds 96,755 instances: 95,011 of the design, 1,588 spare cells
+(164 flops, 63 of them behind clock gates), 155 delay cells and one clock
+buffer. SLVT cells are 4.58% of its 96,733 logic cells (route-12: 7.42% of
+97,871).
+
+Weaknesses: 921 hold buffers on the north input paths (route-12: 1,557).
+The 38 ps that route-12's report shows on them is mostly the constraints'
+5% derates on the clock paths that the port's reference register and the
+capture register do not share, and four attempts to clock the capture
+registers earlier were outside sign-off's 34.5 ps port-register rule or no
+better (``runs/short.rst``, section 3). One run end of spare flops stands
+99.7 um from its leaf net behind a BUFx4. The grid was judged on routed
+layouts, since sign-off cannot extract a placed one. The 1.6 GHz grade is
+not offered on the derivative.
 
 Releases 1.3 and 1.4 on route-12
 ================================
@@ -113,10 +132,19 @@ nothing open for all four configurations (``runs/signoff-release-1.4.txt``):
   removed, resized or moved among them; setup +79.7 ps, hold +7.7 ps, power 111.0 mW, drop 2.32% / 2.61%; 60 nets rerouted.
 - ``cbr_eco1_1g6`` (release-eco1-1g6): 30 passed; setup +15.1 ps, hold +7.7 ps, power 122.2 mW, drop 2.56% / 2.88%.
 
-Each whole run was made once, with ``--release``; no separate plain run
-was made on that checkout. CI (``.ci/run``) passed its 26 steps in 25
-minutes from a fresh clone of the release commit with an empty ``HOME``,
-beside the release run.
+Each whole run was made once, with ``--release``, and the four took 171
+minutes; no separate plain run was made on that checkout. CI (``.ci/run``)
+passed its 26 steps in 25 minutes from a fresh clone of the release commit
+with an empty ``HOME``, beside the release run. On route-12 the placement
+gave 61.5% utilization (``make utilization``), ``make check-slvt`` 7.42%
+SLVT of 97,871 logic cells and ``make check-layers`` no shape on M8, M9, V7
+or V8 in GDS, DEF and abstract. The model check passed every port group at
+both grades, and the views' clock tree arcs equal the tree's latency
+without derates.
+
+Of route-12's 186 spare flops, 70 run only while their stage's clock gate
+is open (and always in shift). A change that uses one for logic outside
+that stage must gate the stage's enable to suit, or use an ungated spare.
 
 Release 1.4, first build
 ========================
@@ -130,7 +158,8 @@ route-11, whose DEF is byte for byte release 1.3's (sha256 ``f79936cd``).
 - ``eco/eco1/`` holds the patches of the input unit, the reference model
   and the case generator; ``make eco1-sources`` applies them to copies under
   ``build/cbr_eco1/src`` and generates the ECO's cases there. The bench
-  needed no change. The ECO's design files are ``design_eco1.json`` and
+  needed no change, and ``make eco1-bench`` runs it on the patched RTL with
+  the ECO's cases. The ECO's design files are ``design_eco1.json`` and
   ``design_eco1_1g6.json``.
 - The ECO stage (``make eco1``; ``scripts/eco_plan``, ``scripts/eco_cone.py``,
   ``scripts/eco_def``, ``flow/eco1*.tcl``) finds the changed registers by
@@ -241,7 +270,9 @@ clone of the same commit with an empty ``HOME`` in 27 minutes 46 seconds,
 beside that run. The own checks (scan shift through all 16
 chains with the spare flops, four-state reset, SLVT, layers, equivalence,
 route under both grades' keys, floorplan and spares, feed points) and the
-hand-off checks pass on route-11.
+hand-off checks pass on route-11. The Liberty views match the routed
+design's port timing within 0.6 ps at SS and FF under either grade's
+constraints (``runs/timing_model.rst``, ``runs/timing_model_1g6.rst``).
 
 .. list-table:: Release 1.3 figures, route-11 (runs route11-cbr, route11-1g6)
    :header-rows: 1
@@ -505,7 +536,8 @@ routing and repair scripts (``flow/``), the project's own checks
 ----------
 
 The figures of the release are in the README's targets table and in
-``runs/signoff.csv``, from the runs named there. Every timing figure that
+``runs/signoff.csv`` as they stand at the release commit, from the runs
+named there. Every timing figure that
 includes a path to or from an SRAM pin rests on the macros' typical-only
 view and is an estimate, as are power and static drop, which rest on the
 specification's SRAM figures.

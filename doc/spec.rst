@@ -145,9 +145,7 @@ The packet types are listed below.
      - Reserved, discarded
      - Up to and including the beat with ``in_last``
 
-The header beat fields are given below with the revisions that have them
-(section 15). Bits not named are ignored, so bit 5 and bits [15:8] of a tile
-header are ignored in the base revision.
+The header beat fields are given below. Bits not named are ignored.
 
 .. list-table:: Input header beat
    :header-rows: 1
@@ -155,39 +153,31 @@ header are ignored in the base revision.
    * - Bits
      - Field
      - Packet
-     - Revision
    * - [1:0]
      - Packet type
-     - All
      - All
    * - [4:2]
      - Process variant, 0 to 7
      - Tile
-     - All
    * - [5]
      - Own threshold flag, 1 when the tile carries its own threshold
+       (section 15)
      - Tile
-     - ECO 1 only
    * - [15:8]
      - Own threshold of the tile, 0 to 255, read only when bit 5 is 1
      - Tile
-     - ECO 1 only
    * - [31:16]
      - Tile x position, passed to the output header
      - Tile
-     - All
    * - [47:32]
      - Tile y position, passed to the output header
      - Tile
-     - All
    * - [13:8]
      - Patch index, 0 to 63
      - Patch load
-     - All
    * - [15:8]
      - Threshold, 0 to 255
      - Threshold
-     - All
 
 The second beat of a tile packet is the bias map. It holds 32 unsigned 8-bit
 gains, one for each 16 x 16-pixel region of the tile. The gain of region
@@ -276,14 +266,15 @@ agree where they overlap, and no tile may drop vertices (section 4.2).
 
 A pixel is inside when its coverage is at least the threshold T. T is 128
 after reset. A threshold packet sets T for every tile that follows it in the
-stream. In the ECO 1 revision a tile may carry its own threshold, which
-takes the place of T for that tile alone (section 15). Write P(x, y) for the
+stream. A tile may carry its own threshold, which takes the place of T for
+that tile alone (section 15). Write P(x, y) for the
 coverage and B(x, y) for the inside bit.
 
 A pixel (x, y) with 1 <= x <= 126 and 1 <= y <= 62 and B(x, y) = 1 is a
 vertex when its 3 x 3 window matches one of eight patterns. The orientation
-is a pair (ox, oy), with ox = 0 for west and 1 for east, and oy = 0 for north
-and 1 for south. The neighbours in direction ox and oy are written H and V,
+is a pair (ox, oy), with ox = 0 for west (toward x - 1) and 1 for east, and
+oy = 0 for north (toward y - 1) and 1 for south. The neighbours in direction
+ox and oy are written H and V,
 the opposite neighbours H' and V', and the diagonal neighbours D (toward ox
 and oy) and D' (away from both).
 
@@ -321,14 +312,24 @@ The patch library holds 64 patches. The patch of a vertex has index
 p(r, c), with r and c from 0 to 15, is signed 8-bit, and p(r, -1) and
 p(-1, c) are taken as zero.
 
-The patch is shifted right by ``fx`` / 16 pixel and down by ``fy`` / 16 pixel,
-then scaled by G / 128, exactly as follows (all values signed, no
-intermediate rounding):
+A patch is drawn for a corner whose vertical edge runs along the west side
+of patch column 8 and whose horizontal edge runs along the north side of
+patch row 8. The patch is shifted so that these sides follow the corner's
+edges. The edge of a corner facing east lies ``fx`` / 16 pixel east of the
+west side of pixel x, and that of a corner facing west lies ``fx`` / 16 pixel
+west of its east side, each to within 1/16 pixel. The shift right in
+sixteenths of a pixel is therefore
+
+- ``sx`` = ``fx`` for ox = 1 and ``sx`` = 16 - ``fx`` for ox = 0,
+- ``sy`` = ``fy`` for oy = 1 and ``sy`` = 16 - ``fy`` for oy = 0, downward.
+
+The shifted patch is scaled by G / 128, exactly as follows (all values
+signed, no intermediate rounding):
 
 .. code-block:: text
 
-   h(r, c) = (16 - fx) p(r, c) + fx p(r, c-1)         range -2048 .. 2032
-   v(r, c) = (16 - fy) h(r, c) + fy h(r-1, c)         range -32768 .. 32512
+   h(r, c) = (16 - sx) p(r, c) + sx p(r, c-1)         range -2048 .. 2032
+   v(r, c) = (16 - sy) h(r, c) + sy h(r-1, c)         range -32768 .. 32512
    s(r, c) = G v(r, c)                                range -8355840 .. 8290560
    d(r, c) = floor((s(r, c) + 16384) / 32768)         range -255 .. 253
 
@@ -358,8 +359,27 @@ pixels in the area of that patch.
 ==============
 
 A tile of 32 vertices must leave at most 268 cycles after the previous one in
-sustained operation with both streams unstalled. The input needs 258 cycles a
-tile and the engine 256, and the planned interval is about 264 cycles.
+sustained operation with both streams unstalled, wherever its vertices lie.
+The input needs 258 cycles a tile and the engine 256, and the planned
+interval is about 264 cycles.
+
+The detector evaluates the 32 windows of a pixel beat as one group and
+pushes the group's vertices into the queue one a cycle. Behind the group
+that it serializes it holds up to six waiting groups, and it takes the beats
+of rows 0 and 1 of a tile even when every waiting slot is full, because
+those beats hold no window. The vertices of a tile's last rows are then
+serialized while the first rows of the next tile come in. An entry pushed
+into an empty vertex queue goes straight to the queue's head register, so
+the first vertex of a tile whose vertices all lie in its last rows is ready
+when the tile's fill completes.
+
+Tiles of 32 vertices on rows 61 or 62 then leave 259 and 267 or 268 cycles
+apart in turn, and tiles with a beat group of 16 vertices followed by single
+vertices leave 268 cycles apart (bench run ``test=interval``, segment 3).
+One case misses the bound: where a stream turns from tiles whose vertices
+lie in their last rows to tiles with such a group, the first of these
+leaves 277 cycles after the tile before it, because its input waits both
+for a tile buffer and for a waiting slot.
 
 The patch engine pops one vertex every 8 cycles. Row pair k of a vertex,
 from 0 to 7, is written into the tile buffer 13 + k cycles after the vertex
@@ -369,7 +389,12 @@ the queue entry of a tile with no vertex. The pop-to-write interval of 13
 cycles is held to the specification's bound of 14. The release of a tile
 with one vertex comes 21 cycles after that vertex's pop, and the release of
 an empty tile one cycle after its pop. The interval is therefore seen at the
-ports as the difference of their latencies less 7.
+ports as the difference of their latencies less 7, except for a vertex in
+row 62 at column 95 or more. That vertex's window closes with the last pixel
+beat, and the detector pushes it with its last flag one cycle after the cycle
+in which it would push the marker of an empty tile. It is popped one cycle
+later, so its tile's latency exceeds that of an empty tile by 21 cycles, and
+the interval is still 13.
 
 Releases may come out of tile order, for example when an empty tile follows
 a tile with vertices. The tile buffer still drains tiles in arrival order.
@@ -427,9 +452,10 @@ with the clock running, as for every reset.
 A reset empties the tile buffer, the vertex queue and every pipeline, and
 sets the threshold to 128. Every tile that has not left whole by edge 2 of
 the assertion is lost, and so is every input packet that the reset cuts or
-finds inside the block. The sender resumes with a new packet. A patch load
-that was not written in full leaves that patch undefined until it is loaded
-again, and the other patches keep their contents.
+finds inside the block, except a patch load whose last beat is transferred
+by edge 2 of the assertion, which is written in full. The sender resumes
+with a new packet. A load that the reset cuts leaves that patch undefined
+until it is loaded again, and the other patches keep their contents.
 
 A tile whose output the reset cuts is never completed. The comparator must
 reset its receive framing with the same reset and drop the partial tile,
@@ -674,8 +700,8 @@ it and one more on each side, so the M6 pair takes 12 of the 84 tracks in
 each 5.4 um, and M6 keeps 86% of its 1,375 tracks across the core height.
 Their spread to the macro pins and the alignment crossbar runs on M5 and
 M7: the M5 pair takes 8 of 112 tracks (93% left) and the M7 pair 26 of 56
-(54% left, 30 tracks in each 3.6 um). The routed design uses 33 mm of M7
-signal wire, 5% of M7's whole track length. M5 straps over the macros
+(54% left, 30 tracks in each 3.6 um). Route-7 used 33 mm of M7 signal
+wire, 5% of M7's whole track length. M5 straps over the macros
 connect their M4 supply pins.
 
 Sign-off measures the drop with the supplies fed only where the chip can
@@ -691,6 +717,10 @@ The figures are in the README and the power-grid record of the runs.
 The design has full scan with 16 chains, stitched by location after global
 placement, each starting and ending on the west edge. Clock gates take
 ``scan_en`` as test enable. The synchronizer flip-flops are not scanned.
+
+Scan shift leaves every register arbitrary, so the assertions in the RTL
+stand aside from the cycle in which ``scan_en`` rises until the next reset.
+The register that tracks this has no load in the netlist.
 
 12. Units and their interfaces
 ==============================
@@ -712,13 +742,16 @@ wrappers.
      - Reset synchronizer (``cbr_sync``), port close and two distribution
        stages
    * - ``cbr_input``
-     - Registered input handshake, packet parsing, threshold register
+     - Registered input handshake, packet parsing, threshold register and a
+       tile's own threshold
    * - ``cbr_detect``
      - Thresholding, two row buffers, 3 x 3 windows, classification,
-       offsets, gain lookup, serialization into the queue, vertex counts
+       offsets, gain lookup, serialization into the queue behind six
+       waiting beat groups, vertex counts
    * - ``cbr_vqueue``
      - 512-entry FIFO in two ``cbr_queue_ram``, entries alternating by index
-       parity, prefetched head register
+       parity, prefetched head register, which an entry pushed into an
+       empty queue enters directly
    * - ``cbr_patch``
      - Vertex sequencer, patch library (four ``cbr_lib_ram``), ``LANES``
        lanes, alignment crossbar to the bank words
@@ -760,8 +793,8 @@ handshake in the same cycle.
    * - ``hdr_valid``, ``hdr_fire``
      - input, detector and tile buffer
      - Tile header after its bias-map beat: ``hdr_variant``, ``hdr_x``,
-       ``hdr_y``, ``hdr_bias`` and the threshold in effect,
-       ``hdr_threshold``
+       ``hdr_y``, ``hdr_bias`` and the tile's threshold, ``hdr_threshold``
+       (section 15)
    * - ``pix_valid``, ``pix_fire``, ``pix_data``
      - input, detector and tile buffer
      - Pixel beats of the tile whose header came last, in beat order
@@ -910,24 +943,25 @@ constraints apart, and the project's own route check reads each under keys
 of its own (``flow_*`` at 1.45 GHz, ``flow_1g6_*`` at 1.6 GHz), so that a
 miss at one grade is never read as a miss at the other.
 
-The grade was reached by the flow alone: the RTL, the pipeline and its cycle
-bounds, the outline, pins, macro places and grid are those of release 1.1.
-How, and the figures of each step, are in the grade's run record, "1.6 GHz
-grade: measurement and closure".
+The grade asks nothing of the RTL: the pipeline and its cycle bounds, the
+outline, pins, macro places and grid are those of the 1.45 GHz grade. The
+flow's steps to the grade, with the figures of each, are in the grade's run
+record, "1.6 GHz grade: measurement and closure".
 
 
 14. Spare cells
 ===============
 
-The block is taped out with spare gates and flops in its base layers, so
+The block carries spare gates and flops in its base layers, so
 that a later functional change can reach silicon by remaking metal and via
 masks alone. The spares are chosen from the floorplan alone: nothing in
 their mix, places or connections anticipates a particular change. They are
-added to the routed, repaired layout (route-10) by a stage of their own,
-``spares``, which locks every existing instance, and the result (route-12,
-the tape-out database) is signed off again at both grades. Route-11, the
-first layout of this plan, hung 81 spare flops behind stage clock gates
-and is superseded (below).
+added to the routed, repaired layout by a stage of their own, ``spares``,
+which locks every existing instance, and the result is signed off at both
+grades. Route-12, the taped-out layout, was made so from route-10.
+Route-13, the layout of the design that this specification describes, is
+made the same way. Route-11, the first layout of this plan, hung 81 spare
+flops behind stage clock gates and is superseded (below).
 
 14.1 Plan
 ---------
@@ -956,13 +990,14 @@ and is superseded (below).
        added at the free point within reach of the first shortest point that
        lifts the most shortfall, where the free row length within 3 um holds
        two groups; the plan counts at 27 um so that legalization can spread a
-       group. 47 groups are added, along the core's edges and in the channels
-       between macros, where a point sees half of the reach or less.
+       group. The added groups stand along the core's edges and in the
+       channels between macros, where a point sees half of the reach or
+       less; route-12 has 47.
    * - Count
-     - 103 groups, 1,834 cells (186 flops), 236.0 um2: 0.61 points of the
-       core. The rows outside the keep-outs hold 26,109 um2, which at one
-       group per 400 um2 would give 65 groups; the capacity rule sets the
-       count, one group per 253 um2.
+     - Set by the capacity rule. The rows outside the keep-outs hold
+       26,109 um2, which at one group per 400 um2 would give 65 groups.
+       Route-12 has 103 groups, 1,834 cells (186 flops), 236.0 um2, one
+       group per 253 um2 and 0.61 points of the core.
    * - Names
      - ``spare_<column>_<row>_<cell><n>`` at the top level. Column and row
        are those of the nearest node of a lattice at half the grid's pitch
@@ -1035,77 +1070,80 @@ record). A macro's clock net is not used: one run end on a library
 macro's clock net took the hold of that macro's enable input from +7.7 ps to
 +2.3 ps. Nor is a net that also drives tree buffers: three run ends on such
 nets missed sign-off's clock slew limit (86.1 ps at TT against 60 ps). The groups
-whose lattice node has no design register within 20 um hold no flops: the
-10 groups 0_0, 1_1, 41_8, 42_0, 42_1, 42_2, 42_3, 42_4, 42_7 and 42_8, in the
-patch library's channels and the core's south-west corner, where no
-register stands either. The capacity rule's flop part holds at every point
-with a register within 20 um (25,009 of the 26,109 points sampled).
+whose lattice node has no design register within 20 um hold no flops. In
+route-12 these are the 10 groups 0_0, 1_1, 41_8, 42_0, 42_1, 42_2, 42_3,
+42_4, 42_7 and 42_8, in the patch library's channels and the core's
+south-west corner, where no register stands either, and the capacity
+rule's flop part holds at every point with a register within 20 um (25,009
+of the 26,109 points sampled).
 
 14.2 Counts
 -----------
 
-The spares stand beside the function's figures and are excluded from them:
-the design has 72,605 synthesized cells and 16,643 registers (16,641 scan
-flops and 2 synchronizer stages); route-10 has 95,920 instances, route-12
-97,893, of which 1,834 are spares (186 SDFHx1, 412 AOI22x1, 103 OAI22x1,
-206 NAND2x1, 206 NOR2x1, 412 INVx2, 103 XOR2x1, 103 BUFx4, 103 TIELOx1) and
-139 delay cells on the spares' shift paths. The scan chains hold 1,040 or
-1,041 of the design's flops each and 0 to 29 spare flops, 1,040 to 1,069
-flops in all; each spare flop has its place in
-the chain tables of the hand-off set, and the spare table gives every spare
-cell's place, and for a flop its clock net, chain and position.
+The spares stand beside the function's figures and are excluded from them.
+Each spare flop has its place in the chain tables of the hand-off set, and
+the spare table gives every spare cell's place, and for a flop its clock
+net, chain and position.
+
+Route-13's netlist has 77,751 synthesized cells and 18,335 registers
+(18,333 scan flops and 2 synchronizer stages). Its spares stage placed 108
+groups (56 on the grid, 52 added for capacity), 1,928 cells with 200
+spare flops, 68 of them behind a clock gate, and 160 delay cells on the
+spares' shift paths, for 106,317 instances. Its scan chains hold 1,145 or
+1,146 of the design's flops each and 1,146 to 1,176 flops in all.
+
+The counts of route-12 are these. Its netlist has 72,605 synthesized cells
+and 16,643 registers (16,641 scan flops and 2 synchronizer stages).
+Route-10 has 95,920 instances, and route-12 97,893, of which 1,834 are
+spares (186 SDFHx1, 412 AOI22x1, 103 OAI22x1, 206 NAND2x1, 206 NOR2x1,
+412 INVx2, 103 XOR2x1, 103 BUFx4, 103 TIELOx1) and 139 delay cells on the
+spares' shift paths. Its scan chains hold 1,040 or 1,041 of the design's
+flops each and 0 to 29 spare flops, 1,040 to 1,069 flops in all.
 
 14.3 Checks
 -----------
 
 The floorplan check (``make check-final``, in CI and ``make checks``) holds
-route-12 to this plan: groups, cells and names; a group at every grid point;
+the final layout to this plan: groups, cells and names; a group at every grid point;
 the capacity rule at every point of the standard-cell area 1 um apart; no
 floating input and no loaded output on a spare; every spare flop clocked
 from the tree, on the scan enable and in a chain; every spare flop behind a
-clock gate feeding only spare flops (through buffers); every instance of
-route-10 unmoved. ``make test-spares`` plants a floating input, a missing
-group, a spare flop cut out of its chain, a spare flop that feeds a design
-register moved behind a clock gate, a loaded spare output and a moved
-instance in copies of route-12, and the check fails on each.
+clock gate feeding only spare flops (through buffers); every instance of the
+repaired layout that the spares stage read unmoved. ``make test-spares``
+plants a floating input, a missing group, a spare flop cut out of its chain,
+a spare flop that feeds a design register moved behind a clock gate, a
+loaded spare output and a moved instance in copies of the final layout, and
+the check fails on each.
 
-Sign-off's equivalence check proves route-12's netlist equal to the
-synthesized netlist, spare flops included: the 116 on the ungated branch
-have next state 0, and the 70 behind gates reach no compared point in
+Sign-off's equivalence check compares the final netlist with the
+synthesized netlist, spare flops included: those on the ungated branch
+have next state 0, and those behind gates reach no compared point in
 functional mode. The project's own equivalence check (``make
-check-equivalence``), which leaves registers free, proves route-12's
-netlist equal to the RTL with the spares in place, and the spare check holds
+check-equivalence``), which leaves registers free, compares the final
+netlist with the RTL with the spares in place, and the spare check holds
 every spare flop's D to its tie cell and its output to the next scan input
 alone. The scan shift simulation (``make check-scan``) shifts through all
-16 chains, spare flops and delay cells included; the four-state reset check runs on the RTL, which the spares do not
-change; the layer check reads route-12's GDS, spares included.
+16 chains, spare flops and delay cells included; the four-state reset check
+runs on the RTL, which the spares do not change; the layer check reads the
+final GDS, spares included.
 
 
-15. Engineering change 1
-========================
+15. Threshold of a tile
+=======================
 
-Engineering change 1 (ECO 1) lets each tile carry its own threshold. It is
-a metal-only revision of the taped-out layout, so its new logic is built
-from the spare cells of section 14. Two revisions are named in this
-specification:
+A tile header may carry a threshold of its own, which takes the place of the
+stream threshold T for that tile alone. Such a tile has the packet length,
+output format and tile interval of any other tile, and its output header
+does not report the threshold.
 
-- the base revision (route-12 as taped out), release 1.3, whose RTL, bench,
-  model and cases stay as they are;
-- the ECO 1 revision, whose RTL, model and case generator are those of the
-  base revision with the patches in ``eco/eco1/`` applied.
-
-A statement of sections 1 to 14 holds for both revisions unless it is
-marked as ECO 1 only. The ports, packet lengths, output format, tile
-interval, reset sequence and clocks are the same in both.
-
-15.1 Threshold of a tile
-------------------------
+15.1 Rules
+----------
 
 A tile header with bit 5 set carries the tile's own threshold in bits
 [15:8], and the tile is evaluated with it. The stream threshold T is set by
 threshold packets alone, as in section 4.2. A tile with its own threshold
 leaves T unchanged, and T applies to every later tile whose header has
-bit 5 clear. Reset sets T to 128 in both revisions.
+bit 5 clear. Reset sets T to 128.
 
 The table below gives the threshold with which a tile is evaluated.
 
@@ -1113,13 +1151,10 @@ The table below gives the threshold with which a tile is evaluated.
    :header-rows: 1
 
    * - Tile header bit 5
-     - Base revision (route-12 as taped out)
-     - ECO 1 revision
+     - Threshold
    * - 0
      - T
-     - T
    * - 1
-     - T, with bits [15:8] ignored
      - Bits [15:8] of the tile header
 
 An own threshold of 0 puts every pixel inside, so that tile has no vertex
@@ -1128,27 +1163,26 @@ bias map into the detector, so a tile whose header is accepted while the
 tile before it is still in the detector leaves that tile's threshold
 unchanged, as the stream threshold does in section 4.2.
 
-Bit 5 and bits [15:8] of the other packet types keep their meaning in the
-ECO 1 revision. Bits [15:8] of a threshold packet set T whatever bit 5
-holds, bits [13:8] of a patch load give the patch index, and the other bits
-of these headers and every bit of a reserved packet's header are ignored.
+Bit 5 and bits [15:8] of the other packet types keep their own meaning.
+Bits [15:8] of a threshold packet set T whatever bit 5 holds, bits [13:8]
+of a patch load give the patch index, and the other bits of these headers
+and every bit of a reserved packet's header are ignored.
 
-15.2 Contract change
---------------------
+15.2 Contract
+-------------
 
-In the base revision the rasterizer may send any value in bit 5 of a tile
-header. In the ECO 1 revision bit 5 of a tile header must be 0 unless the
-tile carries its own threshold, because a tile header with bit 5 set is
-evaluated at whatever its bits [15:8] hold. A stream that sets bit 5 of
-tile headers at random is valid input for the base revision only.
+Bit 5 of a tile header must be 0 unless the tile carries its own threshold,
+because a tile header with bit 5 set is evaluated at whatever its bits
+[15:8] hold. A stream that sets bit 5 of tile headers at random is not valid
+input.
 
 15.3 Implementation
 -------------------
 
-The change is confined to ``cbr_input``. The registers that it adds are
-listed below.
+The own threshold is confined to ``cbr_input``. Its registers are listed
+below.
 
-.. list-table:: Registers added by ECO 1
+.. list-table:: Registers of the own threshold
    :header-rows: 1
 
    * - Register
@@ -1164,48 +1198,15 @@ listed below.
      - At every header beat, from bits [15:14]
      - Bits [7:6] of the own threshold
 
-Bits [5:0] of the own threshold come from ``lib_patch``, which already
-holds header bits [13:8] of every packet. In the ECO 1 revision
-``hdr_threshold`` (section 12.2) is the tile's own threshold when
-``own_threshold`` is set and T otherwise. The detector takes it at
-``hdr_fire`` as before. The stream threshold register and its reset are
-unchanged.
+Bits [5:0] of the own threshold come from ``lib_patch``, which holds header
+bits [13:8] of every packet. ``hdr_threshold`` (section 12.2) is the tile's
+own threshold when ``own_threshold`` is set and T otherwise, and the
+detector takes it at ``hdr_fire``. Tile headers never write the stream
+threshold register.
 
-
-15.4 Layout of the ECO 1 revision
----------------------------------
-
-The ECO 1 revision is route-12 with M1 to M4 and V1 to V3 remade, and every
-other layer, every cell and its place as taped out (``make eco1``). The
-three new registers are spare flops on ungated leaf nets, and the new logic
-is built from spare gates. The counts are given beside the function's, not
-in them: the table below lists the cells that the change takes.
-
-.. list-table:: Spare cells that ECO 1 uses
-   :header-rows: 1
-
-   * - Cell
-     - Count
-     - Use
-   * - SDFHx1
-     - 3
-     - ``own_threshold`` and ``own_threshold_high[1:0]``, each with a hold
-       gate, in their scan chains as before
-   * - AOI22x1
-     - 11
-     - Eight threshold selects and three hold gates
-   * - INVx2
-     - 15
-     - Inverters of the flag and of tapped nets, at most four loads each
-   * - BUFx4
-     - 5
-     - Buffers that fan the flag and a select signal out, at most four loads
-       each
-
-Each detector threshold register keeps its hold multiplexer; one input of
-each multiplexer now takes the selected threshold in place of T. One
-inverter of route-12 is left in place with its output unloaded. The
-remaining 1,800 spare cells stay tied and unused.
+The scripts and patches that make the same function as a metal-only change
+of route-12 from its spare cells stay in ``eco/eco1/``, outside the build
+and CI, and run at the commit tagged v1.5 (``d8ee9a1``).
 
 16. Derivative: ``cbr_short``
 =============================
@@ -1213,10 +1214,10 @@ remaining 1,800 spare cells stay tied and unused.
 The derivative chip places nine renderers where this chip has eight, in the
 same width, so each renderer gets a slot 8/9 as long at the same height;
 the gap between the rasterizer and the comparator is unchanged. The
-derivative, level ``cbr_short``, is a new layout of the ECO 1 revision in
-that slot. Route-12, the ECO 1 layout and their configurations stay as
-released. A statement of sections 1 to 15 holds for the derivative unless
-this section says otherwise.
+derivative, level ``cbr_short``, is the design of sections 1 to 15 laid out
+in that slot, from the same RTL as route-13. Its layout is short-8. A
+statement of sections 1 to 15 holds for the derivative unless this section
+says otherwise.
 
 16.1 What differs
 -----------------
@@ -1227,7 +1228,7 @@ this section says otherwise.
 
    * - Item
      - Derivative ``cbr_short``
-     - Base ``cbr`` (route-12, and the ECO 1 layout on it)
+     - Base ``cbr`` (route-13)
    * - Outline
      - Given by the chip: exactly 396.000 x 89.100 um (35,283.6 um2), origin
        at (0, 0); 4.44:1. Core 390.582 x 88.020 um: 326 rows of 0.27 um with
@@ -1239,9 +1240,8 @@ this section says otherwise.
        is measured and stated, not set
      - 5:1 strip at 62% starting utilization (section 9)
    * - Function
-     - The ECO 1 revision: the base RTL with the ``eco/eco1/`` patches
-       applied, its bench and cases (section 15)
-     - Base revision (route-12); ECO 1 revision on the ECO layout
+     - The base's RTL, bench and cases
+     - Sections 1 to 15
    * - Speed grade
      - 1.45 GHz only; the 1.6 GHz grade of section 13 is not offered
      - 1.45 and 1.6 GHz
@@ -1259,7 +1259,7 @@ this section says otherwise.
 The ports, packet formats, function, reset, clocks and modes, memories,
 scan (16 chains), macros, layers and pins by edge (``in_*`` north above the
 input unit and bank block, ``out_*`` south below the bank block, clock and
-test on the west edge) are those of the ECO 1 revision.
+test on the west edge) are the base's.
 
 16.2 Rows and sites
 -------------------
@@ -1307,11 +1307,12 @@ capture logic fills those ends.
      - Patch library
      - 79.62 (79.62)
 
-The utilization is measured and stated, not set: the same cells over
+The utilization is measured and stated, not set: route-12's cells over
 34,379 um2 of core were expected to fill about 69% of it at placement and
-73 to 74% routed, against the base's 61.5% and 66.0%. The measured figures
-are in the README. The floorplan stage stops, as in the base, if the placed
-cells would need more of the free core than the placement density of 68%.
+73 to 74% routed, against route-12's own 61.5% and 66.0%. The measured
+figures are in the README. The floorplan stage stops, as in the base, if
+the placed cells would need more of the free core than the placement
+density of 68%.
 
 16.4 Power grid
 ---------------
@@ -1334,17 +1335,16 @@ pitch (the names' column and row count on it, the grid's points being the
 nodes at 2 + 4k), and where the free row length within 3 um holds one
 group. The capacity rule, checked at points 1 um apart, sets the group
 count; gated spare flops are gathered into runs that end on the ungated
-branch. Section 14.2's counts are the base's; the derivative's are in the
-README and the derivative's record of the runs.
+branch. Section 14.2's counts are route-12's, and the derivative's are in
+the README.
 
 16.6 Which statement holds for which layout
 -------------------------------------------
 
 - Sections 9 (outline and regions) and 10 (M5 pitch, the number of M7
-  straps and the feed file) hold for the base layouts; 16.2 to 16.4 replace
-  them for the derivative.
-- Section 13 (1.6 GHz) holds for route-12 and the ECO 1 layout only.
-- Section 14.2 (spare counts) and 15.4 (the ECO made in metal) hold for
-  route-12 and the ECO 1 layout; the derivative is a new layout of the
-  ECO 1 revision, whose registers of section 15.3 are ordinary registers
-  of its netlist, and its own spares stay unused.
+  straps and the feed file) hold for route-13; 16.2 to 16.4 replace them
+  for the derivative.
+- Section 13 (1.6 GHz) holds for route-13 and not for the derivative.
+- Section 14.2 gives route-12's counts. In route-13 and short-8 the
+  registers of section 15.3 are ordinary registers of the netlist, and
+  every spare stays unused.

@@ -7,11 +7,27 @@ CBR renderer: verification status
 
 The top-level testbench ``cbr_tb`` is written from the specification and
 compares every output beat with the bit-exact reference model in ``model/``.
-The model's generator writes every stimulus and expected output into
-``tests/cases/``. The bench drives only the ports and runs twelve times, once
-for each entry below, which is the most that sign-off allows. The figures
-are from the sign-off bench check on the RTL, and the twelve runs took
-8.8 s of simulation together in the run ``v-default`` of section 2.
+The model's generator (``model/gen_cases.py``) writes every stimulus and
+expected output into ``tests/cases/bench/``, its default output folder, and
+a second generation into another folder gave the same files byte for byte.
+The generator clears bit 5 of every tile header that does not carry an own
+threshold, as the specification requires of the sender. Every run of the
+design file passes ``+cases=tests/cases/bench``.
+
+The ``.hex`` files directly in ``tests/cases/`` are the locked copies of the
+cases as they were written before the three repairs (specification,
+sections 4.3, 5 and 11), kept unchanged because the project's lock compares
+them. No bench run reads them. The bench falls back to that folder when
+``+cases`` is not given, so a run by hand must name ``tests/cases/bench``.
+
+The bench drives only the ports and runs twelve times, once for each entry
+below, which is the most that sign-off allows. Sign-off names each run by
+its plusargs with the cases folder added (``test=interval,cases=bench``),
+and this document names a run by its ``test=`` part alone. Sign-off's bench
+item passed every run in the runs ``v-function`` and ``v-goals`` of
+section 2, with 3.3 s and 2.7 s of simulation for the twelve runs together.
+Built as sign-off builds it (Verilator, ``--binary --timing``), the twelve
+runs took 3.8 s and 276,246 cycles together, and every run passed.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -26,7 +42,8 @@ are from the sign-off bench check on the RTL, and the twelve runs took
      - Random stalls on both streams, some longer than 100 cycles
    * - ``test=config``
      - Library reload and threshold change in mid-stream, reserved packets,
-       arithmetic extremes
+       arithmetic extremes. Then bit 5 set on a patch load, a threshold
+       packet and a reserved packet
    * - ``test=counts``
      - Tiles of 0, 1, 32, 254, 255, 256, 300 and 2811 vertices, and tiles
        whose vertices stand in neighbouring windows
@@ -40,15 +57,17 @@ are from the sign-off bench check on the RTL, and the twelve runs took
    * - ``test=reset_min``
      - Random start, then 16-cycle resets at input beat 100, during a drain
        and during a patch load, each with an access in the first cycle after
-       release (R4)
+       release (R4). Then a reset at input beat 100 of a tile with its own
+       threshold
    * - ``test=forward``
-     - Overlapping vertices across a tile hand-over (R1)
+     - Overlapping vertices across a tile hand-over (R1). Then one corner of
+       each class at two coverages of each edge, with one-tap patches (R32)
    * - ``test=bias``
      - Back-to-back tiles with new bias maps and thresholds, vertices on rows
        61 and 62 (R2). Then tile A (variant 0, 100 vertices), tile B
        (variant 5, 8 vertices), a threshold packet and tile C (variant 3,
        12 vertices at threshold 100), with distinct patches for each
-       variant (R8)
+       variant (R8). Then tiles with their own thresholds
    * - ``test=first``
      - One vertex with ``fy`` = 8 after reset, from a random start (R3)
    * - ``test=seams``
@@ -57,7 +76,9 @@ are from the sign-off bench check on the RTL, and the twelve runs took
        from one 461 x 158-pixel stripe at a pitch of 111 columns and
        47 rows, with bias maps that agree where the tiles overlap (R10)
    * - ``test=interval``
-     - Sustained tiles with vertices near the bottom, then near the top (R7)
+     - Sustained tiles with vertices near the bottom, then near the top
+       (R7). Then one unbroken stream of tiles whose vertices close with the
+       last pixel beats (R33, section 1.3)
 
 1.1 Reset rules at the ports
 ----------------------------
@@ -153,17 +174,161 @@ build folder, and the bad expectations were edited copies of the case files.
      - Output entries left out of reset: the first beat after a reset was
        a stale pixel beat of the cut tile, first at an earlier cut of the
        same run
+   * - Own thresholds on alternating tiles, and a threshold packet between
+       two own-threshold tiles
+     - ``test=bias``, segments 2 and 3
+     - T = 150, then tiles with own thresholds 90, 200 and 164, each
+       followed by a tile without one. Then own threshold 110, a threshold
+       packet of 170, own threshold 230 and a tile without one. Each tile is
+       drawn so that its vertex list at the threshold that applies differs
+       from its list at every threshold that a wrong design could take, and
+       the generator asserts it
+     - An input unit that ignores bit 5: header of tile 0 of segment 2.
+       An own threshold that also sets T: header of tile 1 of segment 2
+   * - Own-threshold header taken while the tile before is in the detector
+     - ``test=bias``, segment 4
+     - T = 100. Tile A with 164 vertices on rows 61 and 62, then tile B
+       with own threshold 200, then a tile without one. The header of B must
+       move at least 1000 cycles before the header of A leaves. It moved
+       1342 cycles before
+     - Not seen to fail on its own (section 4)
+   * - Own thresholds of 0 and 255
+     - ``test=bias``, segment 5
+     - T = 128, own threshold 0, own threshold 255, then a tile without one
+     - An input unit that ignores bit 5, with segments 0 and 5 run alone:
+       header of tile 0 of segment 5
+   * - Bit 5 on the other packet types
+     - ``test=config``, segment 3
+     - A load of patch 20 whose bits [15:8] read 212, a threshold packet of
+       90 and a reserved packet with bits [15:8] of 40, each with bit 5 set
+       and each followed by a tile
+     - Not seen to fail on its own (section 4)
+   * - Reset in mid-tile with an own threshold
+     - ``test=reset_min``, segments 5 and 6
+     - T = 170, then a 16-cycle reset at input beat 100 of a tile with own
+       threshold 60. The first tile after it has no own threshold and must be
+       evaluated at 128, the second has own threshold 60
+     - An input unit that ignores bit 5: header of tile 1 of segment 6
+   * - Corner edges (R32)
+     - ``test=forward``, segment 1
+     - Threshold 8 and patches of one tap, p(7, 7) = -64. One corner of each
+       of the eight classes, with one edge at coverage 32 and then 224 and
+       the other at 128, 32 tiles in all. The generator asserts that the
+       centre of each correction moves with the edge, toward x - 1 as the
+       coverage rises when the inside lies east of the edge and toward
+       x + 1 when it lies west, to within 1/8 pixel, and likewise in y
+     - A patch engine that shifts by ``fx`` and ``fy`` for every class:
+       pixel (59, 29) of tile 0 is 28 for 4, with segment 1 written as a
+       case of its own. The whole run fails earlier, in segment 0
+   * - Tile interval at the last rows (R33)
+     - ``test=interval``, segment 3
+     - The bench prints the mean and the longest interval and fails on a
+       mean above 268 cycles. Sign-off holds the longest to 268 (section
+       1.3)
+     - A detector with two waiting groups: mean 270.29, ``BENCH FAIL``. A
+       queue without the bypass of its head register: mean 265.75, 9 of the
+       28 intervals above 268, against 1 on the RTL. The longest is 277 on
+       both (section 1.3)
+
+1.3 Tile interval
+-----------------
+
+The bench notes the cycle of each output header in a segment measured for
+the interval. It skips the segment's first tiles, as the control file gives,
+and then prints the mean interval and the longest single interval. The
+figures of a run are those of the last segment of each measure, so only the
+last ``MEASURE_INTERVAL`` segment of a run gives ``tile_cycles`` and
+``tile_cycles_max``. The bench fails a run whose mean is above 268 cycles.
+Sign-off takes ``tile_cycles_max`` of every run, and its goal holds the
+largest, ``bench_max_tile_cycles_max``, to 268.
+
+Segment 3 of ``test=interval`` is one stream of 32 tiles with both streams
+unstalled. It holds 8 tiles of each drawing below, in this order, with no
+gap between them. The intervals that end at tiles 4 to 31 are measured,
+including those where the drawing changes.
+
+.. list-table:: Drawings of the interval stream
+   :header-rows: 1
+
+   * - Tiles
+     - Drawing
+     - Vertices in the detector's groups, by the pixel beat that closes them
+   * - 0 to 7
+     - 16 bars, 2 pixels wide on a 3-pixel pitch from column 33, from row
+       61 to the bottom edge
+     - 20 at beat 249, 12 at beat 250
+   * - 8 to 15
+     - The same bars from row 62
+     - 20 at beat 253, 12 at beat 254
+   * - 16 to 23
+     - The same bars from column 79 and row 62
+     - 11 at beat 254, 21 at beat 255
+   * - 24 to 31
+     - 8 bars from the top edge to row 58, then squares and rectangles on
+       rows 59 to 62
+     - 16 at beat 239, then one at each of beats 240 to 255
+
+The measured segments give the figures below in ``make check-assertions``.
+The Verilator runs of section 1 and the runs ``v-function`` and ``v-goals``
+gave the same.
+
+.. list-table:: Measured intervals
+   :header-rows: 1
+
+   * - Run, segment
+     - Tiles measured
+     - Mean (cycles)
+     - Longest (cycles)
+   * - ``test=workload``, 2
+     - 4 to 39
+     - 262.89
+     - 267
+   * - ``test=interval``, 1
+     - 3 to 17
+     - 263.00
+     - 267
+   * - ``test=interval``, 2
+     - 3 to 17
+     - 263.00
+     - 267
+   * - ``test=interval``, 3
+     - 3 to 31
+     - 264.89
+     - 277
+
+The bench passes ``test=interval``, but the interval of 277 cycles misses
+the specification's limit of 268, and run ``v-goals`` fails the goal on
+``bench_max_tile_cycles_max`` (277, at most 268). A monitor bound to the
+ports in a probe run, outside the make targets, printed every interval of
+segment 3. The first three drawings alternate 259 and 267 or 268 cycles,
+and the fourth leaves every 268 cycles. The one interval above 268 is that
+of tile 24, the first of the fourth drawing, which left 277 cycles after
+tile 23. The detector holds the pixel beats 10 cycles in each tile of the
+fourth drawing, while it serializes the group of 16 and the singles fill
+its six waiting slots. In the stream before it the pixel beats of every
+second tile wait 9 or 10 cycles for a free tile buffer. The pixel beats of
+tile 24 met both waits, so the header of tile 25 came 278 cycles after that
+of tile 24.
+
+Each drawing alone was also streamed in probe runs, 48 tiles after 5
+skipped, with the longest intervals below. The bars on rows 61 and 62 gave
+267. Bars with 11 and 21, 10 and 22, or 22 and 10 vertices in the last two
+beats gave 268. A group of 8 or 16 followed by singles gave 268, with the
+group on any of rows 20 to 58. On a copy of the RTL without the queue's
+bypass, the bars on row 62 gave 270 and those in the last two beats 271.
 
 2. Coverage and mutants
 =======================
 
-The figures below are from two sign-off runs on the RTL with the unsigned
-lane multipliers, with the bench and cases described above. Run
-``v-default`` is ``signoff run signoff/cbr.toml --only
-lock,design,bench,coverage,mutants -j 4``, and run ``v-seed2`` is the same
-command with ``--seed 2``. In both runs the lock item had no locked copy to
-compare with and was not applicable, and every other item passed. The bench
-figures of section 1 are the same in both runs.
+The figures below are from the sign-off run ``v-function``, ``signoff run
+signoff/cbr.toml --only lock,design,bench,coverage,mutants -j 4``, on the RTL
+and on the cases in ``tests/cases/bench/``. Every item passed. The lock item
+found none of its 51 locked files missing or changed, the locked copies of
+the cases in ``tests/cases/`` among them. The goals were read in run
+``v-goals``, ``signoff run signoff/cbr.toml --only design,bench,goals -j
+4``. There the two goals that a bench alone gives passed, the goal on the
+longest interval failed (section 1.3) and the goal on the die area had no
+figure without a layout.
 
 .. list-table:: Coverage and mutant results
    :header-rows: 1
@@ -172,37 +337,23 @@ figures of section 1 are the same in both runs.
      - Result
      - Run
    * - Lines
-     - 672 of 672 (100%)
-     - ``v-default``, ``v-seed2``
+     - 688 of 688 (100%)
+     - ``v-function``
    * - Branches
-     - 229 of 229 (100%)
-     - ``v-default``, ``v-seed2``
-   * - Mutants over all modules, default draw
+     - 241 of 241 (100%)
+     - ``v-function``
+   * - Mutants over all modules
      - 29 of 30 caught, one more proved equal
-     - ``v-default``
-   * - Mutants in control logic, default draw
+     - ``v-function``
+   * - Mutants in control logic
      - 18 of 20 caught
-     - ``v-default``
-   * - Mutants over all modules, seed 2
-     - 30 of 30 caught, one more proved equal
-     - ``v-seed2``
-   * - Mutants in control logic, seed 2
-     - 18 of 20 caught
-     - ``v-seed2``
+     - ``v-function``
 
-No branch arm is left uncovered. The arm that was left out before, taken in
-``cbr_mul`` when the top Booth digit is negative, was logic with no
-function, because every multiplier of the lanes (``fx``, ``fy`` and the
-gain) is unsigned. It was removed with the unsigned recoding, and the
-branch count fell from 231 to 229. The unit bench ``tb/unit/patch_tb.sv``
-passes in the simulator with the unsigned multiplier, including its
-exhaustive sweeps of every operand pair at the five multiplier widths
-(9 x 4 into 12 and into 14 bits, 13 x 4, 16 x 8 and 8 x 8).
-
-The survivors lie in the four places below, three in the default draw and
-two in the seed-2 draw. They change no port in any run that the
-specification allows, so no test can kill them. Each is answered by a
-property of section 2.1 that holds in every bench run.
+The three survivors lie in the places below. They change no port in any run
+that the specification allows, so no test can kill them. Each is answered by
+a property of section 2.1 that holds in every bench run. A hand-written form
+of each was applied to a copy of the RTL and run with the property files
+bound in, by ``scripts/check_assertions --patch``.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -212,54 +363,41 @@ property of section 2.1 that holds in every bench run.
      - Why no port shows it
      - Evidence
    * - Queue full flag
-     - Full at 513 entries instead of 512 (6, default draw)
+     - Full at 513 entries instead of 512 (6)
      - The queue holds entries only of tiles that have not been released,
        at most two tiles of at most 255 entries, so it never holds more
        than 510
-     - ``queue_count_bound`` and ``queue_never_full`` hold in every run.
-       The largest count seen was 474, in ``test=counts``, in a probe of
-       the property runs that printed each new peak. No proof
+     - ``queue_count_bound`` and ``queue_never_full`` hold in every run,
+       and the hand-written form passes all 12 runs. No proof
    * - Input parser beat count
-     - Count cleared in states where the parser holds it (106, default
-       draw)
+     - Count cleared in states where the parser holds it (105)
      - The count is already zero in the bias and discard states
      - ``parser_state_known`` and ``parser_count_clear`` hold in every run
-       and are proved on ``cbr_input``
+       and are proved on ``cbr_input``. The hand-written form passes all 12
+       runs
    * - Tile buffer drain enables
-     - Bank 6 of buffer 1 read on row-0 drain beats (103, default draw).
-       Bank 0 of buffer 0 read while buffer 1 drains (108, seed 2)
+     - Bank 6 of buffer 1 read on row-0 drain beats (102)
      - An extra read changes the macro output only in a cycle in which
-       nothing captures it, and the engine's address wins when both read
+       nothing captures it
      - ``capture_after_read`` and ``read_then_capture`` hold in every run
-       and are proved on ``cbr_tilebuf``. With either mutant applied to a
-       copy of the RTL, ``read_then_capture`` fails at macro 14 or
-       macro 0 in 11 of the 12 runs. Only ``test=first``, whose one tile
-       never reaches buffer 1, passes
-   * - Tile buffer write enable stuck on
-     - The last word written is written again with the same data (94,
-       seed 2)
-     - Before the first write after power-up the mutant writes an unknown
-       word, and every word is written before it is read
-     - ``read_written_word`` holds in every run. With the write enable of
-       all 16 macro wrappers stuck on in a copy of the RTL, every run
-       passes. No proof
+       and are proved on ``cbr_tilebuf``. With the hand-written form,
+       ``read_then_capture`` fails at macro 14 in 11 of the 12 runs. Only
+       ``test=first``, whose one tile never reaches buffer 1, passes
 
 The sign-off mutant check runs only the sign-off bench, which cannot hold
-the properties (section 2.1), so it still lists these survivors. Mutants 103
-and 108 are caught by the property runs. A hand-written form of each of
-the other three passes every property run, as its rule predicts.
+the properties (section 2.1), so it still lists these survivors.
 
 2.1 Unit properties
 -------------------
 
 One property file a unit in ``tb/formal/`` is bound into that unit. The
-sign-off design check refuses a bench that reaches inside the design, and a
-trial sign-off run with the files added to the bench failed its
-``bench/inside`` item. ``make check-assertions`` therefore runs the twelve
-bench runs in the simulator with the files of ``tb/cbr_tb.f``, and ``make
-proofs`` proves the input unit and tile buffer files by k-induction with
-SymbiYosys. An assertion that fires fails its run. CI runs both as ``make
-properties``.
+sign-off design check refuses a bench that reaches inside the design.
+``make check-assertions`` therefore runs the twelve bench runs in the
+simulator with the files of ``tb/cbr_tb.f``, ``make check-scan-assertions``
+runs the scan bench of section 2.2 with the same files, and ``make proofs``
+proves the input unit and tile buffer files by k-induction with
+SymbiYosys. An assertion that fires fails its run. CI runs all three as
+``make properties``.
 
 The design starts from zeros in these runs, as in the sign-off simulator,
 and ``test=first`` starts unknown in four states, where the sign-off bench
@@ -267,7 +405,9 @@ asks for a random start. The proofs read copies of the RTL without its own
 concurrent assertions, whose forms the proof's reader refuses. The tile
 buffer proof replaces the macros by free read data and the clock gates by
 the ungated clock, and assumes the three neighbour rules of the table,
-which the bench runs assert.
+which the bench runs assert. The assertions of the RTL and of the tile
+buffer's property file stand aside from the cycle in which ``scan_en``
+rises until the next reset (specification, section 11).
 
 .. list-table:: Unit properties
    :header-rows: 1
@@ -312,12 +452,12 @@ which the bench runs assert.
        and releases only granted buffers
      - assumed
 
-``make check-assertions`` passed 12 of 12 runs in about 17 s, and ``make
-proofs`` proved both units in about 5 s. Every assertion was seen to fail
-on a patched copy of the RTL, and ``make test-properties`` passes only when
-each patch in ``tests/cases/`` fails with its expected message. The count
-kept at a header and the extra row-1 drain reads also make their proofs
-fail, with a counterexample at step 14 for the input unit.
+``make check-assertions`` passed 12 of 12 runs in 3.0 s, and ``make
+proofs`` proved both units in 1.7 s. Every assertion was seen to fail on a
+patched copy of the RTL, and ``make test-properties`` passed, which it does
+only when each patch in ``tests/cases/`` fails with its expected message.
+The count kept at a header and the extra row-1 drain reads also make their
+proofs fail.
 
 .. list-table:: Bad inputs of the unit properties
    :header-rows: 1
@@ -350,6 +490,61 @@ fail, with a counterexample at step 14 for the input unit.
      - A marker releases the other buffer
      - ``engine_releases_granted``, ``engine_reads_granted``
 
+2.2 Unit benches
+----------------
+
+The unit benches in ``tb/unit/`` drive one unit or a few, and each prints a
+``PASS`` line. The scan bench runs as ``make check-scan-assertions``. The
+other four have no make target and were run in the simulator with the RTL's
+file list, the macro models and the bench. All five passed on the RTL, and
+each was seen to fail on the bad input in the table.
+
+.. list-table:: Unit benches
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+     - Seen to fail on
+   * - ``vqueue_tb``
+     - ``cbr_vqueue`` against a reference FIFO at mixed rates, a fill to
+       512 entries, a drain and a reset with entries in flight. The head
+       and ``push_ready`` in every cycle, and an entry pushed into an empty
+       queue, whose head is then free, at the head in the next cycle. With
+       seeds 1, 2 and 3 it passed with 3,584 to 3,645 such pushes. Fails
+       when no push meets a read on the same macro or no push finds the
+       queue empty
+     - A queue without the bypass of its head register, whose head comes
+       four cycles after the push: "entry pushed into an empty queue in
+       cycle 9 is not at the head", with each seed
+   * - ``detect_tb``
+     - Input unit, detector and queue against a vertex model. Beats of rows
+       0 and 1 are taken when every waiting slot is full, and a group of
+       16 followed by singles holds the pixels off for at most 10 cycles a
+       tile
+     - Four waiting slots: "detector held the pixels off for more than 10
+       cycles a tile". Rows 0 and 1 refused when every slot is full: "beat 0
+       of rows 0 and 1 held off by the detector"
+   * - ``patch_tb``
+     - Patch engine against the model, with exhaustive sweeps of every
+       operand pair at the five multiplier widths
+     - A patch engine that shifts by ``fx`` and ``fy`` for every class:
+       wrong ``rmw_delta`` from cycle 1552
+   * - ``tilebuf_tb``
+     - Tile buffer fill, read-modify-write and drain
+     - Not run on a bad input
+   * - ``scan_assert_tb``
+     - Segment 0 of ``test=stalls`` after power-up. Then the same stream
+       after a reset, with ``scan_en`` raised for 32 cycles halfway through
+       it, 8 free cycles and a 16-cycle reset, then the whole stream again
+       against the expected output, with the property files bound in. The
+       flags that let the assertions stand aside must clear at the reset.
+       It checked 3,691 output beats in 8,667 cycles
+     - The tile buffer property file without the stand-aside, through
+       ``SCAN_BENCH_LIST``: ``engine_reads_granted`` fired
+
+The reference model's own tests (``python3 model/test_cbr_model.py``)
+passed, 19 of 19.
+
 3. Own checks
 =============
 
@@ -369,6 +564,20 @@ edge 4), and it still fails on its listed bad input.
 4. Known weaknesses
 ===================
 
+- One interval of ``test=interval``, segment 3, is 277 cycles, above the
+  specification's 268, where the stream changes to tiles whose detector
+  stall sets the pace (section 1.3). The bench passes the run, since it
+  fails only on the mean, and sign-off's goal fails. The miss stays in the
+  case.
+- A stream of tiles with a group of 16 and then singles leaves every 268
+  cycles, with no margin to the limit.
+- The bench judges only the last segment of each measure in a run, and
+  only its mean. The longest interval of the segments measured for the
+  bottom and top rows, and of any earlier ``MEASURE_INTERVAL`` segment, is
+  printed in the log but judged nowhere.
+- The interval stream holds four drawings in one order. Other drawings and
+  other changes between them were streamed only in probe runs outside the
+  make targets.
 - The scan check cannot see a reordering inside one chain that keeps its
   length and both ends.
 - A vertex pair in windows 0 and 1 of a detector group, as the last pair, is
@@ -403,182 +612,38 @@ edge 4), and it still fails on its listed bad input.
 - The unit properties run in the project's own simulator runs and proofs,
   not in the sign-off bench, whose design check refuses a bench that reaches
   inside the design. The sign-off mutant check therefore still counts the
-  five survivors of section 2.
+  three survivors of section 2.
 - The queue bound of 510 entries rests on the bench runs and on the
   reasoning of section 2. No proof was made, because it depends on the
   detector, the tile buffer and the patch engine together.
 - ``read_written_word`` has no proof. A PDR run that followed one word of
   one macro, chosen through a free input before the first reset, timed out
-  after 40 minutes at depth 260, which is no verdict. Earlier set-ups ended with
-  counterexamples at steps 259 and 261, but in the model of the last of them
-  the reader had turned the chosen word into an unknown value, so they are
-  not counted either.
+  after 40 minutes at depth 260, which is no verdict. Earlier set-ups ended
+  with counterexamples at steps 259 and 261, but in the model of the last of
+  them the reader had turned the chosen word into an unknown value, so they
+  are not counted either.
 - ``test=reset_min`` from a four-state or a random two-state start fails
   the RTL's own concurrent assertions in ``cbr_patch`` and ``cbr_tilebuf``
   during its traffic before the first reset, when ``rst`` is already low but
   the state is not yet reset. The sign-off simulator starts from zeros,
   where they pass, and so do the property runs.
-
-5. Engineering change 1
-=======================
-
-The ECO 1 revision (specification, section 15) is checked by the same
-bench, unchanged, on copies of the RTL, the model and the case generator
-with the patches of ``eco/eco1/`` applied. The make targets of the change
-build and run them under ``build/cbr_eco1/src/``, as listed below.
-
-.. list-table:: Make targets of ECO 1
-   :header-rows: 1
-
-   * - Target
-     - Function
-   * - ``make eco1-sources``
-     - Copies ``rtl/``, ``model/`` and the bench's files of ``tb/``,
-       applies the patches with ``patch -p1`` and no fuzz, and writes the
-       ECO 1 cases with the patched generator. It is redone only when the
-       content of its inputs changes, and it fails when a hunk does not
-       apply
-   * - ``make eco1-model-test``
-     - The patched model's tests, with ``test_own_threshold``
-   * - ``make eco1-bench``
-     - Every run of ``design_eco1.json`` in the simulator, from the
-       project's root as sign-off runs the bench, with the unit property
-       files bound in as ``make check-assertions`` does. Fails when any run
-       fails
-
-5.1 Cases
----------
-
-The patched generator draws the random fill of a tile header as before and
-then clears bit 5. Each ECO 1 case therefore holds every beat of the base
-case with bit 5 of its tile headers cleared, and the same expected output.
-The sustained segment of ``test=workload`` keeps its 40 tiles of
-32 vertices, and its expected output equals the base case's byte for byte.
-
-The committed cases in ``tests/cases/`` set bit 5 of the tile header at
-random, in 67 of their 129 tile headers, and are not valid traffic for the
-ECO 1 revision.
-
-Sign-off allows twelve bench runs, and the base design file uses all
-twelve. ``design_eco1.json`` therefore keeps the twelve runs of
-``design.json``, each pointed at the ECO 1 cases with ``+cases=``, and the
-new directed cases are segments added at the end of ``test=config``,
-``test=bias`` and ``test=reset_min``. The segments before them are those of
-the base cases. The bench needed no change.
-
-The directed cases are listed below. Each tile in them is drawn so that its
-vertex list at the threshold that applies differs from its list at each
-threshold that a wrong design could take, and the generator asserts it. The
-vertex counts are from the patched model on the cases of ``make
-eco1-sources``.
-
-.. list-table:: Directed cases of ECO 1
-   :header-rows: 1
-
-   * - Case
-     - Run
-     - Input
-     - Vertices at the threshold that applies, and at the wrong one
-   * - Own thresholds on alternating tiles
-     - ``test=bias``, segment 2
-     - T = 150, then tiles with own thresholds 90, 200 and 164, each
-       followed by a tile without one
-     - Each own-threshold tile 16, against 0, 34 and 32 at 150. Each tile
-       between them 16 at 150, against 34, 0 and 0 at the own threshold of
-       the tile before it
-   * - Threshold packet between own-threshold tiles
-     - ``test=bias``, segment 3
-     - Own threshold 110, a threshold packet of 170, own threshold 230,
-       then a tile without one
-     - 16 at 110 against 0 at 150, 16 at 230 against 34 at 170, and the
-       last tile 16 at 170 against 0 at 230 and 32 at 150
-   * - Own-threshold header accepted while the tile before is in the
-       detector
-     - ``test=bias``, segment 4
-     - T = 100. Tile A with 164 vertices on rows 61 and 62, then tile B
-       with own threshold 200, then a tile without one
-     - A 164 at 100 against 0 at 200, B 16 at 200 against 46 at 100. The
-       header of B must move at least 1000 cycles before the header of A
-       leaves
-   * - Own thresholds of 0 and 255
-     - ``test=bias``, segment 5
-     - T = 128, own threshold 0, own threshold 255, then a tile without one
-     - 0 at 0 against 20 at 128, 16 at 255 against 46 at 128, and the last
-       tile 16 at 128 against 0 at 255
-   * - Bit 5 set on a patch load, a threshold packet and a reserved packet
-     - ``test=config``, segment 3
-     - T = 128. A load of patch 20 with bits [15:14] set, so that bits
-       [15:8] read 212, a threshold packet of 90 and a reserved packet with
-       bits [15:8] of 40, each followed by a tile
-     - 24 at 128 against 0 at 212, with pixels that differ from those of
-       the patch before the load. 16 at 90 against 0 at 128, and 16 at 90
-       against 40 at 40
-   * - Reset in mid-tile
-     - ``test=reset_min``, segments 5 and 6
-     - T = 170 and a tile, then a 16-cycle reset at input beat 100 of a
-       tile with own threshold 60. After it a tile without an own
-       threshold, offered from the first cycle, and a tile with own
-       threshold 60
-     - The first tile after the reset 16 at 128, against 0 at 170 and 36
-       at 60. The second 16 at 60 against 0 at 128
-
-In ``make eco1-bench`` the header of B moved 1347 cycles before the header
-of A left. The bench cannot see the detector, so a probe bound into
-``cbr_detect`` of a copy of the ECO 1 RTL, outside any make target, printed
-the cycle of each ``hdr_fire`` and ``cnt_valid`` in a run of the same case
-with the same seed, which gave the same cycles at the ports. B's
-``hdr_fire`` came 60 cycles before A's ``cnt_valid``, so B's header and
-bias map were taken while the detector still serialized A.
-
-5.2 Results
------------
-
-The results of the runs made for ECO 1 are given below.
-
-.. list-table:: Results of ECO 1
-   :header-rows: 1
-
-   * - Run
-     - Result
-   * - ``make eco1-model-test``
-     - 17 of 17 model tests pass. ``test_own_threshold`` failed on a copy
-       of the patched model that ignores bit 5
-   * - ``make eco1-bench``, ECO 1 RTL and cases
-     - 12 of 12 runs pass. ``test=workload`` printed ``tile_cycles``
-       262.89, longest 267, and ``pop_to_write_cycles`` 13, as on the base.
-       The runs took 257,256 cycles together, 4% more than the 247,220 of
-       the base runs below
-   * - ``make eco1-bench`` in a copy of the project, with the base
-       ``cbr_input`` in place of the patched one, as a bad input
-     - ``test=bias`` fails at the header of tile 0 of segment 2 and
-       ``test=reset_min`` at the header of tile 1 of segment 6. The other
-       ten runs hold no tile with its own threshold and pass
-   * - ``make eco1-bench`` in a copy of the project, with an ECO 1
-       ``cbr_input`` whose own-threshold header also sets T, as a bad input
-     - ``test=bias`` fails at the header of tile 1 of segment 2, and the
-       other eleven runs pass
-   * - The bench on the ECO 1 RTL with the eleven committed cases, one run
-       each
-     - All eleven fail
-   * - ``scripts/check_assertions``, the script of ``make
-       check-assertions``, on the base RTL and committed cases
-     - 12 of 12 runs pass, so nothing of the base moved
-
-5.3 Known weaknesses of the ECO 1 checks
-----------------------------------------
-
-- The early-header case is held at the ports by the gap between B's header
-  and A's output header alone. That the detector still held A was seen
-  only in the probe run of section 5.1, and no bad RTL was tried that fails
-  this case alone.
-- The segment of ``test=config`` passes on the base RTL too, since bit 5
-  of those packets means the same in both revisions. It was not seen to
-  fail on its own. An ECO 1 RTL that ignores a threshold packet with bit 5
-  set failed first in ``test=stalls``, whose threshold packets set bit 5 at
-  random, and in segment 0 of ``test=config``.
-- Sign-off's bench, coverage, mutant and gate-level checks were not run on
-  ``design_eco1.json``, and neither were the proofs of ``make proofs`` on
-  the ECO 1 RTL. The unit properties were bound into every run of ``make
-  eco1-bench`` and held.
-- The ECO 1 cases are generated under ``build/`` by ``make eco1-sources``
-  and are not committed.
+- The scan bench reads internal names (``shifted`` of the tile buffer and
+  the patch engine, and ``started`` of the tile buffer's property file),
+  and ``vqueue_tb`` and ``detect_tb`` read internal signals of the units
+  they drive. A change of these names breaks the benches, and the sign-off
+  bench could not hold them.
+- The scan bench shifts once, for 32 cycles, in one stream. Only the
+  assertions across the shift are checked there, not the scan chains.
+- ``vqueue_tb``, ``detect_tb``, ``patch_tb`` and ``tilebuf_tb`` have no make
+  target and do not run in CI. ``tilebuf_tb`` was not run on a bad input.
+- The header of B in ``test=bias``, segment 4, is held at the ports by the
+  gap between B's header and A's output header alone, and no bad RTL was
+  tried that fails this case alone.
+- ``test=config``, segment 3, was not seen to fail on its own. An input unit
+  that ignores a threshold packet with bit 5 set fails in ``test=stalls``,
+  whose threshold packets set bit 5 at random, and in segment 0 of
+  ``test=config``, before segment 3 is reached.
+- Without ``+cases`` the bench still reads ``tests/cases/``, the locked
+  copies written before the repairs (section 1). Every run of the design
+  file passes the plusarg, and the scan bench reads ``tests/cases/bench/``
+  by default.
