@@ -1,38 +1,41 @@
 ======================
-Clock tree of route-12
+Clock tree of route-13
 ======================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
-and 71 clock gates to the 16,643 registers, and through leaf buffers of
-their own to the 38 clock pins of the 22 SRAM macros. This record reads that
-tree back from the routed database of route-12, the tape-out layout, with
-the hand-off parasitics and constraints, at SS and FF in the functional
-mode of each speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz)
-and in ``shift``. The same runs give the worst slack at the SRAM pins at
+and 71 clock gates to 18,535 registers, the 18,335 of synthesis and 200
+spare flops, and through leaf buffers of their own to the 38 clock pins of
+the 22 SRAM macros. This record reads that tree back from the routed
+database of route-13, the layout of the repaired RTL, with the hand-off
+parasitics and constraints, at SS and FF in the functional mode of each
+speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz) and in
+``shift``. The same runs give the worst slack at the SRAM pins at
 1.45 GHz, hold the views' clock tree arcs to the tree, and read the worst
-paths of the sign-off run of route-12 at 1.45 GHz; those at 1.6 GHz are in
+paths of the sign-off run of route-13 at 1.45 GHz; those at 1.6 GHz are in
 the grade's record, "1.6 GHz grade: measurement and closure".
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-12, rebuilt byte for byte (``final.def`` SHA-256
-148d8cec...). The layout tool ran one corner and mode a session on
-four threads. The sign-off runs read are ``release-cbr`` (1.45 GHz) and
-``release-1g6`` (1.6 GHz), the release 1.4 sign-off runs of route-12, from their
-folders ``build/signoff/cbr`` and ``build/signoff/cbr_1g6``. The spare
-flops are registers of the tree like any other.
+build of route-13 in ``build/cbr`` (``final.def`` SHA-256 07b29d8a...).
+The layout tool ran one corner and mode a session on four threads.
+``make check-clock-views`` passed. The sign-off runs read are ``r13-cbr``
+(1.45 GHz) and ``r13-1g6`` (1.6 GHz), the sign-off runs of route-13, from
+their folders ``build/signoff/cbr`` and ``build/signoff/cbr_1g6``. The
+spare flops are registers of the tree like any other.
 
 .. code-block:: text
 
-   make clock-record LAYOUT_NAME=route-12
+   make clock-record
    make check-clock-views
-   make worst-paths LAYOUT_NAME=route-12
-   make test-clock-report test-clock-record test-worst-paths
+   make model-record MODEL_LAYOUT=route-13
+   make worst-paths LAYOUT_NAME=route-13
 
-Each script was seen to fail on the bad inputs below, with the message
-given.
+The scripts' own tests (``make test-clock-report test-clock-record
+test-worst-paths``) were not run again on route-13. In earlier runs of
+those tests each script was seen to fail on the bad inputs below, with the
+message given.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -103,64 +106,64 @@ All times are in ps.
      - Timer hold skew
    * - func
      - SS
-     - 28.2
-     - 211.9
-     - 366.6
-     - 314.2
-     - 126.1
-     - 103.8
-     - 218.1
-     - 154.7
+     - 19.0
+     - 260.3
+     - 411.9
+     - 360.7
+     - 117.9
+     - 100.1
+     - 211.4
+     - 140.9
    * - func
      - FF
-     - 16.7
-     - 126.0
-     - 218.8
-     - 188.9
-     - 76.1
-     - 64.3
-     - 132.9
-     - 84.0
+     - 10.8
+     - 162.4
+     - 252.1
+     - 221.3
+     - 68.8
+     - 58.3
+     - 133.2
+     - 80.6
    * - func_1g6
      - SS
-     - 28.2
-     - 211.9
-     - 366.6
-     - 314.2
-     - 126.1
-     - 103.8
-     - 218.1
-     - 154.7
+     - 19.0
+     - 260.3
+     - 411.9
+     - 360.7
+     - 117.9
+     - 100.1
+     - 211.4
+     - 140.9
    * - func_1g6
      - FF
-     - 16.7
-     - 126.0
-     - 218.8
-     - 188.9
-     - 76.1
-     - 64.3
-     - 132.9
-     - 84.0
+     - 10.8
+     - 162.4
+     - 252.1
+     - 221.3
+     - 68.8
+     - 58.3
+     - 133.2
+     - 80.6
    * - shift
      - SS
-     - 28.2
-     - 211.9
-     - 366.6
-     - 314.2
-     - 126.1
-     - 103.8
-     - 218.1
-     - 154.7
+     - 19.0
+     - 260.3
+     - 411.9
+     - 360.7
+     - 117.9
+     - 100.1
+     - 211.4
+     - 140.9
    * - shift
      - FF
-     - 16.7
-     - 126.0
-     - 218.8
-     - 188.9
-     - 76.1
-     - 64.3
-     - 132.9
-     - 84.0
+     - 10.8
+     - 162.4
+     - 252.1
+     - 221.3
+     - 68.8
+     - 58.3
+     - 133.2
+     - 80.6
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -179,58 +182,58 @@ the largest at a register clock pin.
      - Slew (ps)
    * - func
      - SS
-     - 16829
+     - 18535
      - 38
-     - 561
+     - 904
      - 71
-     - 4 to 7
-     - 7
-     - 68.9
+     - 6 to 11
+     - 11
+     - 65.9
    * - func
      - FF
-     - 16829
+     - 18535
      - 38
-     - 561
+     - 904
      - 71
-     - 4 to 7
-     - 7
-     - 50.1
+     - 6 to 11
+     - 11
+     - 44.0
    * - func_1g6
      - SS
-     - 16829
+     - 18535
      - 38
-     - 561
+     - 904
      - 71
-     - 4 to 7
-     - 7
-     - 68.9
+     - 6 to 11
+     - 11
+     - 65.9
    * - func_1g6
      - FF
-     - 16829
+     - 18535
      - 38
-     - 561
+     - 904
      - 71
-     - 4 to 7
-     - 7
-     - 50.1
+     - 6 to 11
+     - 11
+     - 44.0
    * - shift
      - SS
-     - 16829
+     - 18535
      - 38
-     - 561
+     - 904
      - 71
-     - 4 to 7
-     - 7
-     - 68.9
+     - 6 to 11
+     - 11
+     - 65.9
    * - shift
      - FF
-     - 16829
+     - 18535
      - 38
-     - 561
+     - 904
      - 71
-     - 4 to 7
-     - 7
-     - 50.1
+     - 6 to 11
+     - 11
+     - 44.0
 
 The tree holds these cells.
 
@@ -242,13 +245,13 @@ The tree holds these cells.
      - Count
    * - buffer
      - ``BUFx12_ASAP7_75t_L``
-     - 214
+     - 386
    * - buffer
      - ``BUFx4_ASAP7_75t_L``
-     - 46
+     - 68
    * - buffer
      - ``BUFx8_ASAP7_75t_L``
-     - 301
+     - 450
    * - gate
      - ``ICGx2_ASAP7_75t_L``
      - 71
@@ -268,158 +271,158 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 321.5
-     - 365.0
-     - 192.1
-     - 218.6
-     - 5
+     - 376.4
+     - 425.8
+     - 226.0
+     - 255.2
+     - 9
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
-     - 323.2
-     - 367.0
-     - 193.8
-     - 220.6
-     - 5
+     - 379.1
+     - 429.0
+     - 228.8
+     - 258.5
+     - 9
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 322.1
-     - 365.7
-     - 192.7
-     - 219.2
-     - 5
+     - 377.4
+     - 427.0
+     - 227.0
+     - 256.4
+     - 9
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
-     - 323.6
-     - 367.5
-     - 194.2
-     - 221.0
-     - 5
+     - 379.6
+     - 429.6
+     - 229.2
+     - 259.1
+     - 9
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 293.5
-     - 332.8
-     - 174.4
-     - 197.8
-     - 5
+     - 360.6
+     - 408.0
+     - 219.6
+     - 248.1
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 299.7
-     - 344.0
-     - 177.3
-     - 203.4
-     - 5
+     - 358.4
+     - 406.1
+     - 218.1
+     - 247.0
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 297.4
-     - 340.4
-     - 173.7
-     - 198.2
-     - 5
+     - 355.2
+     - 403.8
+     - 218.8
+     - 248.6
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 306.6
-     - 353.3
-     - 181.7
-     - 209.0
-     - 5
+     - 371.0
+     - 423.5
+     - 222.2
+     - 253.2
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 291.7
-     - 335.4
-     - 175.0
-     - 201.1
-     - 5
+     - 357.9
+     - 405.5
+     - 217.5
+     - 246.3
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 305.2
-     - 346.0
-     - 180.7
-     - 204.9
-     - 5
+     - 362.7
+     - 411.7
+     - 220.6
+     - 250.4
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 297.4
-     - 340.0
-     - 173.7
-     - 197.8
-     - 5
+     - 372.8
+     - 425.6
+     - 223.9
+     - 255.3
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 305.2
-     - 351.5
-     - 180.3
-     - 207.2
-     - 5
+     - 362.7
+     - 414.8
+     - 219.4
+     - 250.6
+     - 8
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 308.8
-     - 351.7
-     - 184.4
-     - 210.1
-     - 5
+     - 344.8
+     - 391.9
+     - 212.4
+     - 241.5
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 292.6
-     - 336.9
-     - 174.6
-     - 200.8
-     - 5
+     - 351.5
+     - 398.1
+     - 212.4
+     - 240.3
+     - 8
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 292.4
-     - 336.8
-     - 174.4
-     - 200.8
-     - 5
+     - 362.7
+     - 410.7
+     - 218.2
+     - 246.8
+     - 8
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 307.6
-     - 354.5
-     - 182.7
-     - 210.3
-     - 5
+     - 354.1
+     - 403.9
+     - 211.6
+     - 240.8
+     - 8
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 303.6
-     - 349.0
-     - 181.5
-     - 208.7
-     - 5
+     - 347.0
+     - 393.1
+     - 210.3
+     - 238.1
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 290.6
-     - 333.9
-     - 172.5
-     - 197.8
-     - 5
+     - 350.6
+     - 397.1
+     - 211.4
+     - 239.2
+     - 8
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 287.1
-     - 327.5
-     - 167.7
-     - 190.8
-     - 5
+     - 355.7
+     - 405.8
+     - 213.2
+     - 242.7
+     - 8
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 302.7
-     - 347.7
-     - 177.7
-     - 203.4
-     - 5
+     - 363.9
+     - 414.8
+     - 216.0
+     - 245.7
+     - 8
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 286.5
-     - 326.1
-     - 173.0
-     - 196.7
-     - 5
+     - 336.6
+     - 381.9
+     - 206.9
+     - 234.6
+     - 7
    * - ``u_vqueue.g_bank[1].u_ram.u_macro``
      - clk
-     - 290.8
-     - 330.2
-     - 178.9
-     - 203.4
-     - 5
+     - 337.7
+     - 383.2
+     - 207.9
+     - 235.8
+     - 7
 
 .. end generated clock tree
 
@@ -430,7 +433,7 @@ because ``report_clock_skew`` counts the clock gates' clock pins, which sit
 about half way down the tree, as targets of the gating checks, so that
 figure is the skew of a gating check, not of registers. The late-arrival
 skew at SS rose from 43.2 ps on route-3 to 51.5 ps on route-7, with the
-denser M7 grid over the tree's routes; section 2 gives route-12's.
+denser M7 grid over the tree's routes; on route-13 it is 117.9 ps.
 
 .. begin generated sign-off
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
@@ -438,7 +441,7 @@ denser M7 grid over the tree's routes; section 2 gives route-12's.
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
 (``build/signoff/cbr/report.json``), stands beside the report's mean below.
-Its clock skew figure is 113.2 ps and its clock-pin slew at TT 52.0 ps.
+Its clock skew figure is 109.6 ps and its clock-pin slew at TT 49.0 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -450,41 +453,43 @@ Its clock skew figure is 113.2 ps and its clock-pin slew at TT 52.0 ps.
      - Difference (ps)
    * - func
      - SS
-     - 314.2
-     - 315.9
-     - -1.7
+     - 360.7
+     - 367.1
+     - -6.4
    * - func
      - FF
-     - 188.9
-     - 191.2
-     - -2.3
+     - 221.3
+     - 228.1
+     - -6.8
    * - func_1g6
      - SS
-     - 314.2
-     - 315.9
-     - -1.7
+     - 360.7
+     - 367.1
+     - -6.4
    * - func_1g6
      - FF
-     - 188.9
-     - 191.2
-     - -2.3
+     - 221.3
+     - 228.1
+     - -6.8
    * - shift
      - SS
-     - 314.2
-     - 315.9
-     - -1.7
+     - 360.7
+     - 367.1
+     - -6.4
    * - shift
      - FF
-     - 188.9
-     - 191.2
-     - -2.3
+     - 221.3
+     - 228.1
+     - -6.8
 
 .. end generated sign-off
 
-The report's mean lies 1.9 to 3.4 ps below sign-off's. The report times
+The report's mean lies 6.4 to 6.8 ps below sign-off's. The report times
 the hand-off parasitics with the layout tool's timer, while sign-off
 extracts again and uses its own libraries, so a few picoseconds apart is
-expected. The register count equals the sign-off count of registers.
+expected. The register count of section 2 (18,535) equals the register
+clock pins of the slew check of ``r13-cbr``, which with the 22 macros make
+the 18,557 clock pins of its tree check.
 
 3. Liberty views
 ================
@@ -518,73 +523,73 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 195.2
-     - 195.2
+     - 250.6
+     - 250.6
      - +0.0
-     - 3.9
+     - 5.0
      - pass
    * - SS
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 321.8
-     - 321.8
+     - 385.4
+     - 385.4
      - +0.0
-     - 6.4
+     - 7.7
      - pass
    * - SS
      - func
      - ``min_clock_tree_path``
-     - 53.1
-     - 207.5
-     - 211.9
-     - +4.4
-     - 4.2
+     - 39.5
+     - 261.5
+     - 260.3
+     - -1.2
+     - 5.2
      - not judged
    * - SS
      - func
      - ``max_clock_tree_path``
-     - 53.1
-     - 334.0
-     - 367.5
+     - 39.5
+     - 396.2
+     - 429.6
      - +33.4
-     - 6.7
+     - 7.9
      - not judged
    * - FF
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 122.4
-     - 122.4
+     - 161.4
+     - 161.4
      - +0.0
-     - 2.4
+     - 3.2
      - pass
    * - FF
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 200.1
-     - 200.1
+     - 237.1
+     - 237.1
      - +0.0
-     - 4.0
+     - 4.7
      - pass
    * - FF
      - func
      - ``min_clock_tree_path``
-     - 26.4
-     - 126.3
-     - 126.0
-     - -0.3
-     - 2.5
+     - 20.4
+     - 165.5
+     - 162.4
+     - -3.1
+     - 3.3
      - not judged
    * - FF
      - func
      - ``max_clock_tree_path``
-     - 26.4
-     - 204.0
-     - 221.0
-     - +17.0
-     - 4.1
+     - 20.4
+     - 241.1
+     - 259.1
+     - +17.9
+     - 4.8
      - not judged
 
 .. end generated liberty
@@ -621,82 +626,83 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 245.7
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[18]``
-     - ``u_patch.patch_rows[1][18]$_DFF_P_/D``
+     - 228.2
+     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[77]``
+     - ``u_patch.patch_rows[1][77]$_DFF_P_/D``
    * - SS
      - setup
      - to an SRAM
-     - 222.6
-     - ``u_patch.library_address[1]$_DFF_P_/QN``
-     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[1]``
+     - 215.7
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[35]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[35]``
    * - SS
      - setup
      - elsewhere
-     - 74.7
-     - ``u_detect.beat_count[3]$_SDFFE_PP0P_/QN``
-     - ``u_detect.waiting[1][28]$_DFFE_PP_/D``
+     - 88.5
+     - ``u_tilebuf.g_bank[3].use_read$_SDFF_PP0_/QN``
+     - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].write_data[8]$_DFF_P_/D``
    * - SS
      - hold
      - from an SRAM
-     - 162.7
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/rdata_out[41]``
-     - ``u_tilebuf.g_bank[6].captured[41]$_DFF_P_/D``
+     - 175.8
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro/rdata_out[32]``
+     - ``u_tilebuf.g_bank[5].captured[32]$_DFF_P_/D``
    * - SS
      - hold
      - to an SRAM
-     - 65.5
-     - ``u_patch.library_enable[0]$_SDFF_PP0_/QN``
-     - ``u_patch.g_lib[0].u_ram.u_macro/ce_in``
-   * - SS
-     - hold
-     - elsewhere
-     - 27.9
-     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_/QN``
-     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_/SI``
-   * - FF
-     - setup
-     - from an SRAM
-     - 332.6
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[17]``
-     - ``u_patch.patch_rows[1][17]$_DFF_P_/D``
-   * - FF
-     - setup
-     - to an SRAM
-     - 384.2
+     - 56.0
      - ``u_patch.library_address[6]$_DFF_P_/QN``
-     - ``u_patch.g_lib[1].u_ram.u_macro/addr_in[6]``
+     - ``u_patch.g_lib[0].u_ram.u_macro/addr_in[6]``
+   * - SS
+     - hold
+     - elsewhere
+     - 24.6
+     - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_/QN``
+     - ``u_patch.patch_rows[0][64]$_DFF_P_/SI``
+   * - FF
+     - setup
+     - from an SRAM
+     - 321.4
+     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[74]``
+     - ``u_patch.patch_rows[1][74]$_DFF_P_/D``
+   * - FF
+     - setup
+     - to an SRAM
+     - 413.5
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[35]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[35]``
    * - FF
      - setup
      - elsewhere
-     - 208.0
+     - 223.8
      - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_/D``
    * - FF
      - hold
      - from an SRAM
-     - 166.4
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/rdata_out[44]``
-     - ``u_tilebuf.g_bank[6].captured[44]$_DFF_P_/D``
+     - 175.0
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro/rdata_out[62]``
+     - ``u_tilebuf.g_bank[5].drained[62]$_DFF_P_/D``
    * - FF
      - hold
      - to an SRAM
-     - 11.5
-     - ``u_patch.library_enable[0]$_SDFF_PP0_/QN``
-     - ``u_patch.g_lib[0].u_ram.u_macro/ce_in``
+     - 14.1
+     - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].read_word[2]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro/raddr_in[2]``
    * - FF
      - hold
      - elsewhere
-     - 8.3
-     - ``spare_38_7_sdf0/QN``
-     - ``u_patch.library_enable[0]$_SDFF_PP0_/SI``
+     - 7.9
+     - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_/QN``
+     - ``u_patch.patch_rows[1][48]$_DFF_P_/SI``
 
 .. end generated sram paths
 
-Paths from the SRAM outputs keep more than 160 ps of slack in every row.
-Hold into the SRAM inputs is the tight case at FF. Every slack in this
-section rests on the 10%-derated typical view of the macros, so the hold
-margin of the block at its SRAM pins is an estimate.
+Paths from the SRAM outputs keep more than 170 ps of slack in every row.
+Of the SRAM paths, hold into the SRAM inputs is the tight case at FF
+(14.1 ps). Every slack in this section rests on the 10%-derated typical
+view of the macros, so the hold margin of the block at its SRAM pins is an
+estimate.
 
 5. Worst sign-off paths
 =======================
@@ -704,7 +710,7 @@ margin of the block at its SRAM pins is an estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-12, read from ``build/signoff/cbr/timing``. The data path
+Worst paths of route-13, read from ``build/signoff/cbr/timing``. The data path
 runs from the launch clock's arrival to the end point, external delay
 included. Skew against is the clock skew, after pessimism removal, that takes
 margin from the path. The main contributor is the port budget where an
@@ -724,35 +730,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[113]``
-     - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 80.2
-     - 539.3
+   * - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 107.1
+     - 496.0
+     - 47.0
+     - port budget
+   * - ``in_data[228]``
+     - ``u_input.beat_data[228]$_DFFE_PP_``
+     - 107.7
+     - 505.6
      - 38.3
      - port budget
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 80.3
-     - 539.6
-     - 38.5
+   * - ``in_data[49]``
+     - ``u_input.beat_data[49]$_DFFE_PP_``
+     - 107.7
+     - 496.9
+     - 51.1
      - port budget
-   * - ``in_data[115]``
-     - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 80.5
-     - 538.9
-     - 38.8
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 81.8
-     - 537.7
+   * - ``u_patch.g_row[1].g_column[0].u_lane.horizontal[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[0].u_lane.u_vertical.sum_row[13]$_DFF_P_``
+     - 110.3
+     - 511.7
+     - 24.7
+     - cell
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 110.4
+     - 505.5
      - 38.4
-     - port budget
-   * - ``in_data[98]``
-     - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 82.3
-     - 537.0
-     - 39.1
      - port budget
 
 .. list-table:: func, SS, hold
@@ -764,36 +770,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
-     - ``u_patch.read_upper$_DFF_P_``
-     - 24.2
-     - 104.4
-     - 64.9
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
+     - 22.3
+     - 78.2
+     - 42.3
      - clock skew
-   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.3
-     - 49.8
-     - 1.4
-     - cell
-   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
-     - 27.8
-     - 42.7
-     - 1.0
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 27.9
-     - 50.0
-     - 1.0
-     - cell
-   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
-     - ``u_patch.patch_rows[1][12]$_DFF_P_``
-     - 28.2
-     - 41.8
-     - 0.3
-     - cell
+   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
+     - ``u_patch.patch_rows[0][64]$_DFF_P_``
+     - 24.5
+     - 92.2
+     - 52.4
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 25.9
+     - 100.2
+     - 54.8
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 26.2
+     - 99.4
+     - 54.3
+     - clock skew
+   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
+     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
+     - 26.4
+     - 67.1
+     - 19.7
+     - clock skew
 
 .. list-table:: func, FF, setup
    :header-rows: 1
@@ -806,33 +812,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 213.9
-     - 415.6
-     - 29.2
+     - 218.0
+     - 409.5
+     - 30.4
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 220.8
-     - 407.4
-     - 29.2
-     - port budget
-   * - ``out_ready``
-     - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 229.8
-     - 403.4
-     - 25.3
+     - 228.8
+     - 398.1
+     - 30.4
      - port budget
    * - ``out_ready``
      - ``u_output.read_pointer$_SDFF_PP0_``
-     - 234.2
-     - 397.8
-     - 25.2
+     - 231.9
+     - 397.9
+     - 26.9
+     - port budget
+   * - ``out_ready``
+     - ``u_output.entry_valid[0]$_SDFF_PP0_``
+     - 239.7
+     - 392.8
+     - 27.0
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 234.8
-     - 409.4
-     - 18.6
+     - 243.7
+     - 392.1
+     - 25.6
      - port budget
 
 .. list-table:: func, FF, hold
@@ -844,36 +850,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``spare_38_7_sdf0``
-     - ``u_patch.library_enable[0]$_SDFF_PP0_``
-     - 7.7
-     - 30.3
-     - 8.6
-     - clock skew
-   * - ``spare_31_7_sdf1``
-     - ``spare_33_3_sdf0``
-     - 9.1
-     - 51.0
-     - 28.1
-     - clock skew
-   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
-     - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.5
-     - 32.0
-     - 7.0
-     - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 9.9
-     - 34.7
-     - 10.3
-     - clock skew
-   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 10.0
-     - 31.5
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
      - 6.6
-     - cell
+     - 40.1
+     - 21.4
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
+     - ``u_patch.patch_rows[1][48]$_DFF_P_``
+     - 7.0
+     - 53.6
+     - 30.9
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
+     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+     - 8.0
+     - 52.1
+     - 28.2
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 8.2
+     - 51.0
+     - 28.9
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 8.3
+     - 51.6
+     - 27.4
+     - clock skew
 
 .. list-table:: shift, SS, setup
    :header-rows: 1
@@ -884,35 +890,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[113]``
-     - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2660.6
-     - 2269.3
+   * - ``in_data[228]``
+     - ``u_input.beat_data[228]$_DFFE_PP_``
+     - 2688.1
+     - 2235.6
      - 38.3
      - port budget
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2660.7
-     - 2269.6
-     - 38.5
+   * - ``in_data[49]``
+     - ``u_input.beat_data[49]$_DFFE_PP_``
+     - 2688.1
+     - 2226.9
+     - 51.1
      - port budget
-   * - ``in_data[115]``
-     - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 2660.9
-     - 2268.9
-     - 38.8
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2662.2
-     - 2267.7
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 2690.8
+     - 2235.5
      - 38.4
      - port budget
-   * - ``in_data[98]``
-     - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 2662.7
-     - 2267.0
-     - 39.0
+   * - ``in_data[201]``
+     - ``u_input.beat_data[201]$_DFFE_PP_``
+     - 2692.1
+     - 2234.2
+     - 38.3
+     - port budget
+   * - ``in_data[13]``
+     - ``u_input.beat_data[13]$_DFFE_PP_``
+     - 2695.3
+     - 2216.6
+     - 52.2
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -924,36 +930,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
-     - ``u_patch.read_upper$_DFF_P_``
-     - 24.2
-     - 104.4
-     - 64.9
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
+     - 22.3
+     - 78.2
+     - 42.3
      - clock skew
-   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.3
-     - 49.8
-     - 1.4
-     - cell
-   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
-     - 27.8
-     - 42.7
-     - 1.0
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 27.9
-     - 50.0
-     - 1.0
-     - cell
-   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
-     - ``u_patch.patch_rows[1][12]$_DFF_P_``
-     - 28.2
-     - 41.8
-     - 0.3
-     - cell
+   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
+     - ``u_patch.patch_rows[0][64]$_DFF_P_``
+     - 24.5
+     - 92.2
+     - 52.4
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 25.9
+     - 100.2
+     - 54.8
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 26.2
+     - 99.4
+     - 54.3
+     - clock skew
+   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
+     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
+     - 26.4
+     - 67.1
+     - 19.7
+     - clock skew
 
 .. list-table:: shift, FF, setup
    :header-rows: 1
@@ -966,33 +972,33 @@ ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2815.2
-     - 2139.4
-     - 18.6
+     - 2824.1
+     - 2122.1
+     - 25.6
      - port budget
-   * - ``in_data[113]``
-     - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2815.3
-     - 2139.1
-     - 18.4
+   * - ``in_data[228]``
+     - ``u_input.beat_data[228]$_DFFE_PP_``
+     - 2826.6
+     - 2122.2
+     - 22.4
      - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2815.6
-     - 2138.7
-     - 18.5
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 2826.6
+     - 2121.9
+     - 22.5
      - port budget
-   * - ``in_data[126]``
-     - ``u_input.beat_data[126]$_DFFE_PP_``
-     - 2816.6
-     - 2134.8
-     - 21.8
+   * - ``in_data[201]``
+     - ``u_input.beat_data[201]$_DFFE_PP_``
+     - 2826.7
+     - 2121.9
+     - 22.4
      - port budget
-   * - ``in_data[101]``
-     - ``u_input.beat_data[101]$_DFFE_PP_``
-     - 2817.0
-     - 2133.5
-     - 22.7
+   * - ``in_data[164]``
+     - ``u_input.beat_data[164]$_DFFE_PP_``
+     - 2828.3
+     - 2117.3
+     - 26.3
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -1004,70 +1010,76 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``spare_38_7_sdf0``
-     - ``u_patch.library_enable[0]$_SDFF_PP0_``
-     - 7.7
-     - 30.3
-     - 8.6
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
+     - 6.7
+     - 40.1
+     - 21.4
      - clock skew
-   * - ``spare_31_7_sdf1``
-     - ``spare_33_3_sdf0``
-     - 9.1
-     - 51.0
-     - 28.1
-     - clock skew
-   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
-     - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.5
-     - 32.0
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
+     - ``u_patch.patch_rows[1][48]$_DFF_P_``
      - 7.0
-     - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 9.9
-     - 34.7
-     - 10.3
+     - 53.6
+     - 30.9
      - clock skew
-   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 10.0
-     - 31.5
-     - 6.6
-     - cell
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
+     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+     - 8.0
+     - 52.1
+     - 28.2
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 8.2
+     - 51.0
+     - 28.9
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 8.3
+     - 51.6
+     - 27.4
+     - clock skew
 
 .. end generated worst paths
 
-Setup at SS is bound by the vertical-shift adders of the lanes
-(``u_vertical.carry_row`` to ``vertical``), chains of majority and XOR
-cells about 620 ps long, and by one detector path, within 5 ps of each
-other; on route-12 the worst setup paths at SS are north inputs (+80.2 ps),
-whose 38 ps of skew against are mostly the constraints' 5% early and late
-derates on the clock paths that the port's reference register and the
-capture register do not share. Hold at SS lies near 24 to 31 ps. At FF,
-hold is bound by a spare flop's scan-in link (``spare_38_7_sdf0`` into
-``u_patch.library_enable[0]``, +7.7 ps), by scan-in paths between
-neighbouring registers, and by the north inputs, whose capture registers
-are clocked about 26 ps after the reference of the port budget under the
-same derates. In the ``shift`` mode setup has
-2.6 ns of margin, and the worst hold paths are those of ``func``.
+Setup at SS is bound by the ports. The worst path runs from
+``out_ready`` into ``u_output.shown[1]`` (+107.1 ps). Its input budget
+counts from the clock arrival at a lane register (392.2 ps in the sign-off
+report), while the capture register is clocked at 345.2 ps, so 47.0 ps of
+skew lies against it. The north inputs (``in_data[228]`` and
+``in_data[49]``, +107.7 ps) follow with 38 to 51 ps of skew against, and
+so does one lane path into a sum register of the vertical-shift adder
+(``horizontal[0]`` to ``u_vertical.sum_row[13]``, +110.3 ps), whose
+511.7 ps are mostly cell delay. The five lie within 3.3 ps of each other.
+Hold at SS lies between 22.3 and 26.4 ps. Every one of the worst hold
+paths at both corners is a scan-in link. At FF the worst runs from
+``u_patch.library_even_data[112]`` into the spare flop
+``spare_74_16_sdf0`` (+6.6 ps), and the others end at registers of
+``u_patch.patch_rows`` (+7.0 to +8.3 ps), with 21 to 31 ps of skew
+against them. In the ``shift`` mode setup has 2.7 ns of margin, and the
+worst hold paths are those of ``func``.
 
 6. Margin
 =========
 
 These steps would be tried next if more margin were needed.
 
-- Setup in the lanes: the adder chains are cell delay, with 12 to 17 ps of
-  skew against them. Faster cells on those chains cost little, as SLVT is
-  7.42% of the logic cells on route-12 against a limit of 32%, and a
-  carry-save form of the final addition would shorten them. At 1.6 GHz
-  the worst path is a north input (+15.6 ps in release-1g6).
+- Setup at the ports: the paths from ``out_ready`` and the north inputs
+  lose 38 to 51 ps at SS to skew between the reference register of the
+  port budget and the capture register. A later leaf for the capture
+  registers would give that back, at the cost of hold on the same inputs,
+  which keep +14.0 ps (``in_data[134]``) and +21.0 ps (``out_ready``) at
+  FF in ``r13-cbr``. At 1.6 GHz the worst path is ``out_ready`` into
+  ``u_output.shown[1]`` (+42.5 ps in ``r13-1g6``).
+- Setup in the lanes: the lane path of section 5 is mostly cell delay,
+  with 24.7 ps of skew against it. Faster cells on the adder chains cost
+  little, as SLVT is 13.00% of the 106,295 logic cells on route-13
+  (``make check-slvt``) against a limit of 32%, and a carry-save form of
+  the final addition would shorten them.
 - Hold at FF on scan-in links: a hold margin of its own for the ``SI``
   pins in repair adds a buffer to the shortest links, which have the whole
   shift period to spare in the ``shift`` mode.
-- Hold at FF on the north inputs: an earlier leaf for the
-  ``u_input.beat_data`` and ``skid_data`` registers would give back the
-  26 ps of skew, at the cost of setup on the same inputs, which have 209 ps
-  at FF.
 
 7. Not checked
 ==============
@@ -1109,27 +1121,27 @@ buffer, which the top's own driver replaces.
      - Port to tree (ps)
    * - SS
      - ``func``, ``func_1g6``, ``shift``
-     - 212
-     - 367
-     - 314
-     - 126
-     - 286
-     - 367
-     - 28
+     - 260
+     - 412
+     - 361
+     - 118
+     - 337
+     - 430
+     - 19
    * - FF
      - ``func``, ``func_1g6``, ``shift``
-     - 126
-     - 219
-     - 189
-     - 76
-     - 168
+     - 162
+     - 252
      - 221
-     - 17
+     - 69
+     - 207
+     - 259
+     - 11
 
 .. end generated integration
 
 Port budgets count from the mean arrival, so the top should balance its
 flops to the mean. Skew is the spread of the late arrivals over the
 registers. The SRAM clock pins are listed apart, because they lie on leaf
-buffers of their own and arrive up to 16 ps after the latest register at
+buffers of their own and arrive up to 18 ps after the latest register at
 SS.

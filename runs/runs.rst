@@ -311,6 +311,60 @@ in the records.
      - 0
      - 14,364
      - ``short.rst``
+   * - route-13a, placed
+     - Placement; slot enables waited on the windows
+     - -105.0
+     - -195,085
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``route13.rst``
+   * - route-13c, spares
+     - Spares stage stopped: 8 points short
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``route13.rst``
+   * - route-13, placed
+     - Placement
+     - -79.4
+     - -2,422
+     - 3.2
+     - not run
+     - not run
+     - 13,887
+     - ``route13.rst``
+   * - route-13, the layout of the repaired RTL
+     - Final; SIGNOFF OPEN (the interval goal)
+     - 88.5 at 689.6 ps, 23.9 at 625 ps
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 16,074
+     - ``route13.rst``
+   * - short-8a
+     - Final; sign-off FAIL (slack, clocks)
+     - 32.3
+     - 0
+     - 1.0
+     - 0
+     - 0
+     - 15,529
+     - ``route13.rst``
+   * - short-8, the derivative of the repaired RTL
+     - Final; SIGNOFF OPEN (the interval goal)
+     - 32.6
+     - 0
+     - 7.3
+     - 0
+     - 0
+     - 15,529
+     - ``route13.rst``
    * - eco1-10, ECO stage on spares-16
      - The rules of eco1-9
      - -2.8 at 625 ps, 61.8 at 689.6 ps
@@ -385,3 +439,7 @@ constraints (689.6 ps) alone; their figures are the routed repair's or the
 spares stage's, and each run and trial is in ``short.rst``. Sign-off gives
 short-7 +50.0 ps of setup and +8.6 ps of hold at 689.6 ps (short7-signoff,
 ``signoff-short-7.txt``).
+
+Route-13 and short-8 are the layouts of the RTL with the three repairs of
+``route13.rst`` and the tile's own threshold; their runs, trials and
+sign-off runs are in that record.

@@ -1,38 +1,38 @@
 name,figure,value
 cbr,bench_pop_to_write_cycles,13
 cbr,bench_tile_cycles,262.89
-cbr,bench_tile_cycles_bottom,263.43
+cbr,bench_tile_cycles_bottom,263
 cbr,bench_tile_cycles_max,267
-cbr,bench_tile_cycles_top,263.36
-cbr,cell_area_um2,14287.3
+cbr,bench_tile_cycles_top,263
+cbr,cell_area_um2,16074
 cbr,core_area_um2,38737.6
 cbr,die_area_um2,39694.1
 cbr,excepted_endpoints,0
 cbr,exceptions,2
-cbr,hold_slack_ns,0.00915
+cbr,hold_slack_ns,0.00658
 cbr,period_ns,0.6896
-cbr,power_mw,110.559
-cbr,setup_slack_ns,0.078955
-cbr,synth_cells,72605
-cbr,timed_endpoints,70386
-cbr,wire_length_um,689964
+cbr,power_mw,118.311
+cbr,setup_slack_ns,0.107084
+cbr,synth_cells,77729
+cbr,timed_endpoints,77554
+cbr,wire_length_um,745748
 cbr_1g6,bench_pop_to_write_cycles,13
 cbr_1g6,bench_tile_cycles,262.89
-cbr_1g6,bench_tile_cycles_bottom,263.43
+cbr_1g6,bench_tile_cycles_bottom,263
 cbr_1g6,bench_tile_cycles_max,267
-cbr_1g6,bench_tile_cycles_top,263.36
-cbr_1g6,cell_area_um2,14287.3
+cbr_1g6,bench_tile_cycles_top,263
+cbr_1g6,cell_area_um2,16074
 cbr_1g6,core_area_um2,38737.6
 cbr_1g6,die_area_um2,39694.1
 cbr_1g6,excepted_endpoints,0
 cbr_1g6,exceptions,2
-cbr_1g6,hold_slack_ns,0.00915
+cbr_1g6,hold_slack_ns,0.00658
 cbr_1g6,period_ns,0.625
-cbr_1g6,power_mw,121.728
-cbr_1g6,setup_slack_ns,0.014355
-cbr_1g6,synth_cells,72605
-cbr_1g6,timed_endpoints,70386
-cbr_1g6,wire_length_um,689964
+cbr_1g6,power_mw,130.264
+cbr_1g6,setup_slack_ns,0.042484
+cbr_1g6,synth_cells,77729
+cbr_1g6,timed_endpoints,77554
+cbr_1g6,wire_length_um,745748
 cbr_eco1,bench_pop_to_write_cycles,13
 cbr_eco1,bench_tile_cycles,262.89
 cbr_eco1,bench_tile_cycles_bottom,263.43
@@ -69,18 +69,18 @@ cbr_eco1_1g6,timed_endpoints,70764
 cbr_eco1_1g6,wire_length_um,694842
 cbr_short,bench_pop_to_write_cycles,13
 cbr_short,bench_tile_cycles,262.89
-cbr_short,bench_tile_cycles_bottom,263.43
+cbr_short,bench_tile_cycles_bottom,263
 cbr_short,bench_tile_cycles_max,267
-cbr_short,bench_tile_cycles_top,263.36
-cbr_short,cell_area_um2,14364.1
+cbr_short,bench_tile_cycles_top,263
+cbr_short,cell_area_um2,15528.6
 cbr_short,core_area_um2,34379
 cbr_short,die_area_um2,35283.6
 cbr_short,excepted_endpoints,0
 cbr_short,exceptions,2
-cbr_short,hold_slack_ns,0.008564
+cbr_short,hold_slack_ns,0.005112
 cbr_short,period_ns,0.6896
-cbr_short,power_mw,109.791
-cbr_short,setup_slack_ns,0.050031
-cbr_short,synth_cells,72221
-cbr_short,timed_endpoints,70726
-cbr_short,wire_length_um,667222
+cbr_short,power_mw,114.845
+cbr_short,setup_slack_ns,0.033571
+cbr_short,synth_cells,77729
+cbr_short,timed_endpoints,77510
+cbr_short,wire_length_um,718020

@@ -7,6 +7,8 @@ grade: 1.6 GHz") from the release 1.1 layout to the layout that signs off
 at both grades. Every figure names the run that gave it. The tables of
 worst slack and failing end points are the output of
 ``scripts/grade_paths`` on the sign-off command's timing folder of that run.
+Section 5 gives the worst paths of route-13, the current layout, from its
+run ``r13-1g6``.
 
 1. Release 1.1 layout under the grade
 =====================================
@@ -276,14 +278,17 @@ out as expected and the drop 0.4 points higher on VSS.
 5. Worst paths at the grade
 ===========================
 
-The five worst setup and hold paths of each mode and corner of the
-grade's whole run, with their main contributor (``make worst-paths``,
-which writes the 1.45 GHz grade's into the clock tree record).
+The five worst setup and hold paths of each mode and corner of run
+``r13-1g6`` (``signoff run signoff/cbr_1g6.toml -j 8 --record`` on
+route-13) are given below with their main contributor (``make worst-paths
+LAYOUT_NAME=route-13``, which writes those of ``r13-cbr`` at 1.45 GHz into
+the clock tree record). The run ends SIGNOFF OPEN on one goal, the longest
+tile interval, with setup +42.5 ps at SS and hold +6.6 ps at FF.
 
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-12, 1.6 GHz grade, read from
+Worst paths of route-13, 1.6 GHz grade, read from
 ``build/signoff/cbr_1g6/timing``. The data path runs from the launch clock's
 arrival to the end point, external delay included. Skew against is the clock
 skew, after pessimism removal, that takes margin from the path. The main
@@ -303,35 +308,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[113]``
-     - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 15.6
-     - 539.3
+   * - ``out_ready``
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 42.5
+     - 496.0
+     - 47.0
+     - port budget
+   * - ``in_data[228]``
+     - ``u_input.beat_data[228]$_DFFE_PP_``
+     - 43.1
+     - 505.6
      - 38.3
      - port budget
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 15.7
-     - 539.6
-     - 38.5
+   * - ``in_data[49]``
+     - ``u_input.beat_data[49]$_DFFE_PP_``
+     - 43.1
+     - 496.9
+     - 51.1
      - port budget
-   * - ``in_data[115]``
-     - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 15.9
-     - 538.9
-     - 38.8
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 17.2
-     - 537.7
+   * - ``u_patch.g_row[1].g_column[0].u_lane.horizontal[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[0].u_lane.u_vertical.sum_row[13]$_DFF_P_``
+     - 45.7
+     - 511.7
+     - 24.7
+     - cell
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 45.8
+     - 505.5
      - 38.4
-     - port budget
-   * - ``in_data[98]``
-     - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 17.7
-     - 537.0
-     - 39.1
      - port budget
 
 .. list-table:: func, SS, hold
@@ -343,36 +348,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
-     - ``u_patch.read_upper$_DFF_P_``
-     - 24.2
-     - 104.4
-     - 64.9
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
+     - 22.3
+     - 78.2
+     - 42.3
      - clock skew
-   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.3
-     - 49.8
-     - 1.4
-     - cell
-   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
-     - 27.8
-     - 42.7
-     - 1.0
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 27.9
-     - 50.0
-     - 1.0
-     - cell
-   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
-     - ``u_patch.patch_rows[1][12]$_DFF_P_``
-     - 28.2
-     - 41.8
-     - 0.3
-     - cell
+   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
+     - ``u_patch.patch_rows[0][64]$_DFF_P_``
+     - 24.5
+     - 92.2
+     - 52.4
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 25.9
+     - 100.2
+     - 54.8
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 26.2
+     - 99.4
+     - 54.3
+     - clock skew
+   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
+     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
+     - 26.4
+     - 67.1
+     - 19.7
+     - clock skew
 
 .. list-table:: func, FF, setup
    :header-rows: 1
@@ -385,33 +390,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 149.3
-     - 415.6
-     - 29.2
+     - 153.4
+     - 409.5
+     - 30.4
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 156.2
-     - 407.4
-     - 29.2
-     - port budget
-   * - ``out_ready``
-     - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 165.2
-     - 403.4
-     - 25.3
+     - 164.2
+     - 398.1
+     - 30.4
      - port budget
    * - ``out_ready``
      - ``u_output.read_pointer$_SDFF_PP0_``
-     - 169.6
-     - 397.8
-     - 25.2
+     - 167.3
+     - 397.9
+     - 26.9
+     - port budget
+   * - ``out_ready``
+     - ``u_output.entry_valid[0]$_SDFF_PP0_``
+     - 175.1
+     - 392.8
+     - 27.0
      - port budget
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 170.2
-     - 409.4
-     - 18.6
+     - 179.1
+     - 392.1
+     - 25.6
      - port budget
 
 .. list-table:: func, FF, hold
@@ -423,36 +428,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``spare_38_7_sdf0``
-     - ``u_patch.library_enable[0]$_SDFF_PP0_``
-     - 7.7
-     - 30.3
-     - 8.6
-     - clock skew
-   * - ``spare_31_7_sdf1``
-     - ``spare_33_3_sdf0``
-     - 9.1
-     - 51.0
-     - 28.1
-     - clock skew
-   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
-     - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.5
-     - 32.0
-     - 7.0
-     - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 9.9
-     - 34.7
-     - 10.3
-     - clock skew
-   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 10.0
-     - 31.5
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
      - 6.6
-     - cell
+     - 40.1
+     - 21.4
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
+     - ``u_patch.patch_rows[1][48]$_DFF_P_``
+     - 7.0
+     - 53.6
+     - 30.9
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
+     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+     - 8.0
+     - 52.1
+     - 28.2
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 8.2
+     - 51.0
+     - 28.9
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 8.3
+     - 51.6
+     - 27.4
+     - clock skew
 
 .. list-table:: shift, SS, setup
    :header-rows: 1
@@ -463,35 +468,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[113]``
-     - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2660.6
-     - 2269.3
+   * - ``in_data[228]``
+     - ``u_input.beat_data[228]$_DFFE_PP_``
+     - 2688.1
+     - 2235.6
      - 38.3
      - port budget
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2660.7
-     - 2269.6
-     - 38.5
+   * - ``in_data[49]``
+     - ``u_input.beat_data[49]$_DFFE_PP_``
+     - 2688.1
+     - 2226.9
+     - 51.1
      - port budget
-   * - ``in_data[115]``
-     - ``u_input.beat_data[115]$_DFFE_PP_``
-     - 2660.9
-     - 2268.9
-     - 38.8
-     - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2662.2
-     - 2267.7
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 2690.8
+     - 2235.5
      - 38.4
      - port budget
-   * - ``in_data[98]``
-     - ``u_input.beat_data[98]$_DFFE_PP_``
-     - 2662.7
-     - 2267.0
-     - 39.0
+   * - ``in_data[201]``
+     - ``u_input.beat_data[201]$_DFFE_PP_``
+     - 2692.1
+     - 2234.2
+     - 38.3
+     - port budget
+   * - ``in_data[13]``
+     - ``u_input.beat_data[13]$_DFFE_PP_``
+     - 2695.3
+     - 2216.6
+     - 52.2
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -503,36 +508,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[0].g_column[0].u_lane.u_vertical.carry_row[2]$_DFF_P_``
-     - ``u_patch.read_upper$_DFF_P_``
-     - 24.2
-     - 104.4
-     - 64.9
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
+     - 22.3
+     - 78.2
+     - 42.3
      - clock skew
-   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - 27.3
-     - 49.8
-     - 1.4
-     - cell
-   * - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[4].u_lane.u_gain.sum_row[2]$_DFF_P_``
-     - 27.8
-     - 42.7
-     - 1.0
-     - cell
-   * - ``u_patch.g_row[0].g_column[1].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[1].u_lane.u_vertical.sum_row[0]$_DFF_P_``
-     - 27.9
-     - 50.0
-     - 1.0
-     - cell
-   * - ``u_patch.patch_rows[1][36]$_DFF_P_``
-     - ``u_patch.patch_rows[1][12]$_DFF_P_``
-     - 28.2
-     - 41.8
-     - 0.3
-     - cell
+   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
+     - ``u_patch.patch_rows[0][64]$_DFF_P_``
+     - 24.5
+     - 92.2
+     - 52.4
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 25.9
+     - 100.2
+     - 54.8
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 26.2
+     - 99.4
+     - 54.3
+     - clock skew
+   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
+     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
+     - 26.4
+     - 67.1
+     - 19.7
+     - clock skew
 
 .. list-table:: shift, FF, setup
    :header-rows: 1
@@ -545,33 +550,33 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Main contributor
    * - ``in_data[133]``
      - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2815.2
-     - 2139.4
-     - 18.6
+     - 2824.1
+     - 2122.1
+     - 25.6
      - port budget
-   * - ``in_data[113]``
-     - ``u_input.beat_data[113]$_DFFE_PP_``
-     - 2815.3
-     - 2139.1
-     - 18.4
+   * - ``in_data[228]``
+     - ``u_input.beat_data[228]$_DFFE_PP_``
+     - 2826.6
+     - 2122.2
+     - 22.4
      - port budget
-   * - ``in_data[85]``
-     - ``u_input.beat_data[85]$_DFFE_PP_``
-     - 2815.6
-     - 2138.7
-     - 18.5
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 2826.6
+     - 2121.9
+     - 22.5
      - port budget
-   * - ``in_data[126]``
-     - ``u_input.beat_data[126]$_DFFE_PP_``
-     - 2816.6
-     - 2134.8
-     - 21.8
+   * - ``in_data[201]``
+     - ``u_input.beat_data[201]$_DFFE_PP_``
+     - 2826.7
+     - 2121.9
+     - 22.4
      - port budget
-   * - ``in_data[101]``
-     - ``u_input.beat_data[101]$_DFFE_PP_``
-     - 2817.0
-     - 2133.5
-     - 22.7
+   * - ``in_data[164]``
+     - ``u_input.beat_data[164]$_DFFE_PP_``
+     - 2828.3
+     - 2117.3
+     - 26.3
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -583,38 +588,45 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``spare_38_7_sdf0``
-     - ``u_patch.library_enable[0]$_SDFF_PP0_``
-     - 7.7
-     - 30.3
-     - 8.6
+   * - ``u_patch.library_even_data[112]$_DFF_P_``
+     - ``spare_74_16_sdf0``
+     - 6.7
+     - 40.1
+     - 21.4
      - clock skew
-   * - ``spare_31_7_sdf1``
-     - ``spare_33_3_sdf0``
-     - 9.1
-     - 51.0
-     - 28.1
-     - clock skew
-   * - ``u_detect.waiting[0][33]$_DFFE_PP_``
-     - ``u_detect.waiting[0][35]$_DFFE_PP_``
-     - 9.5
-     - 32.0
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
+     - ``u_patch.patch_rows[1][48]$_DFF_P_``
      - 7.0
-     - cell
-   * - ``u_patch.library_even_data[78]$_DFF_P_``
-     - ``u_patch.library_even_data[75]$_DFF_P_``
-     - 9.9
-     - 34.7
-     - 10.3
+     - 53.6
+     - 30.9
      - clock skew
-   * - ``u_tilebuf.g_bank[1].previous[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[1].drained[20]$_DFF_P_``
-     - 10.0
-     - 31.5
-     - 6.6
-     - cell
+   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
+     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+     - 8.0
+     - 52.1
+     - 28.2
+     - clock skew
+   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
+     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+     - 8.2
+     - 51.0
+     - 28.9
+     - clock skew
+   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
+     - ``u_patch.patch_rows[1][0]$_DFF_P_``
+     - 8.3
+     - 51.6
+     - 27.4
+     - clock skew
 
 .. end generated worst paths
+
+Each setup slack in the ``func`` tables lies 64.6 ps below that of the
+same path in ``r13-cbr``, the difference of the two periods, and the same
+five paths lead at SS: ``out_ready`` into ``u_output.shown[1]``
+(+42.5 ps), the north inputs and one lane path, within 3.3 ps of each
+other. The hold tables equal those of ``r13-cbr``, since hold does not
+depend on the functional period.
 
 6. North inputs on route-11
 ===========================
