@@ -527,7 +527,7 @@ tests: test-power-views test-feed-points test-platform test-check-floorplan test
        test-clock-record test-worst-paths test-properties
 
 test-properties:
-	$(PYTHON) scripts/check_bad_inputs.py assertions proofs
+	$(PYTHON) scripts/check_bad_inputs.py assertions scan-assertions proofs
 
 test-checks: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_bad_inputs.py scan reset slvt layers

@@ -2,7 +2,7 @@
 Project checks
 ==============
 
-The sign-off command judges most of the design. Seven further checks are the
+The sign-off command judges most of the design. Eight further checks are the
 project's own. Each prints one ``PASS`` or ``FAIL`` line and exits non-zero
 on failure. A check that cannot run fails as well, whether a file, a report
 or a tool is missing, an input cannot be read, or the run times out. The
@@ -55,6 +55,16 @@ Checks
      - ``props_parser_count_kept.patch``, ``props_queue_count_doubled.patch``,
        ``props_drain_extra_read.patch``, ``props_fill_skips_word.patch``,
        ``props_release_other_buffer.patch``
+   * - Scan bench (``check-scan-assertions``)
+     - RTL, ``tb/unit/scan_assert_tb.sv``, a bench case, the property files
+       in ``tb/formal/``
+     - With the property files bound in, traffic, then ``scan_en`` high for
+       32 cycles with random ``scan_in``, then a 16-cycle reset and traffic
+       again: no assertion fails, every output beat after the reset is as
+       expected, and the assertions are active again after the reset.
+     - ``props_scan_checks_on.patch`` (in ``make test-properties``); the
+       RTL and tile-buffer property file from before the assertions stood
+       aside in shift, run by hand (28 and 7 failures)
    * - ``scripts/check_proofs`` (``proofs``)
      - RTL, the property files and SymbiYosys scripts in ``tb/formal/``
      - The input unit and tile buffer properties hold in every cycle after a

@@ -489,6 +489,9 @@ proofs fail.
    * - ``props_release_other_buffer``
      - A marker releases the other buffer
      - ``engine_releases_granted``, ``engine_reads_granted``
+   * - ``props_scan_checks_on``
+     - The tile buffer's read-modify-write assertion is left on in shift
+     - The scan bench (``make check-scan-assertions``)
 
 2.2 Unit benches
 ----------------

@@ -126,6 +126,30 @@ def assertion_cases():
     ]
 
 
+def scan_assertion_cases():
+    # A copy of the bench's file list whose RTL is patched, for the scan bench
+    patch = CASES / "props_scan_checks_on.patch"
+    copy = WORK / "scan_assertions"
+    listed = [line.strip() for line in (ROOT / "tb/cbr_tb.f").read_text().splitlines()
+              if line.strip() and not line.startswith("//")]
+    sources = [name for name in listed if name.startswith("rtl/")]
+    for name in sources:
+        target = ROOT / copy / name
+        target.parent.mkdir(parents=True, exist_ok=True)
+        target.write_text((ROOT / name).read_text())
+    status, output = run(["patch", "-p1", "--batch", "--forward", "-d", str(copy), "-i", str(ROOT / patch)])
+    if status != 0:
+        raise RuntimeError("%s does not apply: %s" % (patch, output.strip()))
+    file_list = copy / "files.f"
+    (ROOT / file_list).write_text("".join("%s\n" % (copy / name if name in sources else name) for name in listed))
+    make = ["make", "--no-print-directory", "check-scan-assertions"]
+    return [
+        ("RTL as checked in", make, 0, [r"check-scan-assertions: PASS"]),
+        ("read-modify-write assertion kept on in shift", make + ["SCAN_BENCH_LIST=%s" % file_list], 2,
+         [r"[Aa]ssertion", r"check-scan-assertions: FAIL"]),
+    ]
+
+
 def proof_cases():
     def check(patch, unit):
         return [PYTHON, "scripts/check_proofs", unit, "--work", str(WORK / "proofs"),
@@ -146,6 +170,7 @@ GROUPS = {
     "layers": layer_cases,
     "equivalence": equivalence_cases,
     "assertions": assertion_cases,
+    "scan-assertions": scan_assertion_cases,
     "proofs": proof_cases,
 }
 
