@@ -1335,8 +1335,8 @@ pitch (the names' column and row count on it, the grid's points being the
 nodes at 2 + 4k), and where the free row length within 3 um holds one
 group. The capacity rule, checked at points 1 um apart, sets the group
 count; gated spare flops are gathered into runs that end on the ungated
-branch. Section 14.2's counts are route-12's, and the derivative's are in
-the README.
+branch. Section 14.2's counts are route-13's and route-12's, and the
+derivative's are in the README.
 
 16.6 Which statement holds for which layout
 -------------------------------------------
@@ -1345,6 +1345,6 @@ the README.
   straps and the feed file) hold for route-13; 16.2 to 16.4 replace them
   for the derivative.
 - Section 13 (1.6 GHz) holds for route-13 and not for the derivative.
-- Section 14.2 gives route-12's counts. In route-13 and short-8 the
-  registers of section 15.3 are ordinary registers of the netlist, and
-  every spare stays unused.
+- Section 14.2 gives route-13's and route-12's counts. In route-13 and
+  short-8 the registers of section 15.3 are ordinary registers of the
+  netlist, and every spare stays unused.
