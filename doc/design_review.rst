@@ -422,12 +422,14 @@ the function at the ports.
        filled with the groups of beats 249 and 250 and the tile-end group,
        so the input stalled 14 cycles on rows 0 and 1 of the next tile.
      - Serious
-     - Six waiting groups, and the beats of rows 0 and 1 taken when every
-       slot is full; an entry pushed into an empty vertex queue goes
-       straight to its head register (specification, sections 5 and 12.1).
-       A stream that turns from last-row tiles to tiles with a group of 16
-       vertices followed by single vertices still gives one interval of
-       277 cycles, which stays open.
+     - Kept beats wait in a queue of 24 entries, a beat with one vertex as
+       that vertex alone and any other as a pointer to one of six group
+       slots, and the beats of rows 0 and 1 are taken when they are full;
+       an entry pushed into an empty vertex queue goes straight to its head
+       register (specification, sections 5 and 12.1). Six group slots
+       alone left one interval of 277 cycles where a stream turns from
+       last-row tiles to tiles with a group of 16 vertices followed by
+       single vertices.
      - ``test=interval``, segment 3, and sign-off's goal on the longest
        interval of every run
    * - R34

@@ -110,9 +110,9 @@ cycles between or inside packets, and the receiver may hold ``out_ready``
 low for any number of cycles. Neither stall loses or reorders a beat.
 
 The input stream has no other flow control. ``in_ready`` is low while the
-tile buffer has no free space for the beat, while every waiting slot of the
-detector's serializer is full (except for the beats of a tile's rows 0 and
-1), and while a patch load waits for earlier tiles.
+tile buffer has no free space for the beat, while the detector's queue of
+waiting beats or its group slots are full (except for the beats of a tile's
+rows 0 and 1), and while a patch load waits for earlier tiles.
 
 3. Programmable state
 =====================
@@ -234,8 +234,7 @@ cut.
 ==============
 
 With both streams unstalled and 32 vertices a tile, a tile leaves at most
-268 cycles after the previous one, with one known exception given in the
-specification, section 5 (277 cycles). The first output beat of a tile follows the last input
+268 cycles after the previous one. The first output beat of a tile follows the last input
 pixel beat by a latency that grows by 20 cycles when the tile holds one
 vertex instead of none, because the engine writes a vertex's first row pair
 13 cycles after its pop and its last 7 cycles later. The growth is 21 cycles

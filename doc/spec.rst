@@ -365,21 +365,24 @@ interval is about 264 cycles.
 
 The detector evaluates the 32 windows of a pixel beat as one group and
 pushes the group's vertices into the queue one a cycle. Behind the group
-that it serializes it holds up to six waiting groups, and it takes the beats
-of rows 0 and 1 of a tile even when every waiting slot is full, because
-those beats hold no window. The vertices of a tile's last rows are then
-serialized while the first rows of the next tile come in. An entry pushed
-into an empty vertex queue goes straight to the queue's head register, so
-the first vertex of a tile whose vertices all lie in its last rows is ready
-when the tile's fill completes.
+that it serializes, the kept beats wait in order in a queue of 24 entries:
+a beat with one vertex (other than the tile's last beat) waits as that
+vertex alone, and any other kept beat as a pointer to one of six group
+slots. The input waits only when the queue or the slots are full, and the
+beats of rows 0 and 1 of a tile, which hold no window, are taken even then.
+A large group can then serialize while single vertices arrive one a beat
+behind it, and the vertices of a tile's last rows while the first rows of
+the next tile come in. An entry pushed into an empty
+vertex queue goes straight to the queue's head register, so the first
+vertex of a tile whose vertices all lie in its last rows is ready when the
+tile's fill completes.
 
-Tiles of 32 vertices on rows 61 or 62 then leave 259 and 267 or 268 cycles
-apart in turn, and tiles with a beat group of 16 vertices followed by single
-vertices leave 268 cycles apart (bench run ``test=interval``, segment 3).
-One case misses the bound: where a stream turns from tiles whose vertices
-lie in their last rows to tiles with such a group, the first of these
-leaves 277 cycles after the tile before it, because its input waits both
-for a tile buffer and for a waiting slot.
+Sustained tiles of 32 vertices on rows 61 or 62, in the last two pixel
+beats' windows, or as a group of 16 followed by single vertices, and
+streams that turn from one of these to another, leave 259 to 268 cycles
+apart, with a mean of 263.14 (bench run ``test=interval``, segment 3). The
+two buffers make a two-tile cycle, so the intervals alternate about the
+mean.
 
 The patch engine pops one vertex every 8 cycles. Row pair k of a vertex,
 from 0 to 7, is written into the tile buffer 13 + k cycles after the vertex
@@ -746,8 +749,8 @@ wrappers.
        tile's own threshold
    * - ``cbr_detect``
      - Thresholding, two row buffers, 3 x 3 windows, classification,
-       offsets, gain lookup, serialization into the queue behind six
-       waiting beat groups, vertex counts
+       offsets, gain lookup, serialization into the queue behind 24
+       waiting entries and six group slots, vertex counts
    * - ``cbr_vqueue``
      - 512-entry FIFO in two ``cbr_queue_ram``, entries alternating by index
        parity, prefetched head register, which an entry pushed into an

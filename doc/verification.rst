@@ -27,7 +27,10 @@ and this document names a run by its ``test=`` part alone. Sign-off's bench
 item passed every run in the runs ``v-function`` and ``v-goals`` of
 section 2, with 3.3 s and 2.7 s of simulation for the twelve runs together.
 Built as sign-off builds it (Verilator, ``--binary --timing``), the twelve
-runs took 3.8 s and 276,246 cycles together, and every run passed.
+runs took 3.8 s and 276,246 cycles together, and every run passed. These
+sign-off and Verilator runs were made with the former detector, which had six
+waiting slots and no entry queue (section 1.3), and were not repeated with
+the entry queue.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -225,10 +228,11 @@ build folder, and the bad expectations were edited copies of the case files.
      - The bench prints the mean and the longest interval and fails on a
        mean above 268 cycles. Sign-off holds the longest to 268 (section
        1.3)
-     - A detector with two waiting groups: mean 270.29, ``BENCH FAIL``. A
-       queue without the bypass of its head register: mean 265.75, 9 of the
-       28 intervals above 268, against 1 on the RTL. The longest is 277 on
-       both (section 1.3)
+     - A detector that holds the pixel beats while any beat waits: mean
+       272.29, ``BENCH FAIL``. A detector with four entries (mean 265.46,
+       longest 279) and a vertex queue without the bypass of its head
+       register (264.00, longest 271) pass the bench. Two waiting slots give
+       a longest interval of 267, against 280 with the former detector
 
 1.3 Tile interval
 -----------------
@@ -241,6 +245,14 @@ last ``MEASURE_INTERVAL`` segment of a run gives ``tile_cycles`` and
 ``tile_cycles_max``. The bench fails a run whose mean is above 268 cycles.
 Sign-off takes ``tile_cycles_max`` of every run, and its goal holds the
 largest, ``bench_max_tile_cycles_max``, to 268.
+
+Behind the group that it serializes, the detector keeps up to 24 waiting
+beats in order. A beat whose windows hold exactly one vertex, other than
+the tile's last beat, waits as that vertex alone, and any other kept beat
+waits in one of six group slots. A waiting vertex becomes a group of one
+again when it reaches the serializer. The pixel input waits only when the
+24 entries or the six slots are full, and beats of rows 0 and 1 are taken
+even then.
 
 Segment 3 of ``test=interval`` is one stream of 32 tiles with both streams
 unstalled. It holds 8 tiles of each drawing below, in this order, with no
@@ -268,9 +280,11 @@ including those where the drawing changes.
        rows 59 to 62
      - 16 at beat 239, then one at each of beats 240 to 255
 
-The measured segments give the figures below in ``make check-assertions``.
-The Verilator runs of section 1 and the runs ``v-function`` and ``v-goals``
-gave the same.
+The measured segments give the figures below in ``make check-assertions``
+with the entry queue. The Verilator runs of section 1 and the runs
+``v-function`` and ``v-goals`` were made with the former detector. They gave
+the same figures for the first three rows, and a mean of 264.89 and a
+longest interval of 277 for segment 3 of ``test=interval``.
 
 .. list-table:: Measured intervals
    :header-rows: 1
@@ -293,37 +307,41 @@ gave the same.
      - 267
    * - ``test=interval``, 3
      - 3 to 31
-     - 264.89
-     - 277
+     - 263.14
+     - 268
 
-The bench passes ``test=interval``, but the interval of 277 cycles misses
-the specification's limit of 268, and run ``v-goals`` fails the goal on
-``bench_max_tile_cycles_max`` (277, at most 268). A monitor bound to the
-ports in a probe run, outside the make targets, printed every interval of
-segment 3. The first three drawings alternate 259 and 267 or 268 cycles,
-and the fourth leaves every 268 cycles. The one interval above 268 is that
-of tile 24, the first of the fourth drawing, which left 277 cycles after
-tile 23. The detector holds the pixel beats 10 cycles in each tile of the
-fourth drawing, while it serializes the group of 16 and the singles fill
-its six waiting slots. In the stream before it the pixel beats of every
-second tile wait 9 or 10 cycles for a free tile buffer. The pixel beats of
-tile 24 met both waits, so the header of tile 25 came 278 cycles after that
-of tile 24.
+Every interval of segment 3 is at most 268 cycles. A monitor bound to the
+ports printed each interval of the segment in a run of ``test=interval``
+outside the make targets. The first two drawings alternate 259 and 267
+cycles, the third 259 and 268, and the fourth 267 and 259. The detector held
+the pixel beats in no cycle of the segment, while the pixel beats of every
+second tile still waited 9 or 10 cycles for a free tile buffer. The same
+monitor on a copy of the former detector gave 277 cycles for the interval
+that ends at tile 24, the first of the fourth drawing, and 268 for each
+interval after it. That detector held the pixel beats 10 cycles in each tile
+of the fourth drawing, because the singles filled its six slots while it
+serialized the group of 16.
 
 Each drawing alone was also streamed in probe runs, 48 tiles after 5
-skipped, with the longest intervals below. The bars on rows 61 and 62 gave
-267. Bars with 11 and 21, 10 and 22, or 22 and 10 vertices in the last two
-beats gave 268. A group of 8 or 16 followed by singles gave 268, with the
-group on any of rows 20 to 58. On a copy of the RTL without the queue's
-bypass, the bars on row 62 gave 270 and those in the last two beats 271.
+skipped, on the RTL and on a copy of the former detector. The longest
+intervals are given below, with the former detector's in parentheses where
+they differ. The bars on rows 61 and 62 gave 267, and bars with 11 and 21,
+10 and 22, or 22 and 10 vertices in the last two beats gave 268. A group of
+8 or 16 followed by singles, with the group on rows 1, 20, 30, 40, 50 and 55
+to 58, gave 267 and a mean of 263.00 (268, with means of 264.00 and 268.00).
+Sixteen groups of 2 in consecutive beats gave 268, and random tiles with
+groups of 3 or 4 vertices gave 267. On a copy of the RTL with the former
+detector and without the queue's bypass, the bars on row 62 gave 270 and
+those in the last two beats 271.
 
 2. Coverage and mutants
 =======================
 
 The figures below are from the sign-off run ``v-function``, ``signoff run
 signoff/cbr.toml --only lock,design,bench,coverage,mutants -j 4``, on the RTL
-and on the cases in ``tests/cases/bench/``. Every item passed. The lock item
-found none of its 51 locked files missing or changed, the locked copies of
+with the former detector and on the cases in ``tests/cases/bench/``. Neither
+this run nor ``v-goals`` was repeated with the entry queue. Every item
+passed. The lock item found none of its 51 locked files missing or changed, the locked copies of
 the cases in ``tests/cases/`` among them. The goals were read in run
 ``v-goals``, ``signoff run signoff/cbr.toml --only design,bench,goals -j
 4``. There the two goals that a bench alone gives passed, the goal on the
@@ -452,9 +470,9 @@ rises until the next reset (specification, section 11).
        and releases only granted buffers
      - assumed
 
-``make check-assertions`` passed 12 of 12 runs in 3.0 s, and ``make
-proofs`` proved both units in 1.7 s. Every assertion was seen to fail on a
-patched copy of the RTL, and ``make test-properties`` passed, which it does
+``make check-assertions`` passed 12 of 12 runs in 3.4 s with the entry
+queue, and ``make proofs`` proved both units in 1.7 s. Every assertion was
+seen to fail on a patched copy of the RTL, and ``make test-properties`` passed, which it does
 only when each patch in ``tests/cases/`` fails with its expected message.
 The count kept at a header and the extra row-1 drain reads also make their
 proofs fail.
@@ -520,13 +538,25 @@ each was seen to fail on the bad input in the table.
        four cycles after the push: "entry pushed into an empty queue in
        cycle 9 is not at the head", with each seed
    * - ``detect_tb``
-     - Input unit, detector and queue against a vertex model. Beats of rows
-       0 and 1 are taken when every waiting slot is full, and a group of
-       16 followed by singles holds the pixels off for at most 10 cycles a
-       tile
-     - Four waiting slots: "detector held the pixels off for more than 10
-       cycles a tile". Rows 0 and 1 refused when every slot is full: "beat 0
-       of rows 0 and 1 held off by the detector"
+     - Input unit, detector and queue against a vertex model, and each
+       waiting beat as it leaves against the beat stored, in order. A group
+       of 16 followed by singles must never hold the pixels off, with its
+       singles in the entry queue and at most one slot in use. Groups of 20
+       and 21 followed by 47 singles must fill the entry queue and hold the
+       pixels off, with the slots never full. Nothing is stored into a full
+       queue or full slots, and beats of rows 0 and 1 must be taken with the
+       slots full and with the queue full. With seeds 1, 2 and 3 it passed,
+       with 96 cycles of a full queue over 6 tiles
+     - The former detector, with the checks of internal names left out of a
+       copy of the bench: "detector held the pixels off in group then
+       singles", with each seed. Single vertices stored in slots: "left as
+       the wrong kind", and each check of the two sections. A slot taken
+       by every beat: "waiting group of row 1 quarter 3 differs". Full flag
+       at 25 entries: "beat stored with the entry queue full". Rows 0 and 1
+       refused when the queue is full: "beat 0 of rows 0 and 1 held off by
+       the detector". A waiting vertex stored with the beat's row: "waiting
+       vertex of row 1 quarter 2 differs". One stored with the middle
+       region's gain: "entry 0285b435f, expected 0be5b435f"
    * - ``patch_tb``
      - Patch engine against the model, with exhaustive sweeps of every
        operand pair at the five multiplier widths
@@ -567,17 +597,23 @@ edge 4), and it still fails on its listed bad input.
 4. Known weaknesses
 ===================
 
-- One interval of ``test=interval``, segment 3, is 277 cycles, above the
-  specification's 268, where the stream changes to tiles whose detector
-  stall sets the pace (section 1.3). The bench passes the run, since it
-  fails only on the mean, and sign-off's goal fails. The miss stays in the
-  case.
-- A stream of tiles with a group of 16 and then singles leaves every 268
-  cycles, with no margin to the limit.
+- The third drawing of the interval stream, bars with 11 and 21, 10 and 22
+  or 22 and 10 vertices in the last two beats, and 16 groups of 2 in
+  consecutive beats leave intervals of exactly 268 cycles, with no margin
+  to the limit.
 - The bench judges only the last segment of each measure in a run, and
   only its mean. The longest interval of the segments measured for the
   bottom and top rows, and of any earlier ``MEASURE_INTERVAL`` segment, is
-  printed in the log but judged nowhere.
+  printed in the log but judged nowhere. A detector with four entries and
+  a vertex queue without its bypass pass ``test=interval`` with longest
+  intervals of 279 and 271 cycles.
+- The sign-off runs, the coverage and mutant figures and the Verilator runs
+  of sections 1 and 2 are of the former detector, and sign-off's goal on
+  the longest interval was not read with the entry queue.
+- The detector's full flags assume at least two slots and two entries,
+  because they count a kept beat as stored even when it goes straight to
+  the serializer. Copies with one slot stopped in ``test=interval``,
+  segment 1.
 - The interval stream holds four drawings in one order. Other drawings and
   other changes between them were streamed only in probe runs outside the
   make targets.

@@ -260,27 +260,50 @@ module cbr_detect (
     logic         tile_end;
   } group_t;
 
-  // Waiting groups in a ring, ahead of the active group. Six slots hold the
-  // groups of a tile's last rows while the next tile's first rows come in;
-  // the input waits only when a seventh group would arrive.
-  localparam int SLOTS = 6;
+  // What waits behind the active group, in order: a beat with one vertex
+  // waits as that vertex alone, in a queue of entries, and any other kept
+  // beat as an entry that points to the next of six group slots. A tile's
+  // largest group of vertices can then serialize while up to 24 beats with
+  // one vertex each come in behind it.
+  localparam int SLOTS   = 6;
+  localparam int ENTRIES = 24;
+
+  typedef struct packed {
+    logic       vertex;
+    logic [4:0] window;
+    logic [2:0] class_bits;
+    logic [3:0] fx;
+    logic [3:0] fy;
+    logic [7:0] gain;
+    logic [5:0] row;
+    logic [1:0] quarter;
+  } entry_t;
 
   group_t     incoming;
+  entry_t     incoming_entry;
   group_t     slot [SLOTS];
+  entry_t     entry [ENTRIES];
   group_t     active;
   logic [2:0] slot_head;
   logic [2:0] slot_tail;
   logic [2:0] slot_count;
-  logic [2:0] slot_count_next;
   logic       slots_full;
   logic       slots_full_next;
+  logic [4:0] entry_head;
+  logic [4:0] entry_tail;
+  logic [4:0] entry_count;
+  logic       entries_full;
+  logic       entries_full_next;
   logic       active_valid;
   logic       active_done;
   logic       active_free;
-  logic       take_slot;
+  logic       take_entry;
   logic       take_incoming;
   logic       store_incoming;
+  logic       store_slot;
+  logic       take_slot;
   logic       incoming_keep;
+  logic       incoming_vertex;
 
   assign incoming.mask     = window_mask;
   assign incoming.zero     = ~|window_mask;
@@ -294,7 +317,28 @@ module cbr_detect (
   assign incoming.tile_end = (beat_count == 8'd255);
 
   // Only groups with a vertex, and the tile's last group, are kept
-  assign incoming_keep = pix_fire & (~incoming.zero | incoming.tile_end);
+  assign incoming_keep   = pix_fire & (~incoming.zero | incoming.tile_end);
+  assign incoming_vertex = incoming.single & ~incoming.zero & ~incoming.tile_end;
+
+  // The one vertex of a beat, selected by its one-hot mask
+  always_comb begin
+    incoming_entry        = '0;
+    incoming_entry.vertex = incoming_vertex;
+    incoming_entry.row    = center_row;
+    incoming_entry.quarter = quarter;
+    for (int j = 0; j < 32; j++) begin
+      incoming_entry.window     = incoming_entry.window | ({5{window_mask[j]}} & 5'(j));
+      incoming_entry.class_bits = incoming_entry.class_bits | ({3{window_mask[j]}} & window_class[3*j +: 3]);
+      incoming_entry.fx         = incoming_entry.fx | ({4{window_mask[j]}} & window_fx[4*j +: 4]);
+      incoming_entry.fy         = incoming_entry.fy | ({4{window_mask[j]}} & window_fy[4*j +: 4]);
+    end
+    if (window_mask[0])
+      incoming_entry.gain = window_gain[7:0];
+    else if (|window_mask[16:1])
+      incoming_entry.gain = window_gain[15:8];
+    else
+      incoming_entry.gain = window_gain[23:16];
+  end
 
   logic        hold_valid;
   logic [31:0] hold_entry;
@@ -320,23 +364,46 @@ module cbr_detect (
       active_done = active_valid & active.single & (active.zero | capped | ~hold_valid | vq_ready);
   end
 
-  assign active_free     = ~active_valid | active_done;
-  assign take_slot       = active_free & (slot_count != 3'd0);
-  assign take_incoming   = active_free & (slot_count == 3'd0) & incoming_keep;
-  assign store_incoming  = incoming_keep & ~take_incoming;
-  assign slot_count_next = slot_count + {2'd0, store_incoming} - {2'd0, take_slot};
+  assign active_free    = ~active_valid | active_done;
+  assign take_entry     = active_free & (entry_count != 5'd0);
+  assign take_incoming  = active_free & (entry_count == 5'd0) & incoming_keep;
+  assign store_incoming = incoming_keep & ~take_incoming;
+  assign store_slot     = store_incoming & ~incoming_vertex;
 
-  // With one slot free a kept beat fills the ring unless a slot leaves. A
-  // group goes straight to the active register only from an empty ring, so
-  // the kept beat is stored here.
-  assign slots_full_next = ~take_slot & (slots_full | ((slot_count == 3'(SLOTS - 1)) & incoming_keep));
+  entry_t entry_out;
+  group_t slot_out;
+
+  always_comb begin
+    entry_out = entry[0];
+    for (int k = 1; k < ENTRIES; k++) begin
+      if (entry_head == 5'(k))
+        entry_out = entry[k];
+    end
+    slot_out = slot[0];
+    for (int k = 1; k < SLOTS; k++) begin
+      if (slot_head == 3'(k))
+        slot_out = slot[k];
+    end
+  end
+
+  assign take_slot = take_entry & ~entry_out.vertex;
+
+  // With one place left a kept beat fills the queue or the ring unless one
+  // leaves. A beat goes straight to the active register only from an empty
+  // queue, so the kept beat is stored here.
+  assign entries_full_next = ~take_entry & (entries_full | ((entry_count == 5'(ENTRIES - 1)) & incoming_keep));
+  assign slots_full_next   = ~take_slot & (slots_full | ((slot_count == 3'(SLOTS - 1)) & incoming_keep & ~incoming_vertex));
 
   // The ready is a register because it fans out to every beat register.
-  // Beats of rows 0 and 1 hold no window, so they are taken even with every
-  // slot full.
+  // Beats of rows 0 and 1 hold no window, so they are taken even with the
+  // queue or the ring full.
   always_ff @(posedge clk) begin
     if (rst) begin
       active_valid <= 1'b0;
+      entry_head   <= '0;
+      entry_tail   <= '0;
+      entry_count  <= '0;
+      entries_full <= 1'b0;
       slot_head    <= '0;
       slot_tail    <= '0;
       slot_count   <= '0;
@@ -345,40 +412,64 @@ module cbr_detect (
     end
     else begin
       if (active_free)
-        active_valid <= take_slot | take_incoming;
+        active_valid <= take_entry | take_incoming;
+      if (take_entry)
+        entry_head <= (entry_head == 5'(ENTRIES - 1)) ? 5'd0 : entry_head + 5'd1;
+      if (store_incoming)
+        entry_tail <= (entry_tail == 5'(ENTRIES - 1)) ? 5'd0 : entry_tail + 5'd1;
       if (take_slot)
         slot_head <= (slot_head == 3'(SLOTS - 1)) ? 3'd0 : slot_head + 3'd1;
-      if (store_incoming)
+      if (store_slot)
         slot_tail <= (slot_tail == 3'(SLOTS - 1)) ? 3'd0 : slot_tail + 3'd1;
-      slot_count <= slot_count_next;
-      slots_full <= slots_full_next;
-      pix_ready  <= ~slots_full_next | (beat_count_next[7:3] == 5'd0);
+      entry_count  <= entry_count + {4'd0, store_incoming} - {4'd0, take_entry};
+      slot_count   <= slot_count + {2'd0, store_slot} - {2'd0, take_slot};
+      entries_full <= entries_full_next;
+      slots_full   <= slots_full_next;
+      pix_ready    <= ~(entries_full_next | slots_full_next) | (beat_count_next[7:3] == 5'd0);
     end
   end
 
-  group_t slot_out;
-
-  always_comb begin
-    slot_out = slot[0];
-    for (int k = 1; k < SLOTS; k++) begin
-      if (slot_head == 3'(k))
-        slot_out = slot[k];
-    end
-  end
-
-  // Every beat taken is written into the tail slot, which holds nothing
-  // until the tail moves past it. The slots' enables then do not wait for
-  // the windows.
+  // Every beat taken is written into the tail entry and the tail slot, which
+  // hold nothing until the tails move past them. Their enables then do not
+  // wait for the windows.
   always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (pix_fire & ~entries_full & (entry_tail == 5'(k)))
+        entry[k] <= incoming_entry;
+    end
     for (int k = 0; k < SLOTS; k++) begin
       if (pix_fire & ~slots_full & (slot_tail == 3'(k)))
         slot[k] <= incoming;
     end
   end
 
+  // A waiting vertex becomes a group of one again
+  group_t entry_group;
+
+  always_comb begin
+    entry_group          = '0;
+    entry_group.single   = 1'b1;
+    entry_group.gains    = {3{entry_out.gain}};
+    entry_group.row      = entry_out.row;
+    entry_group.quarter  = entry_out.quarter;
+    for (int j = 0; j < 32; j++) begin
+      if (entry_out.window == 5'(j)) begin
+        entry_group.mask[j]          = 1'b1;
+        entry_group.classes[3*j +: 3] = entry_out.class_bits;
+        entry_group.fx[4*j +: 4]      = entry_out.fx;
+        entry_group.fy[4*j +: 4]      = entry_out.fy;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (active_free) begin
-      active <= (slot_count != 3'd0) ? slot_out : incoming;
+      if (entry_count == 5'd0)
+        active <= incoming;
+      else if (entry_out.vertex)
+        active <= entry_group;
+      else
+        active <= slot_out;
     end
     else if (emit) begin
       active.mask   <= mask_after;

@@ -177,6 +177,11 @@ module detect_tb;
   int stall_cycles;
   int ring_full_cycles;
   int ring_full_early_beats;
+  int queue_full_cycles;
+  int queue_full_early_beats;
+  int most_waiting;
+  int most_slots;
+  int waiting_checked;
   int last_progress;
   int cycle;
 
@@ -397,6 +402,30 @@ module detect_tb;
     draw_rectangle(110, row + 3, 127, row + 4, 8'd255, 1'b0);
   endtask
 
+  // Groups of 20 and 21 vertices in beats (row, 3) and (row + 1, 1) from bars
+  // that hang from the top edge, then one vertex in each of the other beats
+  // down to row row + 2 * pairs
+  task automatic groups_then_singles(input int row, input int pairs);
+    fill_tile(8'd0);
+    for (int k = 0; k < 10; k++) begin
+      draw_rectangle(97 + 3 * k, 0, 98 + 3 * k, row, 8'd255, 1'b0);
+      draw_rectangle(33 + 3 * k, 0, 34 + 3 * k, row + 1, 8'd255, 1'b0);
+    end
+    for (int p = 0; p < pairs; p++) begin
+      int y;
+      y = row + 1 + 2 * p;
+      if (p % 2 == 0) begin
+        draw_rectangle(30, y, 31, y + 1, 8'd255, 1'b0);
+        draw_rectangle(94, y, 95, y + 1, 8'd255, 1'b0);
+      end
+      else begin
+        draw_rectangle(0, y, 15, y + 1, 8'd255, 1'b0);
+        draw_rectangle(45, y, 80, y + 1, 8'd255, 1'b0);
+        draw_rectangle(110, y, 127, y + 1, 8'd255, 1'b0);
+      end
+    end
+  endtask
+
   task automatic random_bias(output logic [255:0] bias);
     for (int i = 0; i < 8; i++)
       bias[32*i +: 32] = $urandom;
@@ -577,6 +606,15 @@ module detect_tb;
   // Checks
   // ==========================================================================
 
+  typedef struct packed {
+    logic        vertex;
+    logic [31:0] mask;
+    logic [5:0]  row;
+    logic [1:0]  quarter;
+  } waiting_t;
+
+  waiting_t expect_waiting [$];
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -587,6 +625,7 @@ module detect_tb;
       expect_library.delete();
       expect_entry.delete();
       expect_count.delete();
+      expect_waiting.delete();
     end
     else if (rst_n) begin
       if ($isunknown({in_ready, hdr_valid, pix_valid, lib_valid, pix_ready_det, hdr_ready_det,
@@ -665,16 +704,54 @@ module detect_tb;
       if (pix_valid && !pix_ready_det)
         stall_cycles++;
 
-      // Waiting groups: never one more than the slots, and beats of rows 0
-      // and 1, which hold no window, never wait
-      if (u_detect.store_incoming && !u_detect.take_slot && u_detect.slot_count == 3'(u_detect.SLOTS))
+      // Waiting beats leave in the order they came, a beat with one vertex
+      // as that vertex alone and any other through the slot ring
+      if (expect_waiting.size() != u_detect.entry_count)
+        fail($sformatf("%0d entries waiting, expected %0d", u_detect.entry_count, expect_waiting.size()));
+      if (u_detect.take_entry) begin
+        waiting_t expected;
+        waiting_checked++;
+        if (expect_waiting.size() == 0) begin
+          fail("entry taken from an empty queue");
+        end
+        else begin
+          expected = expect_waiting.pop_front();
+          if (u_detect.entry_out.vertex !== expected.vertex)
+            fail($sformatf("waiting beat of row %0d quarter %0d left as the wrong kind", expected.row, expected.quarter));
+          else if (expected.vertex && {32'd1 << u_detect.entry_out.window, u_detect.entry_out.row, u_detect.entry_out.quarter}
+                                      !== {expected.mask, expected.row, expected.quarter})
+            fail($sformatf("waiting vertex of row %0d quarter %0d differs", expected.row, expected.quarter));
+          else if (!expected.vertex && {u_detect.slot_out.mask, u_detect.slot_out.row, u_detect.slot_out.quarter}
+                                       !== {expected.mask, expected.row, expected.quarter})
+            fail($sformatf("waiting group of row %0d quarter %0d differs", expected.row, expected.quarter));
+        end
+      end
+      if (u_detect.store_incoming)
+        expect_waiting.push_back({$countones(u_detect.window_mask) == 1 && u_detect.beat_count != 8'd255,
+                                  u_detect.window_mask, u_detect.center_row, u_detect.quarter});
+
+      // Nothing stored into a full queue or ring, and beats of rows 0 and 1,
+      // which hold no window, never wait
+      if (u_detect.store_incoming && !u_detect.take_entry && u_detect.entry_count == 5'(u_detect.ENTRIES))
+        fail("beat stored with the entry queue full");
+      if (u_detect.store_slot && !u_detect.take_slot && u_detect.slot_count == 3'(u_detect.SLOTS))
         fail("group stored with every slot full");
+      if (u_detect.entry_count > 5'(u_detect.ENTRIES) || u_detect.slot_count > 3'(u_detect.SLOTS))
+        fail($sformatf("%0d entries and %0d slots in use", u_detect.entry_count, u_detect.slot_count));
+      if (u_detect.entry_count > most_waiting)
+        most_waiting = u_detect.entry_count;
+      if (u_detect.slot_count > most_slots)
+        most_slots = u_detect.slot_count;
+      if (u_detect.entry_count == 5'(u_detect.ENTRIES))
+        queue_full_cycles++;
       if (u_detect.slot_count == 3'(u_detect.SLOTS))
         ring_full_cycles++;
       if (pix_valid && !pix_ready_det && u_detect.beat_count[7:3] == 5'd0)
         fail($sformatf("beat %0d of rows 0 and 1 held off by the detector", u_detect.beat_count));
       if (pix_fire && u_detect.beat_count[7:3] == 5'd0 && u_detect.slot_count == 3'(u_detect.SLOTS))
         ring_full_early_beats++;
+      if (pix_fire && u_detect.beat_count[7:3] == 5'd0 && u_detect.entry_count == 5'(u_detect.ENTRIES))
+        queue_full_early_beats++;
     end
   end
 
@@ -831,15 +908,17 @@ module detect_tb;
     wait_drained(20000);
 
     // ------------------------------------------------------------------------
-    // A group of 16 vertices, then 16 single-vertex groups in a row. The
-    // input takes 258 cycles a tile and the interval limit is 268, so the
-    // detector may hold the pixels off for at most 10 cycles a tile.
+    // A group of 16 vertices, then 16 single-vertex beats in a row. The
+    // singles wait in the entry queue while the group serializes, so the
+    // pixels are never held off.
     // ------------------------------------------------------------------------
     knobs(100, 100, 100, 8, 8);
     send_setting(2'd2, 8'd128, 0);
     wait_drained(20000);
     stall_cycles     = 0;
     ring_full_cycles = 0;
+    most_waiting     = 0;
+    most_slots       = 0;
     for (int i = 0; i < 8; i++) begin
       logic [255:0] bias;
       group_then_singles((i % 2 == 0) ? 58 : 20 + i);
@@ -847,20 +926,45 @@ module detect_tb;
       send_tile(bias);
     end
     wait_drained(20000);
-    $display("group then singles: %0d pixel stall cycles over 8 tiles, %0d cycles with every slot full",
-             stall_cycles, ring_full_cycles);
-    if (ring_full_cycles == 0)
-      fail("group then singles did not fill the slots");
-    if (stall_cycles > 8 * 10)
-      fail("detector held the pixels off for more than 10 cycles a tile");
+    $display("group then singles: %0d pixel stall cycles over 8 tiles, at most %0d entries and %0d slots waiting",
+             stall_cycles, most_waiting, most_slots);
+    if (stall_cycles != 0)
+      fail("detector held the pixels off in group then singles");
+    if (most_waiting < 12 || most_slots > 1)
+      fail("singles of group then singles did not wait in the entry queue");
+
+    // ------------------------------------------------------------------------
+    // Groups of 20 and 21 vertices, then a single vertex in every beat for 12
+    // rows. More than 24 singles would wait, so the entry queue fills and
+    // the pixels are held off while the slot ring holds one group.
+    // ------------------------------------------------------------------------
+    knobs(100, 100, 100, 8, 8);
+    stall_cycles      = 0;
+    ring_full_cycles  = 0;
+    queue_full_cycles = 0;
+    for (int i = 0; i < 6; i++) begin
+      logic [255:0] bias;
+      groups_then_singles((i < 5) ? 6 + 9 * i : 50, 6);
+      random_bias(bias);
+      send_tile(bias);
+    end
+    wait_drained(20000);
+    $display("full entry queue: %0d pixel stall cycles over 6 tiles, %0d cycles with the queue full, %0d with every slot full",
+             stall_cycles, queue_full_cycles, ring_full_cycles);
+    if (queue_full_cycles == 0 || stall_cycles == 0)
+      fail("groups then singles did not fill the entry queue");
+    if (ring_full_cycles != 0)
+      fail("groups then singles filled the slot ring");
 
     // ------------------------------------------------------------------------
     // Slots full at the end of a tile while the queue is backed up, so that
-    // the next tile's beats of rows 0 and 1 arrive with every slot full
+    // the next tile's beats of rows 0 and 1 arrive with every slot full.
+    // Then singles down to row 62 fill the entry queue the same way.
     // ------------------------------------------------------------------------
     knobs(100, 100, 100, 8, 8);
-    pops_stopped          = 1'b1;
-    ring_full_early_beats = 0;
+    pops_stopped           = 1'b1;
+    ring_full_early_beats  = 0;
+    queue_full_early_beats = 0;
     random_tile(4);
     random_tile(4);
     for (int i = 0; i < 4; i++) begin
@@ -870,6 +974,13 @@ module detect_tb;
       random_bias(bias);
       send_tile(bias);
     end
+    for (int i = 0; i < 2; i++) begin
+      logic [255:0] bias;
+      groups_then_singles(50, 6);
+      random_bias(bias);
+      send_tile(bias);
+    end
+    random_tile(0);
     ready_cycle = cycle;
     while (vq_push_ready !== 1'b0 && cycle - ready_cycle < 6000)
       @(posedge clk);
@@ -878,9 +989,12 @@ module detect_tb;
     repeat (200) @(posedge clk);
     pops_stopped = 1'b0;
     wait_drained(40000);
-    $display("backed-up queue: %0d beats of rows 0 and 1 taken with every slot full", ring_full_early_beats);
+    $display("backed-up queue: %0d beats of rows 0 and 1 taken with every slot full, %0d with the entry queue full",
+             ring_full_early_beats, queue_full_early_beats);
     if (ring_full_early_beats == 0)
       fail("no beat of rows 0 and 1 met a full set of slots");
+    if (queue_full_early_beats == 0)
+      fail("no beat of rows 0 and 1 met a full entry queue");
 
     // ------------------------------------------------------------------------
     // Sustained rate with sparse vertices
@@ -911,8 +1025,9 @@ module detect_tb;
       fail("input and detector slower than one beat a cycle");
     wait_drained(20000);
 
-    $display("tiles %0d, counts %0d, entries %0d, markers %0d, capped tiles %0d, most dropped %0d",
-             tiles_generated, tiles_counted, entries_checked, markers_checked, capped_tiles, most_dropped);
+    $display("tiles %0d, counts %0d, entries %0d, markers %0d, capped tiles %0d, most dropped %0d, waiting beats %0d",
+             tiles_generated, tiles_counted, entries_checked, markers_checked, capped_tiles, most_dropped,
+             waiting_checked);
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");
