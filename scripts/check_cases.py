@@ -88,6 +88,11 @@ def floorplan_cases():
         ("track on M8", r"FAIL  routing layers the layout uses M8"),
     ]
     cases = [("bad floorplan, %s" % title, check, 1, pattern) for title, pattern in expected]
+    ceiling = check + ["--settings", str(CASES / "floorplan_low_ceiling.tcl")]
+    cases.append(("utilization over the ceiling, not listed", ceiling + ["--pending", "/dev/null"], 1,
+                  r"FAIL  utilization +5\.02% of the core is over 4%"))
+    cases.append(("utilization over the ceiling, listed", ceiling + ["--pending", str(CASES / "floorplan_pending.txt")], 1,
+                  r"OPEN  utilization +5\.02% of the core is over 4%, listed as floorplan_utilization"))
     chains = [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "scan_chains_bad.def")]
     cases.append(("scan chain that forks", chains, 1, r"FAIL  scan chains .* reaches 2 ends"))
     return cases
