@@ -87,6 +87,11 @@ set m5_pitch          2.700
 # functional constraints, the repair did not see that net (short-6).
 set routed_slew_margin 20
 
+# The placer's target density: short-9's netlist, with the detector's
+# queue of waiting vertices, needs 70.1% of the derivative's free core,
+# over the base's 68%
+set place_density 0.74
+
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
@@ -94,7 +99,7 @@ set routed_slew_margin 20
 # The plan counts at the base's former 27 um: at 24 um no free node near
 # the patch library's north edge at (345.2, 88.0) lifts its shortfall
 # (short-8 trials). Cells that full rows push away are answered by the
-# groups that the stage adds after placement (one on short-8).
+# groups that the stage adds after placement (one on short-8, five on short-9).
 # A run of gated spare flops may end on an ungated leaf net up to 150 um
 # away: the derivative has 162 ungated register leaf nets and 31 leaf nets
 # of clock gates, and the patch library's channels have none with room
