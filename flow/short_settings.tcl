@@ -115,11 +115,13 @@ set place_density 0.74
 # and the scan input of u_patch.library_odd_data[73] at -1.3 ps of hold at
 # FF (+1.0 ps in the stage's own timing). With the buffer from 45 um that
 # run end is driven by a BUFx4, and the stage gives that input +7.3 ps.
+# Short-9's first sign-off found 98.1 ps of clock slew at a run end 44.4 um
+# from its clock-gate leaf net, so the buffer stands in from 30 um.
 set spare_overrides {
   spare_plan_reach       27.0
   spare_far_reach        150.0
   spare_far_buffer       BUFx4_ASAP7_75t_L
-  spare_far_buffer_reach 45.0
+  spare_far_buffer_reach 30.0
   spare_run_reach        70.0
   spare_run_max          16
   spare_gate_loads_max   12
