@@ -962,7 +962,7 @@ their mix, places or connections anticipates a particular change. They are
 added to the routed, repaired layout by a stage of their own, ``spares``,
 which locks every existing instance, and the result is signed off at both
 grades. Route-12, the taped-out layout, was made so from route-10.
-Route-13, the layout of the design that this specification describes, is
+Route-14, the layout of the design that this specification describes, is
 made the same way. Route-11, the first layout of this plan, hung 81 spare
 flops behind stage clock gates and is superseded (below).
 
@@ -1088,12 +1088,12 @@ Each spare flop has its place in the chain tables of the hand-off set, and
 the spare table gives every spare cell's place, and for a flop its clock
 net, chain and position.
 
-Route-13's netlist has 77,751 synthesized cells and 18,335 registers
-(18,333 scan flops and 2 synchronizer stages). Its spares stage placed 108
-groups (56 on the grid, 52 added for capacity), 1,928 cells with 200
-spare flops, 68 of them behind a clock gate, and 160 delay cells on the
-spares' shift paths, for 106,317 instances. Its scan chains hold 1,145 or
-1,146 of the design's flops each and 1,146 to 1,176 flops in all.
+Route-14's netlist has 80,901 synthesized cells and 19,143 registers
+(19,141 scan flops and 2 synchronizer stages). Its spares stage placed 110
+groups (56 on the grid, 54 added for capacity), 1,958 cells with 198
+spare flops, 64 of them behind a clock gate, and 167 delay cells on the
+spares' shift paths, for 111,585 instances. Its scan chains hold 1,196 or
+1,197 of the design's flops each and 1,198 to 1,230 flops in all.
 
 The counts of route-12 are these. Its netlist has 72,605 synthesized cells
 and 16,643 registers (16,641 scan flops and 2 synchronizer stages).
@@ -1218,7 +1218,7 @@ The derivative chip places nine renderers where this chip has eight, in the
 same width, so each renderer gets a slot 8/9 as long at the same height;
 the gap between the rasterizer and the comparator is unchanged. The
 derivative, level ``cbr_short``, is the design of sections 1 to 15 laid out
-in that slot, from the same RTL as route-13. Its layout is short-8. A
+in that slot, from the same RTL as route-14. Its layout is short-9. A
 statement of sections 1 to 15 holds for the derivative unless this section
 says otherwise.
 
@@ -1231,7 +1231,7 @@ says otherwise.
 
    * - Item
      - Derivative ``cbr_short``
-     - Base ``cbr`` (route-13)
+     - Base ``cbr`` (route-14)
    * - Outline
      - Given by the chip: exactly 396.000 x 89.100 um (35,283.6 um2), origin
        at (0, 0); 4.44:1. Core 390.582 x 88.020 um: 326 rows of 0.27 um with
@@ -1338,16 +1338,16 @@ pitch (the names' column and row count on it, the grid's points being the
 nodes at 2 + 4k), and where the free row length within 3 um holds one
 group. The capacity rule, checked at points 1 um apart, sets the group
 count; gated spare flops are gathered into runs that end on the ungated
-branch. Section 14.2's counts are route-13's and route-12's, and the
+branch. Section 14.2's counts are route-14's and route-12's, and the
 derivative's are in the README.
 
 16.6 Which statement holds for which layout
 -------------------------------------------
 
 - Sections 9 (outline and regions) and 10 (M5 pitch, the number of M7
-  straps and the feed file) hold for route-13; 16.2 to 16.4 replace them
+  straps and the feed file) hold for route-14; 16.2 to 16.4 replace them
   for the derivative.
-- Section 13 (1.6 GHz) holds for route-13 and not for the derivative.
-- Section 14.2 gives route-13's and route-12's counts. In route-13 and
-  short-8 the registers of section 15.3 are ordinary registers of the
+- Section 13 (1.6 GHz) holds for route-14 and not for the derivative.
+- Section 14.2 gives route-14's and route-12's counts. In route-14 and
+  short-9 the registers of section 15.3 are ordinary registers of the
   netlist, and every spare stays unused.
