@@ -1,39 +1,43 @@
 ======================
-Clock tree of route-13
+Clock tree of route-14
 ======================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
-and 71 clock gates to 18,535 registers, the 18,335 of synthesis and 200
+and 71 clock gates to 19,341 registers, the 19,143 of synthesis and 198
 spare flops, and through leaf buffers of their own to the 38 clock pins of
 the 22 SRAM macros. This record reads that tree back from the routed
-database of route-13, the layout of the repaired RTL, with the hand-off
-parasitics and constraints, at SS and FF in the functional mode of each
-speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz) and in
-``shift``. The same runs give the worst slack at the SRAM pins at
-1.45 GHz, hold the views' clock tree arcs to the tree, and read the worst
-paths of the sign-off run of route-13 at 1.45 GHz; those at 1.6 GHz are in
-the grade's record, "1.6 GHz grade: measurement and closure".
+database of route-14, the layout of the repaired RTL with a queue of 24
+waiting entries in the detector, with the hand-off parasitics and
+constraints, at SS and FF in the functional mode of each speed grade
+(``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz) and in ``shift``. The same
+runs give the worst slack at the SRAM pins at 1.45 GHz, hold the views'
+clock tree arcs to the tree, and read the worst paths of the sign-off run
+of route-14 at 1.45 GHz; those at 1.6 GHz are in the grade's record,
+"1.6 GHz grade: measurement and closure".
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-13 in ``build/cbr`` (``final.def`` SHA-256 07b29d8a...).
+build of route-14 in ``build/cbr`` (``final.def`` SHA-256 902ab873...).
 The layout tool ran one corner and mode a session on four threads.
-``make check-clock-views`` passed. The sign-off runs read are ``r13-cbr``
-(1.45 GHz) and ``r13-1g6`` (1.6 GHz), the sign-off runs of route-13, from
-their folders ``build/signoff/cbr`` and ``build/signoff/cbr_1g6``. The
-spare flops are registers of the tree like any other.
+``make check-clock-views`` and ``make model-check`` passed, run together
+with ``make checks``. The sign-off runs read are ``r14-cbr`` (1.45 GHz,
+SIGNOFF PASS) and ``r14-1g6`` (1.6 GHz, SIGNOFF PASS), the sign-off runs
+of route-14, from their folders ``build/signoff/cbr`` and
+``build/signoff/cbr_1g6``. The spare flops are registers of the tree like
+any other.
 
 .. code-block:: text
 
    make clock-record
+   make model-record MODEL_LAYOUT=route-14
+   make worst-paths LAYOUT_NAME=route-14
    make check-clock-views
-   make model-record MODEL_LAYOUT=route-13
-   make worst-paths LAYOUT_NAME=route-13
+   make model-check
 
 The scripts' own tests (``make test-clock-report test-clock-record
-test-worst-paths``) were not run again on route-13. In earlier runs of
+test-worst-paths``) were not run again on route-14. In earlier runs of
 those tests each script was seen to fail on the bad inputs below, with the
 message given.
 
@@ -106,64 +110,64 @@ All times are in ps.
      - Timer hold skew
    * - func
      - SS
-     - 19.0
-     - 260.3
-     - 411.9
-     - 360.7
-     - 117.9
-     - 100.1
-     - 211.4
-     - 140.9
+     - 10.4
+     - 196.9
+     - 395.5
+     - 344.0
+     - 173.1
+     - 149.4
+     - 209.2
+     - 156.6
    * - func
      - FF
-     - 10.8
-     - 162.4
-     - 252.1
-     - 221.3
-     - 68.8
-     - 58.3
-     - 133.2
-     - 80.6
+     - 5.8
+     - 124.9
+     - 238.5
+     - 208.9
+     - 97.6
+     - 84.7
+     - 128.1
+     - -86.7
    * - func_1g6
      - SS
-     - 19.0
-     - 260.3
-     - 411.9
-     - 360.7
-     - 117.9
-     - 100.1
-     - 211.4
-     - 140.9
+     - 10.4
+     - 196.9
+     - 395.5
+     - 344.0
+     - 173.1
+     - 149.4
+     - 209.2
+     - 156.6
    * - func_1g6
      - FF
-     - 10.8
-     - 162.4
-     - 252.1
-     - 221.3
-     - 68.8
-     - 58.3
-     - 133.2
-     - 80.6
+     - 5.8
+     - 124.9
+     - 238.5
+     - 208.9
+     - 97.6
+     - 84.7
+     - 128.1
+     - -86.7
    * - shift
      - SS
-     - 19.0
-     - 260.3
-     - 411.9
-     - 360.7
-     - 117.9
-     - 100.1
-     - 211.4
-     - 140.9
+     - 10.4
+     - 196.9
+     - 395.5
+     - 344.0
+     - 173.1
+     - 149.4
+     - 209.2
+     - 156.6
    * - shift
      - FF
-     - 10.8
-     - 162.4
-     - 252.1
-     - 221.3
-     - 68.8
-     - 58.3
-     - 133.2
-     - 80.6
+     - 5.8
+     - 124.9
+     - 238.5
+     - 208.9
+     - 97.6
+     - 84.7
+     - 128.1
+     - -86.7
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -182,58 +186,58 @@ the largest at a register clock pin.
      - Slew (ps)
    * - func
      - SS
-     - 18535
+     - 19341
      - 38
-     - 904
+     - 679
      - 71
-     - 6 to 11
-     - 11
-     - 65.9
+     - 4 to 8
+     - 8
+     - 74.2
    * - func
      - FF
-     - 18535
+     - 19341
      - 38
-     - 904
+     - 679
      - 71
-     - 6 to 11
-     - 11
-     - 44.0
+     - 4 to 8
+     - 8
+     - 54.8
    * - func_1g6
      - SS
-     - 18535
+     - 19341
      - 38
-     - 904
+     - 679
      - 71
-     - 6 to 11
-     - 11
-     - 65.9
+     - 4 to 8
+     - 8
+     - 74.2
    * - func_1g6
      - FF
-     - 18535
+     - 19341
      - 38
-     - 904
+     - 679
      - 71
-     - 6 to 11
-     - 11
-     - 44.0
+     - 4 to 8
+     - 8
+     - 54.8
    * - shift
      - SS
-     - 18535
+     - 19341
      - 38
-     - 904
+     - 679
      - 71
-     - 6 to 11
-     - 11
-     - 65.9
+     - 4 to 8
+     - 8
+     - 74.2
    * - shift
      - FF
-     - 18535
+     - 19341
      - 38
-     - 904
+     - 679
      - 71
-     - 6 to 11
-     - 11
-     - 44.0
+     - 4 to 8
+     - 8
+     - 54.8
 
 The tree holds these cells.
 
@@ -245,13 +249,13 @@ The tree holds these cells.
      - Count
    * - buffer
      - ``BUFx12_ASAP7_75t_L``
-     - 386
+     - 218
    * - buffer
      - ``BUFx4_ASAP7_75t_L``
-     - 68
+     - 61
    * - buffer
      - ``BUFx8_ASAP7_75t_L``
-     - 450
+     - 400
    * - gate
      - ``ICGx2_ASAP7_75t_L``
      - 71
@@ -271,169 +275,170 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 376.4
-     - 425.8
-     - 226.0
-     - 255.2
-     - 9
+     - 360.7
+     - 407.2
+     - 216.8
+     - 244.2
+     - 8
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
-     - 379.1
-     - 429.0
-     - 228.8
-     - 258.5
-     - 9
+     - 362.6
+     - 409.5
+     - 218.8
+     - 246.7
+     - 8
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 377.4
-     - 427.0
-     - 227.0
-     - 256.4
-     - 9
+     - 361.5
+     - 408.1
+     - 217.6
+     - 245.2
+     - 8
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
-     - 379.6
-     - 429.6
-     - 229.2
-     - 259.1
-     - 9
+     - 363.6
+     - 410.5
+     - 219.6
+     - 247.5
+     - 8
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 360.6
-     - 408.0
-     - 219.6
-     - 248.1
-     - 8
+     - 342.4
+     - 386.3
+     - 204.0
+     - 230.3
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 358.4
-     - 406.1
-     - 218.1
-     - 247.0
-     - 8
+     - 346.1
+     - 391.3
+     - 207.7
+     - 234.8
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 355.2
-     - 403.8
-     - 218.8
-     - 248.6
-     - 8
+     - 350.3
+     - 397.7
+     - 207.2
+     - 234.6
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 371.0
-     - 423.5
-     - 222.2
-     - 253.2
-     - 8
+     - 350.1
+     - 397.6
+     - 209.8
+     - 237.8
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 357.9
-     - 405.5
-     - 217.5
-     - 246.3
-     - 8
+     - 337.9
+     - 383.2
+     - 201.6
+     - 227.8
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 362.7
-     - 411.7
-     - 220.6
-     - 250.4
-     - 8
+     - 346.9
+     - 392.1
+     - 208.2
+     - 235.4
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 372.8
-     - 425.6
-     - 223.9
-     - 255.3
-     - 8
+     - 349.3
+     - 397.3
+     - 209.2
+     - 237.7
+     - 7
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 362.7
-     - 414.8
-     - 219.4
-     - 250.6
-     - 8
+     - 358.7
+     - 407.8
+     - 213.2
+     - 242.2
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 344.8
-     - 391.9
-     - 212.4
-     - 241.5
+     - 341.6
+     - 387.9
+     - 204.0
+     - 230.9
      - 7
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 351.5
-     - 398.1
-     - 212.4
-     - 240.3
-     - 8
+     - 333.5
+     - 379.6
+     - 201.5
+     - 228.7
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 362.7
-     - 410.7
-     - 218.2
-     - 246.8
-     - 8
+     - 343.6
+     - 388.4
+     - 203.3
+     - 229.6
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 354.1
-     - 403.9
-     - 211.6
-     - 240.8
-     - 8
+     - 354.6
+     - 402.9
+     - 209.0
+     - 237.1
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 347.0
-     - 393.1
-     - 210.3
-     - 238.1
+     - 332.8
+     - 378.7
+     - 200.7
+     - 227.7
      - 7
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 350.6
-     - 397.1
-     - 211.4
-     - 239.2
-     - 8
+     - 342.6
+     - 387.1
+     - 202.2
+     - 228.2
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 355.7
-     - 405.8
-     - 213.2
-     - 242.7
-     - 8
+     - 347.8
+     - 395.7
+     - 207.9
+     - 236.1
+     - 7
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 363.9
-     - 414.8
-     - 216.0
-     - 245.7
-     - 8
+     - 346.7
+     - 393.9
+     - 206.9
+     - 234.5
+     - 7
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 336.6
-     - 381.9
-     - 206.9
-     - 234.6
+     - 321.6
+     - 363.2
+     - 195.6
+     - 220.6
      - 7
    * - ``u_vqueue.g_bank[1].u_ram.u_macro``
      - clk
-     - 337.7
-     - 383.2
-     - 207.9
-     - 235.8
+     - 321.6
+     - 363.1
+     - 195.5
+     - 220.4
      - 7
 
 .. end generated clock tree
 
 The three modes give the same figures, since neither the period nor the
-case analysis on ``scan_en`` changes a clock arrival. The register skew is the spread of
-one kind of arrival, early or late. The timer's setup skew is much larger
-because ``report_clock_skew`` counts the clock gates' clock pins, which sit
+case analysis on ``scan_en`` changes a clock arrival. The register skew is
+the spread of one kind of arrival, early or late. The timer's setup skew
+is larger because ``report_clock_skew`` counts the clock gates' clock pins, which sit
 about half way down the tree, as targets of the gating checks, so that
 figure is the skew of a gating check, not of registers. The late-arrival
 skew at SS rose from 43.2 ps on route-3 to 51.5 ps on route-7, with the
-denser M7 grid over the tree's routes; on route-13 it is 117.9 ps.
+denser M7 grid over the tree's routes. It was 117.9 ps on route-13 and is
+173.1 ps on route-14.
 
 .. begin generated sign-off
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
@@ -441,7 +446,7 @@ denser M7 grid over the tree's routes; on route-13 it is 117.9 ps.
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
 (``build/signoff/cbr/report.json``), stands beside the report's mean below.
-Its clock skew figure is 109.6 ps and its clock-pin slew at TT 49.0 ps.
+Its clock skew figure is 151.0 ps and its clock-pin slew at TT 57.9 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -453,43 +458,43 @@ Its clock skew figure is 109.6 ps and its clock-pin slew at TT 49.0 ps.
      - Difference (ps)
    * - func
      - SS
-     - 360.7
-     - 367.1
-     - -6.4
+     - 344.0
+     - 347.3
+     - -3.3
    * - func
      - FF
-     - 221.3
-     - 228.1
-     - -6.8
+     - 208.9
+     - 213.6
+     - -4.7
    * - func_1g6
      - SS
-     - 360.7
-     - 367.1
-     - -6.4
+     - 344.0
+     - 347.3
+     - -3.3
    * - func_1g6
      - FF
-     - 221.3
-     - 228.1
-     - -6.8
+     - 208.9
+     - 213.6
+     - -4.7
    * - shift
      - SS
-     - 360.7
-     - 367.1
-     - -6.4
+     - 344.0
+     - 347.3
+     - -3.3
    * - shift
      - FF
-     - 221.3
-     - 228.1
-     - -6.8
+     - 208.9
+     - 213.6
+     - -4.7
 
 .. end generated sign-off
 
-The report's mean lies 6.4 to 6.8 ps below sign-off's. The report times
-the hand-off parasitics with the layout tool's timer, while sign-off
-extracts again and uses its own libraries, so a few picoseconds apart is
-expected. The register count of section 2 (18,535) equals the register
-clock pins of the slew check of ``r13-cbr``, which with the 22 macros make
-the 18,557 clock pins of its tree check.
+The report's mean lies 3.3 ps (SS) and 4.7 ps (FF) below sign-off's. The
+report times the hand-off parasitics with the layout tool's timer, while
+sign-off extracts again and uses its own libraries, so a few picoseconds
+apart is expected. The register count of section 2 (19,341) equals the register
+clock pins of the slew check of ``r14-cbr``, which with the 22 macros make
+the 19,363 clock pins of its tree check.
 
 3. Liberty views
 ================
@@ -523,73 +528,73 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 250.6
-     - 250.6
+     - 192.8
+     - 192.8
      - +0.0
-     - 5.0
+     - 3.9
      - pass
    * - SS
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 385.4
-     - 385.4
+     - 375.8
+     - 375.8
      - +0.0
-     - 7.7
+     - 7.5
      - pass
    * - SS
      - func
      - ``min_clock_tree_path``
-     - 39.5
-     - 261.5
-     - 260.3
-     - -1.2
-     - 5.2
-     - not judged
-   * - SS
-     - func
-     - ``max_clock_tree_path``
-     - 39.5
-     - 396.2
-     - 429.6
-     - +33.4
-     - 7.9
-     - not judged
-   * - FF
-     - view
-     - ``min_clock_tree_path``
-     - 0.0
-     - 161.4
-     - 161.4
-     - +0.0
-     - 3.2
-     - pass
-   * - FF
-     - view
-     - ``max_clock_tree_path``
-     - 0.0
-     - 237.1
-     - 237.1
-     - +0.0
-     - 4.7
-     - pass
-   * - FF
-     - func
-     - ``min_clock_tree_path``
-     - 20.4
-     - 165.5
-     - 162.4
+     - 25.0
+     - 200.0
+     - 196.9
      - -3.1
-     - 3.3
+     - 4.0
+     - not judged
+   * - SS
+     - func
+     - ``max_clock_tree_path``
+     - 25.0
+     - 383.0
+     - 410.5
+     - +27.5
+     - 7.7
+     - not judged
+   * - FF
+     - view
+     - ``min_clock_tree_path``
+     - 0.0
+     - 125.0
+     - 125.0
+     - +0.0
+     - 2.5
+     - pass
+   * - FF
+     - view
+     - ``max_clock_tree_path``
+     - 0.0
+     - 228.9
+     - 228.9
+     - +0.0
+     - 4.6
+     - pass
+   * - FF
+     - func
+     - ``min_clock_tree_path``
+     - 13.1
+     - 128.0
+     - 124.9
+     - -3.1
+     - 2.6
      - not judged
    * - FF
      - func
      - ``max_clock_tree_path``
-     - 20.4
-     - 241.1
-     - 259.1
-     - +17.9
-     - 4.8
+     - 13.1
+     - 231.9
+     - 247.5
+     - +15.5
+     - 4.6
      - not judged
 
 .. end generated liberty
@@ -626,83 +631,83 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 228.2
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[77]``
-     - ``u_patch.patch_rows[1][77]$_DFF_P_/D``
+     - 110.9
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/rdata_out[45]``
+     - ``u_tilebuf.g_bank[7].captured[45]$_DFF_P_/D``
    * - SS
      - setup
      - to an SRAM
-     - 215.7
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[35]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[35]``
+     - 231.4
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[29]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[29]``
    * - SS
      - setup
      - elsewhere
-     - 88.5
-     - ``u_tilebuf.g_bank[3].use_read$_SDFF_PP0_/QN``
-     - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].write_data[8]$_DFF_P_/D``
+     - 68.8
+     - ``u_patch.g_row[0].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_/QN``
+     - ``u_patch.g_row[0].g_column[11].u_lane.vertical[15]$_DFF_P_/D``
    * - SS
      - hold
      - from an SRAM
-     - 175.8
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro/rdata_out[32]``
-     - ``u_tilebuf.g_bank[5].captured[32]$_DFF_P_/D``
+     - 177.8
+     - ``u_vqueue.g_bank[0].u_ram.u_macro/rd_out[19]``
+     - ``u_vqueue.head_entry[19]$_DFF_P_/D``
    * - SS
      - hold
      - to an SRAM
-     - 56.0
-     - ``u_patch.library_address[6]$_DFF_P_/QN``
-     - ``u_patch.g_lib[0].u_ram.u_macro/addr_in[6]``
+     - 71.3
+     - ``u_patch.library_write$_SDFF_PP0_/QN``
+     - ``u_patch.g_lib[3].u_ram.u_macro/we_in``
    * - SS
      - hold
      - elsewhere
-     - 24.6
-     - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_/QN``
-     - ``u_patch.patch_rows[0][64]$_DFF_P_/SI``
+     - 24.2
+     - ``u_patch.library_even_data[18]$_DFF_P_/QN``
+     - ``spare_74_16_sdf0/SI``
    * - FF
      - setup
      - from an SRAM
-     - 321.4
-     - ``u_patch.g_lib[3].u_ram.u_macro/rd_out[74]``
-     - ``u_patch.patch_rows[1][74]$_DFF_P_/D``
+     - 249.2
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/rdata_out[45]``
+     - ``u_tilebuf.g_bank[7].captured[45]$_DFF_P_/D``
    * - FF
      - setup
      - to an SRAM
-     - 413.5
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[35]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[35]``
+     - 412.9
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[0]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[0]``
    * - FF
      - setup
      - elsewhere
-     - 223.8
-     - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_/D``
+     - 196.3
+     - ``u_output.shown[1]$_SDFF_PP0_/QN``
+     - ``out_data[239]``
    * - FF
      - hold
      - from an SRAM
-     - 175.0
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro/rdata_out[62]``
-     - ``u_tilebuf.g_bank[5].drained[62]$_DFF_P_/D``
+     - 183.6
+     - ``u_vqueue.g_bank[0].u_ram.u_macro/rd_out[32]``
+     - ``u_vqueue.head_entry[32]$_DFF_P_/D``
    * - FF
      - hold
      - to an SRAM
-     - 14.1
-     - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].read_word[2]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro/raddr_in[2]``
+     - 16.1
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].read_word[3]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/raddr_in[3]``
    * - FF
      - hold
      - elsewhere
-     - 7.9
-     - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_/QN``
-     - ``u_patch.patch_rows[1][48]$_DFF_P_/SI``
+     - 6.3
+     - ``u_patch.library_even_data[18]$_DFF_P_/QN``
+     - ``spare_74_16_sdf0/SI``
 
 .. end generated sram paths
 
-Paths from the SRAM outputs keep more than 170 ps of slack in every row.
-Of the SRAM paths, hold into the SRAM inputs is the tight case at FF
-(14.1 ps). Every slack in this section rests on the 10%-derated typical
-view of the macros, so the hold margin of the block at its SRAM pins is an
-estimate.
+Paths from the SRAM outputs keep at least 110.9 ps of slack, the least
+being setup at SS. Of the SRAM paths, hold into the SRAM inputs is the
+tight case at FF (16.1 ps). Every slack in this section rests on the
+10%-derated typical view of the macros, so the hold margin of the block at
+its SRAM pins is an estimate.
 
 5. Worst sign-off paths
 =======================
@@ -710,7 +715,7 @@ estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-13, read from ``build/signoff/cbr/timing``. The data path
+Worst paths of route-14, read from ``build/signoff/cbr/timing``. The data path
 runs from the launch clock's arrival to the end point, external delay
 included. Skew against is the clock skew, after pessimism removal, that takes
 margin from the path. The main contributor is the port budget where an
@@ -730,36 +735,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_``
-     - 107.1
-     - 496.0
-     - 47.0
-     - port budget
-   * - ``in_data[228]``
-     - ``u_input.beat_data[228]$_DFFE_PP_``
-     - 107.7
-     - 505.6
-     - 38.3
-     - port budget
-   * - ``in_data[49]``
-     - ``u_input.beat_data[49]$_DFFE_PP_``
-     - 107.7
-     - 496.9
-     - 51.1
-     - port budget
-   * - ``u_patch.g_row[1].g_column[0].u_lane.horizontal[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[0].u_lane.u_vertical.sum_row[13]$_DFF_P_``
-     - 110.3
-     - 511.7
-     - 24.7
+   * - ``u_patch.g_row[0].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[11].u_lane.vertical[15]$_DFF_P_``
+     - 72.8
+     - 543.1
+     - 38.9
      - cell
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 110.4
-     - 505.5
-     - 38.4
-     - port budget
+   * - ``u_patch.g_row[1].g_column[2].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[2].u_lane.vertical[15]$_DFF_P_``
+     - 75.5
+     - 533.8
+     - 37.0
+     - cell
+   * - ``u_patch.g_row[0].g_column[3].u_lane.horizontal[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[3].u_lane.u_vertical.sum_row[14]$_DFF_P_``
+     - 76.4
+     - 532.2
+     - 38.1
+     - cell
+   * - ``u_patch.g_row[0].g_column[13].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[13].u_lane.vertical[15]$_DFF_P_``
+     - 76.6
+     - 544.6
+     - 37.3
+     - cell
+   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[11].u_lane.vertical[15]$_DFF_P_``
+     - 77.4
+     - 541.2
+     - 38.9
+     - cell
 
 .. list-table:: func, SS, hold
    :header-rows: 1
@@ -770,36 +775,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
      - 22.3
-     - 78.2
-     - 42.3
+     - 70.3
+     - 31.3
      - clock skew
-   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
-     - ``u_patch.patch_rows[0][64]$_DFF_P_``
-     - 24.5
-     - 92.2
-     - 52.4
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 25.6
+     - 60.0
+     - 14.0
      - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 25.9
-     - 100.2
-     - 54.8
-     - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
+     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
      - 26.2
-     - 99.4
-     - 54.3
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
-     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
-     - 26.4
-     - 67.1
-     - 19.7
-     - clock skew
+     - 48.2
+     - 0.3
+     - cell
+   * - ``u_input.beat_data[51]$_DFFE_PP_``
+     - ``spare_18_14_sdf1``
+     - 27.5
+     - 48.7
+     - -0.2
+     - cell
+   * - ``u_input.beat_data[6]$_DFFE_PP_``
+     - ``spare_19_14_sdf1``
+     - 27.7
+     - 50.2
+     - 0.7
+     - cell
 
 .. list-table:: func, FF, setup
    :header-rows: 1
@@ -810,35 +815,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_``
-     - 218.0
-     - 409.5
-     - 30.4
+   * - ``u_output.shown[1]$_SDFF_PP0_``
+     - ``out_data[239]``
+     - 212.1
+     - 153.7
+     - 3.8
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 228.8
-     - 398.1
-     - 30.4
+     - 221.5
+     - 408.0
+     - 28.0
+     - port budget
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 222.0
+     - 410.4
+     - 26.5
      - port budget
    * - ``out_ready``
-     - ``u_output.read_pointer$_SDFF_PP0_``
-     - 231.9
-     - 397.9
-     - 26.9
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 224.5
+     - 409.2
+     - 24.1
      - port budget
-   * - ``out_ready``
-     - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 239.7
-     - 392.8
-     - 27.0
-     - port budget
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 243.7
-     - 392.1
-     - 25.6
+   * - ``u_output.shown[1]$_SDFF_PP0_``
+     - ``out_data[215]``
+     - 224.8
+     - 141.0
+     - 3.8
      - port budget
 
 .. list-table:: func, FF, hold
@@ -850,35 +855,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
-     - 6.6
-     - 40.1
-     - 21.4
+     - 5.4
+     - 35.9
+     - 17.2
      - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
-     - ``u_patch.patch_rows[1][48]$_DFF_P_``
-     - 7.0
-     - 53.6
-     - 30.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
-     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
      - 8.0
-     - 52.1
-     - 28.2
+     - 47.4
+     - 24.5
      - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
-     - 8.2
-     - 51.0
+   * - ``spare_10_6_sdf1``
+     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
+     - 8.7
      - 28.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 8.3
-     - 51.6
-     - 27.4
+     - 2.8
+     - cell
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 8.7
+     - 30.2
+     - 6.1
+     - cell
+   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+     - 9.5
+     - 55.2
+     - 29.8
      - clock skew
 
 .. list-table:: shift, SS, setup
@@ -890,35 +895,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[228]``
-     - ``u_input.beat_data[228]$_DFFE_PP_``
-     - 2688.1
-     - 2235.6
-     - 38.3
+   * - ``in_data[69]``
+     - ``u_input.beat_data[69]$_DFFE_PP_``
+     - 2674.2
+     - 2256.0
+     - 36.5
      - port budget
-   * - ``in_data[49]``
-     - ``u_input.beat_data[49]$_DFFE_PP_``
-     - 2688.1
-     - 2226.9
-     - 51.1
+   * - ``in_data[79]``
+     - ``u_input.beat_data[79]$_DFFE_PP_``
+     - 2679.1
+     - 2231.5
+     - 43.2
+     - port budget
+   * - ``in_data[141]``
+     - ``u_input.skid_data[141]$_DFFE_PP_``
+     - 2685.9
+     - 2237.5
+     - 45.8
+     - port budget
+   * - ``in_data[142]``
+     - ``u_input.beat_data[142]$_DFFE_PP_``
+     - 2686.3
+     - 2243.8
+     - 36.6
      - port budget
    * - ``in_data[136]``
      - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2690.8
-     - 2235.5
-     - 38.4
-     - port budget
-   * - ``in_data[201]``
-     - ``u_input.beat_data[201]$_DFFE_PP_``
-     - 2692.1
-     - 2234.2
-     - 38.3
-     - port budget
-   * - ``in_data[13]``
-     - ``u_input.beat_data[13]$_DFFE_PP_``
-     - 2695.3
-     - 2216.6
-     - 52.2
+     - 2698.1
+     - 2224.2
+     - 42.7
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -930,36 +935,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
      - 22.3
-     - 78.2
-     - 42.3
+     - 70.3
+     - 31.3
      - clock skew
-   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
-     - ``u_patch.patch_rows[0][64]$_DFF_P_``
-     - 24.5
-     - 92.2
-     - 52.4
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 25.6
+     - 60.0
+     - 14.0
      - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 25.9
-     - 100.2
-     - 54.8
-     - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
+     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
      - 26.2
-     - 99.4
-     - 54.3
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
-     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
-     - 26.4
-     - 67.1
-     - 19.7
-     - clock skew
+     - 48.2
+     - 0.3
+     - cell
+   * - ``u_input.beat_data[51]$_DFFE_PP_``
+     - ``spare_18_14_sdf1``
+     - 27.5
+     - 48.7
+     - -0.2
+     - cell
+   * - ``u_input.beat_data[6]$_DFFE_PP_``
+     - ``spare_19_14_sdf1``
+     - 27.7
+     - 50.2
+     - 0.7
+     - cell
 
 .. list-table:: shift, FF, setup
    :header-rows: 1
@@ -970,35 +975,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2824.1
-     - 2122.1
-     - 25.6
-     - port budget
-   * - ``in_data[228]``
-     - ``u_input.beat_data[228]$_DFFE_PP_``
-     - 2826.6
-     - 2122.2
-     - 22.4
-     - port budget
    * - ``in_data[136]``
      - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2826.6
-     - 2121.9
-     - 22.5
+     - 2802.4
+     - 2140.4
+     - 26.5
      - port budget
    * - ``in_data[201]``
      - ``u_input.beat_data[201]$_DFFE_PP_``
-     - 2826.7
-     - 2121.9
-     - 22.4
+     - 2812.7
+     - 2128.9
+     - 27.8
      - port budget
-   * - ``in_data[164]``
-     - ``u_input.beat_data[164]$_DFFE_PP_``
-     - 2828.3
-     - 2117.3
-     - 26.3
+   * - ``in_data[79]``
+     - ``u_input.beat_data[79]$_DFFE_PP_``
+     - 2814.6
+     - 2126.4
+     - 24.4
+     - port budget
+   * - ``in_data[142]``
+     - ``u_input.beat_data[142]$_DFFE_PP_``
+     - 2814.6
+     - 2137.9
+     - 19.4
+     - port budget
+   * - ``in_data[216]``
+     - ``u_input.beat_data[216]$_DFFE_PP_``
+     - 2816.2
+     - 2124.8
+     - 28.5
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -1010,73 +1015,80 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
-     - 6.7
-     - 40.1
-     - 21.4
+     - 5.4
+     - 35.9
+     - 17.2
      - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
-     - ``u_patch.patch_rows[1][48]$_DFF_P_``
-     - 7.0
-     - 53.6
-     - 30.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
-     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
      - 8.0
-     - 52.1
-     - 28.2
+     - 47.4
+     - 24.5
      - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
-     - 8.2
-     - 51.0
+   * - ``spare_10_6_sdf1``
+     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
+     - 8.7
      - 28.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 8.3
-     - 51.6
-     - 27.4
+     - 2.8
+     - cell
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 8.7
+     - 30.2
+     - 6.1
+     - cell
+   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+     - 9.5
+     - 55.2
+     - 29.8
      - clock skew
 
 .. end generated worst paths
 
-Setup at SS is bound by the ports. The worst path runs from
-``out_ready`` into ``u_output.shown[1]`` (+107.1 ps). Its input budget
-counts from the clock arrival at a lane register (392.2 ps in the sign-off
-report), while the capture register is clocked at 345.2 ps, so 47.0 ps of
-skew lies against it. The north inputs (``in_data[228]`` and
-``in_data[49]``, +107.7 ps) follow with 38 to 51 ps of skew against, and
-so does one lane path into a sum register of the vertical-shift adder
-(``horizontal[0]`` to ``u_vertical.sum_row[13]``, +110.3 ps), whose
-511.7 ps are mostly cell delay. The five lie within 3.3 ps of each other.
-Hold at SS lies between 22.3 and 26.4 ps. Every one of the worst hold
-paths at both corners is a scan-in link. At FF the worst runs from
-``u_patch.library_even_data[112]`` into the spare flop
-``spare_74_16_sdf0`` (+6.6 ps), and the others end at registers of
-``u_patch.patch_rows`` (+7.0 to +8.3 ps), with 21 to 31 ps of skew
-against them. In the ``shift`` mode setup has 2.7 ns of margin, and the
-worst hold paths are those of ``func``.
+Setup at SS is bound by the lanes' vertical-shift adders. The worst path
+runs from ``u_vertical.carry_row[1]`` into ``vertical[15]`` of the lane
+``g_row[0].g_column[11]`` (+72.8 ps). It is launched at 373.5 ps under
+the clock gate of ``u_patch.g_stage[6]`` and captured at 314.4 ps under
+that of ``u_patch.g_stage[7]`` (``timing/func/SS/setup.rpt``), so 38.9 ps
+of skew lies against it after pessimism removal. Its 543.1 ps of data path are the flop and a
+carry chain of 15 cells, 12 of them majority gates. The other four of the
+five are lane paths of the same adder (+75.5 to +77.4 ps, 37.0 to 38.9 ps
+of skew against), three into ``vertical[15]`` and one from
+``horizontal[0]`` into ``u_vertical.sum_row[14]``. The port paths follow,
+``in_data[69]`` into ``u_input.beat_data[69]`` at +93.8 ps and
+``out_ready`` into ``u_output.shown[0]`` at +105.3 ps, from the end point
+slacks of ``r14-cbr`` (``timing/func/SS/sta.tsv``).
+
+Hold at SS lies between 22.3 and 27.7 ps. Every one of the worst hold
+paths at both corners is a scan-in link, ending at an ``SI`` pin. At FF
+the worst runs from ``u_patch.library_even_data[18]`` into the spare flop
+``spare_74_16_sdf0`` (+5.4 ps, 17.2 ps of skew against), and the others
+end at registers of the tile buffer, the detector and the lanes (+8.0 to
++9.5 ps), with 2.8 to 29.8 ps of skew against them. In the ``shift`` mode
+setup has 2.7 ns of margin, and the worst hold paths are those of
+``func``.
 
 6. Margin
 =========
 
 These steps would be tried next if more margin were needed.
 
-- Setup at the ports: the paths from ``out_ready`` and the north inputs
-  lose 38 to 51 ps at SS to skew between the reference register of the
-  port budget and the capture register. A later leaf for the capture
-  registers would give that back, at the cost of hold on the same inputs,
-  which keep +14.0 ps (``in_data[134]``) and +21.0 ps (``out_ready``) at
-  FF in ``r13-cbr``. At 1.6 GHz the worst path is ``out_ready`` into
-  ``u_output.shown[1]`` (+42.5 ps in ``r13-1g6``).
-- Setup in the lanes: the lane path of section 5 is mostly cell delay,
-  with 24.7 ps of skew against it. Faster cells on the adder chains cost
-  little, as SLVT is 13.00% of the 106,295 logic cells on route-13
+- Setup in the lanes: the lane paths of section 5 are mostly cell delay,
+  with 37.0 to 38.9 ps of skew against them, and they also lead at
+  1.6 GHz (+8.2 ps in ``r14-1g6``). Faster cells on the adder chains cost
+  little, as SLVT is 14.97% of the 111,563 logic cells on route-14
   (``make check-slvt``) against a limit of 32%, and a carry-save form of
   the final addition would shorten them.
+- Setup at the ports: the input paths lose 36.5 to 45.8 ps at SS to skew
+  between the reference register of the port budget and the capture
+  register (``shift`` table of section 5, whose clock arrivals are those
+  of ``func``). A later leaf for the capture registers would give that
+  back, at the cost of hold at the inputs, where the worst paths at FF in
+  ``r14-cbr`` keep +15.8 ps (``in_data[197]``) and +28.6 ps
+  (``out_ready``).
 - Hold at FF on scan-in links: a hold margin of its own for the ``SI``
   pins in repair adds a buffer to the shortest links, which have the whole
   shift period to spare in the ``shift`` mode.
@@ -1121,27 +1133,27 @@ buffer, which the top's own driver replaces.
      - Port to tree (ps)
    * - SS
      - ``func``, ``func_1g6``, ``shift``
-     - 260
-     - 412
-     - 361
-     - 118
-     - 337
-     - 430
-     - 19
+     - 197
+     - 396
+     - 344
+     - 173
+     - 322
+     - 410
+     - 10
    * - FF
      - ``func``, ``func_1g6``, ``shift``
-     - 162
-     - 252
-     - 221
-     - 69
-     - 207
-     - 259
-     - 11
+     - 125
+     - 238
+     - 209
+     - 98
+     - 195
+     - 247
+     - 6
 
 .. end generated integration
 
 Port budgets count from the mean arrival, so the top should balance its
 flops to the mean. Skew is the spread of the late arrivals over the
 registers. The SRAM clock pins are listed apart, because they lie on leaf
-buffers of their own and arrive up to 18 ps after the latest register at
-SS.
+buffers of their own and arrive up to 15 ps after the latest register at
+SS (410.5 against 395.5 ps before rounding).

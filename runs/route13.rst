@@ -1,6 +1,6 @@
-======================================================
-Route-13 and short-8: three repairs of the function
-======================================================
+==============================================================
+Route-13, route-14 and their derivatives: three repairs
+==============================================================
 
 Three defects were found at the ports of the taped-out revisions: the
 sub-pixel shift ran against the corner for corners facing west or north,
@@ -90,8 +90,9 @@ row 61, and held the input 14 cycles on rows 0 and 1 of the next tile.
   dropped.
 - 277 cycles: where the stream turns from last-row tiles to tiles with a
   16-vertex group, the first of these waits 10 cycles for a buffer, as every
-  second last-row tile does, and 10 more for a waiting slot. It stays open
-  in ``signoff/pending`` under the goal on the longest interval.
+  second last-row tile does, and 10 more for a waiting slot. It stayed open
+  in ``signoff/pending`` under the goal on the longest interval for route-13
+  and short-8; section 5 closes it.
 - The first synthesis wrote a slot only when the beat held a vertex; the
   enables of 2,514 flops then waited on the windows, and the placed setup
   was -105 ps (TNS -195 ns) on the slot registers. Every beat is now
@@ -248,3 +249,67 @@ a design register's scan input in the patch library's region. With a BUFx4
 in front of every run end farther than 45 um from its leaf net, the stage's
 own timing gives that scan input +7.3 ps (+1.0 ps before), and short-8
 passes both checks.
+
+5. Route-14 and short-9: the queue of waiting vertices
+======================================================
+
+Route-13 and short-8 left one tile interval of 277 cycles open (section
+1.2). A single vertex took a whole 419-bit group slot, and a group of 16
+vertices followed by single vertices filled the six slots. Now every kept
+beat waits in order in a queue of 24 entries of 33 bits: a beat with one
+vertex as the vertex itself, any other as a pointer to the next group slot.
+Test=interval's segment 3 then leaves every tile 259 to 268 cycles after
+the one before, with a mean of 263.14 (277 and 264.89 before), and the
+detector stalls in no tile of it. Synthesis grew by 3,150 cells and 808
+registers, to 80,901 and 19,143.
+
+- Route-14, stage by stage: placed -97.2 ps; after the tree +20.5 ps;
+  detailed route +7.1 ps at 625 ps with no violation left; routed repair
+  +75.0 ps, hold +10.6 ps; spares +68.8 ps at 1.45 GHz and +4.2 ps at
+  1.6 GHz, hold +6.3 ps, no overflow or violation, 111,585 instances, 110
+  groups and 1,958 spare cells, none added after placement. Placed
+  utilization 66.07%, over the specification's 62%, which the floorplan
+  check reports open, as ``signoff/pending`` lists it.
+- Short-9: the floorplan stage stopped at first, the cells needing 70.1%
+  of the free core against a placement density of 68%; at 0.74 it placed
+  at 74.08% of the core. Short-9a's spares stage gave +63.5 ps, hold
+  +9.8 ps, no overflow or violation, 94 groups (five added after
+  placement), run ends within 44.4 um, so none took a buffer; its sign-off
+  (short9a-signoff) failed on 98.1 ps of clock slew at
+  ``spare_76_4_sdf0``, a run end 44.4 um from its clock-gate leaf net. With
+  a BUFx4 in front of every run end beyond 30 um (five), short-9 gives
+  +63.5 ps and +9.9 ps in the stage, 108,935 instances and 130 delay cells,
+  and passes sign-off's clock check.
+
+.. list-table:: Sign-off of route-14 and short-9
+   :header-rows: 1
+
+   * - Figure
+     - r14-cbr
+     - r14-1g6
+     - short9-signoff
+   * - Verdict
+     - PASS, 28 passed
+     - PASS, 28 passed
+     - PASS, 28 passed
+   * - Setup, hold (ps)
+     - +72.8, +5.4
+     - +8.2, +5.4
+     - +71.6, +9.7
+   * - Power (mW), macros
+     - 120.9, 41.7
+     - 133.1, 45.8
+     - 118.2, 41.6
+   * - Drop VDD, VSS
+     - 2.44%, 2.41%
+     - 2.69%, 2.65%
+     - 1.72%, 1.82%
+   * - Utilization, routed
+     - 71.60%
+     - 71.60%
+     - 79.88%
+
+The excerpts are ``signoff-route-14.txt``, ``signoff-route-14-1g6.txt`` and
+``signoff-short-9.txt``. Route-14's drop peaks at ``clkmacro_11``
+(163.4, 55.9) um on VDD and (163.4, 55.6) um on VSS.
+

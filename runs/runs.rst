@@ -365,6 +365,24 @@ in the records.
      - 0
      - 15,529
      - ``route13.rst``
+   * - route-14, the layout with the queue of waiting vertices
+     - Final; SIGNOFF PASS at 1.45 and 1.6 GHz
+     - 68.8 at 689.6 ps, 4.2 at 625 ps
+     - 0
+     - 6.3
+     - 0
+     - 0
+     - 16,695
+     - ``route13.rst``
+   * - short-9, its derivative
+     - Final; SIGNOFF PASS
+     - 63.5
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 16,433
+     - ``route13.rst``
    * - eco1-10, ECO stage on spares-16
      - The rules of eco1-9
      - -2.8 at 625 ps, 61.8 at 689.6 ps
@@ -441,5 +459,6 @@ short-7 +50.0 ps of setup and +8.6 ps of hold at 689.6 ps (short7-signoff,
 ``signoff-short-7.txt``).
 
 Route-13 and short-8 are the layouts of the RTL with the three repairs of
-``route13.rst`` and the tile's own threshold; their runs, trials and
-sign-off runs are in that record.
+``route13.rst`` and the tile's own threshold, and route-14 and short-9 those
+of the same RTL with the detector's queue of waiting vertices; their runs,
+trials and sign-off runs are in that record.

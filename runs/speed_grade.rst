@@ -7,8 +7,8 @@ grade: 1.6 GHz") from the release 1.1 layout to the layout that signs off
 at both grades. Every figure names the run that gave it. The tables of
 worst slack and failing end points are the output of
 ``scripts/grade_paths`` on the sign-off command's timing folder of that run.
-Section 5 gives the worst paths of route-13, the current layout, from its
-run ``r13-1g6``.
+Section 5 gives the worst paths of route-14, the current layout, from its
+run ``r14-1g6``.
 
 1. Release 1.1 layout under the grade
 =====================================
@@ -279,16 +279,16 @@ out as expected and the drop 0.4 points higher on VSS.
 ===========================
 
 The five worst setup and hold paths of each mode and corner of run
-``r13-1g6`` (``signoff run signoff/cbr_1g6.toml -j 8 --record`` on
-route-13) are given below with their main contributor (``make worst-paths
-LAYOUT_NAME=route-13``, which writes those of ``r13-cbr`` at 1.45 GHz into
-the clock tree record). The run ends SIGNOFF OPEN on one goal, the longest
-tile interval, with setup +42.5 ps at SS and hold +6.6 ps at FF.
+``r14-1g6`` (``signoff run signoff/cbr_1g6.toml -j 8 --record`` on
+route-14) are given below with their main contributor (``make worst-paths
+LAYOUT_NAME=route-14``, which writes those of ``r14-cbr`` at 1.45 GHz into
+the clock tree record). The run ends SIGNOFF PASS, with setup +8.2 ps at
+SS and hold +5.4 ps at FF.
 
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-13, 1.6 GHz grade, read from
+Worst paths of route-14, 1.6 GHz grade, read from
 ``build/signoff/cbr_1g6/timing``. The data path runs from the launch clock's
 arrival to the end point, external delay included. Skew against is the clock
 skew, after pessimism removal, that takes margin from the path. The main
@@ -308,36 +308,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_``
-     - 42.5
-     - 496.0
-     - 47.0
-     - port budget
-   * - ``in_data[228]``
-     - ``u_input.beat_data[228]$_DFFE_PP_``
-     - 43.1
-     - 505.6
-     - 38.3
-     - port budget
-   * - ``in_data[49]``
-     - ``u_input.beat_data[49]$_DFFE_PP_``
-     - 43.1
-     - 496.9
-     - 51.1
-     - port budget
-   * - ``u_patch.g_row[1].g_column[0].u_lane.horizontal[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[0].u_lane.u_vertical.sum_row[13]$_DFF_P_``
-     - 45.7
-     - 511.7
-     - 24.7
+   * - ``u_patch.g_row[0].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[11].u_lane.vertical[15]$_DFF_P_``
+     - 8.2
+     - 543.1
+     - 38.9
      - cell
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 45.8
-     - 505.5
-     - 38.4
-     - port budget
+   * - ``u_patch.g_row[1].g_column[2].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[2].u_lane.vertical[15]$_DFF_P_``
+     - 10.9
+     - 533.8
+     - 37.0
+     - cell
+   * - ``u_patch.g_row[0].g_column[3].u_lane.horizontal[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[3].u_lane.u_vertical.sum_row[14]$_DFF_P_``
+     - 11.8
+     - 532.2
+     - 38.1
+     - cell
+   * - ``u_patch.g_row[0].g_column[13].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[13].u_lane.vertical[15]$_DFF_P_``
+     - 12.0
+     - 544.6
+     - 37.3
+     - cell
+   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[0]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[11].u_lane.vertical[15]$_DFF_P_``
+     - 12.8
+     - 541.2
+     - 38.9
+     - cell
 
 .. list-table:: func, SS, hold
    :header-rows: 1
@@ -348,36 +348,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
      - 22.3
-     - 78.2
-     - 42.3
+     - 70.3
+     - 31.3
      - clock skew
-   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
-     - ``u_patch.patch_rows[0][64]$_DFF_P_``
-     - 24.5
-     - 92.2
-     - 52.4
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 25.6
+     - 60.0
+     - 14.0
      - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 25.9
-     - 100.2
-     - 54.8
-     - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
+     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
      - 26.2
-     - 99.4
-     - 54.3
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
-     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
-     - 26.4
-     - 67.1
-     - 19.7
-     - clock skew
+     - 48.2
+     - 0.3
+     - cell
+   * - ``u_input.beat_data[51]$_DFFE_PP_``
+     - ``spare_18_14_sdf1``
+     - 27.5
+     - 48.7
+     - -0.2
+     - cell
+   * - ``u_input.beat_data[6]$_DFFE_PP_``
+     - ``spare_19_14_sdf1``
+     - 27.7
+     - 50.2
+     - 0.7
+     - cell
 
 .. list-table:: func, FF, setup
    :header-rows: 1
@@ -388,35 +388,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``out_ready``
-     - ``u_output.shown[1]$_SDFF_PP0_``
-     - 153.4
-     - 409.5
-     - 30.4
+   * - ``u_output.shown[1]$_SDFF_PP0_``
+     - ``out_data[239]``
+     - 147.5
+     - 153.7
+     - 3.8
      - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 164.2
-     - 398.1
-     - 30.4
+     - 156.9
+     - 408.0
+     - 28.0
+     - port budget
+   * - ``in_data[136]``
+     - ``u_input.beat_data[136]$_DFFE_PP_``
+     - 157.4
+     - 410.4
+     - 26.5
      - port budget
    * - ``out_ready``
-     - ``u_output.read_pointer$_SDFF_PP0_``
-     - 167.3
-     - 397.9
-     - 26.9
+     - ``u_output.shown[1]$_SDFF_PP0_``
+     - 159.9
+     - 409.2
+     - 24.1
      - port budget
-   * - ``out_ready``
-     - ``u_output.entry_valid[0]$_SDFF_PP0_``
-     - 175.1
-     - 392.8
-     - 27.0
-     - port budget
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 179.1
-     - 392.1
-     - 25.6
+   * - ``u_output.shown[1]$_SDFF_PP0_``
+     - ``out_data[215]``
+     - 160.2
+     - 141.0
+     - 3.8
      - port budget
 
 .. list-table:: func, FF, hold
@@ -428,35 +428,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
-     - 6.6
-     - 40.1
-     - 21.4
+     - 5.4
+     - 35.9
+     - 17.2
      - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
-     - ``u_patch.patch_rows[1][48]$_DFF_P_``
-     - 7.0
-     - 53.6
-     - 30.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
-     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
      - 8.0
-     - 52.1
-     - 28.2
+     - 47.4
+     - 24.5
      - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
-     - 8.2
-     - 51.0
+   * - ``spare_10_6_sdf1``
+     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
+     - 8.7
      - 28.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 8.3
-     - 51.6
-     - 27.4
+     - 2.8
+     - cell
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 8.7
+     - 30.2
+     - 6.1
+     - cell
+   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+     - 9.5
+     - 55.2
+     - 29.8
      - clock skew
 
 .. list-table:: shift, SS, setup
@@ -468,35 +468,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[228]``
-     - ``u_input.beat_data[228]$_DFFE_PP_``
-     - 2688.1
-     - 2235.6
-     - 38.3
+   * - ``in_data[69]``
+     - ``u_input.beat_data[69]$_DFFE_PP_``
+     - 2674.2
+     - 2256.0
+     - 36.5
      - port budget
-   * - ``in_data[49]``
-     - ``u_input.beat_data[49]$_DFFE_PP_``
-     - 2688.1
-     - 2226.9
-     - 51.1
+   * - ``in_data[79]``
+     - ``u_input.beat_data[79]$_DFFE_PP_``
+     - 2679.1
+     - 2231.5
+     - 43.2
+     - port budget
+   * - ``in_data[141]``
+     - ``u_input.skid_data[141]$_DFFE_PP_``
+     - 2685.9
+     - 2237.5
+     - 45.8
+     - port budget
+   * - ``in_data[142]``
+     - ``u_input.beat_data[142]$_DFFE_PP_``
+     - 2686.3
+     - 2243.8
+     - 36.6
      - port budget
    * - ``in_data[136]``
      - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2690.8
-     - 2235.5
-     - 38.4
-     - port budget
-   * - ``in_data[201]``
-     - ``u_input.beat_data[201]$_DFFE_PP_``
-     - 2692.1
-     - 2234.2
-     - 38.3
-     - port budget
-   * - ``in_data[13]``
-     - ``u_input.beat_data[13]$_DFFE_PP_``
-     - 2695.3
-     - 2216.6
-     - 52.2
+     - 2698.1
+     - 2224.2
+     - 42.7
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -508,36 +508,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
      - 22.3
-     - 78.2
-     - 42.3
+     - 70.3
+     - 31.3
      - clock skew
-   * - ``u_patch.g_row[0].g_column[10].u_lane.u_horizontal.carry_row[7]$_DFF_P_``
-     - ``u_patch.patch_rows[0][64]$_DFF_P_``
-     - 24.5
-     - 92.2
-     - 52.4
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 25.6
+     - 60.0
+     - 14.0
      - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 25.9
-     - 100.2
-     - 54.8
-     - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
+   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
+     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
      - 26.2
-     - 99.4
-     - 54.3
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].word_tag[3][0]$_DFF_P_``
-     - ``u_tilebuf.g_bank[6].buffer_tag[1]$_DFF_P_``
-     - 26.4
-     - 67.1
-     - 19.7
-     - clock skew
+     - 48.2
+     - 0.3
+     - cell
+   * - ``u_input.beat_data[51]$_DFFE_PP_``
+     - ``spare_18_14_sdf1``
+     - 27.5
+     - 48.7
+     - -0.2
+     - cell
+   * - ``u_input.beat_data[6]$_DFFE_PP_``
+     - ``spare_19_14_sdf1``
+     - 27.7
+     - 50.2
+     - 0.7
+     - cell
 
 .. list-table:: shift, FF, setup
    :header-rows: 1
@@ -548,35 +548,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[133]``
-     - ``u_input.beat_data[133]$_DFFE_PP_``
-     - 2824.1
-     - 2122.1
-     - 25.6
-     - port budget
-   * - ``in_data[228]``
-     - ``u_input.beat_data[228]$_DFFE_PP_``
-     - 2826.6
-     - 2122.2
-     - 22.4
-     - port budget
    * - ``in_data[136]``
      - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2826.6
-     - 2121.9
-     - 22.5
+     - 2802.4
+     - 2140.4
+     - 26.5
      - port budget
    * - ``in_data[201]``
      - ``u_input.beat_data[201]$_DFFE_PP_``
-     - 2826.7
-     - 2121.9
-     - 22.4
+     - 2812.7
+     - 2128.9
+     - 27.8
      - port budget
-   * - ``in_data[164]``
-     - ``u_input.beat_data[164]$_DFFE_PP_``
-     - 2828.3
-     - 2117.3
-     - 26.3
+   * - ``in_data[79]``
+     - ``u_input.beat_data[79]$_DFFE_PP_``
+     - 2814.6
+     - 2126.4
+     - 24.4
+     - port budget
+   * - ``in_data[142]``
+     - ``u_input.beat_data[142]$_DFFE_PP_``
+     - 2814.6
+     - 2137.9
+     - 19.4
+     - port budget
+   * - ``in_data[216]``
+     - ``u_input.beat_data[216]$_DFFE_PP_``
+     - 2816.2
+     - 2124.8
+     - 28.5
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -588,45 +588,46 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[112]$_DFF_P_``
+   * - ``u_patch.library_even_data[18]$_DFF_P_``
      - ``spare_74_16_sdf0``
-     - 6.7
-     - 40.1
-     - 21.4
+     - 5.4
+     - 35.9
+     - 17.2
      - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[3]$_DFF_P_``
-     - ``u_patch.patch_rows[1][48]$_DFF_P_``
-     - 7.0
-     - 53.6
-     - 30.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[5].u_lane.pixel_base[2]$_DFF_P_``
-     - ``u_patch.patch_rows[1][9]$_DFF_P_``
+   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
+     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
      - 8.0
-     - 52.1
-     - 28.2
+     - 47.4
+     - 24.5
      - clock skew
-   * - ``u_patch.g_row[0].g_column[13].u_lane.pixel_base[5]$_DFF_P_``
-     - ``u_patch.patch_rows[0][120]$_DFF_P_``
-     - 8.2
-     - 51.0
+   * - ``spare_10_6_sdf1``
+     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
+     - 8.7
      - 28.9
-     - clock skew
-   * - ``u_patch.g_row[1].g_column[3].u_lane.u_horizontal.sum_row[9]$_DFF_P_``
-     - ``u_patch.patch_rows[1][0]$_DFF_P_``
-     - 8.3
-     - 51.6
-     - 27.4
+     - 2.8
+     - cell
+   * - ``spare_58_6_sdf1``
+     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - 8.7
+     - 30.2
+     - 6.1
+     - cell
+   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+     - 9.5
+     - 55.2
+     - 29.8
      - clock skew
 
 .. end generated worst paths
 
 Each setup slack in the ``func`` tables lies 64.6 ps below that of the
-same path in ``r13-cbr``, the difference of the two periods, and the same
-five paths lead at SS: ``out_ready`` into ``u_output.shown[1]``
-(+42.5 ps), the north inputs and one lane path, within 3.3 ps of each
-other. The hold tables equal those of ``r13-cbr``, since hold does not
-depend on the functional period.
+same path in ``r14-cbr``, the difference of the two periods, and the same
+five paths lead at SS. They are lane paths of the vertical-shift adder
+at +8.2 to +12.8 ps, the worst from ``u_vertical.carry_row[1]`` into
+``vertical[15]`` of the lane ``g_row[0].g_column[11]``, and their data
+paths are mostly cell delay. The hold tables and the ``shift`` tables equal those
+of ``r14-cbr``, since neither depends on the functional period.
 
 6. North inputs on route-11
 ===========================
