@@ -286,8 +286,12 @@ def spare_cases():
     faults["floating"] = drop_pin(text, tie_net, group + "_aoi0", "A1")
 
     # The group of the grid's first point, at the core's south-west corner,
-    # removed
-    faults["missing_group"] = re.sub(r"^\s*- spare_1_1_[a-z]+\d+ [^;]*;\s*\n", "", text, flags=re.M)
+    # removed: its lattice node is half a grid pitch in from the corner
+    divisions = re.search(r"^set spare_node_divisions\s+(\d+)", Path("flow/spare_settings.tcl").read_text(), re.M)
+    if divisions is None:
+        raise RuntimeError("flow/spare_settings.tcl sets no spare_node_divisions")
+    first = int(divisions.group(1)) // 2
+    faults["missing_group"] = re.sub(r"^\s*- spare_%d_%d_[a-z]+\d+ [^;]*;\s*\n" % (first, first), "", text, flags=re.M)
 
     # A spare flop cut out of its chain: the link runs past it again
     flop = group + "_sdf0"
@@ -337,7 +341,8 @@ def spare_cases():
         ("final layout with spares passes", [sys.executable, "scripts/check_floorplan", "--routed", "--def", str(FINAL_DEF),
                                              "--spares", str(BASE_DEF)], 0, r"check_floorplan: PASS"),
         ("spare gate input off its tie", check("floating"), 1, r"FAIL  spare inputs .* floating inputs, such as %s_aoi0/A1" % group),
-        ("grid point without its group", check("missing_group"), 1, r"FAIL  spare grid .* have no group, such as .* column 1 row 1"),
+        ("grid point without its group", check("missing_group"), 1,
+         r"FAIL  spare grid .* have no group, such as .* column %d row %d" % (first, first)),
         ("spare flop outside the chains", check("outside_chains"), 1, r"FAIL  spare chains .* in no scan chain, such as %s" % flop),
         ("spare flop behind a clock gate feeding a design register", check("behind_gate"), 1,
          r"FAIL  spare runs .* feed a design register's scan input, such as %s" % feeder),
