@@ -81,7 +81,12 @@ the entry queue.
    * - ``test=interval``
      - Sustained tiles with vertices near the bottom, then near the top
        (R7). Then one unbroken stream of tiles whose vertices close with the
-       last pixel beats (R33, section 1.3)
+       last pixel beats (R33, section 1.3). Segment 4 holds four tiles with
+       groups of 20 and 21 vertices followed by 47 single-vertex beats, which
+       fill the detector's 24-entry queue and hold the pixels off. A copy of
+       the RTL whose queue never reports full (``take_entry`` stuck at 1 in
+       ``entries_full_next``) fails it with an output mismatch at the first
+       header of segment 4, and passes the case without that segment
 
 1.1 Reset rules at the ports
 ----------------------------

@@ -551,6 +551,28 @@ def group_then_singles(row, level=200):
     return pixels
 
 
+def groups_then_singles(row, pairs, level=200):
+    """Groups of 20 and 21 vertices in beats (row + 1, 3) and (row + 2, 1), then one vertex in each other beat.
+
+    The groups are the lower corners of bars that hang from the top edge to rows row and row + 1. Below
+    them, pairs of rows take squares and rectangles in turn, which give one corner in each quarter of a row.
+    """
+    pixels = np.zeros((m.TILE_HEIGHT, m.TILE_WIDTH), dtype=np.int64)
+    for k in range(10):
+        pixels[0:row + 1, 97 + 3 * k:99 + 3 * k] = level
+        pixels[0:row + 2, 33 + 3 * k:35 + 3 * k] = level
+    for pair in range(pairs):
+        y = row + 1 + 2 * pair
+        if pair % 2 == 0:
+            pixels[y:y + 2, 30:32] = level
+            pixels[y:y + 2, 94:96] = level
+        else:
+            pixels[y:y + 2, 0:16] = level
+            pixels[y:y + 2, 45:81] = level
+            pixels[y:y + 2, 110:128] = level
+    return pixels
+
+
 def stripe_pixels(rng, width, height, pitch_x=m.PITCH_COLUMNS, pitch_y=m.PITCH_ROWS):
     """Boxes over a stripe of several tiles, with boxes that bridge every seam.
 
@@ -1090,6 +1112,17 @@ def interval():
         packet = tile(case, pixels, variant=variant, bias=random_bias(rng), noisy_last=False)
         for _ in range(8):
             case.send(packet)
+    case.finish(idle=200)
+
+    # Groups of 20 and 21, then 47 singles in consecutive beats. More than 24
+    # singles wait behind the two groups, so the entry queue fills and must
+    # hold the pixels off rather than take a 25th.
+    case.begin()
+    for variant, row in enumerate((6, 20, 35, 50)):
+        pixels = groups_then_singles(row, 6)
+        sizes = {key: len(windows) for key, windows in serial_groups(pixels).items()}
+        assert len(sizes) == 49 and {key: size for key, size in sizes.items() if size > 1} == {(row, 3): 20, (row + 1, 1): 21}
+        case.send(tile(case, pixels, variant=variant, bias=random_bias(rng), noisy_last=False))
     case.finish(idle=200)
     return case
 
