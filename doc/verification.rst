@@ -24,13 +24,9 @@ The bench drives only the ports and runs twelve times, once for each entry
 below, which is the most that sign-off allows. Sign-off names each run by
 its plusargs with the cases folder added (``test=interval,cases=bench``),
 and this document names a run by its ``test=`` part alone. Sign-off's bench
-item passed every run in the runs ``v-function`` and ``v-goals`` of
-section 2, with 3.3 s and 2.7 s of simulation for the twelve runs together.
-Built as sign-off builds it (Verilator, ``--binary --timing``), the twelve
-runs took 3.8 s and 276,246 cycles together, and every run passed. These
-sign-off and Verilator runs were made with the former detector, which had six
-waiting slots and no entry queue (section 1.3), and were not repeated with
-the entry queue.
+item passed every run in the whole sign-off runs of route-14 and short-9
+(``r14-cbr``, ``r14-1g6``, ``short9-signoff``), with the queue of waiting
+entries and the cases as committed.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -286,10 +282,9 @@ including those where the drawing changes.
      - 16 at beat 239, then one at each of beats 240 to 255
 
 The measured segments give the figures below in ``make check-assertions``
-with the entry queue. The Verilator runs of section 1 and the runs
-``v-function`` and ``v-goals`` were made with the former detector. They gave
-the same figures for the first three rows, and a mean of 264.89 and a
-longest interval of 277 for segment 3 of ``test=interval``.
+with the entry queue. With the former detector, which had six waiting slots
+and no entry queue, segment 3 of ``test=interval`` gave a mean of 264.89
+and a longest interval of 277.
 
 .. list-table:: Measured intervals
    :header-rows: 1
@@ -342,16 +337,11 @@ those in the last two beats 271.
 2. Coverage and mutants
 =======================
 
-The figures below are from the sign-off run ``v-function``, ``signoff run
-signoff/cbr.toml --only lock,design,bench,coverage,mutants -j 4``, on the RTL
-with the former detector and on the cases in ``tests/cases/bench/``. Neither
-this run nor ``v-goals`` was repeated with the entry queue. Every item
-passed. The lock item found none of its 51 locked files missing or changed, the locked copies of
-the cases in ``tests/cases/`` among them. The goals were read in run
-``v-goals``, ``signoff run signoff/cbr.toml --only design,bench,goals -j
-4``. There the two goals that a bench alone gives passed, the goal on the
-longest interval failed (section 1.3) and the goal on the die area had no
-figure without a layout.
+The figures below are from the whole sign-off run ``r14-cbr`` on route-14,
+with the RTL and cases as committed. Every item passed, the lock among them:
+none of its 51 locked files is missing or changed, the locked copies of the
+cases in ``tests/cases/`` among them. Every goal passed, the goal on the
+longest interval of any run at 268 cycles.
 
 .. list-table:: Coverage and mutant results
    :header-rows: 1
@@ -360,17 +350,17 @@ figure without a layout.
      - Result
      - Run
    * - Lines
-     - 688 of 688 (100%)
-     - ``v-function``
+     - 736 of 736 (100%)
+     - ``r14-cbr``
    * - Branches
-     - 241 of 241 (100%)
-     - ``v-function``
+     - 259 of 259 (100%)
+     - ``r14-cbr``
    * - Mutants over all modules
      - 29 of 30 caught, one more proved equal
-     - ``v-function``
+     - ``r14-cbr``
    * - Mutants in control logic
      - 18 of 20 caught
-     - ``v-function``
+     - ``r14-cbr``
 
 The three survivors lie in the places below. They change no port in any run
 that the specification allows, so no test can kill them. Each is answered by
@@ -609,12 +599,10 @@ edge 4), and it still fails on its listed bad input.
 - The bench judges only the last segment of each measure in a run, and
   only its mean. The longest interval of the segments measured for the
   bottom and top rows, and of any earlier ``MEASURE_INTERVAL`` segment, is
-  printed in the log but judged nowhere. A detector with four entries and
-  a vertex queue without its bypass pass ``test=interval`` with longest
-  intervals of 279 and 271 cycles.
-- The sign-off runs, the coverage and mutant figures and the Verilator runs
-  of sections 1 and 2 are of the former detector, and sign-off's goal on
-  the longest interval was not read with the entry queue.
+  printed in the log but judged nowhere. The bench passes a detector with
+  four entries and a vertex queue without its bypass on ``test=interval``,
+  with longest intervals of 279 and 271 cycles in segment 3; sign-off's
+  goal on the longest interval, which reads that segment, would fail them.
 - The detector's full flags assume at least two slots and two entries,
   because they count a kept beat as stored even when it goes straight to
   the serializer. Copies with one slot stopped in ``test=interval``,

@@ -309,7 +309,12 @@ registers, to 80,901 and 19,143.
      - 71.60%
      - 79.88%
 
-The excerpts are ``signoff-route-14.txt``, ``signoff-route-14-1g6.txt`` and
+The figures are those of the whole runs from commit ``06baa8e``, whose
+bench adds a fourth segment to ``test=interval`` that fills the queue of 24
+entries: the first runs of the same layouts, without it, gave the same
+verdicts and figures, but one more surviving mutant (the queue never marked
+full), which that segment kills. The excerpts are
+``signoff-route-14.txt``, ``signoff-route-14-1g6.txt`` and
 ``signoff-short-9.txt``. Route-14's drop peaks at ``clkmacro_11``
 (163.4, 55.9) um on VDD and (163.4, 55.6) um on VSS.
 
