@@ -596,7 +596,9 @@ values, and the flow no longer derives it from the netlist.
 The floorplan stage reports the netlist's utilization against the 62% rule,
 and stops if the placed cells would need more of the core that the macros
 and their 1 um halos leave free than the placement density of 68%. It never
-resizes the outline.
+resizes the outline. Route-14's netlist, 80,901 cells against the freeze's
+72,605, places at 66.07% of this core, over the rule; the floorplan check
+reports it open.
 
 The regions run from west to east in data-flow order.
 
@@ -1315,7 +1317,8 @@ The utilization is measured and stated, not set: route-12's cells over
 73 to 74% routed, against route-12's own 61.5% and 66.0%. The measured
 figures are in the README. The floorplan stage stops, as in the base, if
 the placed cells would need more of the free core than the placement
-density of 68%.
+density, which is 74% for the derivative: short-9's cells need 70.1% of
+its free core.
 
 16.4 Power grid
 ---------------
