@@ -37,22 +37,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +cases=tests/cases/bench",
-      "+test=stalls +seed=1 +cases=tests/cases/bench",
-      "+test=stalls +seed=2 +cases=tests/cases/bench",
-      "+test=config +cases=tests/cases/bench",
-      "+test=counts +cases=tests/cases/bench",
-      "+test=reset +cases=tests/cases/bench",
-      "+test=reset_min +cases=tests/cases/bench",
-      "+test=forward +cases=tests/cases/bench",
-      "+test=bias +cases=tests/cases/bench",
-      "+test=first +verilator+rand+reset+2 +cases=tests/cases/bench",
-      "+test=seams +cases=tests/cases/bench",
-      "+test=interval +cases=tests/cases/bench"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=config",
+      "+test=counts",
+      "+test=reset",
+      "+test=reset_min",
+      "+test=forward",
+      "+test=bias",
+      "+test=first +verilator+rand+reset+2",
+      "+test=seams",
+      "+test=interval"
     ]
   },
   "spec": "doc/spec.rst",

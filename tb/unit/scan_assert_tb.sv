@@ -72,7 +72,7 @@ module scan_assert_tb;
   logic [32 * FIELDS - 1:0] ctl_mem [SEG_DEPTH];
 
   string test_name = "stalls";
-  string case_dir  = "tests/cases/bench";
+  string case_dir  = "tests/cases";
   int    in_start;
   int    in_count;
   int    out_start;
