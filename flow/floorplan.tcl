@@ -141,7 +141,7 @@ puts $outline [format "macro_area_um2    %.1f" $macro_area]
 puts $outline [format "core_rows         %d" $core_rows]
 puts $outline [format "core_um           %.3f x %.3f" $core_width $core_height]
 puts $outline [format "die_um            %.3f x %.3f" $die_urx $die_ury]
-puts $outline [format "utilization_pct   %.1f (sizing rule %.0f)" [expr {100 * $utilization}] [expr {100 * $util_ceiling}]]
+puts $outline [format "utilization_pct   %.1f (starting %.0f)" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 puts $outline [format "cell_density_pct  %.1f of the free core (placement density %.0f)" [expr {100 * $cell_density}] [expr {100 * $place_density}]]
 close $outline
 

@@ -44,8 +44,11 @@ set margin_y          0.540
 set die_width         445.500
 set die_height        89.100
 
-# Sizing rule of the outline, now only reported against the netlist
-set util_ceiling      0.62
+# Starting utilization, from which the outline was sized for the freeze
+# netlist's cells (um2, scan flops counted as placed). The placed design is
+# measured against the core, not held to it.
+set start_utilization 0.62
+set freeze_cell_area  12208.0
 
 # Taps, port buffers and repair add about 7% to the netlist's cell area
 set placed_growth     1.07

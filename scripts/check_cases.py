@@ -88,11 +88,23 @@ def floorplan_cases():
         ("track on M8", r"FAIL  routing layers the layout uses M8"),
     ]
     cases = [("bad floorplan, %s" % title, check, 1, pattern) for title, pattern in expected]
-    ceiling = check + ["--settings", str(CASES / "floorplan_low_ceiling.tcl")]
-    cases.append(("utilization over the ceiling, not listed", ceiling + ["--pending", "/dev/null"], 1,
-                  r"FAIL  utilization +5\.02% of the core is over 4%"))
-    cases.append(("utilization over the ceiling, listed", ceiling + ["--pending", str(CASES / "floorplan_pending.txt")], 1,
-                  r"OPEN  utilization +5\.02% of the core is over 4%, listed as floorplan_utilization"))
+
+    sizing = [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "floorplan_sizing.def")]
+    cases.append(("frozen outline within the sizing rule", sizing, 0,
+                  r"PASS  sizing +freeze cells 12208\.0 um2 x 1\.07 and macros 10862\.4 um2 fill 61\.76% "
+                  r"of the 326-row core, within 62%; 325 rows would give 62\.14%"))
+    cases.append(("freeze netlist too large for the outline",
+                  sizing + ["--settings", str(CASES / "floorplan_freeze_large.tcl")], 1,
+                  r"FAIL  sizing +freeze cells 12400\.0 um2 .* fill 62\.29% of the 326-row core, over the starting 62%"))
+    cases.append(("outline a row larger than the freeze netlist needs",
+                  sizing + ["--settings", str(CASES / "floorplan_freeze_small.tcl")], 1,
+                  r"FAIL  sizing +freeze cells 12100\.0 um2 .* and 61\.84% of 325 rows, also within 62%"))
+    cases.append(("outline at the macros' floor", check + ["--settings", str(CASES / "floorplan_floor.tcl")], 1,
+                  r"PASS  sizing +.* of the 312-row core, within 62%; 312 rows is the macros' floor"))
+    cases.append(("no macros to size the outline with",
+                  [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "scan_chains_bad.def")], 1,
+                  r"FAIL  sizing +the DEF has no macros to size the outline with"))
+
     chains = [sys.executable, "scripts/check_floorplan", "--def", str(CASES / "scan_chains_bad.def")]
     cases.append(("scan chain that forks", chains, 1, r"FAIL  scan chains .* reaches 2 ends"))
     return cases
