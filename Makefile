@@ -487,12 +487,23 @@ check-equivalence: $(FINAL_NETLIST)
 # Unit properties: the bench runs with tb/formal bound in, and their proofs
 # ---------------------------------------------------------------------------
 
-.PHONY: properties check-assertions check-scan-assertions proofs test-properties
+.PHONY: properties check-assertions check-scan-assertions check-intervals check-queues proofs test-properties test-intervals \
+        test-queues
 
-properties: check-assertions check-scan-assertions proofs
+properties: check-assertions check-scan-assertions check-intervals check-queues proofs
 
 check-assertions:
 	$(PYTHON) scripts/check_assertions
+
+# Each tile interval of the measured segments against the limit, of which
+# the bench checks only the mean
+check-intervals:
+	$(PYTHON) scripts/check_intervals
+
+# Every stream of two tiles of up to 32 vertices against the sizes of the
+# detector's waiting queues
+check-queues:
+	$(PYTHON) model/detector_queues.py
 
 # Scan shift in mid-traffic and the reset after it, with the property files
 # bound in. The run fails on any assertion, on a wrong output beat and on a
@@ -524,10 +535,20 @@ proofs:
 # ---------------------------------------------------------------------------
 
 tests: test-power-views test-feed-points test-platform test-check-floorplan test-check-views test-check-handoff test-checks test-route test-grade-paths \
-       test-clock-record test-worst-paths test-properties
+       test-clock-record test-worst-paths test-properties test-intervals test-queues
 
 test-properties:
 	$(PYTHON) scripts/check_bad_inputs.py assertions scan-assertions proofs
+
+test-intervals:
+	@mkdir -p $(LOGS)
+	$(call expect_failure,intervals above 268,$(PYTHON) scripts/check_intervals --patch tests/cases/intervals_one_pick.patch,test_intervals)
+	$(call expect_failure,intervals above 268,$(PYTHON) scripts/check_intervals --patch tests/cases/mutant_take_incoming_off.patch,test_intervals_take_incoming)
+	$(call expect_failure,no transfer for,$(PYTHON) scripts/check_intervals --patch tests/cases/mutant_drop_keeps_mask.patch,test_intervals_drop)
+
+test-queues:
+	@mkdir -p $(LOGS)
+	$(call expect_failure,input held,$(PYTHON) model/detector_queues.py --slots 5,test_queues)
 
 test-checks: $(PLATFORM)/platform.json
 	$(PYTHON) scripts/check_bad_inputs.py scan reset slvt layers

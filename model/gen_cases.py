@@ -573,6 +573,56 @@ def groups_then_singles(row, pairs, level=200):
     return pixels
 
 
+def squares(corners, level=200):
+    """2 x 2 squares with their north-west pixels at the (x, y) given, each with four convex vertices."""
+    pixels = np.zeros((m.TILE_HEIGHT, m.TILE_WIDTH), dtype=np.int64)
+    for x, y in corners:
+        pixels[y:y + 2, x:x + 2] = level
+    return pixels
+
+
+def hanging_bars(ends, starts=None, level=200):
+    """Bars 2 pixels wide that hang from the top edge, whose lower corners give groups of two vertices each.
+
+    ends maps the (row, quarter) of a group to its number of bars. The bars of a quarter go on a 3-pixel
+    pitch in the order given, from window 1 or the first column in starts.
+    """
+    pixels = np.zeros((m.TILE_HEIGHT, m.TILE_WIDTH), dtype=np.int64)
+    columns = {quarter: max(32 * quarter, 1) for quarter in range(4)}
+    columns.update(starts or {})
+    for (row, quarter), number in ends.items():
+        for _ in range(number):
+            x = columns[quarter]
+            columns[quarter] += 3
+            assert (x + 1) // 32 == quarter and (x + 2) // 32 == quarter, (row, quarter)
+            pixels[0:row + 1, x:x + 2] = level
+    return pixels
+
+
+def last_beat_squares(rng, place="random"):
+    """Eight 2 x 2 squares on rows 59 to 62, two in each quarter, so that each of the last 16 pixel beats
+    closes a group of two vertices.
+
+    place puts the squares at the start or the end of their windows, or draws their columns.
+    """
+    for _ in range(100):
+        corners = []
+        for quarter in range(4):
+            first = max(32 * quarter - 1, 1)
+            last = 32 * quarter + 29
+            if place == "start":
+                columns = (first, first + 3)
+            elif place == "end":
+                columns = (last - 3, last)
+            else:
+                columns = tuple(int(x) for x in rng.integers(first, last + 1, size=2))
+            corners += [(columns[0], 59), (columns[1], 61)]
+        pixels = squares(corners)
+        if count(pixels) == 32:
+            return pixels
+    raise RuntimeError("no placement of squares with 32 vertices found")
+
+
 def stripe_pixels(rng, width, height, pitch_x=m.PITCH_COLUMNS, pitch_y=m.PITCH_ROWS):
     """Boxes over a stripe of several tiles, with boxes that bridge every seam.
 
@@ -1127,6 +1177,88 @@ def interval():
     return case
 
 
+def crowded():
+    case = Case("crowded", 1212)
+    rng = case.rng
+    case.begin(reset=20)
+    case.send(library(case, range(64), maker=smooth_patch, noisy_last=False))
+    case.finish(idle=40)
+
+    # A has groups of 16 on rows 1 and 2. B has groups of two in each of
+    # the last 16 pixel beats, which wait in the detector while the first
+    # rows of the next tile arrive.
+    first_rows = squares([(1 + 3 * k, 1) for k in range(8)])
+    last_rows = squares([(x, 59) for x in (8, 40, 72, 104)] + [(x, 61) for x in (20, 52, 84, 116)])
+    pairs = {(y, quarter): 2 for y in range(59, 63) for quarter in range(4)}
+    assert count(first_rows) == 32 and count(last_rows) == 32
+    assert {key: len(windows) for key, windows in serial_groups(first_rows).items()} == {(1, 0): 16, (2, 0): 16}
+    assert {key: len(windows) for key, windows in serial_groups(last_rows).items()} == pairs
+
+    # A and B in turn
+    case.begin(repeat=2, measure=MEASURE_INTERVAL, skip=3)
+    for _ in range(8):
+        for pixels in (first_rows, last_rows):
+            case.send(tile(case, pixels, bias=random_bias(rng), noisy_last=False))
+    case.finish(idle=200)
+
+    # B alone
+    case.begin(repeat=3, measure=MEASURE_BOTTOM, skip=3)
+    for _ in range(8):
+        case.send(tile(case, last_rows, bias=random_bias(rng), noisy_last=False))
+    case.finish(idle=200)
+
+    # Other tiles that end in crowded beats: squares at the start and at the
+    # end of their windows and at drawn columns, and groups of 16, 18 and 22
+    # followed by groups of two. Beat 253 is left empty after the group of
+    # 22, whose quarter has no room for another bar.
+    spread = [last_beat_squares(rng, place) for place in ("start", "end", "random", "random", "random")]
+    for pixels in spread:
+        assert count(pixels) == 32
+        assert {key: len(windows) for key, windows in serial_groups(pixels).items()} == pairs
+    beats = [(y, quarter) for y in range(59, 63) for quarter in range(4)]
+    grouped = []
+    for groups, starts in [
+        ({(60, 3): 16, **{key: 2 for key in beats[8:]}}, None),
+        ({(61, 0): 18, **{key: 2 for key in beats[9:]}}, None),
+        ({(61, 1): 22, **{key: 2 for key in beats[10:] if key != (62, 1)}}, {1: 31}),
+    ]:
+        pixels = hanging_bars({key: size // 2 for key, size in groups.items()}, starts)
+        assert count(pixels) == 32
+        assert {key: len(windows) for key, windows in serial_groups(pixels).items()} == groups
+        grouped.append(pixels)
+
+    # Tiles that crowd rows 1 to 3: bars from row 1 to the bottom edge, and
+    # squares on rows 1 and 2 and on rows 2 and 3 in every quarter
+    top_bars = np.maximum(bars(1, first=31, count=11), bars(1, first=65, count=5))
+    top_squares = squares([(1 + 32 * quarter + 9 * k, 1 + k) for quarter in range(4) for k in range(2)])
+    assert count(top_bars) == 32 and count(top_squares) == 32
+    assert {key: len(windows) for key, windows in serial_groups(top_bars).items()} == {(1, 1): 22, (1, 2): 10}
+    assert {key: len(windows) for key, windows in serial_groups(top_squares).items()} == {
+        **{(1, quarter): 2 for quarter in range(4)}, **{(2, quarter): 4 for quarter in range(4)},
+        **{(3, quarter): 2 for quarter in range(4)}}
+
+    # Two tiles that crowd the last beats, then one that crowds the first rows, four times over
+    stream = [spread[0], spread[1], top_bars, spread[2], grouped[0], top_squares,
+              spread[3], grouped[1], first_rows, spread[4], grouped[2], top_bars]
+    case.begin(repeat=2, measure=MEASURE_TOP, skip=3)
+    for pixels in stream:
+        case.send(tile(case, pixels, bias=random_bias(rng), noisy_last=False))
+    case.finish(idle=200)
+
+    # A tile past the cap whose last pixel beat still closes a group. The
+    # detector must drop that group and then close the tile, and the tile of
+    # 32 after it must follow with its own counts.
+    capped = squares([(1 + 3 * k, 1 + 3 * row) for row in range(2) for k in range(42)] + [(110, 61)])
+    found = m.find_vertices(capped, 128, [128] * 32)
+    assert len(found) == 340
+    assert [(vertex.x, vertex.y) for vertex in found if vertex.y == 62] == [(110, 62), (111, 62)]
+    case.begin()
+    for pixels in (capped, last_rows):
+        case.send(tile(case, pixels, bias=random_bias(rng), noisy_last=False))
+    case.finish(idle=200)
+    return case
+
+
 def reset():
     case = Case("reset", 1010)
     rng = case.rng
@@ -1265,12 +1397,12 @@ def reset_min():
     return case
 
 
-CASES = [workload, stalls, config, counts, first, forward, bias, seams, interval, reset, reset_min]
+CASES = [workload, stalls, config, counts, first, forward, bias, seams, interval, crowded, reset, reset_min]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "bench"))
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("cases", nargs="*")
     options = parser.parse_args()
     folder = pathlib.Path(options.out)

@@ -58,6 +58,7 @@ module cbr #(
   logic [5:0]   lib_patch;
   logic [2:0]   lib_pair;
   logic [255:0] lib_data;
+  logic [255:0] detect_data;
   logic         tiles_idle;
 
   assign hdr_fire = hdr_valid & hdr_ready_det & hdr_ready_buf;
@@ -82,6 +83,7 @@ module cbr #(
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready_det & pix_ready_buf),
     .pix_data      (pix_data),
+    .detect_data   (detect_data),
     .lib_valid     (lib_valid),
     .lib_ready     (tiles_idle),
     .lib_patch     (lib_patch),
@@ -106,7 +108,7 @@ module cbr #(
     .hdr_threshold (hdr_threshold),
     .pix_fire      (pix_fire),
     .pix_ready     (pix_ready_det),
-    .pix_data      (pix_data),
+    .pix_data      (detect_data),
     .vq_push       (vq_push),
     .vq_ready      (vq_push_ready),
     .vq_entry      (vq_push_entry),

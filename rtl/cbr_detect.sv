@@ -200,19 +200,23 @@ module cbr_detect (
     end
   end
 
-  // Gains of the three regions a group can touch
+  // Gains of the three regions a group can touch, looked up a cycle ahead
+  // from the next beat's position. A header comes only between tiles, so a
+  // new map is in place before the first beat that has a window.
+  logic [5:0]  next_center_row;
   logic [4:0]  region_base;
   logic [4:0]  region [3];
   logic [23:0] window_gain;
 
-  assign region_base = {center_row[5:4], 3'd0} + {2'd0, quarter, 1'b0};
-  assign region[0]   = region_base - 5'd1;
-  assign region[1]   = region_base;
-  assign region[2]   = region_base + 5'd1;
+  assign next_center_row = beat_count_next[7:2] - 6'd1;
+  assign region_base     = {next_center_row[5:4], 3'd0} + {2'd0, beat_count_next[1:0], 1'b0};
+  assign region[0]       = region_base - 5'd1;
+  assign region[1]       = region_base;
+  assign region[2]       = region_base + 5'd1;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int g = 0; g < 3; g++)
-      window_gain[8*g +: 8] = bias_map[8*region[g] +: 8];
+      window_gain[8*g +: 8] <= bias_map[8*region[g] +: 8];
   end
 
   // ==========================================================================
@@ -247,10 +251,24 @@ module cbr_detect (
     return ~(two16[0] | two16[1] | (any16[0] & any16[1]));
   endfunction
 
+  function automatic logic [5:0] population(input logic [31:0] value);
+    logic [1:0] sum2 [16];
+    logic [2:0] sum4 [8];
+    logic [3:0] sum8 [4];
+    logic [4:0] sum16 [2];
+    for (int i = 0; i < 16; i++)
+      sum2[i] = {1'b0, value[2*i]} + {1'b0, value[2*i+1]};
+    for (int i = 0; i < 8; i++)
+      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
+    for (int i = 0; i < 4; i++)
+      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
+    for (int i = 0; i < 2; i++)
+      sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
+    return {1'b0, sum16[0]} + {1'b0, sum16[1]};
+  endfunction
+
   typedef struct packed {
     logic [31:0]  mask;
-    logic         zero;
-    logic         single;
     logic [95:0]  classes;
     logic [127:0] fx;
     logic [127:0] fy;
@@ -262,11 +280,15 @@ module cbr_detect (
 
   // What waits behind the active group, in order: a beat with one vertex
   // waits as that vertex alone, in a queue of entries, and any other kept
-  // beat as an entry that points to the next of six group slots. A tile's
-  // largest group of vertices can then serialize while up to 24 beats with
-  // one vertex each come in behind it.
-  localparam int SLOTS   = 6;
-  localparam int ENTRIES = 24;
+  // beat as an entry that points to the next of six group slots. The active
+  // group hands up to four vertices a cycle to the vertex queue below, so
+  // the slots and entries never fill on a tile of 32 vertices, wherever
+  // they lie. The verification status derives the sizes.
+  localparam int SLOTS      = 6;
+  localparam int ENTRIES    = 8;
+  localparam int PICKS      = 4;
+  localparam int SLOT_BITS  = $clog2(SLOTS);
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   typedef struct packed {
     logic       vertex;
@@ -279,35 +301,38 @@ module cbr_detect (
     logic [1:0] quarter;
   } entry_t;
 
-  group_t     incoming;
-  entry_t     incoming_entry;
-  group_t     slot [SLOTS];
-  entry_t     entry [ENTRIES];
-  group_t     active;
-  logic [2:0] slot_head;
-  logic [2:0] slot_tail;
-  logic [2:0] slot_count;
-  logic       slots_full;
-  logic       slots_full_next;
-  logic [4:0] entry_head;
-  logic [4:0] entry_tail;
-  logic [4:0] entry_count;
-  logic       entries_full;
-  logic       entries_full_next;
-  logic       active_valid;
-  logic       active_done;
-  logic       active_free;
-  logic       take_entry;
-  logic       take_incoming;
-  logic       store_incoming;
-  logic       store_slot;
-  logic       take_slot;
-  logic       incoming_keep;
-  logic       incoming_vertex;
+  group_t                incoming;
+  entry_t                incoming_entry;
+  group_t                slot [SLOTS];
+  entry_t                entry [ENTRIES];
+  group_t                active;
+  logic [SLOT_BITS-1:0]  slot_head;
+  logic [SLOT_BITS-1:0]  slot_tail;
+  logic [SLOT_BITS:0]    slot_count;
+  logic                  slots_full;
+  logic                  slots_full_next;
+  logic [ENTRY_BITS-1:0] entry_head;
+  logic [ENTRY_BITS-1:0] entry_tail;
+  logic [ENTRY_BITS:0]   entry_count;
+  logic                  entries_full;
+  logic                  entries_full_next;
+  logic                  active_valid;
+  logic                  active_done;
+  logic                  active_free;
+  logic                  take_entry;
+  logic                  take_incoming;
+  logic                  store_incoming;
+  logic                  store_slot;
+  logic                  take_slot;
+  logic                  incoming_zero;
+  logic                  incoming_single;
+  logic                  incoming_keep;
+  logic                  incoming_vertex;
+  logic                  incoming_group;
 
+  assign incoming_zero     = ~|window_mask;
+  assign incoming_single   = at_most_one(window_mask);
   assign incoming.mask     = window_mask;
-  assign incoming.zero     = ~|window_mask;
-  assign incoming.single   = at_most_one(window_mask);
   assign incoming.classes  = window_class;
   assign incoming.fx       = window_fx;
   assign incoming.fy       = window_fy;
@@ -317,8 +342,12 @@ module cbr_detect (
   assign incoming.tile_end = (beat_count == 8'd255);
 
   // Only groups with a vertex, and the tile's last group, are kept
-  assign incoming_keep   = pix_fire & (~incoming.zero | incoming.tile_end);
-  assign incoming_vertex = incoming.single & ~incoming.zero & ~incoming.tile_end;
+  assign incoming_keep   = pix_fire & (~incoming_zero | incoming.tile_end);
+  assign incoming_vertex = incoming_single & ~incoming_zero & ~incoming.tile_end;
+
+  // A kept beat that takes a slot: a beat with two vertices or more has
+  // one at least, so the slot logic need not wait for the zero test
+  assign incoming_group  = pix_fire & (~incoming_single | incoming.tile_end);
 
   // The one vertex of a beat, selected by its one-hot mask
   always_comb begin
@@ -340,35 +369,34 @@ module cbr_detect (
       incoming_entry.gain = window_gain[23:16];
   end
 
-  logic        hold_valid;
-  logic [31:0] hold_entry;
-  logic [7:0]  applied;
-  logic        capped;
+  logic       extract;
+  logic       drop;
+  logic       close_tile;
+  logic       active_zero;
+  logic       all_taken;
+  logic [2:0] allow;
+  logic [2:0] take_count;
+  logic [7:0] applied;
+  logic       capped;
   logic [15:0] dropped;
   logic [5:0]  drop_batch;
-  logic        drop_pending;
+  logic       drop_pending;
+  logic       hold_valid;
 
-  logic        emit;
-  logic        drop;
-  logic        final_want;
-  logic        final_push;
-
-  logic [31:0] mask_after;
-  logic [31:0] pick;
-
-  // The active group leaves in the cycle of its last vertex or final entry
+  // The active group leaves in the cycle of its last vertices. The tile's
+  // last group then also writes the tile's closing word.
   always_comb begin
     if (active.tile_end)
-      active_done = active_valid & active.zero & ~drop_pending & vq_ready;
+      active_done = close_tile;
     else
-      active_done = active_valid & active.single & (active.zero | capped | ~hold_valid | vq_ready);
+      active_done = active_valid & (drop | all_taken);
   end
 
   assign active_free    = ~active_valid | active_done;
-  assign take_entry     = active_free & (entry_count != 5'd0);
-  assign take_incoming  = active_free & (entry_count == 5'd0) & incoming_keep;
+  assign take_entry     = active_free & (entry_count != '0);
+  assign take_incoming  = active_free & (entry_count == '0) & incoming_keep;
   assign store_incoming = incoming_keep & ~take_incoming;
-  assign store_slot     = store_incoming & ~incoming_vertex;
+  assign store_slot     = incoming_group & ~take_incoming;
 
   entry_t entry_out;
   group_t slot_out;
@@ -376,12 +404,12 @@ module cbr_detect (
   always_comb begin
     entry_out = entry[0];
     for (int k = 1; k < ENTRIES; k++) begin
-      if (entry_head == 5'(k))
+      if (entry_head == ENTRY_BITS'(k))
         entry_out = entry[k];
     end
     slot_out = slot[0];
     for (int k = 1; k < SLOTS; k++) begin
-      if (slot_head == 3'(k))
+      if (slot_head == SLOT_BITS'(k))
         slot_out = slot[k];
     end
   end
@@ -391,8 +419,8 @@ module cbr_detect (
   // With one place left a kept beat fills the queue or the ring unless one
   // leaves. A beat goes straight to the active register only from an empty
   // queue, so the kept beat is stored here.
-  assign entries_full_next = ~take_entry & (entries_full | ((entry_count == 5'(ENTRIES - 1)) & incoming_keep));
-  assign slots_full_next   = ~take_slot & (slots_full | ((slot_count == 3'(SLOTS - 1)) & incoming_keep & ~incoming_vertex));
+  assign entries_full_next = ~take_entry & (entries_full | ((entry_count == (ENTRY_BITS+1)'(ENTRIES - 1)) & incoming_keep));
+  assign slots_full_next   = ~take_slot & (slots_full | ((slot_count == (SLOT_BITS+1)'(SLOTS - 1)) & incoming_group));
 
   // The ready is a register because it fans out to every beat register.
   // Beats of rows 0 and 1 hold no window, so they are taken even with the
@@ -414,15 +442,15 @@ module cbr_detect (
       if (active_free)
         active_valid <= take_entry | take_incoming;
       if (take_entry)
-        entry_head <= (entry_head == 5'(ENTRIES - 1)) ? 5'd0 : entry_head + 5'd1;
+        entry_head <= (entry_head == ENTRY_BITS'(ENTRIES - 1)) ? '0 : entry_head + 1'b1;
       if (store_incoming)
-        entry_tail <= (entry_tail == 5'(ENTRIES - 1)) ? 5'd0 : entry_tail + 5'd1;
+        entry_tail <= (entry_tail == ENTRY_BITS'(ENTRIES - 1)) ? '0 : entry_tail + 1'b1;
       if (take_slot)
-        slot_head <= (slot_head == 3'(SLOTS - 1)) ? 3'd0 : slot_head + 3'd1;
+        slot_head <= (slot_head == SLOT_BITS'(SLOTS - 1)) ? '0 : slot_head + 1'b1;
       if (store_slot)
-        slot_tail <= (slot_tail == 3'(SLOTS - 1)) ? 3'd0 : slot_tail + 3'd1;
-      entry_count  <= entry_count + {4'd0, store_incoming} - {4'd0, take_entry};
-      slot_count   <= slot_count + {2'd0, store_slot} - {2'd0, take_slot};
+        slot_tail <= (slot_tail == SLOT_BITS'(SLOTS - 1)) ? '0 : slot_tail + 1'b1;
+      entry_count  <= entry_count + (ENTRY_BITS+1)'(store_incoming) - (ENTRY_BITS+1)'(take_entry);
+      slot_count   <= slot_count + (SLOT_BITS+1)'(store_slot) - (SLOT_BITS+1)'(take_slot);
       entries_full <= entries_full_next;
       slots_full   <= slots_full_next;
       pix_ready    <= ~(entries_full_next | slots_full_next) | (beat_count_next[7:3] == 5'd0);
@@ -434,11 +462,11 @@ module cbr_detect (
   // wait for the windows.
   always_ff @(posedge clk) begin
     for (int k = 0; k < ENTRIES; k++) begin
-      if (pix_fire & ~entries_full & (entry_tail == 5'(k)))
+      if (pix_fire & ~entries_full & (entry_tail == ENTRY_BITS'(k)))
         entry[k] <= incoming_entry;
     end
     for (int k = 0; k < SLOTS; k++) begin
-      if (pix_fire & ~slots_full & (slot_tail == 3'(k)))
+      if (pix_fire & ~slots_full & (slot_tail == SLOT_BITS'(k)))
         slot[k] <= incoming;
     end
   end
@@ -448,7 +476,6 @@ module cbr_detect (
 
   always_comb begin
     entry_group          = '0;
-    entry_group.single   = 1'b1;
     entry_group.gains    = {3{entry_out.gain}};
     entry_group.row      = entry_out.row;
     entry_group.quarter  = entry_out.quarter;
@@ -462,146 +489,260 @@ module cbr_detect (
     end
   end
 
+  logic [31:0] taken;
+
   always_ff @(posedge clk) begin
     if (active_free) begin
-      if (entry_count == 5'd0)
+      if (entry_count == '0)
         active <= incoming;
       else if (entry_out.vertex)
         active <= entry_group;
       else
         active <= slot_out;
     end
-    else if (emit) begin
-      active.mask   <= mask_after;
-      active.zero   <= ~|mask_after;
-      active.single <= at_most_one(mask_after);
-    end
-    else if (drop) begin
-      active.mask   <= '0;
-      active.zero   <= 1'b1;
-      active.single <= 1'b1;
-    end
+    else if (extract)
+      active.mask <= active.mask & ~taken;
+    else if (drop)
+      active.mask <= '0;
   end
 
   // ==========================================================================
   // Serializer
   // ==========================================================================
 
-  logic [31:0] below;
-  logic [31:0] prefix [6];
+  // below[j][k]: at least k vertices of the active group lie in windows
+  // under j, as a thermometer built up in a log-depth prefix. It counts one
+  // further than the picks, so that the last prefix tells whether the
+  // group leaves in this cycle.
+  localparam int TOP = PICKS + 1;
 
-  // Lowest set bit of the active mask, log-depth prefix
+  function automatic logic [TOP:1] at_least(input logic [TOP:1] low, input logic [TOP:1] high);
+    logic [TOP:1] total;
+    for (int k = 1; k <= TOP; k++) begin
+      total[k] = low[k] | high[k];
+      for (int part = 1; part < k; part++)
+        total[k] = total[k] | (low[part] & high[k - part]);
+    end
+    return total;
+  endfunction
+
+  function automatic logic rank_is(input logic [TOP:1] under, input int rank);
+    logic fewer;
+    fewer = 1'b1;
+    for (int k = 1; k <= TOP; k++) begin
+      if (k == rank + 1)
+        fewer = ~under[k];
+    end
+    return ((rank == 0) | under[(rank == 0) ? 1 : rank]) & fewer;
+  endfunction
+
+  localparam int BANKS = 4;
+
+  logic [TOP:1]   prefix [6][32];
+  logic [TOP:1]   below [32];
+  logic [TOP:1]   total;
+  logic [31:0]    pick [BANKS];
+
   always_comb begin
-    prefix[0] = active.mask;
+    for (int j = 0; j < 32; j++)
+      prefix[0][j] = TOP'(active.mask[j]);
     for (int level = 0; level < 5; level++) begin
-      prefix[level+1] = prefix[level];
       for (int j = 0; j < 32; j++) begin
         if (j >= (1 << level))
-          prefix[level+1][j] = prefix[level][j] | prefix[level][j - (1 << level)];
+          prefix[level+1][j] = at_least(prefix[level][j - (1 << level)], prefix[level][j]);
+        else
+          prefix[level+1][j] = prefix[level][j];
       end
     end
-    below = {prefix[5][30:0], 1'b0};
+    below[0] = '0;
+    for (int j = 1; j < 32; j++)
+      below[j] = prefix[5][j-1];
+    total = prefix[5][31];
   end
 
-  assign pick       = active.mask & ~below;
-  assign mask_after = active.mask & ~pick;
-
-  logic [4:0]  pick_column;
-  logic [2:0]  pick_class;
-  logic [3:0]  pick_fx;
-  logic [3:0]  pick_fy;
-  logic [7:0]  pick_gain;
-  logic [6:0]  pick_x;
-
+  // Vertices taken this cycle, and whether none are left after them
   always_comb begin
-    pick_column = '0;
-    pick_class  = '0;
-    pick_fx     = '0;
-    pick_fy     = '0;
-    for (int j = 0; j < 32; j++) begin
-      pick_column = pick_column | ({5{pick[j]}} & 5'(j - 1));
-      pick_class  = pick_class | ({3{pick[j]}} & active.classes[3*j +: 3]);
-      pick_fx     = pick_fx | ({4{pick[j]}} & active.fx[4*j +: 4]);
-      pick_fy     = pick_fy | ({4{pick[j]}} & active.fy[4*j +: 4]);
+    take_count = '0;
+    all_taken  = ~total[1];
+    for (int k = 1; k <= PICKS; k++) begin
+      if (total[k] & (3'(k) <= allow))
+        take_count = 3'(k);
+      if (3'(k) == allow)
+        all_taken = ~total[k+1];
     end
   end
 
-  // Window 0 lies in the previous quarter and the left region of the pair
-  assign pick_x = {active.quarter - {1'b0, pick[0]}, pick_column};
-
+  // Vertex i of the cycle is the one with exactly i vertices below it
   always_comb begin
-    if (pick[0])
-      pick_gain = active.gains[7:0];
-    else if (|pick[16:1])
-      pick_gain = active.gains[15:8];
-    else
-      pick_gain = active.gains[23:16];
+    taken = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      for (int j = 0; j < 32; j++)
+        pick[i][j] = (i < PICKS) & active.mask[j] & rank_is(below[j], i);
+      if (3'(i) < take_count)
+        taken = taken | pick[i];
+    end
   end
 
-  assign emit       = active_valid & ~active.zero & ~capped & (~hold_valid | vq_ready);
-  assign drop       = active_valid & ~active.zero & capped;
-  assign final_want = active_valid & active.zero & active.tile_end & ~drop_pending;
-  assign final_push = final_want & vq_ready;
+  logic [31:0] pick_vertex [BANKS];
 
-  // Vertex held for one step so that the last one carries its flag
+  always_comb begin
+    for (int i = 0; i < BANKS; i++) begin
+      logic [4:0] column;
+      logic [2:0] class_bits;
+      logic [3:0] fx;
+      logic [3:0] fy;
+      logic [7:0] gain;
+      logic [6:0] x;
+      column     = '0;
+      class_bits = '0;
+      fx         = '0;
+      fy         = '0;
+      for (int j = 0; j < 32; j++) begin
+        column     = column | ({5{pick[i][j]}} & 5'(j - 1));
+        class_bits = class_bits | ({3{pick[i][j]}} & active.classes[3*j +: 3]);
+        fx         = fx | ({4{pick[i][j]}} & active.fx[4*j +: 4]);
+        fy         = fy | ({4{pick[i][j]}} & active.fy[4*j +: 4]);
+      end
+
+      // Window 0 lies in the previous quarter and the left region of the pair
+      x = {active.quarter - {1'b0, pick[i][0]}, column};
+      if (pick[i][0])
+        gain = active.gains[7:0];
+      else if (|pick[i][16:1])
+        gain = active.gains[15:8];
+      else
+        gain = active.gains[23:16];
+      pick_vertex[i] = {gain, class_bits, fy, fx, active.row, x};
+    end
+  end
+
+  // ==========================================================================
+  // Vertex queue
+  // ==========================================================================
+
+  // Words in order of the stream: a vertex, or a tile's closing word with
+  // its counts. Four banks take up to four words a cycle.
+  localparam int DEPTH     = 48;
+  localparam int ROWS      = DEPTH / BANKS;
+  localparam int ROW_BITS  = $clog2(ROWS);
+  localparam int FILL_BITS = $clog2(DEPTH + 1);
+
+  logic [32:0]          word [BANKS][ROWS];
+  logic [32:0]          word_in [BANKS];
+  logic [32:0]          head_word;
+  logic [1:0]           tail_bank;
+  logic [ROW_BITS-1:0]  tail_row;
+  logic [1:0]           head_bank;
+  logic [ROW_BITS-1:0]  head_row;
+  logic [FILL_BITS-1:0] fill;
+  logic [FILL_BITS-1:0] space;
+  logic [2:0]           write_count;
+  logic [2:0]           tail_step;
+  logic                 head_valid;
+  logic                 bypass;
+  logic                 pop;
+
+  function automatic logic [ROW_BITS-1:0] next_row(input logic [ROW_BITS-1:0] row_index);
+    return (row_index == ROW_BITS'(ROWS - 1)) ? '0 : row_index + 1'b1;
+  endfunction
+
+  assign space = FILL_BITS'(DEPTH) - fill;
+
+  // Up to four vertices a cycle, fewer where the queue or the tile's 255
+  // runs short
+  always_comb begin
+    allow = 3'(PICKS);
+    if (~applied < 8'(PICKS))
+      allow = 3'(~applied);
+    if (space < FILL_BITS'(allow))
+      allow = 3'(space);
+  end
+
+  assign capped      = &applied;
+  assign active_zero = ~total[1];
+  assign extract     = active_valid & ~active_zero & ~capped;
+  assign drop        = active_valid & ~active_zero & capped;
+  assign close_tile  = active_valid & active.tile_end & active_zero & ~drop_pending & (space != '0);
+
+  // The cycle's first vertex goes straight to the output register when the
+  // queue is empty, so that it costs no cycle more than a group of one
+  assign bypass      = extract & (take_count != 3'd0) & ~head_valid & (~hold_valid | vq_ready);
+  assign write_count = close_tile ? 3'd1 : extract ? take_count - {2'd0, bypass} : 3'd0;
+  assign tail_step   = {1'b0, tail_bank} + write_count;
+
+  // Bank b takes word (b - tail_bank) of the cycle
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0] offset;
+      offset     = 2'(b) - tail_bank + {1'b0, bypass};
+      word_in[b] = {1'b0, pick_vertex[offset]};
+      if (close_tile)
+        word_in[b] = {1'b1, 8'd0, applied, dropped};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0] offset;
+      offset = 2'(b) - tail_bank;
+      for (int r = 0; r < ROWS; r++) begin
+        if (({1'b0, offset} < write_count) & (((2'(b) < tail_bank) ? next_row(tail_row) : tail_row) == ROW_BITS'(r)))
+          word[b][r] <= word_in[b];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_valid <= 1'b0;
+      tail_bank <= '0;
+      tail_row  <= '0;
+      head_bank <= '0;
+      head_row  <= '0;
+      fill      <= '0;
     end
-    else if (emit) begin
-      hold_valid <= 1'b1;
-    end
-    else if (final_push) begin
-      hold_valid <= 1'b0;
+    else begin
+      tail_bank <= tail_step[1:0];
+      if (tail_step[2])
+        tail_row <= next_row(tail_row);
+      if (pop) begin
+        head_bank <= head_bank + 2'd1;
+        if (head_bank == 2'd3)
+          head_row <= next_row(head_row);
+      end
+      fill <= fill + FILL_BITS'(write_count) - FILL_BITS'(pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit)
-      hold_entry <= {pick_gain, pick_class, pick_fy, pick_fx, active.row, pick_x};
+  assign head_valid = (fill != '0);
+
+  always_comb begin
+    head_word = word[head_bank][0];
+    for (int r = 1; r < ROWS; r++) begin
+      if (head_row == ROW_BITS'(r))
+        head_word = word[head_bank][r];
+    end
   end
 
   // ==========================================================================
   // Vertex counts
   // ==========================================================================
 
-  function automatic logic [5:0] population(input logic [31:0] value);
-    logic [1:0] sum2 [16];
-    logic [2:0] sum4 [8];
-    logic [3:0] sum8 [4];
-    logic [4:0] sum16 [2];
-    for (int i = 0; i < 16; i++)
-      sum2[i] = {1'b0, value[2*i]} + {1'b0, value[2*i+1]};
-    for (int i = 0; i < 8; i++)
-      sum4[i] = {1'b0, sum2[2*i]} + {1'b0, sum2[2*i+1]};
-    for (int i = 0; i < 4; i++)
-      sum8[i] = {1'b0, sum4[2*i]} + {1'b0, sum4[2*i+1]};
-    for (int i = 0; i < 2; i++)
-      sum16[i] = {1'b0, sum8[2*i]} + {1'b0, sum8[2*i+1]};
-    return {1'b0, sum16[0]} + {1'b0, sum16[1]};
-  endfunction
-
   // Vertices past the cap are counted a group at a time, in two steps
   always_ff @(posedge clk) begin
     if (rst) begin
       applied      <= '0;
-      capped       <= 1'b0;
       dropped      <= '0;
       drop_pending <= 1'b0;
     end
     else begin
       drop_pending <= drop;
-      if (emit) begin
-        applied <= applied + 8'd1;
-        capped  <= (applied == 8'd254);
-      end
-      else if (final_push) begin
+      if (close_tile)
         applied <= '0;
-        capped  <= 1'b0;
-      end
+      else if (extract)
+        applied <= applied + {5'd0, take_count};
       if (drop_pending)
         dropped <= dropped + {10'd0, drop_batch};
-      else if (final_push)
+      else if (close_tile)
         dropped <= '0;
     end
   end
@@ -617,7 +758,34 @@ module cbr_detect (
 
   localparam logic [33:0] MARKER = {1'b1, 33'd0};
 
-  assign vq_push = (active_valid & ~active.zero & ~capped & hold_valid) | final_want;
+  logic [31:0] hold_entry;
+  logic        emit;
+  logic        final_want;
+  logic        final_push;
+
+  assign emit       = head_valid & ~head_word[32] & (~hold_valid | vq_ready);
+  assign final_want = head_valid & head_word[32];
+  assign final_push = final_want & vq_ready;
+  assign pop        = emit | final_push;
+
+  // Vertex held for one step so that the last one carries its flag
+  always_ff @(posedge clk) begin
+    if (rst)
+      hold_valid <= 1'b0;
+    else if (emit | bypass)
+      hold_valid <= 1'b1;
+    else if (final_push)
+      hold_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (bypass)
+      hold_entry <= pick_vertex[0];
+    else if (emit)
+      hold_entry <= head_word[31:0];
+  end
+
+  assign vq_push = (((head_valid & ~head_word[32]) | bypass) & hold_valid) | final_want;
 
   always_comb begin
     if (final_want)
@@ -627,7 +795,7 @@ module cbr_detect (
   end
 
   assign cnt_valid   = final_push;
-  assign cnt_applied = applied;
-  assign cnt_dropped = dropped;
+  assign cnt_applied = head_word[23:16];
+  assign cnt_dropped = head_word[15:0];
 
 endmodule

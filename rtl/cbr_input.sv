@@ -23,6 +23,7 @@ module cbr_input (
   output logic         pix_valid,
   input  logic         pix_ready,
   output logic [255:0] pix_data,
+  output logic [255:0] detect_data,
 
   output logic         lib_valid,
   input  logic         lib_ready,
@@ -110,6 +111,15 @@ module cbr_input (
     end
   end
 
+  // A copy of the beat register feeds the detector alone, so that its
+  // window logic starts beside it and not at the tile buffer's side
+  logic [255:0] detect_copy;
+
+  always_ff @(posedge clk) begin
+    if (beat_free)
+      detect_copy <= skid_valid ? skid_data : in_data;
+  end
+
   // ==========================================================================
   // Packet parser
   // ==========================================================================
@@ -190,6 +200,7 @@ module cbr_input (
 
   assign pix_valid     = beat_valid & (state == PIXEL);
   assign pix_data      = beat_data;
+  assign detect_data   = detect_copy;
 
   assign lib_valid     = beat_valid & (state == LIBRARY);
   assign lib_pair      = beat_count[2:0];
