@@ -217,7 +217,9 @@ proc put_macro {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Vertex queue: two banks stacked at the east end of the input region, pins west
+# Vertex queue: two banks at the east end of the input region, pins west,
+# side by side on the north edge so that the south half of the region runs
+# open into the channel between the tile buffers
 set queue_macros [find_macros $queue_master $queue_pattern]
 if {[llength $queue_macros] != 2} {
   error "expected 2 $queue_master macros, found [llength $queue_macros]"
@@ -226,11 +228,14 @@ foreach entry $queue_macros {
   lassign $entry bank inst
   set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set x [snap_site [expr {[region_x [lindex $region_input 1]] - $width - $macro_halo}]]
-  if {$bank == 0} {
-    put_macro $inst $x $core_lly R0
+  set x [expr {[region_x [lindex $region_input 1]] - $width - $macro_halo}]
+  if {$queue_pair} {
+    set x [expr {$x - (1 - $bank) * ($width + $queue_channel)}]
+    put_macro $inst [snap_site $x] [expr {$core_ury - $height}] MX
+  } elseif {$bank == 0} {
+    put_macro $inst [snap_site $x] $core_lly R0
   } else {
-    put_macro $inst $x [expr {$core_ury - $height}] MX
+    put_macro $inst [snap_site $x] [expr {$core_ury - $height}] MX
   }
 }
 
@@ -325,7 +330,7 @@ set north_pins [port_names in_*]
 set south_pins [port_names out_*]
 set west_pins  [concat [port_names clk] [port_names rst_n] [port_names scan_*]]
 
-set north_region [format "top:%.3f-%.3f" [region_x [lindex $region_input 0]] [region_x [lindex $region_bank 1]]]
+set north_region [format "top:%.3f-%.3f" [region_x [lindex $region_input 0]] [region_x [lindex [set region_$north_pins_region] 1]]]
 set south_region [format "bottom:%.3f-%.3f" [region_x [lindex $region_bank 0]] [region_x [lindex $region_bank 1]]]
 
 set_io_pin_constraint -pin_names $north_pins -region $north_region

@@ -46,7 +46,7 @@ write_summary route_global_first func $first_overflow not_routed
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete -force $congestion_report

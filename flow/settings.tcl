@@ -53,12 +53,14 @@ set freeze_cell_area  12208.0
 # Taps, port buffers and repair add about 7% to the netlist's cell area
 set placed_growth     1.07
 
-# Regions from west to east on the 421.2 um floor, scaled with the core width
+# Regions from west to east on the 421.2 um floor, scaled with the core width.
+# The input region holds the detector, whose words waiting for the vertex
+# queue filled it at 55 um and spilled its cells into the bank's channel.
 set floor_width       421.2
 set region_entry      {0.0   15.0}
-set region_input      {15.0  70.0}
-set region_bank       {70.0  195.0}
-set region_lanes      {195.0 345.0}
+set region_input      {15.0  80.0}
+set region_bank       {80.0  205.0}
+set region_lanes      {205.0 345.0}
 set region_library    {345.0 421.2}
 
 # Macro masters and the indices in their instance names
@@ -68,6 +70,15 @@ set library_master    fakeram_256x128
 set library_pattern   {u_patch\W.*g_lib\D*(\d+)\D.*u_ram\W+u_macro$}
 set queue_master      fakeram7_256x34
 set queue_pattern     {u_vqueue\W.*g_bank\D*(\d+)\D.*u_ram\W+u_macro$}
+
+# Vertex queue banks stacked against the bank region, or side by side on
+# the north edge with the channel that the east bank's pins face
+set queue_pair        0
+set queue_channel     4.0
+
+# The north pins run from the input region's west end to the east end of
+# this region
+set north_pins_region bank
 
 # Keep-out around macros, and the gap between macro backs
 set macro_halo        1.0
@@ -157,6 +168,11 @@ set clock_wire_layer    M5
 # Repair margins in ps, kept for what extraction adds to the estimates
 set setup_margin        10
 set hold_margin         10
+
+# The repair on global routes aims further: on route-15's first runs it met
+# +17.6 ps at 1.6 GHz by its own estimate, and the global route after it
+# gave -24.5 ps
+set route_setup_margin  40
 
 # Slew margin in percent of the routed repair's design repair, kept for what
 # the spares stage adds to a net; none where empty
