@@ -223,7 +223,7 @@ $(SPARE_TABLE): $(BUILD)/final.def $(SCAN_TABLES) scripts/spare_table scripts/de
 MODEL_CHECK   := $(BUILD)/model_check
 MODEL_PLACED  := $(MODEL_CHECK)/placed
 MODEL_CORNERS := ss ff
-MODEL_LAYOUT  ?= route-14
+MODEL_LAYOUT  ?= route-15
 MODEL_RECORD  := runs/timing_model.rst
 MODEL_RECORD_1G6 := runs/timing_model_1g6.rst
 MODEL_CHECK_RUN = $(PYTHON) scripts/model_check

@@ -55,11 +55,13 @@ set die_height        89.100
 # those ends. With the base's channels (run short-2) the first channel's
 # north end was 100% full after the clock tree and no spare group found
 # room within reach of it; with 1.5 um more (short-3) the second's was.
-# Every region stays within about 72% at placement.
+# Every region stays within about 72% at placement. The detector's queue of
+# vertex words then took 6 um of the bank block's gain for the input region
+# (short-10).
 set floor_width       390.582
 set region_entry      {0.0    11.67}
-set region_input      {11.67  59.67}
-set region_bank       {59.67  202.28}
+set region_input      {11.67  65.67}
+set region_bank       {65.67  202.28}
 set region_lanes      {202.28 310.962}
 set region_library    {310.962 390.582}
 
@@ -87,10 +89,15 @@ set m5_pitch          2.700
 # functional constraints, the repair did not see that net (short-6).
 set routed_slew_margin 20
 
-# The placer's target density: short-9's netlist, with the detector's
-# queue of waiting vertices, needs 70.1% of the derivative's free core,
-# over the base's 68%
-set place_density 0.74
+# The placer's target density: the netlist needs 75.5% of the derivative's
+# free core
+set place_density 0.78
+
+# The repair on global routes keeps the usual margin, since the 1.45 GHz
+# grade alone is met there. With the base's 40 ps, four points near
+# (335, 5) in a channel of the patch library were left one spare flop short
+# (short-10 trials).
+set route_setup_margin 10
 
 # ---------------------------------------------------------------------------
 # Spare cells
