@@ -2,7 +2,7 @@
 Project checks
 ==============
 
-The sign-off command judges most of the design. Eight further checks are the
+The sign-off command judges most of the design. Ten further checks are the
 project's own. Each prints one ``PASS`` or ``FAIL`` line and exits non-zero
 on failure. A check that cannot run fails as well, whether a file, a report
 or a tool is missing, an input cannot be read, or the run times out. The
@@ -65,6 +65,18 @@ Checks
      - ``props_scan_checks_on.patch`` (in ``make test-properties``); the
        RTL and tile-buffer property file from before the assertions stood
        aside in shift, run by hand (28 and 7 failures)
+   * - ``scripts/check_intervals`` (``check-intervals``)
+     - RTL, the bench, ``test=crowded`` and ``test=interval``
+     - Every interval of each measured segment is at most 268 cycles, the
+       run ends with ``BENCH PASS``, and the case's control file names as
+       many measured segments as the run reports.
+     - ``intervals_one_pick.patch``, ``mutant_take_incoming_off.patch``,
+       ``mutant_drop_keeps_mask.patch`` (in ``make test-intervals``)
+   * - ``model/detector_queues.py`` (``check-queues``)
+     - The detector's queue sizes
+     - No stream of two tiles of up to 32 vertices, up to 32 in a beat,
+       holds the pixel input.
+     - The search with 5 slots (in ``make test-queues``)
    * - ``scripts/check_proofs`` (``proofs``)
      - RTL, the property files and SymbiYosys scripts in ``tb/formal/``
      - The input unit and tile buffer properties hold in every cycle after a
@@ -202,9 +214,13 @@ the bad input named, and they run in CI after the flow.
      - Bad inputs
    * - ``check-floorplan``, ``check-final``
      - The die and core are the frozen 445.50 x 89.10 um and
-       440.10 x 88.02 um at (2.70, 0.54) um, with the macro, pin, keep-out,
+       440.10 x 88.02 um at (2.70, 0.54) um; the outline holds the freeze
+       netlist at the starting utilization of 62% and one row fewer would
+       not; the placed utilization is stated; with the macro, pin, keep-out,
        scan and layer targets
-     - ``floorplan_bad.def`` (a 426.6 x 85.32 um die), ``scan_chains_bad.def``
+     - ``floorplan_bad.def`` (a 426.6 x 85.32 um die), ``scan_chains_bad.def``,
+       ``floorplan_freeze_large.tcl``, ``floorplan_freeze_small.tcl``,
+       ``floorplan_floor.tcl`` on ``floorplan_sizing.def``
    * - ``check-final`` with ``--spares`` (``scripts/spares.py``)
      - The final layout's spare cells against the plan of
        ``flow/spare_settings.tcl`` (specification, section 14): groups,

@@ -17,8 +17,9 @@ section 13), and R23 to R25 from the review of the plan for the spare
 cells (specification, section 14). That review's R22, R26 and the part of
 R25 on a functional change concern engineering change 1 (specification,
 section 15). R27 to R31 come from the review of the plan for the derivative
-``cbr_short`` (specification, section 16), and R32 to R34 from a reading of
-the function at the ports.
+``cbr_short`` (specification, section 16), R32 to R34 from a reading of
+the function at the ports, and R35 from tiles whose vertices crowd their
+last pixel beats.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -422,16 +423,16 @@ the function at the ports.
        filled with the groups of beats 249 and 250 and the tile-end group,
        so the input stalled 14 cycles on rows 0 and 1 of the next tile.
      - Serious
-     - Kept beats wait in a queue of 24 entries, a beat with one vertex as
+     - Kept beats wait in order as entries, a beat with one vertex as
        that vertex alone and any other as a pointer to one of six group
        slots, and the beats of rows 0 and 1 are taken when they are full;
        an entry pushed into an empty vertex queue goes straight to its head
        register (specification, sections 5 and 12.1). Six group slots
        alone left one interval of 277 cycles where a stream turns from
        last-row tiles to tiles with a group of 16 vertices followed by
-       single vertices.
-     - ``test=interval``, segment 3, and sign-off's goal on the longest
-       interval of every run
+       single vertices. R35 sets the sizes now in the design.
+     - ``test=interval``, segment 3, ``make check-intervals``, and
+       sign-off's goal on the longest interval of every run
    * - R34
      - With ``scan_en`` raised for 20 cycles in the middle of traffic, the
        tile buffer's read-modify-write assertion and
@@ -440,3 +441,22 @@ the function at the ports.
      - The assertions stand aside from the cycle in which ``scan_en`` rises
        until the next reset (specification, section 11).
      - ``make check-scan-assertions``
+   * - R35
+     - Tiles of 32 vertices with two vertices in each of pixel beats 240 to
+       255, alternating with tiles crowded on rows 1 and 2, left up to 271
+       cycles after the previous tile, and other tiles that end in crowded
+       beats up to 274, against 268. The detector handed on one vertex a
+       cycle, so the groups of the last beats filled its six group slots
+       and it held the pixel input in the tile's last beats, which delayed
+       the fill and the engine's first pop. No pixel was wrong, and the
+       bench, which judges the mean interval alone, passed (means of 265.00
+       and 266.00 cycles).
+     - Serious
+     - The active group hands up to four vertices a cycle, lowest window
+       first, to a queue of 48 vertex words inside the detector, which
+       passes them on one a cycle; 8 entries and six slots wait behind it
+       (specification, section 5). A search of every stream of two tiles
+       of up to 32 vertices over a model of these queues never holds the
+       input (verification status, section 1.4).
+     - ``test=crowded`` and ``test=interval`` in ``make check-intervals``,
+       which holds every interval to 268 cycles; ``make check-queues``

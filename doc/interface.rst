@@ -110,9 +110,9 @@ cycles between or inside packets, and the receiver may hold ``out_ready``
 low for any number of cycles. Neither stall loses or reorders a beat.
 
 The input stream has no other flow control. ``in_ready`` is low while the
-tile buffer has no free space for the beat, while the detector's queue of
-waiting beats or its group slots are full (except for the beats of a tile's
-rows 0 and 1), and while a patch load waits for earlier tiles.
+tile buffer has no free space for the beat, while the detector's waiting
+entries or its group slots are full (except for the beats of a tile's rows
+0 and 1), and while a patch load waits for earlier tiles.
 
 3. Programmable state
 =====================

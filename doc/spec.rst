@@ -363,26 +363,83 @@ sustained operation with both streams unstalled, wherever its vertices lie.
 The input needs 258 cycles a tile and the engine 256, and the planned
 interval is about 264 cycles.
 
-The detector evaluates the 32 windows of a pixel beat as one group and
-pushes the group's vertices into the queue one a cycle. Behind the group
-that it serializes, the kept beats wait in order in a queue of 24 entries:
-a beat with one vertex (other than the tile's last beat) waits as that
-vertex alone, and any other kept beat as a pointer to one of six group
-slots. The input waits only when the queue or the slots are full, and the
-beats of rows 0 and 1 of a tile, which hold no window, are taken even then.
-A large group can then serialize while single vertices arrive one a beat
-behind it, and the vertices of a tile's last rows while the first rows of
-the next tile come in. An entry pushed into an empty
-vertex queue goes straight to the queue's head register, so the first
-vertex of a tile whose vertices all lie in its last rows is ready when the
-tile's fill completes.
+The detector evaluates the 32 windows of a pixel beat as one group. The
+active group hands up to four vertices a cycle, lowest window first, to a
+queue of vertex words inside the detector, and the words leave that queue
+one a cycle through the detector's output register. The output register
+holds each vertex until the next word shows whether it is the tile's last,
+so the vertex queue receives the entries of section 8. A tile's last group
+writes a closing word with the tile's counts of applied and dropped
+vertices, which becomes the last flag of the held vertex or the marker of
+a tile with no vertex. When the detector's queue is empty, the first
+vertex of the cycle goes straight to the output register, so a lone vertex
+never waits a cycle in that queue.
 
-Sustained tiles of 32 vertices on rows 61 or 62, in the last two pixel
-beats' windows, or as a group of 16 followed by single vertices, and
-streams that turn from one of these to another, leave 259 to 268 cycles
-apart, with a mean of 263.14 (bench run ``test=interval``, segment 3). The
+Behind the active group the kept beats wait in order as entries. A beat
+with one vertex, other than the tile's last beat, waits as an entry that
+holds the vertex, and any other kept beat as an entry that points to one of
+the group slots. The input waits only when the entries or the slots are
+full, and the beats of rows 0 and 1 of a tile, which hold no window, are
+taken even then. The gains of the three regions that a group can touch are
+looked up a cycle ahead from the next beat's position. A header comes only
+between tiles, so the new bias map is in place before the first beat that
+holds a window. The sizes are listed below and derived in the
+verification status, section 1.4.
+
+.. list-table:: Queues of the detector
+   :header-rows: 1
+
+   * - Queue
+     - Size
+     - Holds
+   * - Group slots
+     - 6
+     - Kept beats with more than one vertex, and the tile's last beat, as
+       whole groups
+   * - Entries
+     - 8
+     - Every kept beat in order: a vertex, or a pointer to a group slot
+   * - Vertex words
+     - 48 of 33 bits, four banks of 12, up to four writes a cycle
+     - Vertices and closing words in stream order
+
+An entry pushed into an empty vertex queue goes straight to the queue's
+head register, so the first vertex of a tile whose vertices all lie in its
+last rows is ready when the tile's fill completes.
+
+The measured intervals are given below for streams that crowd the
+detector. Each tile holds 32 vertices, and both streams are unstalled. The
 two buffers make a two-tile cycle, so the intervals alternate about the
 mean.
+
+.. list-table:: Tile intervals of crowded streams
+   :header-rows: 1
+
+   * - Stream
+     - Mean (cycles)
+     - Longest (cycles)
+     - Bench run
+   * - Tiles on rows 61 or 62, in the last two pixel beats' windows, or as
+       a group of 16 followed by single vertices, and the changes between
+       them
+     - 263.14
+     - 268
+     - ``test=interval``, segment 3
+   * - Two vertices in each of the last 16 pixel beats, alternating with
+       tiles of two groups of 16 on rows 1 and 2
+     - 263.00
+     - 267
+     - ``test=crowded``, segment 1
+   * - Two vertices in each of the last 16 pixel beats
+     - 263.00
+     - 267
+     - ``test=crowded``, segment 2
+   * - Other tiles that end in crowded beats (squares at other columns, or
+       a group of 16, 18 or 22 followed by groups of two), each pair
+       followed by a tile crowded on its first rows
+     - 263.00
+     - 267
+     - ``test=crowded``, segment 3
 
 The patch engine pops one vertex every 8 cycles. Row pair k of a vertex,
 from 0 to 7, is written into the tile buffer 13 + k cycles after the vertex
@@ -391,13 +448,21 @@ one cycle after the last write of its last vertex, or one cycle after it pops
 the queue entry of a tile with no vertex. The pop-to-write interval of 13
 cycles is held to the specification's bound of 14. The release of a tile
 with one vertex comes 21 cycles after that vertex's pop, and the release of
-an empty tile one cycle after its pop. The interval is therefore seen at the
-ports as the difference of their latencies less 7, except for a vertex in
-row 62 at column 95 or more. That vertex's window closes with the last pixel
-beat, and the detector pushes it with its last flag one cycle after the cycle
-in which it would push the marker of an empty tile. It is popped one cycle
-later, so its tile's latency exceeds that of an empty tile by 21 cycles, and
-the interval is still 13.
+an empty tile one cycle after its pop.
+
+With both streams idle, the detector pushes a tile's final entry, the
+marker of a tile with no vertex or the last vertex with its flag, two
+cycles after the cycle in which it takes the tile's last pixel beat, and
+the engine pops it in the next cycle. The output header of a tile with no
+vertex then follows its last pixel beat by 7 cycles, and that of a tile
+with one vertex by 27 cycles (bench run ``test=workload``, segments 0 and
+1). The pop-to-write interval is therefore seen at the ports as the
+difference of the two latencies less 7, except for a vertex in row 62 at
+column 95 or more. That vertex's window closes with the last pixel beat,
+so the detector pushes it three cycles after that beat, one cycle after
+the cycle in which it would push the marker of an empty tile. It is popped
+one cycle later, so its tile's latency exceeds that of an empty tile by 21
+cycles, and the interval is still 13.
 
 Releases may come out of tile order, for example when an empty tile follows
 a tile with vertices. The tile buffer still drains tiles in arrival order.
@@ -569,8 +634,8 @@ The macros' enables are forced off while ``scan_en`` is high.
 The die is a 5:1 strip between the rasterizer on the north edge and the
 comparator on the south edge. The patch macros are 84.0 um tall and are never
 rotated by 90 degrees, so the core is at least 312 rows (84.24 um) tall. The
-smallest 5:1 core is then 421.2 x 84.24 um (35,480 um2). The macros cover
-10,860 um2, so 62% utilization at that core needs 11,140 um2 of placed cells.
+smallest 5:1 core is then 421.2 x 84.24 um (35,482 um2). The macros cover
+10,862 um2, so 62% utilization at that core needs 11,136 um2 of placed cells.
 The outline was sized by that rule once, at RTL freeze: the 312-row floor
 unless the placed cells needed more. Cells were never added to reach the
 figure.
@@ -593,12 +658,17 @@ values, and the flow no longer derives it from the netlist.
    * - Margins
      - 2.70 um west and east, 0.54 um north and south
 
-The floorplan stage reports the netlist's utilization against the 62% rule,
-and stops if the placed cells would need more of the core that the macros
-and their 1 um halos leave free than the placement density of 68%. It never
-resizes the outline. Route-14's netlist, 80,901 cells against the freeze's
-72,605, places at 66.07% of this core, over the rule; the floorplan check
-reports it open.
+The floorplan check holds the frozen outline to this rule: the freeze
+netlist's 12,208 um2 of cells with 7% growth and the macros' 10,862.4 um2
+fill 61.76% of the 326-row core, and 325 rows at 5:1 would give 62.14%.
+The placed utilization of a later netlist is measured and stated, not held
+to 62%. Route-15's netlist, 87,436 cells against the freeze's 72,605,
+places at 68.74% of this core.
+
+The floorplan stage reports the netlist's utilization, and stops if the
+placed cells would need more of the core that the macros and their 1 um
+halos leave free than the placement density of 68%. It never resizes the
+outline.
 
 The regions run from west to east in data-flow order.
 
@@ -609,12 +679,12 @@ The regions run from west to east in data-flow order.
      - Region
    * - 0 to 15
      - Clock entry, reset synchronizer, scan ports
-   * - 15 to 70
+   * - 15 to 80
      - Input unit, detector and row buffers, queue macros
-   * - 70 to 195
+   * - 80 to 205
      - Tile bank block: buffer 0 along the north edge, buffer 1 along the
        south edge, read-modify-write logic and output unit between them
-   * - 195 to 345
+   * - 205 to 345
      - Lanes, multipliers and alignment crossbar
    * - 345 to 421
      - Patch library, four upright macros in two facing pairs
@@ -751,8 +821,9 @@ wrappers.
        tile's own threshold
    * - ``cbr_detect``
      - Thresholding, two row buffers, 3 x 3 windows, classification,
-       offsets, gain lookup, serialization into the queue behind 24
-       waiting entries and six group slots, vertex counts
+       offsets, gain lookup, 8 waiting entries and six group slots,
+       serialization of up to four vertices a cycle into a queue of 48
+       words, vertex counts
    * - ``cbr_vqueue``
      - 512-entry FIFO in two ``cbr_queue_ram``, entries alternating by index
        parity, prefetched head register, which an entry pushed into an
@@ -964,7 +1035,7 @@ their mix, places or connections anticipates a particular change. They are
 added to the routed, repaired layout by a stage of their own, ``spares``,
 which locks every existing instance, and the result is signed off at both
 grades. Route-12, the taped-out layout, was made so from route-10.
-Route-14, the layout of the design that this specification describes, is
+Route-15, the layout of the design that this specification describes, is
 made the same way. Route-11, the first layout of this plan, hung 81 spare
 flops behind stage clock gates and is superseded (below).
 
@@ -1090,12 +1161,12 @@ Each spare flop has its place in the chain tables of the hand-off set, and
 the spare table gives every spare cell's place, and for a flop its clock
 net, chain and position.
 
-Route-14's netlist has 80,901 synthesized cells and 19,143 registers
-(19,141 scan flops and 2 synchronizer stages). Its spares stage placed 110
-groups (56 on the grid, 54 added for capacity), 1,958 cells with 198
-spare flops, 64 of them behind a clock gate, and 167 delay cells on the
-spares' shift paths, for 111,585 instances. Its scan chains hold 1,196 or
-1,197 of the design's flops each and 1,198 to 1,230 flops in all.
+Route-15's netlist has 87,436 synthesized cells and 20,478 registers
+(20,476 scan flops and 2 synchronizer stages). Its spares stage placed 110
+groups (52 on the grid, 58 added for capacity), 1,964 cells with 204
+spare flops, 66 of them behind a clock gate, and 138 delay cells on the
+spares' shift paths, for 115,736 instances. Its scan chains hold 1,279 or
+1,280 of the design's flops each and 1,280 to 1,313 flops in all.
 
 The counts of route-12 are these. Its netlist has 72,605 synthesized cells
 and 16,643 registers (16,641 scan flops and 2 synchronizer stages).
@@ -1220,7 +1291,7 @@ The derivative chip places nine renderers where this chip has eight, in the
 same width, so each renderer gets a slot 8/9 as long at the same height;
 the gap between the rasterizer and the comparator is unchanged. The
 derivative, level ``cbr_short``, is the design of sections 1 to 15 laid out
-in that slot, from the same RTL as route-14. Its layout is short-9. A
+in that slot, from the same RTL as route-15. Its layout is short-10. A
 statement of sections 1 to 15 holds for the derivative unless this section
 says otherwise.
 
@@ -1233,7 +1304,7 @@ says otherwise.
 
    * - Item
      - Derivative ``cbr_short``
-     - Base ``cbr`` (route-14)
+     - Base ``cbr`` (route-15)
    * - Outline
      - Given by the chip: exactly 396.000 x 89.100 um (35,283.6 um2), origin
        at (0, 0); 4.44:1. Core 390.582 x 88.020 um: 326 rows of 0.27 um with
@@ -1299,15 +1370,15 @@ capture logic fills those ends.
    * - 0 to 11.67
      - Clock entry, reset synchronizer, scan ports
      - 11.67 (15.67)
-   * - 11.67 to 59.67
+   * - 11.67 to 65.67
      - Input unit, detector and row buffers, queue macros
-     - 48.00 (57.47)
-   * - 59.67 to 202.28
-     - Tile bank block, four channels of 20.06 um (15.56)
-     - 142.61 (130.61)
+     - 54.00 (67.92)
+   * - 65.67 to 202.28
+     - Tile bank block, four channels of 17.07 um (15.56)
+     - 136.61 (130.61)
    * - 202.28 to 310.96
      - Lanes, multipliers and alignment crossbar
-     - 108.68 (156.73)
+     - 108.68 (146.29)
    * - 310.96 to 390.58
      - Patch library
      - 79.62 (79.62)
@@ -1317,7 +1388,7 @@ The utilization is measured and stated, not set: route-12's cells over
 73 to 74% routed, against route-12's own 61.5% and 66.0%. The measured
 figures are in the README. The floorplan stage stops, as in the base, if
 the placed cells would need more of the free core than the placement
-density, which is 74% for the derivative: short-9's cells need 70.1% of
+density, which is 78% for the derivative: short-10's cells need 75.5% of
 its free core.
 
 16.4 Power grid
@@ -1341,16 +1412,16 @@ pitch (the names' column and row count on it, the grid's points being the
 nodes at 2 + 4k), and where the free row length within 3 um holds one
 group. The capacity rule, checked at points 1 um apart, sets the group
 count; gated spare flops are gathered into runs that end on the ungated
-branch. Section 14.2's counts are route-14's and route-12's, and the
+branch. Section 14.2's counts are route-15's and route-12's, and the
 derivative's are in the README.
 
 16.6 Which statement holds for which layout
 -------------------------------------------
 
 - Sections 9 (outline and regions) and 10 (M5 pitch, the number of M7
-  straps and the feed file) hold for route-14; 16.2 to 16.4 replace them
+  straps and the feed file) hold for route-15; 16.2 to 16.4 replace them
   for the derivative.
-- Section 13 (1.6 GHz) holds for route-14 and not for the derivative.
-- Section 14.2 gives route-14's and route-12's counts. In route-14 and
-  short-9 the registers of section 15.3 are ordinary registers of the
+- Section 13 (1.6 GHz) holds for route-15 and not for the derivative.
+- Section 14.2 gives route-15's and route-12's counts. In route-15 and
+  short-10 the registers of section 15.3 are ordinary registers of the
   netlist, and every spare stays unused.

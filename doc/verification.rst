@@ -8,25 +8,18 @@ CBR renderer: verification status
 The top-level testbench ``cbr_tb`` is written from the specification and
 compares every output beat with the bit-exact reference model in ``model/``.
 The model's generator (``model/gen_cases.py``) writes every stimulus and
-expected output into ``tests/cases/bench/``, its default output folder, and
-a second generation into another folder gave the same files byte for byte.
+expected output into ``tests/cases/``, its default output folder, and a
+second generation into another folder gave the same files byte for byte.
 The generator clears bit 5 of every tile header that does not carry an own
-threshold, as the specification requires of the sender. Every run of the
-design file passes ``+cases=tests/cases/bench``.
+threshold, as the specification requires of the sender.
 
-The ``.hex`` files directly in ``tests/cases/`` are the locked copies of the
-cases as they were written before the three repairs (specification,
-sections 4.3, 5 and 11), kept unchanged because the project's lock compares
-them. No bench run reads them. The bench falls back to that folder when
-``+cases`` is not given, so a run by hand must name ``tests/cases/bench``.
-
-The bench drives only the ports and runs twelve times, once for each entry
-below, which is the most that sign-off allows. Sign-off names each run by
-its plusargs with the cases folder added (``test=interval,cases=bench``),
-and this document names a run by its ``test=`` part alone. Sign-off's bench
-item passed every run in the whole sign-off runs of route-14 and short-9
-(``r14-cbr``, ``r14-1g6``, ``short9-signoff``), with the queue of waiting
-entries and the cases as committed.
+The bench drives only the ports. Sign-off runs it twelve times, once for
+each entry below, which is the most that sign-off allows, and names each
+run by its plusargs (``test=interval``), as this document does. A
+thirteenth case, ``test=crowded`` (section 1.3), runs only in ``make
+check-intervals``. Sign-off's bench item passed every run in the whole
+sign-off runs of route-15 and short-10 (``r15-cbr``, ``r15-1g6``,
+``short10-signoff``).
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -79,10 +72,10 @@ entries and the cases as committed.
        (R7). Then one unbroken stream of tiles whose vertices close with the
        last pixel beats (R33, section 1.3). Segment 4 holds four tiles with
        groups of 20 and 21 vertices followed by 47 single-vertex beats, which
-       fill the detector's 24-entry queue and hold the pixels off. A copy of
-       the RTL whose queue never reports full (``take_entry`` stuck at 1 in
-       ``entries_full_next``) fails it with an output mismatch at the first
-       header of segment 4, and passes the case without that segment
+       fill the detector's 8 entries and hold the pixels off. A copy of the
+       RTL whose entries never report full (``take_entry`` stuck at 1 in
+       ``entries_full_next``) fails it with an output mismatch at the
+       header of tile 0 of segment 4
 
 1.1 Reset rules at the ports
 ----------------------------
@@ -224,36 +217,32 @@ build folder, and the bad expectations were edited copies of the case files.
      - A patch engine that shifts by ``fx`` and ``fy`` for every class:
        pixel (59, 29) of tile 0 is 28 for 4, with segment 1 written as a
        case of its own. The whole run fails earlier, in segment 0
-   * - Tile interval at the last rows (R33)
-     - ``test=interval``, segment 3
-     - The bench prints the mean and the longest interval and fails on a
-       mean above 268 cycles. Sign-off holds the longest to 268 (section
-       1.3)
-     - A detector that holds the pixel beats while any beat waits: mean
-       272.29, ``BENCH FAIL``. A detector with four entries (mean 265.46,
-       longest 279) and a vertex queue without the bypass of its head
-       register (264.00, longest 271) pass the bench. Two waiting slots give
-       a longest interval of 267, against 280 with the former detector
+   * - Tile interval at the last rows (R33, R35)
+     - ``test=interval``, segment 3, and ``test=crowded``, segments 1 to 3
+     - The bench prints the mean, the longest interval and the intervals
+       above 268 cycles of each measured segment, and fails on a mean above
+       268. ``make check-intervals`` fails on any interval above 268
+       (section 1.3)
+     - The bench: a detector that holds the pixel beats while any beat
+       waits, made from the detector before the vertex words, mean 272.29,
+       ``BENCH FAIL``. ``make check-intervals``: one vertex a cycle
+       (``intervals_one_pick.patch``) and the RTL before R35's repair
+       (section 3)
 
 1.3 Tile interval
 -----------------
 
 The bench notes the cycle of each output header in a segment measured for
 the interval. It skips the segment's first tiles, as the control file gives,
-and then prints the mean interval and the longest single interval. The
-figures of a run are those of the last segment of each measure, so only the
-last ``MEASURE_INTERVAL`` segment of a run gives ``tile_cycles`` and
+and prints for each measured segment the mean interval, the longest single
+interval and the number of intervals above 268 cycles. The figures of a run
+are those of the last segment of each measure, so only the last
+``MEASURE_INTERVAL`` segment of a run gives ``tile_cycles`` and
 ``tile_cycles_max``. The bench fails a run whose mean is above 268 cycles.
 Sign-off takes ``tile_cycles_max`` of every run, and its goal holds the
-largest, ``bench_max_tile_cycles_max``, to 268.
-
-Behind the group that it serializes, the detector keeps up to 24 waiting
-beats in order. A beat whose windows hold exactly one vertex, other than
-the tile's last beat, waits as that vertex alone, and any other kept beat
-waits in one of six group slots. A waiting vertex becomes a group of one
-again when it reaches the serializer. The pixel input waits only when the
-24 entries or the six slots are full, and beats of rows 0 and 1 are taken
-even then.
+largest, ``bench_max_tile_cycles_max``, to 268. ``make check-intervals``
+(section 3) holds every interval of every measured segment of
+``test=interval`` and ``test=crowded`` to 268.
 
 Segment 3 of ``test=interval`` is one stream of 32 tiles with both streams
 unstalled. It holds 8 tiles of each drawing below, in this order, with no
@@ -281,10 +270,68 @@ including those where the drawing changes.
        rows 59 to 62
      - 16 at beat 239, then one at each of beats 240 to 255
 
-The measured segments give the figures below in ``make check-assertions``
-with the entry queue. With the former detector, which had six waiting slots
-and no entry queue, segment 3 of ``test=interval`` gave a mean of 264.89
-and a longest interval of 277.
+``test=crowded`` streams tiles whose groups crowd the last or the first
+pixel beats, each with 32 vertices and both streams unstalled. Its drawings are listed below.
+
+.. list-table:: Drawings of the crowded stream
+   :header-rows: 1
+
+   * - Drawing
+     - Vertices in the detector's groups, by the pixel beat that closes them
+   * - A: eight 2 x 2 squares on rows 1 and 2, from column 1 on a 3-pixel
+       pitch
+     - 16 at beat 8, 16 at beat 12
+   * - B: eight 2 x 2 squares on rows 59 to 62, two in each quarter
+     - 2 at each of beats 240 to 255
+   * - Squares as in B at the start or the end of their windows, or at
+       drawn columns
+     - 2 at each of beats 240 to 255
+   * - Bars hanging from the top edge, with a group of 16, 18 or 22
+     - 16 at beat 247 and 2 at each of beats 248 to 255; 18 at beat 248
+       and 2 at each of beats 249 to 255; 22 at beat 249 and 2 at each of
+       beats 250 to 252, 254 and 255
+   * - Bars from row 1 to the bottom edge
+     - 22 at beat 9, 10 at beat 10
+   * - Squares on rows 1 and 2 and on rows 2 and 3 in every quarter
+     - 2 at each of beats 8 to 11, 4 at each of beats 12 to 15, 2 at each
+       of beats 16 to 19
+
+Its first segment loads the library, and the next three are measured, as
+listed below.
+
+.. list-table:: Segments of the crowded stream
+   :header-rows: 1
+
+   * - Segment
+     - Tiles
+     - Stream
+   * - 1
+     - 32
+     - A and B in turn
+   * - 2
+     - 24
+     - B alone
+   * - 3
+     - 24
+     - Twice over: squares at the start and at the end of their windows,
+       bars from row 1, drawn squares, the group of 16, squares on rows 1
+       to 3, drawn squares, the group of 18, A, drawn squares, the group of
+       22, bars from row 1. Each pair of tiles that crowd the last beats is
+       followed by one that crowds the first rows
+
+Segment 4 is not measured. Its first tile holds 340 vertices: 84 squares
+of 2 x 2 pixels on rows 1 and 2 and rows 4 and 5 at a 3-pixel pitch, and
+one square on rows 61 and 62 at column 110, whose lower two vertices lie in
+the windows of the tile's last pixel beat. The detector applies 255
+vertices and drops 85, so the tile's last group arrives past the cap and
+must be dropped before the tile's closing word is written. A tile of 32
+vertices follows, with groups of two in each of the last 16 pixel beats.
+The bench compares both output headers, with their applied and dropped
+counts, against the model.
+
+The measured segments of the current RTL give the figures below, in the
+bench runs and in ``make check-intervals``. No interval of these segments
+is above 268 cycles.
 
 .. list-table:: Measured intervals
    :header-rows: 1
@@ -309,39 +356,80 @@ and a longest interval of 277.
      - 3 to 31
      - 263.14
      - 268
+   * - ``test=crowded``, 1
+     - 3 to 31
+     - 263.00
+     - 267
+   * - ``test=crowded``, 2
+     - 3 to 23
+     - 263.00
+     - 267
+   * - ``test=crowded``, 3
+     - 3 to 23
+     - 263.00
+     - 267
 
-Every interval of segment 3 is at most 268 cycles. A monitor bound to the
-ports printed each interval of the segment in a run of ``test=interval``
-outside the make targets. The first two drawings alternate 259 and 267
-cycles, the third 259 and 268, and the fourth 267 and 259. The detector held
-the pixel beats in no cycle of the segment, while the pixel beats of every
-second tile still waited 9 or 10 cycles for a free tile buffer. The same
-monitor on a copy of the former detector gave 277 cycles for the interval
-that ends at tile 24, the first of the fourth drawing, and 268 for each
-interval after it. That detector held the pixel beats 10 cycles in each tile
-of the fourth drawing, because the singles filled its six slots while it
-serialized the group of 16.
+A monitor bound to the ports printed each interval in runs of
+``test=interval`` and ``test=crowded`` outside the make targets. In segment
+3 of ``test=interval`` the first two drawings alternate 259 and 267
+cycles, the third 259 and 268, and the fourth 267 and 259. Every measured
+segment of ``test=crowded`` alternates 259 and 267. A monitor bound to the
+detector in the same runs found the pixel input held in no cycle of
+``test=crowded`` or of segments 1 to 3 of ``test=interval``, and at most 4
+entries, 4 slots and 37 vertex words in use in ``test=crowded``.
 
-Each drawing alone was also streamed in probe runs, 48 tiles after 5
-skipped, on the RTL and on a copy of the former detector. The longest
-intervals are given below, with the former detector's in parentheses where
-they differ. The bars on rows 61 and 62 gave 267, and bars with 11 and 21,
-10 and 22, or 22 and 10 vertices in the last two beats gave 268. A group of
-8 or 16 followed by singles, with the group on rows 1, 20, 30, 40, 50 and 55
-to 58, gave 267 and a mean of 263.00 (268, with means of 264.00 and 268.00).
-Sixteen groups of 2 in consecutive beats gave 268, and random tiles with
-groups of 3 or 4 vertices gave 267. On a copy of the RTL with the former
-detector and without the queue's bypass, the bars on row 62 gave 270 and
-those in the last two beats 271.
+1.4 Sizes of the detector's queues
+----------------------------------
+
+The detector's sizes (specification, section 5) are derived by
+``model/detector_queues.py``, which ``make check-queues`` runs. The script
+models the active group, the entries, the group slots and the vertex words
+at the level of vertices per pixel beat, with the RTL's full flags, its
+rule for rows 0 and 1 and its four vertices a cycle. It searches every
+stream of two tiles of up to 32 vertices each, any beat carrying up to 32
+vertices and each tile ending on a beat of the search's choice, and fails
+at the first stream that holds the input. The output of the vertex words is
+taken as never held, because the vertex queue behind it holds several
+tiles. With the design's sizes the search visited 2,058,824 states in about
+20 s and never held the input.
+
+The table below gives the searches run with one size changed at a time.
+
+.. list-table:: Searches of the detector's queues
+   :header-rows: 1
+
+   * - Sizes
+     - Result
+   * - Design: 4 vertices a cycle, 6 slots, 8 entries, 48 words
+     - Never held; at most 5 slots, 6 entries and 47 words in use
+   * - 5 slots
+     - Held after beats of 32, 0 (eight times), 22, 2, 2, 2, 2, 2 and 0
+       vertices
+   * - 7 entries
+     - Never held; at most 5 slots, 6 entries and 47 words in use
+   * - 6 entries
+     - Held
+   * - 3 vertices a cycle
+     - Held
+   * - 44, 43 or 42 words
+     - Never held; at most 5 slots, 7 or 8 entries and 41 to 43 words in
+       use
+   * - 41 words
+     - Held
+
+With the other sizes as designed, four vertices a cycle and six slots are
+the least that hold no stream, and the design keeps one entry and six
+words above the least. The model is an abstraction of the RTL written by
+hand, and no tool relates the two. Its agreement with the RTL rests on the
+bench cases of section 1.3. In ``test=crowded`` the RTL stayed within the
+model's figures.
 
 2. Coverage and mutants
 =======================
 
-The figures below are from the whole sign-off run ``r14-cbr`` on route-14,
-with the RTL and cases as committed. Every item passed, the lock among them:
-none of its 51 locked files is missing or changed, the locked copies of the
-cases in ``tests/cases/`` among them. Every goal passed, the goal on the
-longest interval of any run at 268 cycles.
+The figures below are from the whole sign-off run ``r15-cbr`` on route-15.
+Every item passed, the lock among them, and every goal passed, the goal on
+the longest interval of any run at 268 cycles.
 
 .. list-table:: Coverage and mutant results
    :header-rows: 1
@@ -350,52 +438,73 @@ longest interval of any run at 268 cycles.
      - Result
      - Run
    * - Lines
-     - 736 of 736 (100%)
-     - ``r14-cbr``
+     - 816 of 818 (99.76%)
+     - ``r15-cbr``
    * - Branches
-     - 259 of 259 (100%)
-     - ``r14-cbr``
+     - 294 of 296 (99.32%)
+     - ``r15-cbr``
    * - Mutants over all modules
-     - 29 of 30 caught, one more proved equal
-     - ``r14-cbr``
+     - 28 of 30 caught
+     - ``r15-cbr``
    * - Mutants in control logic
-     - 18 of 20 caught
-     - ``r14-cbr``
+     - 17 of 20 caught
+     - ``r15-cbr``
 
-The three survivors lie in the places below. They change no port in any run
-that the specification allows, so no test can kill them. Each is answered by
-a property of section 2.1 that holds in every bench run. A hand-written form
-of each was applied to a copy of the RTL and run with the property files
-bound in, by ``scripts/check_assertions --patch``.
+The two lines and their two branches that no sign-off run reaches are the
+active group's clearing on a drop when the group is the tile's last
+(``cbr_detect``): only a tile past the 255-vertex cap whose last pixel beat
+holds vertices reaches them, and only segment 4 of ``test=crowded``
+(section 1.3), which sign-off does not run, has one. The five survivors lie
+in the places below.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Place
      - Mutant
-     - Why no port shows it
+     - Why the sign-off bench misses it
      - Evidence
    * - Queue full flag
-     - Full at 513 entries instead of 512 (6)
+     - Full at 513 entries instead of 512 (7)
      - The queue holds entries only of tiles that have not been released,
        at most two tiles of at most 255 entries, so it never holds more
        than 510
      - ``queue_count_bound`` and ``queue_never_full`` hold in every run,
        and the hand-written form passes all 12 runs. No proof
-   * - Input parser beat count
-     - Count cleared in states where the parser holds it (105)
-     - The count is already zero in the bias and discard states
-     - ``parser_state_known`` and ``parser_count_clear`` hold in every run
-       and are proved on ``cbr_input``. The hand-written form passes all 12
-       runs
    * - Tile buffer drain enables
-     - Bank 6 of buffer 1 read on row-0 drain beats (102)
+     - Bank 6 of buffer 1 read on row-0 drain beats (108)
      - An extra read changes the macro output only in a cycle in which
        nothing captures it
      - ``capture_after_read`` and ``read_then_capture`` hold in every run
        and are proved on ``cbr_tilebuf``. With the hand-written form,
-       ``read_then_capture`` fails at macro 14 in 11 of the 12 runs. Only
-       ``test=first``, whose one tile never reaches buffer 1, passes
+       ``read_then_capture`` fails at macro 14 in 11 of the 12 runs
+   * - Detector, beat to the active group
+     - A kept beat never goes straight to the active group (19)
+     - It costs the beat's vertices one cycle, and only the longest
+       interval shows it, which the bench does not judge
+     - ``make test-intervals``: 269 cycles in segment 3 of
+       ``test=interval`` (``tests/cases/mutant_take_incoming_off.patch``)
+   * - Detector, dropped last group
+     - The last group of a tile past the cap is not cleared (95)
+     - No sign-off run has such a tile
+     - ``make test-intervals``: no transfer for 4,000 cycles in segment 4
+       of ``test=crowded`` (``tests/cases/mutant_drop_keeps_mask.patch``)
+   * - Detector, one-vertex test
+     - A beat whose one vertex lies in windows 0 to 7 or 16 to 31 taken as
+       a group (94)
+     - The vertex waits in a group slot instead of an entry and leaves the
+       same way, so no output changes. The slots can then hold the input
+       for at most a cycle a tile, and only where a tile has 26 vertices in
+       two beats followed by six single vertices, whose intervals stay at
+       268 or less (a search over the queue model and bench runs of such
+       streams). Listed as a miss
+     - ``tests/cases/mutant_single_any4.patch`` passes
+       ``make check-intervals``, as does the similar
+       ``tests/cases/mutant_single_two4.patch``
+
+The hand-written forms of the first two were applied to a copy of the RTL
+and run with the property files bound in, by ``scripts/check_assertions
+--patch``, on route-14's RTL; the units they change are unchanged since.
 
 The sign-off mutant check runs only the sign-off bench, which cannot hold
 the properties (section 2.1), so it still lists these survivors.
@@ -409,8 +518,9 @@ sign-off design check refuses a bench that reaches inside the design.
 simulator with the files of ``tb/cbr_tb.f``, ``make check-scan-assertions``
 runs the scan bench of section 2.2 with the same files, and ``make proofs``
 proves the input unit and tile buffer files by k-induction with
-SymbiYosys. An assertion that fires fails its run. CI runs all three as
-``make properties``.
+SymbiYosys. An assertion that fires fails its run. ``make properties``
+runs all three with ``make check-intervals`` and ``make check-queues``
+(section 3), and CI runs it.
 
 The design starts from zeros in these runs, as in the sign-off simulator,
 and ``test=first`` starts unknown in four states, where the sign-off bench
@@ -465,8 +575,8 @@ rises until the next reset (specification, section 11).
        and releases only granted buffers
      - assumed
 
-``make check-assertions`` passed 12 of 12 runs in 3.4 s with the entry
-queue, and ``make proofs`` proved both units in 1.7 s. Every assertion was
+``make check-assertions`` passed 12 of 12 runs in 2.9 s on the current
+RTL, and ``make proofs`` proved both units in 1.7 s. Every assertion was
 seen to fail on a patched copy of the RTL, and ``make test-properties`` passed, which it does
 only when each patch in ``tests/cases/`` fails with its expected message.
 The count kept at a header and the extra row-1 drain reads also make their
@@ -512,8 +622,18 @@ proofs fail.
 The unit benches in ``tb/unit/`` drive one unit or a few, and each prints a
 ``PASS`` line. The scan bench runs as ``make check-scan-assertions``. The
 other four have no make target and were run in the simulator with the RTL's
-file list, the macro models and the bench. All five passed on the RTL, and
-each was seen to fail on the bad input in the table.
+file list, the macro models and the bench. Each was seen to fail on the bad
+input in the table. On the current RTL the scan bench passed, and
+``vqueue_tb``, ``patch_tb`` and ``tilebuf_tb`` passed with seed 1.
+``detect_tb`` compiles against the current detector (Verilator 5.046
+``--lint-only`` gives width warnings on its reads of ``entry_count`` and
+``slot_count`` and no error) but fails two of its checks, with seeds 1, 2
+and 3. Both expect the former detector's behaviour: a group of 16
+followed by singles must leave at least 12 entries waiting, where the
+current detector uses at most 3 ("singles of group then singles did not
+wait in the entry queue"), and a beat of rows 0 and 1 must meet a full
+set of slots, where the entries now fill first ("no beat of rows 0 and 1
+met a full set of slots"). Its other checks passed.
 
 .. list-table:: Unit benches
    :header-rows: 1
@@ -540,14 +660,15 @@ each was seen to fail on the bad input in the table.
        and 21 followed by 47 singles must fill the entry queue and hold the
        pixels off, with the slots never full. Nothing is stored into a full
        queue or full slots, and beats of rows 0 and 1 must be taken with the
-       slots full and with the queue full. With seeds 1, 2 and 3 it passed,
-       with 96 cycles of a full queue over 6 tiles
-     - The former detector, with the checks of internal names left out of a
-       copy of the bench: "detector held the pixels off in group then
-       singles", with each seed. Single vertices stored in slots: "left as
-       the wrong kind", and each check of the two sections. A slot taken
-       by every beat: "waiting group of row 1 quarter 3 differs". Full flag
-       at 25 entries: "beat stored with the entry queue full". Rows 0 and 1
+       slots full and with the queue full. With seeds 1, 2 and 3 it
+       passed on the detector with 24 entries and one vertex a cycle, with
+       96 cycles of a full queue over 6 tiles
+     - The detector before the 24 entries, with the checks of internal
+       names left out of a copy of the bench: "detector held the pixels
+       off in group then singles", with each seed. Single vertices stored
+       in slots: "left as the wrong kind", and each check of the two
+       sections. A slot taken by every beat: "waiting group of row 1
+       quarter 3 differs". Full flag at 25 entries: "beat stored with the entry queue full". Rows 0 and 1
        refused when the queue is full: "beat 0 of rows 0 and 1 held off by
        the detector". A waiting vertex stored with the beat's row: "waiting
        vertex of row 1 quarter 2 differs". One stored with the middle
@@ -580,6 +701,39 @@ The project's own checks and their bad inputs are listed in the checks
 document. The scan shift, four-state reset, SLVT share and equivalence runs
 on the placed design are recorded there.
 
+Two checks of the tile interval run in ``make properties``, and their bad
+inputs in ``make tests``, which passes only when each fails. They are
+listed below.
+
+.. list-table:: Checks of the tile interval
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+     - Bad input and result
+   * - ``make check-intervals`` (``scripts/check_intervals``)
+     - Any interval above 268 cycles in a measured segment of
+       ``test=crowded`` or ``test=interval``, a run without ``BENCH PASS``,
+       a crash, a time-out, a segment line that does not parse, and a
+       number of interval lines other than the measured segments of the
+       case's control file
+     - ``make test-intervals``: a copy of the RTL with
+       ``tests/cases/intervals_one_pick.patch``, which hands on one vertex
+       a cycle. Longest intervals of 271, 268 and 274 cycles in segments 1
+       to 3 of ``test=crowded`` (14 and 7 above 268 in segments 1 and 3),
+       and 275 in segment 3 of ``test=interval`` (one above). The RTL
+       before R35's repair gave the same figures on ``test=crowded``.
+       ``tests/cases/mutant_take_incoming_off.patch``, a detector that never
+       takes a beat straight to the active group: 269 in segment 3 of
+       ``test=interval`` (four above). ``tests/cases/mutant_drop_keeps_mask.patch``,
+       a detector that never clears a dropped last group: no transfer for
+       4,000 cycles in segment 4 of ``test=crowded``
+   * - ``make check-queues`` (``model/detector_queues.py``)
+     - A stream of two tiles of up to 32 vertices that holds the input
+       (section 1.4)
+     - ``make test-queues``: the search with 5 slots, which finds a held
+       input
+
 The four-state reset bench follows the reset sequence of the specification.
 It leaves ``in_ready`` and ``out_valid`` unjudged up to assertion edge 2 of
 the power-up reset, requires them low after that edge and after release
@@ -592,28 +746,36 @@ edge 4), and it still fails on its listed bad input.
 4. Known weaknesses
 ===================
 
-- The third drawing of the interval stream, bars with 11 and 21, 10 and 22
-  or 22 and 10 vertices in the last two beats, and 16 groups of 2 in
-  consecutive beats leave intervals of exactly 268 cycles, with no margin
-  to the limit.
-- The bench judges only the last segment of each measure in a run, and
-  only its mean. The longest interval of the segments measured for the
-  bottom and top rows, and of any earlier ``MEASURE_INTERVAL`` segment, is
-  printed in the log but judged nowhere. The bench passes a detector with
-  four entries and a vertex queue without its bypass on ``test=interval``,
-  with longest intervals of 279 and 271 cycles in segment 3; sign-off's
-  goal on the longest interval, which reads that segment, would fail them.
+- The third drawing of the interval stream, bars with 11 and 21 vertices
+  in the last two beats, leaves intervals of exactly 268 cycles, with no
+  margin to the limit.
+- The bench judges only the mean of the last segment of each measure in a
+  run, and sign-off's goal only the longest interval of each run's last
+  ``MEASURE_INTERVAL`` segment. ``test=crowded`` is not among sign-off's
+  runs, since sign-off allows twelve, so only ``make check-intervals``
+  holds it and the other measured segments to 268 cycles. The RTL before
+  R35's repair passed the bench on ``test=crowded`` with means of 265.00,
+  265.00 and 266.00 cycles and longest intervals of 271, 268 and 274.
+- The sizes of the detector's queues rest on a model written by hand
+  (section 1.4), which takes the output of the vertex words as never held.
+  Nothing but the bench cases ties it to the RTL.
 - The detector's full flags assume at least two slots and two entries,
   because they count a kept beat as stored even when it goes straight to
-  the serializer. Copies with one slot stopped in ``test=interval``,
-  segment 1.
-- The interval stream holds four drawings in one order. Other drawings and
-  other changes between them were streamed only in probe runs outside the
-  make targets.
+  the active group.
+- The interval and crowded streams hold a few drawings in fixed orders.
+  Other streams were not run on the current RTL, and the model's search
+  covers them only at the level of vertices per beat.
+- The latency of a tile whose one vertex lies in row 62 at column 95 or
+  more (specification, section 5) is reached by no bench case. A probe
+  case outside the make targets gave 7 cycles for an empty tile and 28
+  for a vertex at (95, 62) or (126, 62), against 27 at (94, 62), and a
+  monitor on the detector showed the vertex pushed three cycles after the
+  last pixel beat, against two for the marker of the empty tile.
 - The scan check cannot see a reordering inside one chain that keeps its
   length and both ends.
-- A vertex pair in windows 0 and 1 of a detector group, as the last pair, is
-  not reached by any test.
+- A vertex pair in windows 0 and 1 of a detector group, as the last pair,
+  is reached in ``test=crowded``, segment 3 (squares at the start of their
+  windows), and in none of sign-off's runs.
 - The pop-to-write figure is inferred from port latencies as the
   specification defines it. An assertion in the patch engine checks the
   internal stage timing on every vertex.
@@ -668,6 +830,8 @@ edge 4), and it still fails on its listed bad input.
   assertions across the shift are checked there, not the scan chains.
 - ``vqueue_tb``, ``detect_tb``, ``patch_tb`` and ``tilebuf_tb`` have no make
   target and do not run in CI. ``tilebuf_tb`` was not run on a bad input.
+  ``detect_tb`` fails two of its checks on the current detector, whose
+  expectations are the former detector's (section 2.2).
 - The header of B in ``test=bias``, segment 4, is held at the ports by the
   gap between B's header and A's output header alone, and no bad RTL was
   tried that fails this case alone.
@@ -675,7 +839,3 @@ edge 4), and it still fails on its listed bad input.
   that ignores a threshold packet with bit 5 set fails in ``test=stalls``,
   whose threshold packets set bit 5 at random, and in segment 0 of
   ``test=config``, before segment 3 is reached.
-- Without ``+cases`` the bench still reads ``tests/cases/``, the locked
-  copies written before the repairs (section 1). Every run of the design
-  file passes the plusarg, and the scan bench reads ``tests/cases/bench/``
-  by default.
