@@ -1,45 +1,47 @@
 ======================
-Clock tree of route-14
+Clock tree of route-15
 ======================
 
 The block has one clock tree. It runs from the ``clk`` port through buffers
-and 71 clock gates to 19,341 registers, the 19,143 of synthesis and 198
+and 71 clock gates to 20,682 registers, the 20,478 of synthesis and 204
 spare flops, and through leaf buffers of their own to the 38 clock pins of
 the 22 SRAM macros. This record reads that tree back from the routed
-database of route-14, the layout of the repaired RTL with a queue of 24
-waiting entries in the detector, with the hand-off parasitics and
-constraints, at SS and FF in the functional mode of each speed grade
-(``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz) and in ``shift``. The same
-runs give the worst slack at the SRAM pins at 1.45 GHz, hold the views'
-clock tree arcs to the tree, and read the worst paths of the sign-off run
-of route-14 at 1.45 GHz; those at 1.6 GHz are in the grade's record,
-"1.6 GHz grade: measurement and closure".
+database of route-15, the layout of the RTL whose detector hands on up to
+four vertices a cycle to a queue of 48 vertex words, with the hand-off
+parasitics and constraints, at SS and FF in the functional mode of each
+speed grade (``func`` at 1.45 GHz, ``func_1g6`` at 1.6 GHz) and in
+``shift``. The same runs give the worst slack at the SRAM pins at
+1.45 GHz, hold the views' clock tree arcs to the tree, and read the worst
+paths of the sign-off run of route-15 at 1.45 GHz. Those at 1.6 GHz are in
+the grade's record, "1.6 GHz grade: measurement and closure".
 
 1. Runs
 =======
 
 Every table below comes from the commands in this section, run on the
-build of route-14 in ``build/cbr`` (``final.def`` SHA-256 902ab873...).
-The layout tool ran one corner and mode a session on four threads.
-``make check-clock-views`` and ``make model-check`` passed, run together
-with ``make checks``. The sign-off runs read are ``r14-cbr`` (1.45 GHz,
-SIGNOFF PASS) and ``r14-1g6`` (1.6 GHz, SIGNOFF PASS), the sign-off runs
-of route-14, from their folders ``build/signoff/cbr`` and
-``build/signoff/cbr_1g6``. The spare flops are registers of the tree like
-any other.
+build of route-15 in ``build/cbr`` (``final.def`` SHA-256
+9a2c00cf400ec76b...). The layout tool ran one corner and mode a session on
+four threads. The sign-off runs read are ``r15-cbr`` (1.45 GHz, SIGNOFF
+PASS, 28 passed) and ``r15-1g6`` (1.6 GHz, SIGNOFF PASS, 28 passed), the
+sign-off runs of route-15, from their folders ``build/signoff/r15-cbr``
+and ``build/signoff/r15-1g6``. Both read the same ``final.def``. The spare
+flops are registers of the tree like any other.
 
 .. code-block:: text
 
-   make clock-record
-   make model-record MODEL_LAYOUT=route-14
-   make worst-paths LAYOUT_NAME=route-14
-   make check-clock-views
    make model-check
+   make model-record MODEL_LAYOUT=route-15
+   make clock-record SIGNOFF_RUN=build/signoff/r15-cbr SIGNOFF_RUN_1G6=build/signoff/r15-1g6
+   make worst-paths LAYOUT_NAME=route-15 SIGNOFF_RUN=build/signoff/r15-cbr SIGNOFF_RUN_1G6=build/signoff/r15-1g6
+   python3 scripts/clock_record.py check-views
 
-The scripts' own tests (``make test-clock-report test-clock-record
-test-worst-paths``) were not run again on route-14. In earlier runs of
-those tests each script was seen to fail on the bad inputs below, with the
-message given.
+``make model-check`` found no miss at either corner or grade. The views'
+check ran as the script alone, on the reports that ``make clock-record``
+had just written, since ``make check-clock-views`` would run the report
+sessions again. It passed. The scripts' own tests (``make
+test-clock-report test-clock-record test-worst-paths``) were not run again
+on route-15. In earlier runs of those tests each script was seen to fail
+on the bad inputs below, with the message given.
 
 .. list-table:: Bad inputs
    :header-rows: 1
@@ -110,64 +112,64 @@ All times are in ps.
      - Timer hold skew
    * - func
      - SS
-     - 10.4
-     - 196.9
-     - 395.5
-     - 344.0
-     - 173.1
-     - 149.4
-     - 209.2
-     - 156.6
+     - 28.3
+     - 215.7
+     - 382.3
+     - 326.9
+     - 137.5
+     - 118.8
+     - 173.9
+     - -115.2
    * - func
      - FF
-     - 5.8
-     - 124.9
-     - 238.5
-     - 208.9
-     - 97.6
-     - 84.7
-     - 128.1
-     - -86.7
+     - 16.2
+     - 131.7
+     - 224.5
+     - 192.9
+     - 74.8
+     - 65.7
+     - 104.4
+     - -69.4
    * - func_1g6
      - SS
-     - 10.4
-     - 196.9
-     - 395.5
-     - 344.0
-     - 173.1
-     - 149.4
-     - 209.2
-     - 156.6
+     - 28.3
+     - 215.7
+     - 382.3
+     - 326.9
+     - 137.5
+     - 118.8
+     - 173.9
+     - -115.2
    * - func_1g6
      - FF
-     - 5.8
-     - 124.9
-     - 238.5
-     - 208.9
-     - 97.6
-     - 84.7
-     - 128.1
-     - -86.7
+     - 16.2
+     - 131.7
+     - 224.5
+     - 192.9
+     - 74.8
+     - 65.7
+     - 104.4
+     - -69.4
    * - shift
      - SS
-     - 10.4
-     - 196.9
-     - 395.5
-     - 344.0
-     - 173.1
-     - 149.4
-     - 209.2
-     - 156.6
+     - 28.3
+     - 215.7
+     - 382.3
+     - 326.9
+     - 137.5
+     - 118.8
+     - 173.9
+     - -115.2
    * - shift
      - FF
-     - 5.8
-     - 124.9
-     - 238.5
-     - 208.9
-     - 97.6
-     - 84.7
-     - 128.1
-     - -86.7
+     - 16.2
+     - 131.7
+     - 224.5
+     - 192.9
+     - 74.8
+     - 65.7
+     - 104.4
+     - -69.4
 
 Levels count the buffers and clock gates from the port to a sink. The slew is
 the largest at a register clock pin.
@@ -186,58 +188,58 @@ the largest at a register clock pin.
      - Slew (ps)
    * - func
      - SS
-     - 19341
+     - 20682
      - 38
-     - 679
+     - 671
      - 71
      - 4 to 8
      - 8
-     - 74.2
+     - 69.9
    * - func
      - FF
-     - 19341
+     - 20682
      - 38
-     - 679
+     - 671
      - 71
      - 4 to 8
      - 8
-     - 54.8
+     - 43.4
    * - func_1g6
      - SS
-     - 19341
+     - 20682
      - 38
-     - 679
+     - 671
      - 71
      - 4 to 8
      - 8
-     - 74.2
+     - 69.9
    * - func_1g6
      - FF
-     - 19341
+     - 20682
      - 38
-     - 679
+     - 671
      - 71
      - 4 to 8
      - 8
-     - 54.8
+     - 43.4
    * - shift
      - SS
-     - 19341
+     - 20682
      - 38
-     - 679
+     - 671
      - 71
      - 4 to 8
      - 8
-     - 74.2
+     - 69.9
    * - shift
      - FF
-     - 19341
+     - 20682
      - 38
-     - 679
+     - 671
      - 71
      - 4 to 8
      - 8
-     - 54.8
+     - 43.4
 
 The tree holds these cells.
 
@@ -249,13 +251,13 @@ The tree holds these cells.
      - Count
    * - buffer
      - ``BUFx12_ASAP7_75t_L``
-     - 218
+     - 167
    * - buffer
      - ``BUFx4_ASAP7_75t_L``
-     - 61
+     - 50
    * - buffer
      - ``BUFx8_ASAP7_75t_L``
-     - 400
+     - 454
    * - gate
      - ``ICGx2_ASAP7_75t_L``
      - 71
@@ -275,178 +277,185 @@ latest over its clock pins.
      - Level
    * - ``u_patch.g_lib[0].u_ram.u_macro``
      - clk
-     - 360.7
-     - 407.2
-     - 216.8
-     - 244.2
-     - 8
+     - 332.9
+     - 378.7
+     - 202.8
+     - 230.6
+     - 6
    * - ``u_patch.g_lib[1].u_ram.u_macro``
      - clk
-     - 362.6
-     - 409.5
-     - 218.8
-     - 246.7
-     - 8
+     - 334.6
+     - 380.9
+     - 204.4
+     - 232.6
+     - 6
    * - ``u_patch.g_lib[2].u_ram.u_macro``
      - clk
-     - 361.5
-     - 408.1
-     - 217.6
-     - 245.2
-     - 8
+     - 333.0
+     - 378.8
+     - 202.9
+     - 230.7
+     - 6
    * - ``u_patch.g_lib[3].u_ram.u_macro``
      - clk
-     - 363.6
-     - 410.5
-     - 219.6
-     - 247.5
-     - 8
+     - 335.3
+     - 381.7
+     - 205.1
+     - 233.4
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 342.4
-     - 386.3
-     - 204.0
-     - 230.3
-     - 7
+     - 320.6
+     - 363.8
+     - 182.1
+     - 206.2
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 346.1
-     - 391.3
-     - 207.7
-     - 234.8
-     - 7
+     - 316.9
+     - 360.4
+     - 185.3
+     - 210.3
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 350.3
-     - 397.7
-     - 207.2
-     - 234.6
-     - 7
+     - 312.8
+     - 356.7
+     - 182.5
+     - 207.9
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 350.1
-     - 397.6
-     - 209.8
-     - 237.8
-     - 7
+     - 313.4
+     - 358.4
+     - 182.7
+     - 208.7
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 337.9
-     - 383.2
-     - 201.6
-     - 227.8
-     - 7
+     - 314.2
+     - 354.3
+     - 178.7
+     - 201.1
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 346.9
-     - 392.1
-     - 208.2
-     - 235.4
-     - 7
+     - 317.8
+     - 362.3
+     - 186.2
+     - 212.1
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 349.3
-     - 397.3
-     - 209.2
-     - 237.7
-     - 7
+     - 313.0
+     - 357.9
+     - 182.3
+     - 208.3
+     - 6
    * - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 358.7
-     - 407.8
-     - 213.2
-     - 242.2
-     - 7
+     - 315.4
+     - 360.6
+     - 183.1
+     - 209.3
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 341.6
-     - 387.9
-     - 204.0
-     - 230.9
-     - 7
+     - 315.2
+     - 356.4
+     - 179.7
+     - 202.7
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 333.5
-     - 379.6
-     - 201.5
-     - 228.7
-     - 7
+     - 303.0
+     - 343.8
+     - 178.4
+     - 202.4
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 343.6
-     - 388.4
-     - 203.3
-     - 229.6
-     - 7
+     - 321.4
+     - 367.3
+     - 186.5
+     - 213.2
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 354.6
-     - 402.9
-     - 209.0
-     - 237.1
-     - 7
+     - 314.6
+     - 359.8
+     - 182.3
+     - 208.4
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro``
      - rclk, wclk
-     - 332.8
-     - 378.7
-     - 200.7
-     - 227.7
-     - 7
+     - 325.8
+     - 368.0
+     - 185.9
+     - 209.6
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[1].u_ram.u_macro``
      - rclk, wclk
-     - 342.6
-     - 387.1
-     - 202.2
-     - 228.2
-     - 7
+     - 321.3
+     - 367.2
+     - 186.4
+     - 213.1
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro``
      - rclk, wclk
-     - 347.8
-     - 395.7
-     - 207.9
-     - 236.1
-     - 7
+     - 312.8
+     - 357.3
+     - 182.4
+     - 208.3
+     - 6
    * - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro``
      - rclk, wclk
-     - 346.7
-     - 393.9
-     - 206.9
-     - 234.5
-     - 7
+     - 319.9
+     - 363.8
+     - 184.7
+     - 209.9
+     - 6
    * - ``u_vqueue.g_bank[0].u_ram.u_macro``
      - clk
-     - 321.6
-     - 363.2
-     - 195.6
-     - 220.6
-     - 7
+     - 309.9
+     - 350.5
+     - 178.2
+     - 201.0
+     - 6
    * - ``u_vqueue.g_bank[1].u_ram.u_macro``
      - clk
-     - 321.6
-     - 363.1
-     - 195.5
-     - 220.4
-     - 7
+     - 309.6
+     - 350.1
+     - 177.9
+     - 200.7
+     - 6
 
 .. end generated clock tree
 
 The three modes give the same figures, since neither the period nor the
 case analysis on ``scan_en`` changes a clock arrival. The register skew is
 the spread of one kind of arrival, early or late. The timer's setup skew
-is larger because ``report_clock_skew`` counts the clock gates' clock pins, which sit
-about half way down the tree, as targets of the gating checks, so that
-figure is the skew of a gating check, not of registers. The late-arrival
-skew at SS rose from 43.2 ps on route-3 to 51.5 ps on route-7, with the
-denser M7 grid over the tree's routes. It was 117.9 ps on route-13 and is
-173.1 ps on route-14.
+is larger because ``report_clock_skew`` counts the clock gates' clock
+pins, which sit about half way down the tree, as targets of the gating
+checks. Its worst pair at SS is ``u_patch.stage_valid[6]`` (338.2 ps) and
+the clock pin of the gate of ``u_patch.g_stage[6]`` (170.4 ps), so that
+figure is the skew of a gating check, not of registers.
+
+The late-arrival skew at SS rose from 43.2 ps on route-3 to 51.5 ps on
+route-7, with the denser M7 grid over the tree's routes. It was 117.9 ps
+on route-13 and 173.1 ps on route-14, and is 137.5 ps on route-15. The
+tree of route-15 is a level shallower. The clock report counts 8,806
+registers at level 6 and 11,802 at level 7, and every SRAM clock pin at
+level 6, where route-14 had 11,031 registers at level 7, 8,301 at level 8
+and its SRAM clock pins at levels 7 and 8.
 
 .. begin generated sign-off
 .. Written by scripts/clock_record.py (make clock-record); edit the generator, not this block.
 
 The sign-off run extracts the layout afresh and times it in its own sessions.
 Its mean clock arrival at the registers, read from its figures
-(``build/signoff/cbr/report.json``), stands beside the report's mean below.
-Its clock skew figure is 151.0 ps and its clock-pin slew at TT 57.9 ps.
+(``build/signoff/r15-cbr/report.json``), stands beside the report's mean
+below. Its clock skew figure is 125.8 ps and its clock-pin slew at TT 47.0 ps.
 
 .. list-table:: Mean clock arrival against sign-off
    :header-rows: 1
@@ -458,43 +467,43 @@ Its clock skew figure is 151.0 ps and its clock-pin slew at TT 57.9 ps.
      - Difference (ps)
    * - func
      - SS
-     - 344.0
-     - 347.3
-     - -3.3
+     - 326.9
+     - 328.3
+     - -1.3
    * - func
      - FF
-     - 208.9
-     - 213.6
-     - -4.7
+     - 192.9
+     - 195.9
+     - -3.0
    * - func_1g6
      - SS
-     - 344.0
-     - 347.3
-     - -3.3
+     - 326.9
+     - 328.3
+     - -1.3
    * - func_1g6
      - FF
-     - 208.9
-     - 213.6
-     - -4.7
+     - 192.9
+     - 195.9
+     - -3.0
    * - shift
      - SS
-     - 344.0
-     - 347.3
-     - -3.3
+     - 326.9
+     - 328.3
+     - -1.3
    * - shift
      - FF
-     - 208.9
-     - 213.6
-     - -4.7
+     - 192.9
+     - 195.9
+     - -3.0
 
 .. end generated sign-off
 
-The report's mean lies 3.3 ps (SS) and 4.7 ps (FF) below sign-off's. The
+The report's mean lies 1.3 ps (SS) and 3.0 ps (FF) below sign-off's. The
 report times the hand-off parasitics with the layout tool's timer, while
 sign-off extracts again and uses its own libraries, so a few picoseconds
-apart is expected. The register count of section 2 (19,341) equals the register
-clock pins of the slew check of ``r14-cbr``, which with the 22 macros make
-the 19,363 clock pins of its tree check.
+apart is expected. The register count of section 2 (20,682) equals the
+register clock pins of the slew check of ``r15-cbr``, which with the 22
+macros make the 20,704 clock pins of its tree check.
 
 3. Liberty views
 ================
@@ -528,8 +537,8 @@ view's value, whichever is larger.
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 192.8
-     - 192.8
+     - 197.0
+     - 197.0
      - +0.0
      - 3.9
      - pass
@@ -537,35 +546,35 @@ view's value, whichever is larger.
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 375.8
-     - 375.8
+     - 333.7
+     - 333.7
      - +0.0
-     - 7.5
+     - 6.7
      - pass
    * - SS
      - func
      - ``min_clock_tree_path``
-     - 25.0
-     - 200.0
-     - 196.9
-     - -3.1
-     - 4.0
+     - 54.1
+     - 209.9
+     - 215.7
+     - +5.7
+     - 4.2
      - not judged
    * - SS
      - func
      - ``max_clock_tree_path``
-     - 25.0
-     - 383.0
-     - 410.5
-     - +27.5
-     - 7.7
+     - 54.1
+     - 346.5
+     - 382.3
+     - +35.8
+     - 6.9
      - not judged
    * - FF
      - view
      - ``min_clock_tree_path``
      - 0.0
-     - 125.0
-     - 125.0
+     - 127.4
+     - 127.4
      - +0.0
      - 2.5
      - pass
@@ -573,28 +582,28 @@ view's value, whichever is larger.
      - view
      - ``max_clock_tree_path``
      - 0.0
-     - 228.9
-     - 228.9
+     - 210.9
+     - 210.9
      - +0.0
-     - 4.6
+     - 4.2
      - pass
    * - FF
      - func
      - ``min_clock_tree_path``
-     - 13.1
-     - 128.0
-     - 124.9
-     - -3.1
+     - 27.1
+     - 131.7
+     - 131.7
+     - +0.1
      - 2.6
      - not judged
    * - FF
      - func
      - ``max_clock_tree_path``
-     - 13.1
-     - 231.9
-     - 247.5
-     - +15.5
-     - 4.6
+     - 27.1
+     - 215.1
+     - 233.4
+     - +18.3
+     - 4.3
      - not judged
 
 .. end generated liberty
@@ -605,7 +614,8 @@ and a parent's tree builder balances to that. The derated spread reaches a
 parent through the views' check and clock-to-output arcs, which the timing
 model record compares with the routed design. The rows under the hand-off
 constraints differ, since those add the driving cell's slope on ``clk``
-and the derates. On route-3 the first form of this check compared the arcs
+and the derates. That slope is 54.1 ps at SS on route-15, where the
+driving cell sees 91 um of wire to the first tree buffer (section 8). On route-3 the first form of this check compared the arcs
 with derated, register-only arrivals and failed on five of eight.
 
 4. SRAM paths
@@ -631,83 +641,85 @@ input, and elsewhere, which is neither.
    * - SS
      - setup
      - from an SRAM
-     - 110.9
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/rdata_out[45]``
-     - ``u_tilebuf.g_bank[7].captured[45]$_DFF_P_/D``
+     - 212.0
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro/rdata_out[8]``
+     - ``u_tilebuf.g_bank[3].captured[8]$_DFF_P_/D``
    * - SS
      - setup
      - to an SRAM
-     - 231.4
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[29]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[29]``
+     - 226.4
+     - ``u_patch.library_odd_data[106]$_DFF_P_/QN``
+     - ``u_patch.g_lib[3].u_ram.u_macro/wd_in[106]``
    * - SS
      - setup
      - elsewhere
-     - 68.8
-     - ``u_patch.g_row[0].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_/QN``
-     - ``u_patch.g_row[0].g_column[11].u_lane.vertical[15]$_DFF_P_/D``
+     - 104.4
+     - ``u_patch.g_row[0].g_column[13].u_lane.u_gain.sum_row[5]$_DFF_P_/QN``
+     - ``u_patch.g_row[0].g_column[13].u_lane.delta[7]$_DFF_P_/D``
    * - SS
      - hold
      - from an SRAM
-     - 177.8
-     - ``u_vqueue.g_bank[0].u_ram.u_macro/rd_out[19]``
-     - ``u_vqueue.head_entry[19]$_DFF_P_/D``
+     - 154.7
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[1].u_ram.u_macro/rdata_out[15]``
+     - ``u_tilebuf.g_bank[1].drained[15]$_DFF_P_/D``
    * - SS
      - hold
      - to an SRAM
-     - 71.3
-     - ``u_patch.library_write$_SDFF_PP0_/QN``
-     - ``u_patch.g_lib[3].u_ram.u_macro/we_in``
+     - 67.4
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].write_data[39]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[0].u_ram.u_macro/wdata_in[39]``
    * - SS
      - hold
      - elsewhere
-     - 24.2
-     - ``u_patch.library_even_data[18]$_DFF_P_/QN``
-     - ``spare_74_16_sdf0/SI``
+     - 26.8
+     - ``u_detect.pix_ready$_SDFF_PP1_/QN``
+     - ``u_detect.history_inside[0][22]$_DFFE_PP_/SI``
    * - FF
      - setup
      - from an SRAM
-     - 249.2
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[3].u_ram.u_macro/rdata_out[45]``
-     - ``u_tilebuf.g_bank[7].captured[45]$_DFF_P_/D``
+     - 303.4
+     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/rdata_out[42]``
+     - ``u_tilebuf.g_bank[7].captured[42]$_DFF_P_/D``
    * - FF
      - setup
      - to an SRAM
-     - 412.9
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].write_data[0]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[0].g_row[1].g_col[3].u_ram.u_macro/wdata_in[0]``
+     - 414.5
+     - ``u_patch.library_odd_data[106]$_DFF_P_/QN``
+     - ``u_patch.g_lib[3].u_ram.u_macro/wd_in[106]``
    * - FF
      - setup
      - elsewhere
-     - 196.3
-     - ``u_output.shown[1]$_SDFF_PP0_/QN``
-     - ``out_data[239]``
+     - 223.8
+     - ``out_ready``
+     - ``u_output.shown[0]$_SDFF_PP0_/D``
    * - FF
      - hold
      - from an SRAM
-     - 183.6
-     - ``u_vqueue.g_bank[0].u_ram.u_macro/rd_out[32]``
-     - ``u_vqueue.head_entry[32]$_DFF_P_/D``
+     - 164.9
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].u_ram.u_macro/rdata_out[26]``
+     - ``u_tilebuf.g_bank[0].captured[26]$_DFF_P_/D``
    * - FF
      - hold
      - to an SRAM
-     - 16.1
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].read_word[3]$_DFF_P_/QN``
-     - ``u_tilebuf.g_buffer[1].g_row[1].g_col[2].u_ram.u_macro/raddr_in[3]``
+     - 14.7
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].read_word[0]$_DFF_P_/QN``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro/raddr_in[0]``
    * - FF
      - hold
      - elsewhere
-     - 6.3
-     - ``u_patch.library_even_data[18]$_DFF_P_/QN``
-     - ``spare_74_16_sdf0/SI``
+     - 11.0
+     - ``spare_26_14_sdf0/QN``
+     - ``u_input.beat_data[13]$_DFFE_PP_/SI``
 
 .. end generated sram paths
 
-Paths from the SRAM outputs keep at least 110.9 ps of slack, the least
-being setup at SS. Of the SRAM paths, hold into the SRAM inputs is the
-tight case at FF (16.1 ps). Every slack in this section rests on the
-10%-derated typical view of the macros, so the hold margin of the block at
-its SRAM pins is an estimate.
+Paths from the SRAM outputs keep at least 154.7 ps of slack, the least
+being hold at SS. Of the SRAM paths, hold into the SRAM inputs is the
+tight case at FF (14.7 ps, into ``raddr_in[0]``). Sign-off's own timer
+puts the worst hold path of the whole block at FF on an SRAM input too,
+at +9.6 ps into ``wdata_in[32]`` of the same macro (section 5).
+Every slack in this section rests on the 10%-derated typical view of the
+macros, so the hold margin of the block at its SRAM pins is an estimate.
 
 5. Worst sign-off paths
 =======================
@@ -715,8 +727,8 @@ its SRAM pins is an estimate.
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-14, read from ``build/signoff/cbr/timing``. The data path
-runs from the launch clock's arrival to the end point, external delay
+Worst paths of route-15, read from ``build/signoff/r15-cbr/timing``. The data
+path runs from the launch clock's arrival to the end point, external delay
 included. Skew against is the clock skew, after pessimism removal, that takes
 margin from the path. The main contributor is the port budget where an
 external delay lies on the path, then the SRAM arc where the path starts or
@@ -735,35 +747,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[0].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[11].u_lane.vertical[15]$_DFF_P_``
-     - 72.8
-     - 543.1
-     - 38.9
+   * - ``u_patch.g_row[0].g_column[13].u_lane.u_gain.sum_row[5]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[13].u_lane.delta[7]$_DFF_P_``
+     - 110.6
+     - 504.2
+     - 32.7
      - cell
-   * - ``u_patch.g_row[1].g_column[2].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[2].u_lane.vertical[15]$_DFF_P_``
-     - 75.5
-     - 533.8
-     - 37.0
+   * - ``u_patch.g_row[0].g_column[13].u_lane.u_gain.sum_row[5]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[13].u_lane.delta[8]$_DFF_P_``
+     - 111.4
+     - 501.0
+     - 33.6
      - cell
-   * - ``u_patch.g_row[0].g_column[3].u_lane.horizontal[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[3].u_lane.u_vertical.sum_row[14]$_DFF_P_``
-     - 76.4
-     - 532.2
-     - 38.1
+   * - ``u_patch.patch_rows[1][120]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[15].u_lane.u_horizontal.sum_row[8]$_DFF_P_``
+     - 113.3
+     - 499.3
+     - 35.4
      - cell
-   * - ``u_patch.g_row[0].g_column[13].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[13].u_lane.vertical[15]$_DFF_P_``
-     - 76.6
-     - 544.6
-     - 37.3
+   * - ``u_patch.g_row[0].g_column[3].u_lane.u_vertical.sum_row[4]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[3].u_lane.vertical[15]$_DFF_P_``
+     - 115.4
+     - 516.8
+     - 23.3
      - cell
-   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[11].u_lane.vertical[15]$_DFF_P_``
-     - 77.4
-     - 541.2
-     - 38.9
+   * - ``u_patch.g_row[0].g_column[9].u_lane.u_vertical.sum_row[4]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[9].u_lane.vertical[15]$_DFF_P_``
+     - 115.9
+     - 513.3
+     - 26.5
      - cell
 
 .. list-table:: func, SS, hold
@@ -775,35 +787,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 22.3
-     - 70.3
-     - 31.3
+   * - ``u_detect.pix_ready$_SDFF_PP1_``
+     - ``u_detect.history_inside[0][22]$_DFFE_PP_``
+     - 23.9
+     - 60.4
+     - 16.0
      - clock skew
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 25.6
-     - 60.0
-     - 14.0
+   * - ``u_tilebuf.g_bank[4].drained[15]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[43]$_DFF_P_``
+     - 27.4
+     - 84.7
+     - 37.4
      - clock skew
-   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
-     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
-     - 26.2
-     - 48.2
-     - 0.3
+   * - ``u_tilebuf.g_bank[0].captured[22]$_DFF_P_``
+     - ``u_tilebuf.g_bank[0].word_tag[1][4]$_DFF_P_``
+     - 28.2
+     - 62.5
+     - 12.9
      - cell
-   * - ``u_input.beat_data[51]$_DFFE_PP_``
-     - ``spare_18_14_sdf1``
-     - 27.5
-     - 48.7
-     - -0.2
-     - cell
-   * - ``u_input.beat_data[6]$_DFFE_PP_``
-     - ``spare_19_14_sdf1``
-     - 27.7
-     - 50.2
-     - 0.7
+   * - ``u_tilebuf.g_bank[0].drained[9]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[39]$_DFF_P_``
+     - 28.5
+     - 83.3
+     - 34.6
+     - clock skew
+   * - ``u_detect.head_row[0]$_SDFFE_PP0P_``
+     - ``u_detect.word[1][2][0]$_DFFE_PP_``
+     - 28.7
+     - 49.9
+     - 0.5
      - cell
 
 .. list-table:: func, FF, setup
@@ -815,35 +827,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[239]``
-     - 212.1
-     - 153.7
-     - 3.8
-     - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 221.5
-     - 408.0
-     - 28.0
-     - port budget
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 222.0
-     - 410.4
-     - 26.5
+     - 229.0
+     - 399.7
+     - 29.7
      - port budget
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 224.5
-     - 409.2
-     - 24.1
+     - 230.8
+     - 396.5
+     - 29.7
+     - port budget
+   * - ``out_ready``
+     - ``u_output.read_pointer$_SDFF_PP0_``
+     - 241.3
+     - 389.0
+     - 28.7
+     - port budget
+   * - ``in_data[194]``
+     - ``u_input.detect_copy[194]$_DFFE_PP_``
+     - 247.2
+     - 388.6
+     - 26.4
      - port budget
    * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[215]``
-     - 224.8
-     - 141.0
-     - 3.8
+     - ``out_data[185]``
+     - 247.3
+     - 125.8
+     - -3.5
      - port budget
 
 .. list-table:: func, FF, hold
@@ -855,36 +867,36 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 5.4
-     - 35.9
-     - 17.2
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
-     - 8.0
-     - 47.4
-     - 24.5
-     - clock skew
-   * - ``spare_10_6_sdf1``
-     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
-     - 8.7
-     - 28.9
-     - 2.8
-     - cell
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 8.7
-     - 30.2
-     - 6.1
-     - cell
-   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].write_data[32]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
+     - 9.6
+     - 77.2
      - 9.5
-     - 55.2
-     - 29.8
+     - SRAM arc
+   * - ``in_data[65]``
+     - ``u_input.skid_data[65]$_DFFE_PP_``
+     - 10.2
+     - 52.1
+     - 28.4
      - clock skew
+   * - ``in_data[51]``
+     - ``u_input.skid_data[51]$_DFFE_PP_``
+     - 10.5
+     - 52.6
+     - 28.8
+     - clock skew
+   * - ``spare_26_14_sdf0``
+     - ``u_input.beat_data[13]$_DFFE_PP_``
+     - 10.7
+     - 29.0
+     - 0.7
+     - cell
+   * - ``spare_2_6_sdf0``
+     - ``u_detect.word[0][4][13]$_DFFE_PP_``
+     - 10.7
+     - 28.8
+     - 0.6
+     - cell
 
 .. list-table:: shift, SS, setup
    :header-rows: 1
@@ -895,35 +907,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[69]``
-     - ``u_input.beat_data[69]$_DFFE_PP_``
-     - 2674.2
-     - 2256.0
-     - 36.5
+   * - ``in_data[194]``
+     - ``u_input.detect_copy[194]$_DFFE_PP_``
+     - 2712.9
+     - 2207.7
+     - 48.7
      - port budget
-   * - ``in_data[79]``
-     - ``u_input.beat_data[79]$_DFFE_PP_``
-     - 2679.1
-     - 2231.5
-     - 43.2
+   * - ``in_data[63]``
+     - ``u_input.detect_copy[63]$_DFFE_PP_``
+     - 2717.4
+     - 2210.0
+     - 37.7
      - port budget
-   * - ``in_data[141]``
-     - ``u_input.skid_data[141]$_DFFE_PP_``
-     - 2685.9
-     - 2237.5
-     - 45.8
+   * - ``in_data[233]``
+     - ``u_input.detect_copy[233]$_DFFE_PP_``
+     - 2725.7
+     - 2193.6
+     - 40.4
      - port budget
-   * - ``in_data[142]``
-     - ``u_input.beat_data[142]$_DFFE_PP_``
-     - 2686.3
-     - 2243.8
-     - 36.6
+   * - ``in_data[70]``
+     - ``u_input.detect_copy[70]$_DFFE_PP_``
+     - 2725.9
+     - 2200.8
+     - 40.4
      - port budget
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2698.1
-     - 2224.2
-     - 42.7
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2727.6
+     - 2197.3
+     - 42.3
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -935,35 +947,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 22.3
-     - 70.3
-     - 31.3
+   * - ``u_detect.pix_ready$_SDFF_PP1_``
+     - ``u_detect.history_inside[0][22]$_DFFE_PP_``
+     - 23.9
+     - 60.4
+     - 16.0
      - clock skew
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 25.6
-     - 60.0
-     - 14.0
+   * - ``u_tilebuf.g_bank[4].drained[15]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[43]$_DFF_P_``
+     - 27.4
+     - 84.7
+     - 37.4
      - clock skew
-   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
-     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
-     - 26.2
-     - 48.2
-     - 0.3
+   * - ``u_tilebuf.g_bank[0].captured[22]$_DFF_P_``
+     - ``u_tilebuf.g_bank[0].word_tag[1][4]$_DFF_P_``
+     - 28.2
+     - 62.5
+     - 12.9
      - cell
-   * - ``u_input.beat_data[51]$_DFFE_PP_``
-     - ``spare_18_14_sdf1``
-     - 27.5
-     - 48.7
-     - -0.2
-     - cell
-   * - ``u_input.beat_data[6]$_DFFE_PP_``
-     - ``spare_19_14_sdf1``
-     - 27.7
-     - 50.2
-     - 0.7
+   * - ``u_tilebuf.g_bank[0].drained[9]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[39]$_DFF_P_``
+     - 28.5
+     - 83.3
+     - 34.6
+     - clock skew
+   * - ``u_detect.head_row[0]$_SDFFE_PP0P_``
+     - ``u_detect.word[1][2][0]$_DFFE_PP_``
+     - 28.7
+     - 49.9
+     - 0.5
      - cell
 
 .. list-table:: shift, FF, setup
@@ -975,35 +987,35 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2802.4
-     - 2140.4
-     - 26.5
+   * - ``in_data[194]``
+     - ``u_input.detect_copy[194]$_DFFE_PP_``
+     - 2827.6
+     - 2118.6
+     - 26.4
      - port budget
-   * - ``in_data[201]``
-     - ``u_input.beat_data[201]$_DFFE_PP_``
-     - 2812.7
-     - 2128.9
-     - 27.8
+   * - ``in_data[97]``
+     - ``u_input.detect_copy[97]$_DFFE_PP_``
+     - 2835.4
+     - 2110.3
+     - 21.7
      - port budget
-   * - ``in_data[79]``
-     - ``u_input.beat_data[79]$_DFFE_PP_``
-     - 2814.6
-     - 2126.4
-     - 24.4
+   * - ``in_data[224]``
+     - ``u_input.detect_copy[224]$_DFFE_PP_``
+     - 2835.9
+     - 2109.3
+     - 27.0
      - port budget
-   * - ``in_data[142]``
-     - ``u_input.beat_data[142]$_DFFE_PP_``
-     - 2814.6
-     - 2137.9
-     - 19.4
+   * - ``in_data[233]``
+     - ``u_input.detect_copy[233]$_DFFE_PP_``
+     - 2837.2
+     - 2109.3
+     - 22.2
      - port budget
-   * - ``in_data[216]``
-     - ``u_input.beat_data[216]$_DFFE_PP_``
-     - 2816.2
-     - 2124.8
-     - 28.5
+   * - ``in_data[195]``
+     - ``u_input.detect_copy[195]$_DFFE_PP_``
+     - 2838.6
+     - 2102.0
+     - 27.5
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -1015,61 +1027,69 @@ ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 5.4
-     - 35.9
-     - 17.2
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
-     - 8.0
-     - 47.4
-     - 24.5
-     - clock skew
-   * - ``spare_10_6_sdf1``
-     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
-     - 8.7
-     - 28.9
-     - 2.8
-     - cell
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 8.7
-     - 30.2
-     - 6.1
-     - cell
-   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].write_data[32]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
+     - 9.6
+     - 77.2
      - 9.5
-     - 55.2
-     - 29.8
+     - SRAM arc
+   * - ``in_data[65]``
+     - ``u_input.skid_data[65]$_DFFE_PP_``
+     - 10.2
+     - 52.1
+     - 28.4
      - clock skew
+   * - ``in_data[51]``
+     - ``u_input.skid_data[51]$_DFFE_PP_``
+     - 10.5
+     - 52.6
+     - 28.8
+     - clock skew
+   * - ``spare_26_14_sdf0``
+     - ``u_input.beat_data[13]$_DFFE_PP_``
+     - 10.7
+     - 29.0
+     - 0.7
+     - cell
+   * - ``spare_2_6_sdf0``
+     - ``u_detect.word[0][4][13]$_DFFE_PP_``
+     - 10.7
+     - 28.8
+     - 0.6
+     - cell
 
 .. end generated worst paths
 
-Setup at SS is bound by the lanes' vertical-shift adders. The worst path
-runs from ``u_vertical.carry_row[1]`` into ``vertical[15]`` of the lane
-``g_row[0].g_column[11]`` (+72.8 ps). It is launched at 373.5 ps under
-the clock gate of ``u_patch.g_stage[6]`` and captured at 314.4 ps under
-that of ``u_patch.g_stage[7]`` (``timing/func/SS/setup.rpt``), so 38.9 ps
-of skew lies against it after pessimism removal. Its 543.1 ps of data path are the flop and a
-carry chain of 15 cells, 12 of them majority gates. The other four of the
-five are lane paths of the same adder (+75.5 to +77.4 ps, 37.0 to 38.9 ps
-of skew against), three into ``vertical[15]`` and one from
-``horizontal[0]`` into ``u_vertical.sum_row[14]``. The port paths follow,
-``in_data[69]`` into ``u_input.beat_data[69]`` at +93.8 ps and
-``out_ready`` into ``u_output.shown[0]`` at +105.3 ps, from the end point
-slacks of ``r14-cbr`` (``timing/func/SS/sta.tsv``).
+Setup at SS is bound by the lanes' adders. The worst path runs from the
+bias-gain adder's ``u_gain.sum_row[5]`` into ``delta[7]`` of the lane
+``g_row[0].g_column[13]`` (+110.6 ps). It is launched at 347.3 ps under
+the clock gate of ``u_patch.g_stage[8]`` and captured at 300.6 ps under
+that of ``u_patch.g_stage[9]`` (``timing/func/SS/setup.rpt``), so 32.7 ps
+of skew lies against it after pessimism removal. Its 504.2 ps of data path
+are the flop (100.8 ps) and 14 gates, two of them majority gates. The
+same start point leads into ``delta[8]`` at +111.4 ps. The other three of
+the five are ``u_patch.patch_rows[1][120]`` into the horizontal-shift adder
+of the lane ``g_row[1].g_column[15]`` (+113.3 ps) and two paths of the
+vertical-shift adder into ``vertical[15]`` (+115.4 and +115.9 ps), with
+23.3 to 35.4 ps of skew against the five. The port paths follow,
+``out_ready`` into ``u_output.shown[1]`` at +125.2 ps and ``in_data[194]``
+into ``u_input.detect_copy[194]`` at +132.5 ps, from the end point slacks
+of ``r15-cbr`` (``timing/func/SS/sta.tsv``). At FF the ports lead, from
+``out_ready`` into ``u_output.shown[0]`` at +229.0 ps.
 
-Hold at SS lies between 22.3 and 27.7 ps. Every one of the worst hold
-paths at both corners is a scan-in link, ending at an ``SI`` pin. At FF
-the worst runs from ``u_patch.library_even_data[18]`` into the spare flop
-``spare_74_16_sdf0`` (+5.4 ps, 17.2 ps of skew against), and the others
-end at registers of the tile buffer, the detector and the lanes (+8.0 to
-+9.5 ps), with 2.8 to 29.8 ps of skew against them. In the ``shift`` mode
-setup has 2.7 ns of margin, and the worst hold paths are those of
-``func``.
+Hold at SS lies between 23.9 and 28.7 ps, and each of the five worst paths
+is a scan-in link, ending at an ``SI`` pin. Clock skew is the main
+contributor on three of them (16.0 to 37.4 ps against). At FF the worst
+runs from ``write_data[32]`` of the tile buffer's
+``g_buffer[1].g_row[0].g_col[3]`` into its macro's ``wdata_in[32]``
+(+9.6 ps, ``timing/func/FF/hold.rpt``). Its data path is the flop and
+one inverter (77.2 ps). Against it stand the macro's ``wclk``, 25.8 ps
+later than the flop's clock (9.5 ps after pessimism removal), the 8 ps of
+hold uncertainty and the macro's hold time of 50.0 ps. The input paths ``in_data[65]`` and ``in_data[51]`` into
+``u_input.skid_data`` follow (+10.2 and +10.5 ps, 28.4 and 28.8 ps of skew
+against), then two scan-in links from spare flops (+10.7 ps). In the
+``shift`` mode setup has 2.7 ns of margin, and the worst hold paths are
+those of ``func``.
 
 6. Margin
 =========
@@ -1077,21 +1097,24 @@ setup has 2.7 ns of margin, and the worst hold paths are those of
 These steps would be tried next if more margin were needed.
 
 - Setup in the lanes: the lane paths of section 5 are mostly cell delay,
-  with 37.0 to 38.9 ps of skew against them, and they also lead at
-  1.6 GHz (+8.2 ps in ``r14-1g6``). Faster cells on the adder chains cost
-  little, as SLVT is 14.97% of the 111,563 logic cells on route-14
-  (``make check-slvt``) against a limit of 32%, and a carry-save form of
-  the final addition would shorten them.
-- Setup at the ports: the input paths lose 36.5 to 45.8 ps at SS to skew
+  with 23.3 to 35.4 ps of skew against them, and they also lead at
+  1.6 GHz (+46.0 ps in ``r15-1g6``). Faster cells on the adder paths cost
+  little, as SLVT is 18.24% of the 115,714 logic cells on route-15
+  (``scripts/check_slvt`` on its ``final.def``) against a limit of 32%.
+- Setup at the ports: the input paths lose 37.7 to 48.7 ps at SS to skew
   between the reference register of the port budget and the capture
   register (``shift`` table of section 5, whose clock arrivals are those
-  of ``func``). A later leaf for the capture registers would give that
-  back, at the cost of hold at the inputs, where the worst paths at FF in
-  ``r14-cbr`` keep +15.8 ps (``in_data[197]``) and +28.6 ps
-  (``out_ready``).
-- Hold at FF on scan-in links: a hold margin of its own for the ``SI``
-  pins in repair adds a buffer to the shortest links, which have the whole
-  shift period to spare in the ``shift`` mode.
+  of ``func``), and the port paths stand within 15 ps of the lanes. A
+  later leaf for the capture registers would give that back, at the cost
+  of hold at the inputs, where the worst paths at FF in ``r15-cbr`` keep
+  +10.2 ps (``in_data[65]``) and +26.3 ps (``out_ready``).
+- Hold at FF into the SRAM inputs: a delay cell between the tile buffer's
+  write-data registers and their macros adds margin to the worst hold path
+  of the block. Those paths keep at least 226 ps of setup at SS in the
+  report of section 4.
+- Hold on scan-in links: a hold margin of its own for the ``SI`` pins in
+  repair adds a buffer to the shortest links, which have the whole shift
+  period to spare in the ``shift`` mode.
 
 7. Not checked
 ==============
@@ -1133,27 +1156,33 @@ buffer, which the top's own driver replaces.
      - Port to tree (ps)
    * - SS
      - ``func``, ``func_1g6``, ``shift``
-     - 197
-     - 396
-     - 344
-     - 173
-     - 322
-     - 410
-     - 10
+     - 216
+     - 382
+     - 327
+     - 137
+     - 303
+     - 382
+     - 28
    * - FF
      - ``func``, ``func_1g6``, ``shift``
-     - 125
-     - 238
-     - 209
-     - 98
-     - 195
-     - 247
-     - 6
+     - 132
+     - 224
+     - 193
+     - 75
+     - 178
+     - 233
+     - 16
 
 .. end generated integration
 
 Port budgets count from the mean arrival, so the top should balance its
 flops to the mean. Skew is the spread of the late arrivals over the
 registers. The SRAM clock pins are listed apart, because they lie on leaf
-buffers of their own and arrive up to 15 ps after the latest register at
-SS (410.5 against 395.5 ps before rounding).
+buffers of their own. At SS they arrive within the registers' span (381.7
+against 382.3 ps at the latest, before rounding), and at FF up to 8.9 ps
+after the latest register (233.4 against 224.5 ps).
+
+The first tree buffer (``clkbuf_0_clk``) stands at x = 87.3 um, and the
+``clk`` net runs 91 um from the pin on the west edge to it, against 34 um
+on route-14 (``final.def`` of each). Port to tree is 28 ps at SS, against
+10 ps on route-14. A top driver at the pin sees that wire as its load.

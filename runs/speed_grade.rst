@@ -7,8 +7,8 @@ grade: 1.6 GHz") from the release 1.1 layout to the layout that signs off
 at both grades. Every figure names the run that gave it. The tables of
 worst slack and failing end points are the output of
 ``scripts/grade_paths`` on the sign-off command's timing folder of that run.
-Section 5 gives the worst paths of route-14, the current layout, from its
-run ``r14-1g6``.
+Section 5 gives the worst paths of route-15, the current layout, from its
+run ``r15-1g6``.
 
 1. Release 1.1 layout under the grade
 =====================================
@@ -279,17 +279,20 @@ out as expected and the drop 0.4 points higher on VSS.
 ===========================
 
 The five worst setup and hold paths of each mode and corner of run
-``r14-1g6`` (``signoff run signoff/cbr_1g6.toml -j 8 --record`` on
-route-14) are given below with their main contributor (``make worst-paths
-LAYOUT_NAME=route-14``, which writes those of ``r14-cbr`` at 1.45 GHz into
-the clock tree record). The run ends SIGNOFF PASS, with setup +8.2 ps at
-SS and hold +5.4 ps at FF.
+``r15-1g6`` are given below with their main contributor. The run is
+``signoff run signoff/cbr_1g6.toml -j 6 --record --out
+build/signoff/r15-1g6`` on route-15 (``final.def`` SHA-256
+9a2c00cf400ec76b...), and the tables were written by ``make worst-paths
+LAYOUT_NAME=route-15 SIGNOFF_RUN=build/signoff/r15-cbr
+SIGNOFF_RUN_1G6=build/signoff/r15-1g6``, which writes those of ``r15-cbr``
+at 1.45 GHz into the clock tree record. The run ends SIGNOFF PASS with 28
+checks passed, setup +46.0 ps at SS and hold +9.6 ps at FF.
 
 .. begin generated worst paths
 .. Written by scripts/worst_paths.py; edit the generator, not this block.
 
-Worst paths of route-14, 1.6 GHz grade, read from
-``build/signoff/cbr_1g6/timing``. The data path runs from the launch clock's
+Worst paths of route-15, 1.6 GHz grade, read from
+``build/signoff/r15-1g6/timing``. The data path runs from the launch clock's
 arrival to the end point, external delay included. Skew against is the clock
 skew, after pessimism removal, that takes margin from the path. The main
 contributor is the port budget where an external delay lies on the path, then
@@ -308,35 +311,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.g_row[0].g_column[11].u_lane.u_vertical.carry_row[1]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[11].u_lane.vertical[15]$_DFF_P_``
-     - 8.2
-     - 543.1
-     - 38.9
+   * - ``u_patch.g_row[0].g_column[13].u_lane.u_gain.sum_row[5]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[13].u_lane.delta[7]$_DFF_P_``
+     - 46.0
+     - 504.2
+     - 32.7
      - cell
-   * - ``u_patch.g_row[1].g_column[2].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[2].u_lane.vertical[15]$_DFF_P_``
-     - 10.9
-     - 533.8
-     - 37.0
+   * - ``u_patch.g_row[0].g_column[13].u_lane.u_gain.sum_row[5]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[13].u_lane.delta[8]$_DFF_P_``
+     - 46.8
+     - 501.0
+     - 33.6
      - cell
-   * - ``u_patch.g_row[0].g_column[3].u_lane.horizontal[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[3].u_lane.u_vertical.sum_row[14]$_DFF_P_``
-     - 11.8
-     - 532.2
-     - 38.1
+   * - ``u_patch.patch_rows[1][120]$_DFF_P_``
+     - ``u_patch.g_row[1].g_column[15].u_lane.u_horizontal.sum_row[8]$_DFF_P_``
+     - 48.7
+     - 499.3
+     - 35.4
      - cell
-   * - ``u_patch.g_row[0].g_column[13].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[13].u_lane.vertical[15]$_DFF_P_``
-     - 12.0
-     - 544.6
-     - 37.3
+   * - ``u_patch.g_row[0].g_column[3].u_lane.u_vertical.sum_row[4]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[3].u_lane.vertical[15]$_DFF_P_``
+     - 50.8
+     - 516.8
+     - 23.3
      - cell
-   * - ``u_patch.g_row[1].g_column[11].u_lane.u_vertical.carry_row[0]$_DFF_P_``
-     - ``u_patch.g_row[1].g_column[11].u_lane.vertical[15]$_DFF_P_``
-     - 12.8
-     - 541.2
-     - 38.9
+   * - ``u_patch.g_row[0].g_column[9].u_lane.u_vertical.sum_row[4]$_DFF_P_``
+     - ``u_patch.g_row[0].g_column[9].u_lane.vertical[15]$_DFF_P_``
+     - 51.3
+     - 513.3
+     - 26.5
      - cell
 
 .. list-table:: func, SS, hold
@@ -348,35 +351,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 22.3
-     - 70.3
-     - 31.3
+   * - ``u_detect.pix_ready$_SDFF_PP1_``
+     - ``u_detect.history_inside[0][22]$_DFFE_PP_``
+     - 23.9
+     - 60.4
+     - 16.0
      - clock skew
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 25.6
-     - 60.0
-     - 14.0
+   * - ``u_tilebuf.g_bank[4].drained[15]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[43]$_DFF_P_``
+     - 27.4
+     - 84.7
+     - 37.4
      - clock skew
-   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
-     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
-     - 26.2
-     - 48.2
-     - 0.3
+   * - ``u_tilebuf.g_bank[0].captured[22]$_DFF_P_``
+     - ``u_tilebuf.g_bank[0].word_tag[1][4]$_DFF_P_``
+     - 28.2
+     - 62.5
+     - 12.9
      - cell
-   * - ``u_input.beat_data[51]$_DFFE_PP_``
-     - ``spare_18_14_sdf1``
-     - 27.5
-     - 48.7
-     - -0.2
-     - cell
-   * - ``u_input.beat_data[6]$_DFFE_PP_``
-     - ``spare_19_14_sdf1``
-     - 27.7
-     - 50.2
-     - 0.7
+   * - ``u_tilebuf.g_bank[0].drained[9]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[39]$_DFF_P_``
+     - 28.5
+     - 83.3
+     - 34.6
+     - clock skew
+   * - ``u_detect.head_row[0]$_SDFFE_PP0P_``
+     - ``u_detect.word[1][2][0]$_DFFE_PP_``
+     - 28.7
+     - 49.9
+     - 0.5
      - cell
 
 .. list-table:: func, FF, setup
@@ -388,35 +391,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[239]``
-     - 147.5
-     - 153.7
-     - 3.8
-     - port budget
    * - ``out_ready``
      - ``u_output.shown[0]$_SDFF_PP0_``
-     - 156.9
-     - 408.0
-     - 28.0
-     - port budget
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 157.4
-     - 410.4
-     - 26.5
+     - 164.4
+     - 399.7
+     - 29.7
      - port budget
    * - ``out_ready``
      - ``u_output.shown[1]$_SDFF_PP0_``
-     - 159.9
-     - 409.2
-     - 24.1
+     - 166.2
+     - 396.5
+     - 29.7
+     - port budget
+   * - ``out_ready``
+     - ``u_output.read_pointer$_SDFF_PP0_``
+     - 176.7
+     - 389.0
+     - 28.7
+     - port budget
+   * - ``in_data[194]``
+     - ``u_input.detect_copy[194]$_DFFE_PP_``
+     - 182.6
+     - 388.6
+     - 26.4
      - port budget
    * - ``u_output.shown[1]$_SDFF_PP0_``
-     - ``out_data[215]``
-     - 160.2
-     - 141.0
-     - 3.8
+     - ``out_data[185]``
+     - 182.7
+     - 125.8
+     - -3.5
      - port budget
 
 .. list-table:: func, FF, hold
@@ -428,36 +431,36 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 5.4
-     - 35.9
-     - 17.2
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
-     - 8.0
-     - 47.4
-     - 24.5
-     - clock skew
-   * - ``spare_10_6_sdf1``
-     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
-     - 8.7
-     - 28.9
-     - 2.8
-     - cell
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 8.7
-     - 30.2
-     - 6.1
-     - cell
-   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].write_data[32]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
+     - 9.6
+     - 77.2
      - 9.5
-     - 55.2
-     - 29.8
+     - SRAM arc
+   * - ``in_data[65]``
+     - ``u_input.skid_data[65]$_DFFE_PP_``
+     - 10.2
+     - 52.1
+     - 28.4
      - clock skew
+   * - ``in_data[51]``
+     - ``u_input.skid_data[51]$_DFFE_PP_``
+     - 10.5
+     - 52.6
+     - 28.8
+     - clock skew
+   * - ``spare_26_14_sdf0``
+     - ``u_input.beat_data[13]$_DFFE_PP_``
+     - 10.7
+     - 29.0
+     - 0.7
+     - cell
+   * - ``spare_2_6_sdf0``
+     - ``u_detect.word[0][4][13]$_DFFE_PP_``
+     - 10.7
+     - 28.8
+     - 0.6
+     - cell
 
 .. list-table:: shift, SS, setup
    :header-rows: 1
@@ -468,35 +471,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[69]``
-     - ``u_input.beat_data[69]$_DFFE_PP_``
-     - 2674.2
-     - 2256.0
-     - 36.5
+   * - ``in_data[194]``
+     - ``u_input.detect_copy[194]$_DFFE_PP_``
+     - 2712.9
+     - 2207.7
+     - 48.7
      - port budget
-   * - ``in_data[79]``
-     - ``u_input.beat_data[79]$_DFFE_PP_``
-     - 2679.1
-     - 2231.5
-     - 43.2
+   * - ``in_data[63]``
+     - ``u_input.detect_copy[63]$_DFFE_PP_``
+     - 2717.4
+     - 2210.0
+     - 37.7
      - port budget
-   * - ``in_data[141]``
-     - ``u_input.skid_data[141]$_DFFE_PP_``
-     - 2685.9
-     - 2237.5
-     - 45.8
+   * - ``in_data[233]``
+     - ``u_input.detect_copy[233]$_DFFE_PP_``
+     - 2725.7
+     - 2193.6
+     - 40.4
      - port budget
-   * - ``in_data[142]``
-     - ``u_input.beat_data[142]$_DFFE_PP_``
-     - 2686.3
-     - 2243.8
-     - 36.6
+   * - ``in_data[70]``
+     - ``u_input.detect_copy[70]$_DFFE_PP_``
+     - 2725.9
+     - 2200.8
+     - 40.4
      - port budget
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2698.1
-     - 2224.2
-     - 42.7
+   * - ``in_data[85]``
+     - ``u_input.beat_data[85]$_DFFE_PP_``
+     - 2727.6
+     - 2197.3
+     - 42.3
      - port budget
 
 .. list-table:: shift, SS, hold
@@ -508,35 +511,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 22.3
-     - 70.3
-     - 31.3
+   * - ``u_detect.pix_ready$_SDFF_PP1_``
+     - ``u_detect.history_inside[0][22]$_DFFE_PP_``
+     - 23.9
+     - 60.4
+     - 16.0
      - clock skew
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 25.6
-     - 60.0
-     - 14.0
+   * - ``u_tilebuf.g_bank[4].drained[15]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[43]$_DFF_P_``
+     - 27.4
+     - 84.7
+     - 37.4
      - clock skew
-   * - ``u_detect.beat_count[6]$_SDFF_PP0_``
-     - ``u_detect.history_cover[4][52]$_DFFE_PP_``
-     - 26.2
-     - 48.2
-     - 0.3
+   * - ``u_tilebuf.g_bank[0].captured[22]$_DFF_P_``
+     - ``u_tilebuf.g_bank[0].word_tag[1][4]$_DFF_P_``
+     - 28.2
+     - 62.5
+     - 12.9
      - cell
-   * - ``u_input.beat_data[51]$_DFFE_PP_``
-     - ``spare_18_14_sdf1``
-     - 27.5
-     - 48.7
-     - -0.2
-     - cell
-   * - ``u_input.beat_data[6]$_DFFE_PP_``
-     - ``spare_19_14_sdf1``
-     - 27.7
-     - 50.2
-     - 0.7
+   * - ``u_tilebuf.g_bank[0].drained[9]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[0].write_data[39]$_DFF_P_``
+     - 28.5
+     - 83.3
+     - 34.6
+     - clock skew
+   * - ``u_detect.head_row[0]$_SDFFE_PP0P_``
+     - ``u_detect.word[1][2][0]$_DFFE_PP_``
+     - 28.7
+     - 49.9
+     - 0.5
      - cell
 
 .. list-table:: shift, FF, setup
@@ -548,35 +551,35 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``in_data[136]``
-     - ``u_input.beat_data[136]$_DFFE_PP_``
-     - 2802.4
-     - 2140.4
-     - 26.5
+   * - ``in_data[194]``
+     - ``u_input.detect_copy[194]$_DFFE_PP_``
+     - 2827.6
+     - 2118.6
+     - 26.4
      - port budget
-   * - ``in_data[201]``
-     - ``u_input.beat_data[201]$_DFFE_PP_``
-     - 2812.7
-     - 2128.9
-     - 27.8
+   * - ``in_data[97]``
+     - ``u_input.detect_copy[97]$_DFFE_PP_``
+     - 2835.4
+     - 2110.3
+     - 21.7
      - port budget
-   * - ``in_data[79]``
-     - ``u_input.beat_data[79]$_DFFE_PP_``
-     - 2814.6
-     - 2126.4
-     - 24.4
+   * - ``in_data[224]``
+     - ``u_input.detect_copy[224]$_DFFE_PP_``
+     - 2835.9
+     - 2109.3
+     - 27.0
      - port budget
-   * - ``in_data[142]``
-     - ``u_input.beat_data[142]$_DFFE_PP_``
-     - 2814.6
-     - 2137.9
-     - 19.4
+   * - ``in_data[233]``
+     - ``u_input.detect_copy[233]$_DFFE_PP_``
+     - 2837.2
+     - 2109.3
+     - 22.2
      - port budget
-   * - ``in_data[216]``
-     - ``u_input.beat_data[216]$_DFFE_PP_``
-     - 2816.2
-     - 2124.8
-     - 28.5
+   * - ``in_data[195]``
+     - ``u_input.detect_copy[195]$_DFFE_PP_``
+     - 2838.6
+     - 2102.0
+     - 27.5
      - port budget
 
 .. list-table:: shift, FF, hold
@@ -588,46 +591,52 @@ only the last wire and the ports' lines and is understated. Times are in ps.
      - Data path (ps)
      - Skew against (ps)
      - Main contributor
-   * - ``u_patch.library_even_data[18]$_DFF_P_``
-     - ``spare_74_16_sdf0``
-     - 5.4
-     - 35.9
-     - 17.2
-     - clock skew
-   * - ``u_tilebuf.g_bank[6].result[42]$_DFF_P_``
-     - ``u_tilebuf.g_bank[2].delta[16]$_DFF_P_``
-     - 8.0
-     - 47.4
-     - 24.5
-     - clock skew
-   * - ``spare_10_6_sdf1``
-     - ``u_detect.entry_tail[3]$_SDFFE_PP0P_``
-     - 8.7
-     - 28.9
-     - 2.8
-     - cell
-   * - ``spare_58_6_sdf1``
-     - ``u_patch.g_row[0].g_column[0].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - 8.7
-     - 30.2
-     - 6.1
-     - cell
-   * - ``u_patch.g_row[1].g_column[7].u_lane.u_gain.sum_row[20]$_DFF_P_``
-     - ``u_patch.g_row[0].g_column[6].u_lane.horizontal[0]$_DFF_P_``
+   * - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].write_data[32]$_DFF_P_``
+     - ``u_tilebuf.g_buffer[1].g_row[0].g_col[3].u_ram.u_macro``
+     - 9.6
+     - 77.2
      - 9.5
-     - 55.2
-     - 29.8
+     - SRAM arc
+   * - ``in_data[65]``
+     - ``u_input.skid_data[65]$_DFFE_PP_``
+     - 10.2
+     - 52.1
+     - 28.4
      - clock skew
+   * - ``in_data[51]``
+     - ``u_input.skid_data[51]$_DFFE_PP_``
+     - 10.5
+     - 52.6
+     - 28.8
+     - clock skew
+   * - ``spare_26_14_sdf0``
+     - ``u_input.beat_data[13]$_DFFE_PP_``
+     - 10.7
+     - 29.0
+     - 0.7
+     - cell
+   * - ``spare_2_6_sdf0``
+     - ``u_detect.word[0][4][13]$_DFFE_PP_``
+     - 10.7
+     - 28.8
+     - 0.6
+     - cell
 
 .. end generated worst paths
 
 Each setup slack in the ``func`` tables lies 64.6 ps below that of the
-same path in ``r14-cbr``, the difference of the two periods, and the same
-five paths lead at SS. They are lane paths of the vertical-shift adder
-at +8.2 to +12.8 ps, the worst from ``u_vertical.carry_row[1]`` into
-``vertical[15]`` of the lane ``g_row[0].g_column[11]``, and their data
-paths are mostly cell delay. The hold tables and the ``shift`` tables equal those
-of ``r14-cbr``, since neither depends on the functional period.
+same path in ``r15-cbr``, the difference of the two periods, and the same
+five paths lead at SS. They are lane paths at +46.0 to +51.3 ps. The worst
+two run from the bias-gain adder's ``u_gain.sum_row[5]`` into ``delta[7]``
+and ``delta[8]`` of the lane ``g_row[0].g_column[13]``, the third from
+``u_patch.patch_rows[1][120]`` into the horizontal-shift adder of
+``g_row[1].g_column[15]``, and the last two into ``vertical[15]`` of the
+vertical-shift adder. Their data paths are mostly cell delay. The port
+paths follow at SS, ``out_ready`` into ``u_output.shown[1]`` at +60.6 ps
+and ``in_data[194]`` into ``u_input.detect_copy[194]`` at +67.9 ps (end
+point slacks of ``r15-1g6``, ``timing/func/SS/sta.tsv``). The hold tables
+and the ``shift`` tables equal those of ``r15-cbr``, since neither depends
+on the functional period.
 
 6. North inputs on route-11
 ===========================
