@@ -124,10 +124,12 @@ set route_setup_margin 10
 # run end is driven by a BUFx4, and the stage gives that input +7.3 ps.
 # Short-9's first sign-off found 98.1 ps of clock slew at a run end 44.4 um
 # from its clock-gate leaf net, so the buffer stands in from 30 um.
+# Short-10's first sign-off found 69.6 ps (TT) at a run end 111.1 um from
+# its leaf net behind a BUFx4, so the buffer is the tree's BUFx12.
 set spare_overrides {
   spare_plan_reach       27.0
   spare_far_reach        150.0
-  spare_far_buffer       BUFx4_ASAP7_75t_L
+  spare_far_buffer       BUFx12_ASAP7_75t_L
   spare_far_buffer_reach 30.0
   spare_run_reach        70.0
   spare_run_max          16
