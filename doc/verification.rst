@@ -19,7 +19,7 @@ run by its plusargs (``test=interval``), as this document does. A
 thirteenth case, ``test=crowded`` (section 1.3), runs only in ``make
 check-intervals``. Sign-off's bench item passed every run in the whole
 sign-off runs of route-15 and short-10 (``r15-cbr``, ``r15-1g6``,
-``short10-signoff``).
+``short10b-signoff``).
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -806,7 +806,7 @@ edge 4), and it still fails on its listed bad input.
 - The unit properties run in the project's own simulator runs and proofs,
   not in the sign-off bench, whose design check refuses a bench that reaches
   inside the design. The sign-off mutant check therefore still counts the
-  three survivors of section 2.
+  survivors of section 2 that only the properties or the own checks catch.
 - The queue bound of 510 entries rests on the bench runs and on the
   reasoning of section 2. No proof was made, because it depends on the
   detector, the tile buffer and the patch engine together.
