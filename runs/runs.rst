@@ -383,6 +383,42 @@ in the records.
      - 0
      - 16,433
      - ``route13.rst``
+   * - route-15a, the detector's queue of vertex words
+     - Global route; stopped at the gate
+     - -189.6 at 625 ps
+     - not recorded
+     - not recorded
+     - 4,155
+     - not run
+     - 17,170 (after the tree)
+     - ``route15.rst``
+   * - route-15b (trial t7), input region widened
+     - Spares stage
+     - 37.1 at 689.6 ps, -27.5 at 625 ps
+     - not recorded
+     - 9.8
+     - 0
+     - 0
+     - 17,756
+     - ``route15.rst``
+   * - route-15, the beat copy and the repair margin
+     - Final; SIGNOFF PASS at 1.45 and 1.6 GHz
+     - 104.4 at 689.6 ps, 39.8 at 625 ps
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 17,580
+     - ``route15.rst``
+   * - short-10, its derivative
+     - Final; SIGNOFF PASS
+     - 37.1
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 17,296
+     - ``route15.rst``
    * - eco1-10, ECO stage on spares-16
      - The rules of eco1-9
      - -2.8 at 625 ps, 61.8 at 689.6 ps
@@ -461,4 +497,6 @@ short-7 +50.0 ps of setup and +8.6 ps of hold at 689.6 ps (short7-signoff,
 Route-13 and short-8 are the layouts of the RTL with the three repairs of
 ``route13.rst`` and the tile's own threshold, and route-14 and short-9 those
 of the same RTL with the detector's queue of waiting vertices; their runs,
-trials and sign-off runs are in that record.
+trials and sign-off runs are in that record. Route-15 and short-10 are the
+layouts of the RTL whose detector hands on four vertices a cycle, with
+their runs, trials and sign-off runs in ``route15.rst``.
